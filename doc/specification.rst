@@ -1,0 +1,349 @@
+.. ----------------------------------------------------------------------------
+.. specification.rst
+.. Riom-SpGEMM design specification and implementation plan
+.. ----------------------------------------------------------------------------
+
+===============================
+Riom-SpGEMM Design Specification
+===============================
+
+Riom-SpGEMM is one engine of a sparse-solver accelerator. It multiplies sparse
+matrices by the expand-sort-compress method. The top level fetches A elements
+and B rows from one HBM3E pseudo-channel. Four identical slice partitions form
+FP32 products, sort them by a 24-bit row and column key, and sum the products
+of equal keys. The top then writes the compressed C entries back to memory.
+The design is built in ASAP7 at 1.0 GHz with two levels, the slice
+``spgemm_slice`` (hardened, four instances) and the top ``spgemm``. Ports,
+registers, memory formats, arithmetic and protocols are given in the
+Riom-SpGEMM Interface document, which this specification does not repeat.
+
+1 Overview
+==========
+
+1.1 Levels and sizes
+--------------------
+
+The design has the levels below. Cell counts are those of the first synthesis
+and are recorded with the run that gave them in the runs table.
+
+==================  ====================  ==========================================
+Level               Instances             SRAM macros
+==================  ====================  ==========================================
+``spgemm_slice``    ``u_slice0`` to 3     8 ``fakeram_256x64``, two sets of four
+``spgemm``          1                     4 ``fakeram_256x64``, 2 ``fakeram7_256x32``
+Total                                     38
+==================  ====================  ==========================================
+
+The slice parameter ``LANES`` sets the number of products formed and records
+sorted per cycle. It is 2, by its default, in every instance. The value 1 is
+allowed by the RTL and halves the throughput.
+
+1.2 Data flow
+-------------
+
+A job covers one B row panel and the A stream that uses it. The fetch unit
+loads the panel's entries into four 256x64 staging memories, four entries per
+beat at one address of all four, and its row pointers into two 256x32
+memories, even pointers in one and odd pointers in the other, so that the
+start and end of a row are read in one cycle. It then streams the A elements
+in order into an A buffer. The broadcaster looks up the row pointers of each
+A element ahead of use, reads the row's B entries two per cycle, and sends
+them with the A element on one bus to the slice that holds the current tile.
+A tile is 1,024 entries. When it is full or the stream ends, the next entries
+go to the next slice, in round-robin order, that can take a tile.
+
+Each slice multiplies, writes the records of a tile into one set of four
+memories, and sorts them by four radix passes of 6 bits between its two
+sets. It then reads the sorted tile and sums runs of equal keys. While one
+tile is compressed, the next one is formed in the other set. The gather unit
+packs the C entries of all slices four to a beat and writes them to the job's
+C buffer.
+
+2 Throughput Budget
+===================
+
+2.1 Slice tile period
+---------------------
+
+The budget below is for ``LANES`` = 2 and a full tile of 1,024 records. Each
+pass reads 512 pairs of records and adds its pipeline and the prefix of the
+next histogram.
+
+=========================================  ==============
+Step                                       Cycles
+=========================================  ==============
+Pass (512 reads, 8 pipeline, 6 prefix)     526
+Four passes                                2,104
+Formation, overlapped with compress        512 + 8
+Compress                                   512 + 14
+Tile period                                about 2,630
+=========================================  ==============
+
+Four slices give 4 x 1,024 / 2,630 = 1.56 products per cycle. The goal of
+1.3 leaves 17% for panel loads, bus contention, write stalls and short rows.
+
+2.2 Broadcast bus
+-----------------
+
+The bus carries one word per cycle with up to two entries of one B row. A row
+of odd length wastes half a word, and a row of one entry half its bus time.
+The pointer lookahead queue holds three (A element, start, end) entries, so
+rows issue in consecutive cycles. The slices settle one formation apart, and
+the bus stays busy except while every slice is in its passes.
+
+2.3 Panel load
+--------------
+
+A full panel is 256 B beats and 64 pointer beats, 320 beats over the read
+channel. Pointer beats are written two pointers per cycle, so a pointer beat
+takes four cycles in the pointer memories. Several pointer reads are kept in
+flight, and ``mem_rd_ready`` falls only while the pointer buffer is full, so
+the load takes about 320 cycles plus the read latency. The first tile can
+start as soon as the panel is loaded.
+
+2.4 Bank conflicts
+------------------
+
+The bank of a position is the sum of its base-4 digits, modulo 4. Buckets in
+a dense block start at multiples of the block width, and with the plain
+``p mod 4`` mapping they all started in bank 0, which made two passes of
+every dense 32 by 32 tile about 75% longer. With the digit sum, bucket starts
+spread over all four banks. A per-bank queue absorbs the remaining conflicts,
+and the pass stops reading while a queue is nearly full, so the worst pattern
+slows a pass to one record per cycle without loss.
+
+3 Pipelines
+===========
+
+3.1 Memory ports
+----------------
+
+The memory controller's channel leaves 350 ps of each cycle to the engine,
+320 ps after uncertainty. Every memory channel bit is therefore registered at
+the south edge, with no logic between pin and register, and outputs leave from
+registers with no logic after them. Read data takes one more register stage
+before the staging memories or the A buffer. Port delays count from the mean
+clock arrival at these registers, so clock insertion does not use up the 320
+ps, and the port registers are clocked as one group with no clock gate in
+front of them.
+
+3.2 Broadcast
+-------------
+
+The broadcast is credit-flowed against an eight-entry queue in each slice.
+The loop, counted in clock edges, is the following.
+
+=====  ==================================================
+Edge   Event
+=====  ==================================================
+E0     Address register, a credit is spent
+E1     Staging memory samples the address
+E2     Memory output register
+E3     Repeater register at the slice pair
+E4     Slice queue write
+E5     Earliest pop, credit register in the slice
+E6     Credit repeater register in the top
+E7     Credit counter increments, usable at E8
+=====  ==================================================
+
+The round trip is eight cycles, equal to the queue depth, so a slice can take
+one word in every cycle.
+
+3.3 Slice
+---------
+
+A pass is pipelined as read address register, memory access, memory output
+register, digit extraction with the bucket pointer update, bank selection and
+enqueue, and memory write. The 64 bucket pointers and the 64 histogram
+counters are registers, and the pointer update is the only loop. The
+multiplier and the three compress adders are FP32 pipelines of three stages.
+The accumulating adder holds three partial sums, one for each of its stages,
+so a run takes one value per cycle.
+
+4 Clocks, Resets and Modes
+==========================
+
+4.1 Clocks
+----------
+
+The design has two functional clocks and one shift mode, as follows.
+
+=========  ==========  ===================================================
+Clock      Period      Domain
+=========  ==========  ===================================================
+clk        1.000 ns    Slices, staging, broadcast, gather, memory channels,
+                       core registers
+hclk       2.000 ns    AHB-Lite slave, its side of the handshake, interrupt
+shift      10.000 ns   Both clocks in phase, from the tester
+=========  ==========  ===================================================
+
+``hclk`` is asynchronous to ``clk``. Register accesses cross by a four-phase
+request and acknowledge handshake with two-flop synchronizers. The data
+holding register has no reset and is held stable while the request is up.
+
+4.2 Resets
+----------
+
+Each reset is asserted asynchronously and released by a two-flop
+synchronizer, followed by two stages without asynchronous reset. All other
+registers use a synchronous reset or none, because no ASAP7 scan flop has an
+asynchronous reset. The two extra stages make an assertion reach the logic on
+a clock edge, so an accept or a load is never cut part-way through a cycle.
+The slices take a synchronous reset that the top registers and pipelines to
+them.
+
+The minimum reset lengths follow from the stages that each reset must clear.
+
+==========  =========================================================  ==========
+Reset       Stages to clear                                            Minimum
+==========  =========================================================  ==========
+rst_n       Synchronizer and hold stages (4), slice reset pipeline,    16 clk
+            the core-alive level seen by the ``hclk`` side (2 hclk
+            synchronizer stages and one register, 6 clk), and the
+            dropped request seen back in ``clk``
+hresetn     Synchronizer and hold stages                               4 hclk
+==========  =========================================================  ==========
+
+4.3 Modes and scan
+------------------
+
+The design is full scan, with every register a scan flop except the reset
+and clock-crossing synchronizer stages. Each slice has four chains and the top
+four of its own, and all 20 reach the top's ports. A top chain passes from
+``hclk`` to ``clk`` registers only through a lockup latch. Chains at one level
+are balanced within 10%. ``scan_en`` and ``test_mode`` are held by case
+analysis in each mode, at 0 in ``func`` and at 1 in ``shift``. Clock gates are
+integrated clock-gating cells whose test enable is ``scan_en`` OR
+``test_mode``.
+
+5 Timing Budgets
+================
+
+5.1 Top ports
+-------------
+
+The top's port budgets are those of the specification, listed below with the
+time that is left inside the block at 1.0 GHz.
+
+=================  ==========  ==========  ==================================
+Ports              Clock       Delay       Left after 30 ps uncertainty
+=================  ==========  ==========  ==================================
+mem_* in and out   clk         650 ps      320 ps
+ahb_* in and out   hclk        900 ps      1,070 ps
+irq out            hclk        1,000 ps    970 ps
+scan_in, scan_out  shift       4,000 ps    5,970 ps
+=================  ==========  ==========  ==================================
+
+Every input is driven by ``BUFx2_ASAP7_75t_R`` and every output loads 4 fF.
+
+5.2 Slice partition ports
+-------------------------
+
+Each partition port group gets a share of the period, split between the top
+and the slice. The slice's inputs come from repeater registers of the top
+under the slice row, and its outputs go to top registers in the band. The
+budgets below are the slice's own timing constraints.
+
+=====================================  ==========  ===========  ============
+Group                                  Direction   Slice delay  Top share
+=====================================  ==========  ===========  ============
+bcast_* word, cout_ready, rst_n        in          400 ps       400 ps
+bcast_credit, bcast_release            out         600 ps       600 ps
+cout_* word, cout_done                 out         600 ps       600 ps
+scan_in, scan_out                      in, out     40%          60%
+=====================================  ==========  ===========  ============
+
+A top register reaches a slice pin with one repeater register and up to 150
+um of wire, about 150 ps at SS, so 400 ps leaves margin. Inside the slice,
+570 ps remain after uncertainty to write the queue, and 370 ps from a slice
+output register to its pin.
+
+5.3 Clock insertion
+-------------------
+
+Slice registers stand behind the top tree and the slice tree in series. The
+top delivers ``clk`` to each slice pin earlier than to its own registers by
+the slice's insertion delay, taken from the slice's routed database, so that
+the skew over every register of both levels stays within 100 ps. To keep that
+balance reachable, the slice tree is held to 200 ps of insertion at SS and
+the top tree to its own registers to 350 ps.
+
+6 Floorplan
+===========
+
+6.1 Slice
+---------
+
+The slice core is sized from its cells after scan, tree and repair, with
+taps, at 54% utilization over cells, taps and macros. The first estimate is
+below and is recomputed from each synthesis.
+
+=============================================  ==================
+Item                                           Estimate
+=============================================  ==================
+Standard cells at synthesis                    4,100 um2
+After scan, tree and repair (20%), with taps   5,000 um2
+SRAMs, 8 x 16.72 x 42.0 um                     5,618 um2
+Core at 54%                                    19,700 um2
+Core outline                                   86 x 229 um
+=============================================  ==================
+
+Set A stands in a column of four SRAMs against the west edge, mirrored so that
+its pins face east, and set B in a column against the east edge with its pins
+facing west. The columns fill the upper 170 um, abut each other and sit flush
+with the core edge on their backs, with about 5 um of cells on the pin side
+for hold buffers. The sort datapath lies between the columns. The broadcast
+queue, multipliers and compress lie in the lower 59 um, beside the pins.
+
+All slice signal pins lie on the south edge on M5, with ``clk`` at the middle.
+The pin plan is symmetric about the slice's vertical center line, so one plan
+serves the instances placed R0 and those mirrored MY.
+
+6.2 Top
+-------
+
+The four slices stand in a row along the north edge with plain channels of
+10 um between them (12 um at most). Slices 0 and 1 are placed R0, and slices
+2 and 3 MY, so that the floorplan is symmetric about the die's vertical
+center line. The outline follows from the slice.
+
+==============================================  ==================
+Item                                            Estimate
+==============================================  ==================
+Width, 4 x 86 + 3 x 10 + 2 x 6                  386 um
+Height, 229 + 64 (band) + 6                     299 um
+Aspect ratio                                    1.29 : 1
+==============================================  ==================
+
+The band under the slices is 64 um high. The memory port register row runs
+along the south edge under the port pins. The six staging SRAMs stand in the
+middle of the band, in pairs facing a shared pin channel, with the fetch unit
+and the broadcaster beside them. The broadcast repeater registers sit under
+each slice pair, and the gather east of the SRAMs. The AHB-Lite slave, the
+core registers and the clock-crossing handshake sit at the band's west end,
+next to their pins.
+
+7 Power and Routing
+===================
+
+Slices route signals on M1 to M6, and the top on M1 to M7. The slice grid has
+M1 and M2 rails and M5 and M6 straps, with its supply pins on M6 as horizontal
+straps symmetric about its middle. The top has rails and straps in the band,
+M7 straps that reach the slices' M6 pins, and an M8 and M9 mesh whose M9
+straps are the block's supply pins.
+
+Static IR drop is at most 3% of the supply on each rail, with each SRAM taken
+at 2.0 mW. The drops of the two levels add, so the limit is shared as 1.0% in
+the slice and 2.0% in the top. At most 28% of cells are SLVT. RVT is the first
+Vt, so flops and clock buffers are RVT.
+
+8 Verification
+==============
+
+The reference model (``model/``) computes the C entries of a job bit for bit,
+with the tile assignment, stable sort and summation order of the Interface
+document. A generator with fixed seeds writes the test cases into
+``tests/cases/``. The top and slice testbenches are written from this
+specification and the Interface document and compare every C entry with the
+model's. The sustained workload prints ``FIGURE products_per_cycle``, and
+sign-off requires at least 1.3 on it.
