@@ -1,0 +1,74 @@
+#!/usr/bin/env bash
+# -----------------------------------------------------------------------------
+# run_tests.sh
+# Project test suite run by CI and by make test
+# -----------------------------------------------------------------------------
+set -u
+cd "$(dirname "$0")/.."
+
+JOBS=${JOBS:-8}
+OUT=build/ci
+mkdir -p "$OUT"
+
+passed=0
+failed=0
+failures=()
+
+# Run one step, keep its log, count it
+step() {
+    local name=$1
+    shift
+    local log="$OUT/$name.log"
+    local start=$SECONDS
+    echo "=== $name"
+    if "$@" >"$log" 2>&1; then
+        passed=$((passed + 1))
+        echo "    passed ($((SECONDS - start)) s)"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "    FAILED ($((SECONDS - start)) s), last lines of $log:"
+        tail -n 25 "$log" | sed 's/^/    | /'
+    fi
+}
+
+# A signoff run passes on PASS, OPEN or PARTIAL, and fails otherwise
+signoff_step() {
+    local log
+    log=$(mktemp)
+    signoff run "$@" -j "$JOBS" | tee "$log"
+    local status=${PIPESTATUS[0]}
+    local verdict
+    verdict=$(tail -n 1 "$log")
+    rm -f "$log"
+    [ "$status" -eq 0 ] || return 1
+    case "$verdict" in
+        "SIGNOFF PASS"*|"SIGNOFF OPEN"*|"SIGNOFF PARTIAL"*) return 0 ;;
+        *) return 1 ;;
+    esac
+}
+
+# Model and unit tests
+step model python3 -m pytest -q tests/test_model.py
+step cases python3 tests/gen_cases.py --check
+for unit in tests/unit/*/; do
+    name=unit_$(basename "$unit")
+    step "$name" make -C "$unit" test
+done
+
+# Function sign-off
+step slice_function signoff_step signoff/spgemm_slice.toml --only lock,design,bench --out "$OUT/signoff_slice_function"
+step top_function signoff_step signoff/spgemm.toml --only lock,design,bench --out "$OUT/signoff_top_function"
+
+# Flow through global placement, floorplan targets, early sign-off
+step slice_place make slice-ci NUM_CORES="$JOBS"
+step floorplan_check make check-floorplan
+step slice_early signoff_step signoff/spgemm_slice.toml --early build/spgemm_slice/3_place.odb --out "$OUT/signoff_slice_early"
+step top_early signoff_step signoff/spgemm.toml --early build/spgemm/1_synth.v --out "$OUT/signoff_top_early"
+
+echo
+if [ "$failed" -gt 0 ]; then
+    echo "failed steps: ${failures[*]}"
+fi
+echo "tests: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]

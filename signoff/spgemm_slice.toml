@@ -1,0 +1,67 @@
+# ------------------------------------------------------------------------------
+# spgemm_slice.toml
+# Slice partition sign-off configuration
+# ------------------------------------------------------------------------------
+
+include = "signoff/spgemm_slice.limits.toml"
+design  = "designs/spgemm_slice.json"
+
+[files]
+synth = "build/spgemm_slice/1_synth.v"
+odb   = "build/spgemm_slice/6_final.odb"
+gds   = "build/spgemm_slice/6_final.gds"
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/spgemm_slice_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/spgemm_slice_shift.sdc"]
+
+# ------------------------------------------------------------------------------
+# Partition port budgets
+# ------------------------------------------------------------------------------
+
+[[timing.port]]
+name     = ["bcast_valid", "bcast_last", "bcast_tile*", "bcast_row*", "bcast_a_value*", "bcast_b_*", "cout_ready", "rst_n"]
+modes    = ["func"]
+input_ns = [0.0, 0.4]
+
+[[timing.port]]
+name      = ["bcast_credit", "bcast_release", "cout_valid*", "cout_key*", "cout_value*", "cout_tile*", "cout_done"]
+modes     = ["func"]
+output_ns = [0.0, 0.6]
+
+[[timing.port]]
+name      = ["scan_in*"]
+modes     = ["shift"]
+input_pct = [0.0, 40.0]
+
+[[timing.port]]
+name       = ["scan_out*"]
+modes      = ["shift"]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name    = ["*"]
+driver  = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+# ------------------------------------------------------------------------------
+# Macros and inserted logic
+# ------------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["sim/fakeram_256x64.v"]
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan chains are stitched after placement"
