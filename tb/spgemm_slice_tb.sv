@@ -227,6 +227,9 @@ module spgemm_slice_tb;
     function automatic void finish_run();
         if (!finished) begin
             finished = 1'b1;
+            if (credits_returned != words_sent) begin
+                fail($sformatf("%0d credits returned for %0d words since the last reset", credits_returned, words_sent));
+            end
             for (int p = 0; p < plan_count; p++) begin
                 if (!life_cut[p] && life_done[p] < 0) begin
                     fail($sformatf("tile %0d was never completed", plan_number[p]));
@@ -331,6 +334,7 @@ module spgemm_slice_tb;
             records = records + int'(raw_word[i][88]) + int'(raw_word[i][89]);
             case_words = case_words + 1;
             tile_word_count[case_tiles] = tile_word_count[case_tiles] + 1;
+            tile_records[case_tiles] = tile_records[case_tiles] + int'(raw_word[i][88]) + int'(raw_word[i][89]);
             if (raw_word[i][141]) begin
                 case_tiles = case_tiles + 1;
             end
@@ -379,6 +383,87 @@ module spgemm_slice_tb;
         end
         $display("note: slice_%s holds %0d tiles, %0d words, %0d records, %0d entries",
                  name, case_tiles - first_tile, word_total, records, entry_total);
+    endfunction
+
+    // Tiles built from the first case tile with records: one with no valid
+    // entry, and one for each lane with a single record whose key is alone in
+    // that tile, so its C value is the product itself.
+    function automatic void add_sparse_tiles(input int empty_words);
+        int count [bit [23:0]];
+        int w;
+        int lane;
+        int source;
+        bit [23:0] key;
+
+        source = case_tiles;
+        for (int t = case_tiles - 1; t >= 0; t--) begin
+            if (tile_records[t] >= 2) begin
+                source = t;
+            end
+        end
+
+        if (source >= case_tiles || case_tiles + 3 > MAX_TILES) begin
+            fail($sformatf("no case tile %0d to build sparse tiles from", source));
+            return;
+        end
+
+        // no valid entry
+        tile_first_word[case_tiles]  = case_words;
+        tile_word_count[case_tiles]  = 0;
+        tile_first_entry[case_tiles] = case_entries;
+        tile_entry_count[case_tiles] = 0;
+        for (int i = 0; i < empty_words && i < tile_word_count[source]; i++) begin
+            w = tile_first_word[source] + i;
+            copy_word(w, 2'b00);
+            tile_word_count[case_tiles] = tile_word_count[case_tiles] + 1;
+        end
+        case_tiles = case_tiles + 1;
+
+        // one record, in lane 0 and then in lane 1
+        for (int i = 0; i < tile_word_count[source]; i++) begin
+            w = tile_first_word[source] + i;
+            for (int j = 0; j < 2; j++) begin
+                if (word_b_valid[w][j]) begin
+                    key = {word_row[w], word_b_col[w][12 * j +: 12]};
+                    count[key] = count.exists(key) ? count[key] + 1 : 1;
+                end
+            end
+        end
+        lane = 0;
+        for (int i = 0; i < tile_word_count[source] && lane < 2; i++) begin
+            w = tile_first_word[source] + i;
+            if (word_b_valid[w][lane]) begin
+                key = {word_row[w], word_b_col[w][12 * lane +: 12]};
+                if (count[key] == 1) begin
+                    for (int e = 0; e < tile_entry_count[source]; e++) begin
+                        if (entry_key[tile_first_entry[source] + e] == key && lane < 2) begin
+                            tile_first_word[case_tiles]  = case_words;
+                            tile_word_count[case_tiles]  = 1;
+                            tile_first_entry[case_tiles] = case_entries;
+                            tile_entry_count[case_tiles] = 1;
+                            copy_word(w, lane == 0 ? 2'b01 : 2'b10);
+                            entry_key[case_entries]   = key;
+                            entry_value[case_entries] = entry_value[tile_first_entry[source] + e];
+                            case_entries = case_entries + 1;
+                            case_tiles   = case_tiles + 1;
+                            lane = lane + 1;
+                        end
+                    end
+                end
+            end
+        end
+        if (lane < 2) begin
+            fail($sformatf("case tile %0d has no lone key for a one-record tile", source));
+        end
+    endfunction
+
+    function automatic void copy_word(input int w, input logic [1:0] valid);
+        word_row[case_words]     = word_row[w];
+        word_a_value[case_words] = word_a_value[w];
+        word_b_valid[case_words] = valid;
+        word_b_col[case_words]   = word_b_col[w];
+        word_b_value[case_words] = word_b_value[w];
+        case_words = case_words + 1;
     endfunction
 
     function automatic void index_expected();
@@ -491,6 +576,7 @@ module spgemm_slice_tb;
             end
             "sparse": begin
                 load_case("sparse");
+                add_sparse_tiles(7);
                 pause_max = 30;
                 plan_tiles(0, case_tiles, 96);
             end
