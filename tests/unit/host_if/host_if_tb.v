@@ -13,6 +13,8 @@ module host_if_tb;
     integer hclk_period;
     integer hclk_phase;
     integer seed;
+    integer hreset_length;
+    integer reset_length;
 
     reg clk;
     reg hclk;
@@ -22,6 +24,8 @@ module host_if_tb;
         if (!$value$plusargs("hclk_period=%d", hclk_period)) hclk_period = 2000;
         if (!$value$plusargs("hclk_phase=%d", hclk_phase)) hclk_phase = 300;
         if (!$value$plusargs("seed=%d", seed)) seed = 1;
+        if (!$value$plusargs("hreset_length=%d", hreset_length)) hreset_length = 4 * 2000;
+        if (!$value$plusargs("reset_length=%d", reset_length)) reset_length = 16 * 1000;
         clk = 1'b0;
         hclk = 1'b0;
     end
@@ -298,6 +302,7 @@ module host_if_tb;
     reg  [31:0] op_rdata [0:OPS-1];
     reg         op_done  [0:OPS-1];
     integer     op_cycles [0:OPS-1];
+    integer     op_wait  [0:OPS-1];
     time        op_start [0:OPS-1];
     integer     op_count;
     reg         run_aborted;
@@ -335,6 +340,7 @@ module host_if_tb;
             op_done[op_count]  = 1'b0;
             op_resp[op_count]  = 1'b0;
             op_cycles[op_count] = 0;
+            op_wait[op_count] = 0;
             op_count = op_count + 1;
         end
     endtask
@@ -387,7 +393,9 @@ module host_if_tb;
                     present_idle;
                     run_aborted = 1'b1;
                     finished = 1'b1;
-                end else if (ahb_readyout) begin
+                end else if (!ahb_readyout) begin
+                    if (gap == 0 && a < op_count) op_wait[a] = op_wait[a] + 1;
+                end else begin
                     if (d >= 0) begin
                         op_resp[d]  = ahb_resp;
                         op_rdata[d] = ahb_rdata;
@@ -552,6 +560,23 @@ module host_if_tb;
         hold_previous = {dut.core_write, dut.core_index, dut.core_write_data};
     end
 
+    // requests taken by the core after the fabric side dropped them
+    integer late_takes;
+    integer abandons;
+    initial begin
+        late_takes = 0;
+        abandons = 0;
+    end
+
+    always @(posedge clk) begin
+        if (dut.u_host_core_regs.take && !dut.core_request) late_takes = late_takes + 1;
+    end
+
+    always @(posedge hclk) begin
+        if (hrst_n && dut.u_ahb_slave.state == 3'd4 && !dut.u_ahb_slave.acknowledge_sync &&
+            !dut.u_ahb_slave.alive_sync) abandons = abandons + 1;
+    end
+
     // job_start is a single-cycle pulse
     reg start_previous;
     always @(posedge clk) begin
@@ -583,6 +608,10 @@ module host_if_tb;
     integer    attempts;
     integer    polls;
     reg        stale_watch;
+    integer    kept_old;
+    integer    took_new;
+    integer    cut_okay;
+    integer    cut_error;
 
     task reset_both;
         begin
@@ -643,6 +672,17 @@ module host_if_tb;
             release_time = $time;
         end
     endtask
+
+    // internal resets seen since the last sweep step
+    reg hreset_seen;
+    reg core_reset_seen;
+    initial begin
+        hreset_seen = 1'b0;
+        core_reset_seen = 1'b0;
+    end
+
+    always @(negedge hrst_n) hreset_seen = 1'b1;
+    always @(negedge core_rst_n) core_reset_seen = 1'b1;
 
     // no job register output may change while the watch is set
     always @(posedge clk) begin
@@ -1002,6 +1042,12 @@ module host_if_tb;
         // --------------------------------------------------------------------
         group = "hresetn in a write";
         step = 250;
+        hreset_seen = 1'b0;
+        core_reset_seen = 1'b0;
+        kept_old = 0;
+        took_new = 0;
+        cut_okay = 0;
+        cut_error = 0;
         for (offset = 0; offset < 32000; offset = offset + step) begin
             old_value = (offset % 500 == 0) ? 32'hAAAA_5555 : 32'h5555_AAAA;
             new_value = ~old_value;
@@ -1012,20 +1058,25 @@ module host_if_tb;
             op_add(2'b10, 1'b1, B_ADDR, 3'b010, new_value, 0);
             fork
                 op_run;
-                pulse_hresetn(offset, 8000);
+                pulse_hresetn(offset, hreset_length);
             join
+            wait (hreset_seen);
             wait (hrst_n);
+            hreset_seen = 1'b0;
             // first cycle after release
             op_clear;
             op_add(2'b10, 1'b0, COL_BASE, 3'b010, 32'h0, 0);
             op_add(2'b10, 1'b0, B_ADDR, 3'b010, 32'h0, 0);
             op_run;
+            check(op_wait[0] == 0, "address phase taken in first cycle after hresetn");
             check(op_done[0] && !op_resp[0] && (op_rdata[0] == old_value || op_rdata[0] == new_value),
                   "COL_BASE old or new after hresetn");
             check(op_done[1] && !op_resp[1] &&
                   (op_rdata[1] == (old_value & 32'h0FFF_FFFF) || op_rdata[1] == (new_value & 32'h0FFF_FFFF)),
                   "B_ADDR old or new after hresetn");
             check(job_col_base == op_rdata[0], "job output matches read");
+            if (op_rdata[0] == new_value) took_new = took_new + 1;
+            else kept_old = kept_old + 1;
             model[7] = op_rdata[0];
             model[0] = op_rdata[1];
         end
@@ -1037,13 +1088,16 @@ module host_if_tb;
             op_add(2'b10, 1'b0, A_ADDR, 3'b010, 32'h0, 0);
             fork
                 op_run;
-                pulse_hresetn(offset, 8000);
+                pulse_hresetn(offset, hreset_length);
             join
+            wait (hreset_seen);
             wait (hrst_n);
+            hreset_seen = 1'b0;
             op_clear;
             op_add(2'b10, 1'b0, COL_BASE, 3'b010, 32'h0, 0);
             op_add(2'b10, 1'b0, ID, 3'b010, 32'h0, 0);
             op_run;
+            check(op_wait[0] == 0, "address phase taken in first cycle after hresetn");
             check(op_done[0] && !op_resp[0] && op_rdata[0] == model[7], "COL_BASE unchanged by a cut read");
             check(op_done[1] && !op_resp[1] && op_rdata[1] == ID_VALUE, "ID after cut read");
         end
@@ -1059,10 +1113,14 @@ module host_if_tb;
             op_add(2'b10, 1'b0, B_ADDR, 3'b010, 32'h0, 0);
             fork
                 op_run;
-                pulse_rst_n(offset, 16000);
+                pulse_rst_n(offset, reset_length);
             join
             check(!run_aborted && op_done[0] && op_done[1], "cut transfers end");
+            if (op_resp[0]) cut_error = cut_error + 1;
+            else cut_okay = cut_okay + 1;
+            wait (core_reset_seen);
             wait (core_rst_n);
+            core_reset_seen = 1'b0;
             stale_watch = 1'b1;
             attempts = 0;
             hit = 1'b0;
@@ -1087,11 +1145,13 @@ module host_if_tb;
             op_add(2'b10, 1'b0, ID, 3'b010, 32'h0, 0);
             fork
                 op_run;
-                pulse_rst_n(offset, 16000);
+                pulse_rst_n(offset, reset_length);
             join
             check(op_done[0] && op_done[1] && !op_resp[1] && op_rdata[1] == ID_VALUE, "cut read ends");
             check(op_resp[0] || op_rdata[0] == 32'h0F0F_F0F0 || op_rdata[0] == 32'd0, "cut read value");
+            wait (core_reset_seen);
             wait (core_rst_n);
+            core_reset_seen = 1'b0;
             stale_watch = 1'b1;
             attempts = 0;
             hit = 1'b0;
@@ -1109,6 +1169,9 @@ module host_if_tb;
         check(monitor_errors == 0, "monitors");
         $display("core write data phase %0d to %0d hclk cycles, read %0d to %0d", write_min, write_max, read_min, read_max);
         $display("set and clear in one cycle seen %0d times", set_clear_hits);
+        $display("hresetn sweep: %0d writes kept old, %0d took new, %0d requests taken after the cut", kept_old, took_new, late_takes);
+        $display("rst_n sweep: cut write %0d OKAY, %0d ERROR, %0d cycles abandoning", cut_okay, cut_error, abandons);
+        check(kept_old > 0 && took_new > 0 && cut_okay > 0 && cut_error > 0, "sweeps reach both outcomes");
         $display("%0d passed, %0d failed", passed, failed);
         if (failed != 0) $fatal(1, "host_if unit test failed");
         $finish;
