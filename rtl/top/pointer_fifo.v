@@ -1,0 +1,102 @@
+// -----------------------------------------------------------------------------
+// pointer_fifo.v
+// Row pointer beat holding queue and SRAM writer
+// -----------------------------------------------------------------------------
+
+module pointer_fifo (
+    input  wire        clk,
+    input  wire        rst_n,
+    input  wire        scan_en,
+    input  wire        test_mode,
+
+    // beats from the read stage
+    input  wire        push,
+    input  wire [5:0]  push_beat,
+    input  wire [87:0] push_pointers,
+    output wire [3:0]  count,
+
+    // pointer SRAM write
+    output reg         write,
+    output reg  [7:0]  address,
+    output reg  [10:0] write_data0,
+    output reg  [10:0] write_data1,
+    output wire        idle
+);
+
+    localparam DEPTH = 8;
+
+    wire [94*DEPTH-1:0] entries;
+    reg  [2:0]  write_ptr;
+    reg  [2:0]  read_ptr;
+    reg  [3:0]  fill;
+    reg  [1:0]  phase;
+    wire [DEPTH-1:0] entry_clk;
+
+    wire pop = (fill != 4'd0) & (phase == 2'd3);
+
+    // storage, one clock gate per entry
+    genvar g;
+    generate
+        for (g = 0; g < DEPTH; g = g + 1) begin : gen_entry
+            clock_gate u_gate (
+                .clk         (clk),
+                .enable      (push & (write_ptr == g)),
+                .test_enable (scan_en | test_mode),
+                .gated_clk   (entry_clk[g])
+            );
+
+            reg [93:0] entry;
+
+            always @(posedge entry_clk[g]) begin
+                entry <= {push_beat, push_pointers};
+            end
+
+            assign entries[94 * g +: 94] = entry;
+        end
+    endgenerate
+
+    // queue pointers
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            write_ptr <= 3'd0;
+            read_ptr  <= 3'd0;
+            fill      <= 4'd0;
+            phase     <= 2'd0;
+        end else begin
+            if (push) begin
+                write_ptr <= write_ptr + 3'd1;
+            end
+            if (pop) begin
+                read_ptr <= read_ptr + 3'd1;
+            end
+            fill <= fill + {3'd0, push} - {3'd0, pop};
+            if (fill != 4'd0) begin
+                phase <= phase + 2'd1;
+            end
+        end
+    end
+
+    // one pointer pair per cycle
+    wire [93:0] head      = entries[94 * read_ptr +: 94];
+    wire [21:0] head_pair = head[22 * phase +: 22];
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            write <= 1'b0;
+        end else begin
+            write <= (fill != 4'd0);
+        end
+    end
+
+    always @(posedge clk) begin
+        if (fill != 4'd0) begin
+            address     <= {head[93:88], phase};
+            write_data0 <= head_pair[10:0];
+            write_data1 <= head_pair[21:11];
+        end
+    end
+
+    assign count = fill;
+    assign idle  = (fill == 4'd0) & ~write;
+
+endmodule
