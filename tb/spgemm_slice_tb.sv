@@ -37,6 +37,7 @@ module spgemm_slice_tb;
 
     // Four slices at 1.3 products per cycle allow 4 x 1024 / 1.3 cycles a tile
     localparam int TILE_PERIOD_LIMIT = 3150;
+    localparam int FULL_RECORDS      = 960;
 
     // Reset triggers
     localparam int CUT_AT_WORD    = 0;
@@ -536,52 +537,55 @@ module spgemm_slice_tb;
 
         case (test_name)
             "directed": begin
-                load_case("directed");
+                load_case("small");
                 plan_tiles(0, case_tiles, 0);
             end
             "random": begin
-                load_case("random");
+                load_case("from_random_1");
+                load_case("from_split");
                 gap_percent = 20;
                 gap_max     = 6;
                 pause_max   = 12;
-                plan_tiles(0, case_tiles, 120);
+                plan_tiles(0, case_tiles, 123);
             end
             "equal": begin
-                load_case("equal");
+                load_case("equal_keys");
                 plan_tiles(0, case_tiles, 5);
             end
             "bucket": begin
-                load_case("bucket");
+                load_case("one_bucket");
                 gap_percent = 5;
                 gap_max     = 3;
                 plan_tiles(0, case_tiles, 17);
             end
             "conflict": begin
-                load_case("conflict");
+                load_case("bank_conflict");
+                load_case("dense");
                 plan_tiles(0, case_tiles, 33);
             end
             "runs": begin
-                load_case("runs");
+                load_case("from_runs");
+                load_case("from_window");
                 gap_percent  = 10;
                 gap_max      = 2;
                 credit_delay = 3;
                 plan_tiles(0, case_tiles, 64);
             end
             "fp": begin
-                load_case("fp");
+                load_case("from_fp");
                 ready_mode    = READY_RANDOM;
                 receiver_room = 6;
                 drain_percent = 70;
                 plan_tiles(0, case_tiles, 80);
             end
             "sparse": begin
-                load_case("sparse");
+                load_case("edges");
                 add_sparse_tiles(7);
                 pause_max = 30;
                 plan_tiles(0, case_tiles, 96);
             end
             "reset": begin
-                load_case("reset");
+                load_case("from_random_1");
                 ready_mode    = READY_RANDOM;
                 receiver_room = 8;
                 drain_percent = 80;
@@ -591,18 +595,21 @@ module spgemm_slice_tb;
                 add_cut(4, CUT_AFTER_COUT, 40, 6);
             end
             "ready": begin
-                load_case("random");
+                load_case("from_split");
+                load_case("small");
                 ready_mode    = READY_MIXED;
                 receiver_room = 5;
                 drain_percent = 50;
                 gap_percent   = 10;
                 gap_max       = 4;
+                credit_delay  = 1;
                 plan_tiles(0, case_tiles, 0);
             end
             "throughput": begin
-                load_case("throughput");
+                load_case("from_random_1");
                 measure_period = 1'b1;
-                plan_tiles(0, case_tiles, 40);
+                plan_tiles(0, 3, 40);
+                plan_tiles(0, 3, 40);
             end
             default: begin
                 fail($sformatf("unknown test '%s'", test_name));
@@ -1227,19 +1234,23 @@ module spgemm_slice_tb;
         if (!measure_period) begin
             return;
         end
+        // The first tile waits for no compress, so the figure leaves it out.
+        // Tiles with a few slots outside the column window still count as full.
         total = 0;
         count = 0;
         for (int p = 0; p < plan_count; p++) begin
             if (!life_cut[p] && life_release[p] >= 0 && life_first_word[p] >= 0) begin
                 period = life_release[p] - life_first_word[p];
-                total  = total + period;
-                count  = count + 1;
-                $display("tile %0d: %0d records, first word %0d, release %0d, done %0d",
-                         plan_number[p], tile_records[plan_tile[p]], life_first_word[p],
-                         life_release[p], life_done[p]);
-                if (tile_records[plan_tile[p]] == TILE_SLOTS && period > TILE_PERIOD_LIMIT) begin
+                $display("tile %0d: %0d records, first word %0d, last word %0d, release %0d, first C word %0d, done %0d",
+                         plan_number[p], tile_records[plan_tile[p]], life_first_word[p], life_last_word[p],
+                         life_release[p], life_first_cout[p], life_done[p]);
+                if (tile_records[plan_tile[p]] >= FULL_RECORDS && period > TILE_PERIOD_LIMIT) begin
                     fail($sformatf("tile %0d: %0d cycles from first word to bcast_release, limit %0d",
                                    plan_number[p], period, TILE_PERIOD_LIMIT));
+                end
+                if (p > 0 && tile_records[plan_tile[p]] >= FULL_RECORDS) begin
+                    total = total + period;
+                    count = count + 1;
                 end
             end
         end
