@@ -357,7 +357,7 @@ def read_hex(path):
 
 def case_names(kind):
     names = []
-    for line in (CASES / "index.txt").read_text().splitlines():
+    for line in (CASES / "model_cases.txt").read_text().splitlines():
         if line and not line.startswith("#") and line.split()[0] == kind:
             names.append(line.split()[1])
     return names
