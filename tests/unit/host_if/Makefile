@@ -14,10 +14,11 @@ RTL := $(ROOT)/rtl/common/sync_2ff.v \
        $(ROOT)/rtl/top/host_event_send.v \
        $(ROOT)/rtl/top/host_if.v
 
-# clk period, hclk period and hclk phase in ps; the odd periods drift
-CONFIGS := 1000:2000:300 1000:2013:0 1000:1987:700 997:2000:1100
+# clk period, hclk period and hclk phase in ps. The odd periods drift, and
+# the slow clk of the last one stretches the handshake beyond the interface.
+CONFIGS := 1000:2000:300 1000:2013:0 1000:1987:700 997:2000:1100 3000:2000:300
 
-.PHONY: test clean
+.PHONY: test mutants clean
 
 test: $(BUILD)/host_if_tb.vvp
 	@passed=0; failed=0; \
@@ -38,6 +39,9 @@ test: $(BUILD)/host_if_tb.vvp
 $(BUILD)/host_if_tb.vvp: host_if_tb.v $(RTL)
 	@mkdir -p $(BUILD)
 	iverilog -g2005 -Wall -Wno-timescale -o $@ -s host_if_tb host_if_tb.v $(RTL)
+
+mutants:
+	python3 mutants.py
 
 clean:
 	rm -rf $(BUILD)

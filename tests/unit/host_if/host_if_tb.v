@@ -25,7 +25,7 @@ module host_if_tb;
         if (!$value$plusargs("hclk_phase=%d", hclk_phase)) hclk_phase = 300;
         if (!$value$plusargs("seed=%d", seed)) seed = 1;
         if (!$value$plusargs("hreset_length=%d", hreset_length)) hreset_length = 4 * 2000;
-        if (!$value$plusargs("reset_length=%d", reset_length)) reset_length = 16 * 1000;
+        if (!$value$plusargs("reset_length=%d", reset_length)) reset_length = 16 * clk_period;
         clk = 1'b0;
         hclk = 1'b0;
     end
