@@ -1,0 +1,118 @@
+// -----------------------------------------------------------------------------
+// slice_histogram.v
+// Digit histogram with in-place prefix scan
+// -----------------------------------------------------------------------------
+
+module slice_histogram (
+    input  wire         clk,
+    input  wire         rst_n,
+    input  wire         test_enable,
+
+    // digits to count
+    input  wire [1:0]   in_valid,
+    input  wire [5:0]   in_digit0,
+    input  wire [5:0]   in_digit1,
+
+    // prefix
+    input  wire         scan_start,
+    output reg          load,
+    output wire [639:0] prefix
+);
+
+    // Input register
+    reg [1:0] count_valid;
+    reg [5:0] count_digit0;
+    reg [5:0] count_digit1;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            count_valid <= 2'b00;
+        end else begin
+            count_valid <= in_valid;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (in_valid != 2'b00) begin
+            count_digit0 <= in_digit0;
+            count_digit1 <= in_digit1;
+        end
+    end
+
+    // Scan steps: distance 1, 2, 4, 8, 16, 32, then the pointer load
+    reg       scanning;
+    reg [2:0] step;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            scanning <= 1'b0;
+            step <= 3'd0;
+            load <= 1'b0;
+        end else begin
+            load <= scanning & (step == 3'd5);
+            if (scan_start) begin
+                scanning <= 1'b1;
+                step <= 3'd0;
+            end else if (scanning) begin
+                if (step == 3'd5) begin
+                    scanning <= 1'b0;
+                end
+                step <= step + 3'd1;
+            end
+        end
+    end
+
+    // Counters, modulo 1024: a full bucket wraps to 0, and the buckets after
+    // it are empty, so their wrapped start is never used.
+    wire       counter_clk;
+    wire [5:0] distance = scanning ? (6'd1 << step) : 6'd0;
+    reg  [9:0] counter [0:63];
+
+    clock_gate u_counter_gate (
+        .clk         (clk),
+        .enable      ((count_valid != 2'b00) | scanning | load | ~rst_n),
+        .test_enable (test_enable),
+        .gated_clk   (counter_clk)
+    );
+
+    genvar b;
+    generate
+        for (b = 0; b < 64; b = b + 1) begin : g_counter
+            wire       hit0 = count_valid[0] & (count_digit0 == b);
+            wire       hit1 = count_valid[1] & (count_digit1 == b);
+            wire [9:0] increment = {8'd0, hit0 & hit1, hit0 ^ hit1};
+            wire [9:0] partner;
+
+            if (b == 0) begin : g_first
+                assign partner = 10'd0;
+            end else begin : g_rest
+                wire [9:0] by1  = (b >= 1)  ? counter[(b >= 1)  ? b - 1  : 0] : 10'd0;
+                wire [9:0] by2  = (b >= 2)  ? counter[(b >= 2)  ? b - 2  : 0] : 10'd0;
+                wire [9:0] by4  = (b >= 4)  ? counter[(b >= 4)  ? b - 4  : 0] : 10'd0;
+                wire [9:0] by8  = (b >= 8)  ? counter[(b >= 8)  ? b - 8  : 0] : 10'd0;
+                wire [9:0] by16 = (b >= 16) ? counter[(b >= 16) ? b - 16 : 0] : 10'd0;
+                wire [9:0] by32 = (b >= 32) ? counter[(b >= 32) ? b - 32 : 0] : 10'd0;
+
+                assign partner = ({10{distance[0]}} & by1)
+                               | ({10{distance[1]}} & by2)
+                               | ({10{distance[2]}} & by4)
+                               | ({10{distance[3]}} & by8)
+                               | ({10{distance[4]}} & by16)
+                               | ({10{distance[5]}} & by32);
+
+                assign prefix[10*b +: 10] = counter[b - 1];
+            end
+
+            always @(posedge counter_clk) begin
+                if (!rst_n || load) begin
+                    counter[b] <= 10'd0;
+                end else begin
+                    counter[b] <= counter[b] + increment + partner;
+                end
+            end
+        end
+    endgenerate
+
+    assign prefix[9:0] = 10'd0;
+
+endmodule
