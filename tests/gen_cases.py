@@ -27,10 +27,13 @@
 #   <name>.slice_counts.hex   32-bit words: TILES WORDS RECORDS ENTRIES
 #
 # model_cases.txt lists every case with its products, records, entries and tiles.
+# With --check the cases are written to a temporary folder and compared with
+# the committed files, which are left as they are.
 
 import pathlib
 import random
 import sys
+import tempfile
 
 ROOT = pathlib.Path(__file__).resolve().parents[1]
 sys.path.insert(0, str(ROOT))
@@ -671,5 +674,26 @@ def main():
     print("bank conflicts per pass, paired entries: %s" % " ".join("%.2f" % f for f in paired))
 
 
+def check():
+    global CASES
+    committed = CASES
+    with tempfile.TemporaryDirectory() as folder:
+        CASES = pathlib.Path(folder)
+        main()
+        names = sorted(path.name for path in CASES.iterdir())
+        passed = 0
+        failed = 0
+        for name in names:
+            if (committed / name).exists() and (committed / name).read_bytes() == (CASES / name).read_bytes():
+                passed += 1
+            else:
+                failed += 1
+                print("differs from the generator: tests/cases/%s" % name)
+    print("%d passed, %d failed" % (passed, failed))
+    return 1 if failed else 0
+
+
 if __name__ == "__main__":
+    if "--check" in sys.argv[1:]:
+        sys.exit(check())
     main()
