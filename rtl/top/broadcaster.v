@@ -65,13 +65,15 @@ module broadcaster (
     wire [8:0]  element_k     = element_data[40:32];
     wire [31:0] element_value = element_data[31:0];
 
-    // Elements from intake to the row head, the head and queue hold all
+    // An element is counted from intake until its row leaves the head, five
+    // cycles, and the read that brings it is not yet counted. Six in flight
+    // keep one row per cycle, and the head and the five-entry queue hold them.
     reg  [2:0]  lookahead;
     wire [2:0]  lookahead_held = lookahead + {2'd0, element_valid};
     wire        lookup_start   = element_valid & element_used;
     wire        drop           = element_valid & ~element_used;
 
-    assign element_allow = (lookahead_held < 3'd5);
+    assign element_allow = (lookahead_held < 3'd6);
 
     // -------------------------------------------------------------------------
     // Pointer lookup
@@ -135,9 +137,9 @@ module broadcaster (
     // Row queue and head
     // -------------------------------------------------------------------------
 
-    reg  [65:0] queue [0:3];
-    reg  [1:0]  queue_write;
-    reg  [1:0]  queue_read;
+    reg  [65:0] queue [0:4];
+    reg  [2:0]  queue_write;
+    reg  [2:0]  queue_read;
     reg  [2:0]  queue_count;
 
     reg         head_valid;
@@ -165,16 +167,16 @@ module broadcaster (
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            queue_write <= 2'd0;
-            queue_read  <= 2'd0;
+            queue_write <= 3'd0;
+            queue_read  <= 3'd0;
             queue_count <= 3'd0;
             head_valid  <= 1'b0;
         end else begin
             if (queue_push) begin
-                queue_write <= queue_write + 2'd1;
+                queue_write <= (queue_write == 3'd4) ? 3'd0 : queue_write + 3'd1;
             end
             if (from_queue) begin
-                queue_read <= queue_read + 2'd1;
+                queue_read <= (queue_read == 3'd4) ? 3'd0 : queue_read + 3'd1;
             end
             queue_count <= queue_count + {2'd0, queue_push} - {2'd0, from_queue};
             if (head_open) begin
@@ -256,7 +258,7 @@ module broadcaster (
     wire        close_ok   = ~row_end | next_row | stream_done;
 
     assign word_entries = pair ? 2'd2 : 2'd1;
-    assign row_end      = pair ? (remaining == 11'd2) : 1'b1;
+    assign row_end      = (remaining == {9'd0, word_entries});
     assign issue        = head_valid & close_ok & target_ok & credit_ok;
 
     wire        last       = tile_full | (row_end & ~next_row);
