@@ -605,6 +605,16 @@ module spgemm_slice_tb;
                 credit_delay  = 1;
                 plan_tiles(0, case_tiles, 0);
             end
+            "pulse": begin
+                load_case("from_random_1");
+                ready_mode    = READY_PULSE;
+                receiver_room = 3;
+                drain_percent = 60;
+                credit_delay  = 2;
+                gap_percent   = 30;
+                gap_max       = 2;
+                plan_tiles(0, case_tiles, 60);
+            end
             "throughput": begin
                 load_case("from_random_1");
                 measure_period = 1'b1;
