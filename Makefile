@@ -1,0 +1,226 @@
+# ------------------------------------------------------------------------------
+# Makefile
+# Implementation flow of the slice and the top
+# ------------------------------------------------------------------------------
+
+PROJECT   := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 4
+OPENROAD  ?= openroad
+YOSYS     ?= yosys
+SIGNOFF   ?= signoff
+
+BUILD ?= build
+SLICE := $(BUILD)/spgemm_slice
+TOP   := $(BUILD)/spgemm
+
+.PHONY: all synth floorplan place views early ci ci-slice check-floorplan \
+        slice-synth slice-floorplan slice-place slice-views slice-early \
+        top-synth top-floorplan top-place top-early clean-slice clean-top FORCE
+
+all: place
+
+# ------------------------------------------------------------------------------
+# Sources
+# ------------------------------------------------------------------------------
+
+SLICE_RTL ?= rtl/slice
+TOP_RTL   ?= rtl/top
+
+COMMON_RTL     ?= rtl/common
+COMMON_VERILOG := $(sort $(abspath $(wildcard $(COMMON_RTL)/*.v)))
+SLICE_VERILOG  := $(sort $(abspath $(wildcard $(SLICE_RTL)/*.v))) $(COMMON_VERILOG)
+TOP_VERILOG    := $(sort $(abspath $(wildcard $(TOP_RTL)/*.v))) $(COMMON_VERILOG)
+
+SLICE_SDC := $(wildcard constraints/spgemm_slice*.sdc)
+TOP_SDC   := $(filter-out constraints/spgemm_slice%,$(wildcard constraints/spgemm*.sdc))
+
+# ------------------------------------------------------------------------------
+# Synthesis settings
+# ------------------------------------------------------------------------------
+
+# RVT comes first, so flops and clock buffers are RVT. DFFHQx4 has no scan
+# twin, so it is barred and flops map to DFFHQN.
+FLOW_VT         ?= RVT LVT
+FLOW_SYNTH_ARGS ?=
+DONT_USE        := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+VERILOG_PARAMS  ?=
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+    FLOW_HOME=$(FLOW_HOME) \
+    OPENROAD_EXE=$(shell command -v $(OPENROAD)) \
+    YOSYS_EXE=$(shell command -v $(YOSYS)) \
+    NUM_CORES=$(NUM_CORES) \
+    PROJECT=$(PROJECT) \
+    "DONT_USE_CELLS=$(DONT_USE)" \
+    "FLOW_VT=$(FLOW_VT)" \
+    "FLOW_SYNTH_ARGS=$(FLOW_SYNTH_ARGS)" \
+    "VERILOG_TOP_PARAMS=$(VERILOG_PARAMS)"
+
+# ------------------------------------------------------------------------------
+# Stage runner
+# ------------------------------------------------------------------------------
+
+# A stage reruns only when the hash of its inputs changes. The hash file is
+# rewritten only then, so its time stamp follows the content.
+define hash
+	@mkdir -p $(dir $@)
+	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# openroad stage: level, script, input, output, extra settings
+define stage
+	@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
+	FLOW_LEVEL=$(1) FLOW_IN=$(3) FLOW_OUT=$(4) FLOW_VT="$(FLOW_VT)" $(5) \
+	FLOW_REPORTS=$(BUILD)/$(1)/reports FLOW_DONT_USE="$(DONT_USE)" \
+	$(OPENROAD) -no_init -exit -threads $(NUM_CORES) $(2) \
+	    > $(BUILD)/$(1)/logs/$(notdir $(basename $(4))).log 2>&1 \
+	    || { tail -30 $(BUILD)/$(1)/logs/$(notdir $(basename $(4))).log; exit 1; }
+	@grep -h "^flow:" $(BUILD)/$(1)/logs/$(notdir $(basename $(4))).log || true
+endef
+
+COMMON_TCL := flow/common.tcl
+
+# ------------------------------------------------------------------------------
+# Slice
+# ------------------------------------------------------------------------------
+
+slice-synth:     $(SLICE)/1_synth.odb
+slice-floorplan: $(SLICE)/2_4_scan.odb
+slice-place:     $(SLICE)/3_place.odb
+slice-views:     $(SLICE)/spgemm_slice.lef $(SLICE)/spgemm_slice_ss.lib $(SLICE)/spgemm_slice_ff.lib
+
+$(SLICE)/1_synth.hash: $(SLICE_VERILOG) flow/spgemm_slice/config.mk $(SLICE_SDC) FORCE
+	$(call hash,$(filter-out FORCE,$^),$(FLOW_VT) $(FLOW_SYNTH_ARGS) $(DONT_USE) $(VERILOG_PARAMS))
+
+$(SLICE)/1_synth.odb: $(SLICE)/1_synth.hash
+	rm -rf $(SLICE)/orfs
+	$(ORFS) DESIGN_CONFIG=$(PROJECT)/flow/spgemm_slice/config.mk WORK_HOME=$(PROJECT)/$(SLICE)/orfs \
+	    "SLICE_VERILOG=$(SLICE_VERILOG)" synth > $(SLICE)/synth.log 2>&1 || { tail -30 $(SLICE)/synth.log; exit 1; }
+	cp $(SLICE)/orfs/results/asap7/spgemm_slice/base/1_2_yosys.v $(SLICE)/1_synth.v
+	cp $(SLICE)/orfs/results/asap7/spgemm_slice/base/1_synth.odb $@
+	cp $(SLICE)/orfs/reports/asap7/spgemm_slice/base/synth_stat.txt $(SLICE)/synth_stat.txt
+
+$(SLICE)/2_1_floorplan.hash: $(SLICE)/1_synth.odb flow/spgemm_slice/floorplan.tcl $(COMMON_TCL) $(SLICE_SDC) FORCE
+	$(call hash,$(filter-out FORCE,$^),$(FLOW_VT))
+$(SLICE)/2_1_floorplan.odb: $(SLICE)/2_1_floorplan.hash
+	$(call stage,spgemm_slice,flow/spgemm_slice/floorplan.tcl,$(SLICE)/1_synth.odb,$@)
+
+$(SLICE)/2_2_pins.hash: $(SLICE)/2_1_floorplan.odb flow/spgemm_slice/pins.tcl $(COMMON_TCL) FORCE
+	$(call hash,$(filter-out FORCE,$^),)
+$(SLICE)/2_2_pins.odb: $(SLICE)/2_2_pins.hash
+	$(call stage,spgemm_slice,flow/spgemm_slice/pins.tcl,$(SLICE)/2_1_floorplan.odb,$@)
+
+$(SLICE)/2_3_power.hash: $(SLICE)/2_2_pins.odb flow/spgemm_slice/power.tcl $(COMMON_TCL) FORCE
+	$(call hash,$(filter-out FORCE,$^),)
+$(SLICE)/2_3_power.odb: $(SLICE)/2_3_power.hash
+	$(call stage,spgemm_slice,flow/spgemm_slice/power.tcl,$(SLICE)/2_2_pins.odb,$@)
+
+$(SLICE)/2_4_scan.hash: $(SLICE)/2_3_power.odb flow/scan.tcl $(COMMON_TCL) FORCE
+	$(call hash,$(filter-out FORCE,$^),)
+$(SLICE)/2_4_scan.odb: $(SLICE)/2_4_scan.hash
+	$(call stage,spgemm_slice,flow/scan.tcl,$(SLICE)/2_3_power.odb,$@)
+
+$(SLICE)/3_place.hash: $(SLICE)/2_4_scan.odb flow/place.tcl $(COMMON_TCL) $(SLICE_SDC) FORCE
+	$(call hash,$(filter-out FORCE,$^),$(FLOW_VT))
+$(SLICE)/3_place.odb: $(SLICE)/3_place.hash
+	$(call stage,spgemm_slice,flow/place.tcl,$(SLICE)/2_4_scan.odb,$@)
+
+# Abstract and one timing view a corner, each in its own session
+$(SLICE)/views.hash: $(SLICE)/3_place.odb flow/views.tcl $(COMMON_TCL) $(SLICE_SDC) FORCE
+	$(call hash,$(filter-out FORCE,$^),$(FLOW_VT))
+$(SLICE)/spgemm_slice.lef: $(SLICE)/views.hash
+	$(call stage,spgemm_slice,flow/views.tcl,$(SLICE)/3_place.odb,$@)
+$(SLICE)/spgemm_slice_ss.lib: $(SLICE)/views.hash
+	$(call stage,spgemm_slice,flow/views.tcl,$(SLICE)/3_place.odb,$@,FLOW_CORNER=WC)
+$(SLICE)/spgemm_slice_ff.lib: $(SLICE)/views.hash
+	$(call stage,spgemm_slice,flow/views.tcl,$(SLICE)/3_place.odb,$@,FLOW_CORNER=BC)
+
+clean-slice:
+	rm -rf $(SLICE)
+
+# ------------------------------------------------------------------------------
+# Top
+# ------------------------------------------------------------------------------
+
+top-synth:     $(TOP)/1_synth.odb
+top-floorplan: $(TOP)/2_4_scan.odb
+top-place:     $(TOP)/3_place.odb
+
+SLICE_VIEWS := $(SLICE)/spgemm_slice.lef $(SLICE)/spgemm_slice_ss.lib $(SLICE)/spgemm_slice_ff.lib
+
+$(TOP)/1_synth.hash: $(TOP_VERILOG) flow/spgemm/config.mk $(TOP_SDC) $(SLICE)/spgemm_slice.lef $(SLICE)/spgemm_slice_ss.lib FORCE
+	$(call hash,$(filter-out FORCE,$^),$(FLOW_VT) $(FLOW_SYNTH_ARGS) $(DONT_USE))
+
+$(TOP)/1_synth.odb: $(TOP)/1_synth.hash | $(SLICE_VIEWS)
+	rm -rf $(TOP)/orfs
+	$(ORFS) DESIGN_CONFIG=$(PROJECT)/flow/spgemm/config.mk WORK_HOME=$(PROJECT)/$(TOP)/orfs \
+	    "TOP_VERILOG=$(TOP_VERILOG)" SLICE_LEF=$(PROJECT)/$(SLICE)/spgemm_slice.lef \
+	    SLICE_SLOW_LIB=$(PROJECT)/$(SLICE)/spgemm_slice_ss.lib synth > $(TOP)/synth.log 2>&1 || { tail -30 $(TOP)/synth.log; exit 1; }
+	cp $(TOP)/orfs/results/asap7/spgemm/base/1_2_yosys.v $(TOP)/1_synth.v
+	cp $(TOP)/orfs/results/asap7/spgemm/base/1_synth.odb $@
+	cp $(TOP)/orfs/reports/asap7/spgemm/base/synth_stat.txt $(TOP)/synth_stat.txt
+
+$(TOP)/2_1_floorplan.hash: $(TOP)/1_synth.odb $(SLICE_VIEWS) flow/spgemm/floorplan.tcl $(COMMON_TCL) $(TOP_SDC) FORCE
+	$(call hash,$(filter-out FORCE,$^),$(FLOW_VT))
+$(TOP)/2_1_floorplan.odb: $(TOP)/2_1_floorplan.hash
+	$(call stage,spgemm,flow/spgemm/floorplan.tcl,$(TOP)/1_synth.odb,$@)
+
+$(TOP)/2_2_pins.hash: $(TOP)/2_1_floorplan.odb flow/spgemm/pins.tcl $(COMMON_TCL) FORCE
+	$(call hash,$(filter-out FORCE,$^),)
+$(TOP)/2_2_pins.odb: $(TOP)/2_2_pins.hash
+	$(call stage,spgemm,flow/spgemm/pins.tcl,$(TOP)/2_1_floorplan.odb,$@)
+
+$(TOP)/2_3_power.hash: $(TOP)/2_2_pins.odb flow/spgemm/power.tcl $(COMMON_TCL) FORCE
+	$(call hash,$(filter-out FORCE,$^),)
+$(TOP)/2_3_power.odb: $(TOP)/2_3_power.hash
+	$(call stage,spgemm,flow/spgemm/power.tcl,$(TOP)/2_2_pins.odb,$@)
+
+$(TOP)/2_4_scan.hash: $(TOP)/2_3_power.odb flow/scan.tcl $(COMMON_TCL) FORCE
+	$(call hash,$(filter-out FORCE,$^),)
+$(TOP)/2_4_scan.odb: $(TOP)/2_4_scan.hash
+	$(call stage,spgemm,flow/scan.tcl,$(TOP)/2_3_power.odb,$@)
+
+$(TOP)/3_place.hash: $(TOP)/2_4_scan.odb flow/place.tcl $(COMMON_TCL) $(TOP_SDC) FORCE
+	$(call hash,$(filter-out FORCE,$^),$(FLOW_VT))
+$(TOP)/3_place.odb: $(TOP)/3_place.hash
+	$(call stage,spgemm,flow/place.tcl,$(TOP)/2_4_scan.odb,$@)
+
+clean-top:
+	rm -rf $(TOP)
+
+# ------------------------------------------------------------------------------
+# Both levels
+# ------------------------------------------------------------------------------
+
+synth:     slice-synth top-synth
+floorplan: slice-floorplan top-floorplan
+place:     slice-place top-place
+views:     slice-views
+
+# ------------------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------------------
+
+slice-early: $(SLICE)/3_place.odb
+	$(SIGNOFF) run signoff/spgemm_slice.toml --early $(SLICE)/3_place.odb
+
+top-early: $(TOP)/1_synth.odb
+	$(SIGNOFF) run signoff/spgemm.toml --early $(TOP)/1_synth.v
+
+early: slice-early top-early
+
+# Constraint and macro checks of the placed slice
+$(SLICE)/reports/ci.ok: $(SLICE)/3_place.odb flow/check_placed.tcl $(COMMON_TCL)
+	$(call stage,spgemm_slice,flow/check_placed.tcl,$(SLICE)/3_place.odb,$@)
+
+check-floorplan: $(SLICE)/3_place.odb
+	FLOW_VT="$(FLOW_VT)" $(OPENROAD) -no_init -exit -threads $(NUM_CORES) \
+	    scripts/check_floorplan.tcl -- $(SLICE)/3_place.odb
+
+ci-slice: $(SLICE)/reports/ci.ok check-floorplan slice-early
+
+ci: ci-slice
+
+FORCE:

@@ -1,0 +1,133 @@
+# ------------------------------------------------------------------------------
+# common.tcl
+# Libraries, constraints and layer settings of every stage
+# ------------------------------------------------------------------------------
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+set level    $::env(FLOW_LEVEL)
+set reports  $::env(FLOW_REPORTS)
+
+source $platform/liberty_suppressions.tcl
+
+# ------------------------------------------------------------------------------
+# Level settings
+# ------------------------------------------------------------------------------
+
+array set level_settings {
+    spgemm_slice,signal_layers {M2 M6}
+    spgemm_slice,clock_layers  {M4 M6}
+    spgemm_slice,macros        {fakeram_256x64}
+    spgemm,signal_layers       {M2 M7}
+    spgemm,clock_layers        {M4 M7}
+    spgemm,macros              {fakeram_256x64 fakeram7_256x32}
+}
+
+proc setting {name} {
+    global level level_settings
+    return $level_settings($level,$name)
+}
+
+# ------------------------------------------------------------------------------
+# Libraries
+# ------------------------------------------------------------------------------
+
+# Standard cells of every Vt in use, the SRAMs and, at the top, the slice view.
+# WC is SS at 0.63 V and 100 C, BC is FF.
+proc library_files {corner} {
+    global platform level
+    set process [dict get {WC SS BC FF} $corner]
+    set files {}
+    foreach vt $::env(FLOW_VT) {
+        set tag [string map {VT ""} $vt]
+        foreach group {AO INVBUF OA SIMPLE} {
+            lappend files {*}[glob $platform/lib/NLDM/asap7sc7p5t_${group}_${tag}VT_${process}_nldm_*.lib.gz]
+        }
+        lappend files {*}[glob $platform/lib/NLDM/asap7sc7p5t_SEQ_${tag}VT_${process}_nldm_*.lib]
+    }
+    foreach macro [setting macros] {
+        lappend files $platform/lib/NLDM/$macro.lib
+    }
+    if {$level eq "spgemm"} {
+        lappend files build/spgemm_slice/spgemm_slice_[dict get {WC ss BC ff} $corner].lib
+    }
+    return $files
+}
+
+proc read_libraries {{corner WC}} {
+    foreach file [library_files $corner] {
+        read_liberty $file
+    }
+}
+
+# ------------------------------------------------------------------------------
+# Design loading
+# ------------------------------------------------------------------------------
+
+proc flow_sdc {} {
+    global level
+    return constraints/${level}_flow.sdc
+}
+
+proc set_parasitic_estimates {} {
+    global platform
+    source $platform/setRC.tcl
+    # The clock tree runs on M5, which has far less resistance than the
+    # platform's averaged clock wire.
+    set_wire_rc -clock -layer M5
+    set_routing_layers -signal [join [setting signal_layers] -] -clock [join [setting clock_layers] -]
+}
+
+proc load_stage {{corner WC}} {
+    read_libraries $corner
+    read_db $::env(FLOW_IN)
+    read_sdc [flow_sdc]
+    set_dont_use $::env(FLOW_DONT_USE)
+    if {[[block] getRows] ne ""} {
+        set_parasitic_estimates
+    }
+}
+
+proc connect_supplies {} {
+    add_global_connection -net VDD -pin_pattern {^VDD$} -power
+    add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+    global_connect
+}
+
+proc save_stage {} {
+    write_db $::env(FLOW_OUT)
+}
+
+# A figure for the run record, in one line the Makefile prints
+proc record {name value} {
+    puts "flow: $name $value"
+}
+
+# ------------------------------------------------------------------------------
+# Object queries
+# ------------------------------------------------------------------------------
+
+proc block {} {
+    return [ord::get_db_block]
+}
+
+proc macro_instances {master pattern} {
+    set found {}
+    foreach inst [[block] getInsts] {
+        if {[[$inst getMaster] getName] eq $master && [string match $pattern [$inst getName]]} {
+            lappend found $inst
+        }
+    }
+    return [lsort -command compare_names $found]
+}
+
+proc compare_names {a b} {
+    return [string compare [$a getName] [$b getName]]
+}
+
+proc microns {value} {
+    return [expr {double($value) / [[block] getDbUnitsPerMicron]}]
+}
+
+proc dbu {value} {
+    return [expr {round($value * [[block] getDbUnitsPerMicron])}]
+}

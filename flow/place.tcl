@@ -1,0 +1,80 @@
+# ------------------------------------------------------------------------------
+# place.tcl
+# Global placement, scan stitching, repair and legalization
+# ------------------------------------------------------------------------------
+
+source flow/common.tcl
+source flow/stitch.tcl
+load_stage
+
+# ------------------------------------------------------------------------------
+# Netlist clean-up
+# ------------------------------------------------------------------------------
+
+# Synthesis buffers are sized for no wire at all; repair rebuilds what the
+# placed wires need.
+remove_buffers
+repair_design -pre_placement -buffer_gain 4
+
+# ------------------------------------------------------------------------------
+# Global placement
+# ------------------------------------------------------------------------------
+
+set density [dict get {spgemm_slice 0.62 spgemm 0.60} $level]
+global_placement -density $density -timing_driven -pad_left 1 -pad_right 1
+
+# ------------------------------------------------------------------------------
+# Scan chains
+# ------------------------------------------------------------------------------
+
+# Each slice has four chains. The top keeps its flops looped on themselves
+# until its chains cross the fabric clock through a lockup latch.
+if {$level eq "spgemm_slice"} {
+    set lengths [stitch_chains [scan_flops_in_order 10.0] 4 0]
+    record scan_chains [join $lengths ,]
+}
+buffer_ports -inputs -outputs
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+
+estimate_parasitics -placement
+repair_design -slew_margin 10 -cap_margin 10
+
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 10 -repair_tns 100 -sequence "unbuffer,sizeup,swap,buffer,vt_swap"
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# ------------------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------------------
+
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 10 -fields {fanout cap slew} -digits 1 > $reports/place_setup.rpt
+report_checks -path_delay min -group_path_count 5 -digits 1 > $reports/place_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_electrical.rpt
+report_design_area > $reports/place_area.rpt
+
+set core_area [expr {[microns [[[block] getCoreArea] dx]] * [microns [[[block] getCoreArea] dy]]}]
+set cells 0
+set used_area 0.0
+foreach inst [[block] getInsts] {
+    set master [$inst getMaster]
+    set used_area [expr {$used_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    if {![$master isBlock] && ![string match TAPCELL* [$master getName]]} {
+        incr cells
+    }
+}
+record wns_ps       [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+record tns_ps       [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+record hold_ps      [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+record cells        $cells
+record used_area_um2 [format %.1f $used_area]
+record utilization  [format %.3f [expr {$used_area / $core_area}]]
+
+save_stage
