@@ -178,14 +178,26 @@ module fp32_add (
     );
 
     wire [26:0] normalized = total_s2[26:0] << leading_zeros;
-    wire [8:0]  exact_exponent = {1'b0, exponent_s2} + 9'd1 - {4'd0, leading_zeros};
-    wire        exact_underflow = exact_exponent[8] | (exact_exponent == 9'd0);
+    wire [7:0]  exact_exponent = exponent_s2 + 8'd1 - {3'd0, leading_zeros};
+
+    // The exact result underflows when its leading one lies below bit 27 - e,
+    // which is checked on the sum directly to keep it off the count.
+    wire [27:0] underflow_mask;
+
+    genvar i;
+    generate
+        for (i = 0; i < 28; i = i + 1) begin : g_mask
+            assign underflow_mask[i] = ({2'b00, exponent_s2} + i >= 27);
+        end
+    endgenerate
+
+    wire        exact_underflow = ((total_s2 & underflow_mask) == 28'd0);
 
     wire        rounded_path = (total_s2[27:25] != 3'd0);
     wire        exact_zero = (total_s2 == 28'd0);
     wire        underflow = rounded_path ? underflow_s2[index] : exact_underflow;
     wire        overflow = rounded_path & overflow_s2[index];
-    wire [30:0] magnitude = rounded_path ? {exponent_field_s2[index], rounded_fraction} : {exact_exponent[7:0], normalized[26:4]};
+    wire [30:0] magnitude = rounded_path ? {exponent_field_s2[index], rounded_fraction} : {exact_exponent, normalized[26:4]};
 
     reg [31:0] result;
 
