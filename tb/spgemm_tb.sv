@@ -620,6 +620,8 @@ module spgemm_tb;
             end
             if (!irq) begin
                 fail($sformatf("job %s: no interrupt within %0d cycles", case_name, deadline - start_cycle));
+                $display("BENCH FAIL %0d checks failed", failures);
+                $finish;
             end
         end else begin
             status = 0;
@@ -638,6 +640,8 @@ module spgemm_tb;
             end
             if (status != 32'h2) begin
                 fail($sformatf("job %s: not done within %0d cycles", case_name, deadline - start_cycle));
+                $display("BENCH FAIL %0d checks failed", failures);
+                $finish;
             end
         end
         done_cycle = u_memory.cycle;
@@ -1131,7 +1135,7 @@ module spgemm_tb;
                 end
                 slot++;
                 products++;
-                if (slot == 1024 || (i == build_count - 1 && e == build_pointer[build_a_k[i] + 1] - 1)) begin
+                if (slot == 1024) begin
                     foreach (sums[key]) begin
                         case_entries++;
                         case_expect[case_entries] = {1'b1, 7'(tile), 24'(key), fp32_of(sums[key])};
@@ -1143,7 +1147,7 @@ module spgemm_tb;
             end
         end
 
-        // a tile still open when the stream ends on a dropped element
+        // last tile, closed by the end of the stream
         if (slot != 0) begin
             foreach (sums[key]) begin
                 case_entries++;
@@ -1472,7 +1476,7 @@ module spgemm_tb;
         for (int point = 0; point < 10; point++) begin
             on_write = point >= 5;
             offset   = on_write ? 3 * (point - 5) : point;
-            length   = (point % 5 == 0) ? 40 : 16;
+            length   = (point % 5 == 0) ? 60 : 16;
             if (on_write) begin
                 memory_profile("ideal");
                 build_job(BUILD_RANDOM, 2500, "built_core_reset");
@@ -1499,7 +1503,9 @@ module spgemm_tb;
                 access_error(1'b1, B_ADDR, 3'd2, 32'h0000_0100, "core register in core reset");
                 reg_check(IRQ_ENABLE, 32'h2, "hclk register in core reset");
             end
-            #(asserted + clk_period * length - $realtime);
+            if ($realtime < asserted + clk_period * length) begin
+                #(asserted + clk_period * length - $realtime);
+            end
             rst_n = 1'b1;
             released = $realtime;
 
