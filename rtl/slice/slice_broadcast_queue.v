@@ -14,27 +14,40 @@ module slice_broadcast_queue #(
     input  wire [WIDTH-1:0] in_word,
 
     input  wire             pop,
-    output wire             head_valid,
-    output wire [WIDTH-1:0] head_word,
+    output reg              head_valid,
+    output reg  [WIDTH-1:0] head_word,
 
     output reg              credit
 );
 
-    reg  [2:0]         write_pointer;
-    reg  [2:0]         read_pointer;
-    reg  [3:0]         count;
-    wire [8*WIDTH-1:0] storage;
+    // The head register is the eighth entry, so formation reads every word
+    // field straight from a register.
+    localparam BACK = 7;
 
-    // Entry storage, written straight from the port
+    reg  [2:0]            write_pointer;
+    reg  [2:0]            read_pointer;
+    reg  [2:0]            count;
+    wire [BACK*WIDTH-1:0] storage;
+
+    wire head_free = ~head_valid | pop;
+    wire back_empty = (count == 3'd0);
+    wire to_head = in_valid & head_free & back_empty;
+    wire to_back = in_valid & ~to_head;
+    wire refill = head_free & ~back_empty;
+
+    wire [2:0] write_next = (write_pointer == BACK - 1) ? 3'd0 : write_pointer + 3'd1;
+    wire [2:0] read_next = (read_pointer == BACK - 1) ? 3'd0 : read_pointer + 3'd1;
+
+    // Back entries, written straight from the port
     genvar e;
     generate
-        for (e = 0; e < 8; e = e + 1) begin : g_entry
+        for (e = 0; e < BACK; e = e + 1) begin : g_entry
             wire             entry_clk;
             reg  [WIDTH-1:0] entry;
 
             clock_gate u_gate (
                 .clk         (clk),
-                .enable      (in_valid & (write_pointer == e)),
+                .enable      (to_back & (write_pointer == e)),
                 .test_enable (test_enable),
                 .gated_clk   (entry_clk)
             );
@@ -47,26 +60,39 @@ module slice_broadcast_queue #(
         end
     endgenerate
 
+    // Head register
+    wire head_clk;
+
+    clock_gate u_head_gate (
+        .clk         (clk),
+        .enable      (to_head | refill),
+        .test_enable (test_enable),
+        .gated_clk   (head_clk)
+    );
+
+    always @(posedge head_clk) begin
+        head_word <= refill ? storage[read_pointer*WIDTH +: WIDTH] : in_word;
+    end
+
     // Pointers and count
     always @(posedge clk) begin
         if (!rst_n) begin
+            head_valid <= 1'b0;
             write_pointer <= 3'd0;
             read_pointer <= 3'd0;
-            count <= 4'd0;
+            count <= 3'd0;
             credit <= 1'b0;
         end else begin
-            if (in_valid) begin
-                write_pointer <= write_pointer + 3'd1;
+            head_valid <= ~head_free | to_head | refill;
+            if (to_back) begin
+                write_pointer <= write_next;
             end
-            if (pop) begin
-                read_pointer <= read_pointer + 3'd1;
+            if (refill) begin
+                read_pointer <= read_next;
             end
-            count <= count + {3'd0, in_valid} - {3'd0, pop};
+            count <= count + {2'd0, to_back} - {2'd0, refill};
             credit <= pop;
         end
     end
-
-    assign head_valid = (count != 4'd0);
-    assign head_word = storage[read_pointer*WIDTH +: WIDTH];
 
 endmodule

@@ -81,6 +81,8 @@ module slice_histogram (
             wire       hit0 = count_valid[0] & (count_digit0 == b);
             wire       hit1 = count_valid[1] & (count_digit1 == b);
             wire [9:0] increment = {8'd0, hit0 & hit1, hit0 ^ hit1};
+
+            // Counting and scanning never overlap, so one adder serves both
             wire [9:0] partner;
 
             if (b == 0) begin : g_first
@@ -107,7 +109,7 @@ module slice_histogram (
                 if (!rst_n || load) begin
                     counter[b] <= 10'd0;
                 end else begin
-                    counter[b] <= counter[b] + increment + partner;
+                    counter[b] <= counter[b] + (increment | partner);
                 end
             end
         end

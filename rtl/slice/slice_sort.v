@@ -79,7 +79,7 @@ module slice_sort #(
                 if (pointer_load) begin
                     pointer[b] <= pointer_start[10*b +: 10];
                 end else begin
-                    pointer[b] <= pointer[b] + {9'd0, hit0} + {9'd0, hit1};
+                    pointer[b] <= pointer[b] + {8'd0, hit0 & hit1, hit0 ^ hit1};
                 end
             end
         end
