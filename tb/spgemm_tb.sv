@@ -196,6 +196,7 @@ module spgemm_tb;
     int          sequence_length;
     bit          sequence_aborted;
     bit          sequence_running = 1'b0;
+    bit          trace_ahb        = 1'b0;
     realtime     sequence_start;
     realtime     sequence_end;
 
@@ -271,6 +272,14 @@ module spgemm_tb;
         end
         sequence_end     = $realtime;
         sequence_running = 1'b0;
+        if (trace_ahb) begin
+            for (int i = 0; i < sequence_length; i++) begin
+                note($sformatf("AHB %s %02h %08h %s, %0d waits, from %t%s", sequence_write[i] ? "write" : "read ",
+                               sequence_address[i][7:0], sequence_write[i] ? sequence_wdata[i] : sequence_rdata[i],
+                               sequence_error[i] ? "ERROR" : "OKAY ", sequence_waits[i], sequence_start,
+                               sequence_aborted ? ", cut by hresetn" : ""));
+            end
+        end
 
         // idle and busy transfers take no wait state
         if (!sequence_aborted) begin
@@ -378,6 +387,9 @@ module spgemm_tb;
     // at a random point of the period.
     task automatic core_reset_pulse(input int cycles);
         #(clk_fraction());
+        if (trace_ahb) begin
+            note($sformatf("rst_n low for %0d cycles", cycles));
+        end
         rst_n = 1'b0;
         u_memory.close_job();
         #(clk_period * cycles);
@@ -386,6 +398,9 @@ module spgemm_tb;
 
     task automatic fabric_reset_pulse(input int cycles);
         #(clk_fraction());
+        if (trace_ahb) begin
+            note($sformatf("hresetn low for %0d cycles", cycles));
+        end
         hresetn = 1'b0;
         ahb_sel   = 1'b0;
         ahb_trans = IDLE;
@@ -395,6 +410,9 @@ module spgemm_tb;
 
     task automatic both_reset_pulse(input real fabric_delay);
         #(clk_fraction());
+        if (trace_ahb) begin
+            note($sformatf("rst_n low for 16 cycles, hresetn low %0.3f ns later for 4 hclk cycles", fabric_delay));
+        end
         fork
             begin
                 rst_n = 1'b0;
@@ -612,14 +630,18 @@ module spgemm_tb;
         logic [31:0] count;
         logic [31:0] previous_count;
         longint deadline;
-        deadline = u_memory.cycle + 40000 + 8 * longint'(case_counts[5]);
+        deadline = u_memory.cycle + 20000 + 4 * longint'(case_counts[5]);
         previous_count = 0;
         if (use_irq) begin
             while (!irq && u_memory.cycle < deadline) begin
                 @(posedge hclk);
             end
             if (!irq) begin
-                fail($sformatf("job %s: no interrupt within %0d cycles", case_name, deadline - start_cycle));
+                reg_read(STATUS, status);
+                reg_read(IRQ_ENABLE, count);
+                fail($sformatf("job %s: no interrupt within %0d cycles, STATUS %08h IRQ_ENABLE %08h",
+                               case_name, deadline - start_cycle, status, count));
+                u_memory.report();
                 $display("BENCH FAIL %0d checks failed", failures);
                 $finish;
             end
@@ -640,6 +662,7 @@ module spgemm_tb;
             end
             if (status != 32'h2) begin
                 fail($sformatf("job %s: not done within %0d cycles", case_name, deadline - start_cycle));
+                u_memory.report();
                 $display("BENCH FAIL %0d checks failed", failures);
                 $finish;
             end
@@ -1840,7 +1863,8 @@ module spgemm_tb;
         if (!$value$plusargs("period_ns=%f", clk_period)) begin
             clk_period = 1.0;
         end
-        watchdog_ns = 3.0e6;
+        trace_ahb = $test$plusargs("trace_ahb");
+        watchdog_ns = 4.0e5;
         void'($value$plusargs("watchdog_ns=%f", watchdog_ns));
         $timeformat(-9, 3, " ns", 10);
         random_seed(seed);

@@ -220,6 +220,21 @@ module spgemm_tb_memory (
         return count;
     endfunction
 
+    // State at the ports, printed when a job does not end
+    function automatic void report();
+        string text;
+        $display("           cycle %0d: %0d read requests, %0d read beats sent, %0d write requests, %0d write beats",
+                 cycle, read_requests, read_beats_sent, write_requests, write_beats_received);
+        $display("           request store %0d, write store %0d, write beats announced %0d, pins: rd_ready %0b req_ready %0b wr_ready %0b",
+                 request_queue.size(), write_occupancy, write_expected.size(), mem_rd_ready, mem_req_ready, mem_wr_ready);
+        text = "";
+        foreach (reads[i]) begin
+            text = {text, $sformatf(" %02h@%0h+%0d due %0d", reads[i].tag, reads[i].address, reads[i].remaining, reads[i].due)};
+        end
+        $display("           reads owed:%s", text);
+        $display("           A read up to %0h of %0h to %0h, C written up to %0h", a_next, a_address, a_address + a_beats, c_next);
+    endfunction
+
     function automatic void queue_stale(input logic [7:0] tag);
         stale_queue.push_back(tag);
     endfunction
