@@ -747,7 +747,10 @@ module spgemm_tb;
 
         for (int b = 0; b < beats; b++) begin
             if (u_memory.log_address[b] != int'(case_regs[8]) + b) begin
-                fail($sformatf("job %s: C beat %0d written at %0h", case_name, b, u_memory.log_address[b]));
+                if (bad < 10) begin
+                    fail($sformatf("job %s: C beat %0d written at %0h", case_name, b, u_memory.log_address[b]));
+                end
+                bad++;
             end
             for (int j = 0; j < 4; j++) begin
                 item = u_memory.log_data[b][64 * j +: 64];
@@ -1461,7 +1464,8 @@ module spgemm_tb;
         power_up(20, 6);
         memory_profile("stream");
         run_built(BUILD_PANEL, 2500, "built_panel", 1'b1);
-        note($sformatf("panel job: first request to last read beat in %0d cycles", u_memory.read_beats_sent));
+        note($sformatf("panel of 1022 entries and 512 pointers loaded %0d cycles after the first request",
+                       u_memory.last_panel_cycle - u_memory.first_request_cycle));
         u_memory.latency_high = 40;
         u_memory.interleave   = 1'b1;
         run_built(BUILD_PANEL, 1100, "built_panel_interleaved", 1'b0);
@@ -1586,8 +1590,8 @@ module spgemm_tb;
         reg_check(STALE_TAGS, 32'h0, what);
     endtask
 
-    // Fabric reset during a core register read and during C writes; the job
-    // must go on and end as usual
+    // Fabric reset during a core register read and during C writes. The job
+    // must go on and end as usual.
     task automatic test_fabric_reset();
         logic [31:0] data;
         logic [31:0] status;

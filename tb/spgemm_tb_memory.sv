@@ -81,6 +81,7 @@ module spgemm_tb_memory (
     int     stale_sent;
     longint first_request_cycle;
     longint last_write_cycle;
+    longint last_panel_cycle;
 
     int           log_address [$];
     logic [255:0] log_data    [$];
@@ -176,6 +177,7 @@ module spgemm_tb_memory (
         write_beats_received = 0;
         first_request_cycle  = -1;
         last_write_cycle     = -1;
+        last_panel_cycle     = -1;
         log_address.delete();
         log_data.delete();
         log_cycle.delete();
@@ -457,6 +459,9 @@ module spgemm_tb_memory (
         mem_rd_tag   <= entry.tag;
         mem_rd_data  <= store[int'(entry.address)];
         read_beats_sent++;
+        if (entry.tag < 8'h80) begin
+            last_panel_cycle = cycle;
+        end
         entry.address   = entry.address + 28'd1;
         entry.remaining = entry.remaining - 5'd1;
         if (entry.remaining == 5'd0) begin
