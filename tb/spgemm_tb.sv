@@ -1499,6 +1499,7 @@ module spgemm_tb;
         realtime     asserted;
         realtime     released;
         longint      deadline;
+        string       event_name;
         power_up(20, 6);
         for (int point = 0; point < 10; point++) begin
             on_write = point >= 5;
@@ -1517,8 +1518,8 @@ module spgemm_tb;
             job_start(32'h0);
             wait_memory_event(on_write, 1, "core reset");
             clk_cycles(offset);
-            note($sformatf("core reset %0d cycles long, %0d cycles after the first %s", length, offset,
-                           on_write ? "write request" : "read beat"));
+            event_name = on_write ? "write request" : "read beat";
+            note($sformatf("core reset %0d cycles long, %0d cycles after the first %s", length, offset, event_name));
 
             #(clk_fraction());
             rst_n = 1'b0;
@@ -1568,6 +1569,7 @@ module spgemm_tb;
             end
             clk_cycles(20);
             reg_check(STALE_TAGS, 32'(stale_count), "stale responses counted");
+            note($sformatf("%0d stale responses sent after the reset", stale_count));
             reg_check(IRQ_STATUS, 32'h2, "ERROR for stale responses");
             check_irq(1'b1, "irq for stale responses");
             stale_expected = stale_count;
@@ -1662,6 +1664,8 @@ module spgemm_tb;
         int          span;
         bit          with_core;
         bit          with_fabric;
+        string       operation_name;
+        string       kind_name;
 
         power_up(16, 4);
         check_reset_values("after minimum power-up resets");
@@ -1675,7 +1679,9 @@ module spgemm_tb;
         for (int kind = 0; kind < 3; kind++) begin
             with_fabric = (kind != 1);
             with_core   = (kind != 0);
+            kind_name = (kind == 1) ? "core" : "both";
             for (int operation = 0; operation < 2; operation++) begin
+                operation_name = (operation == 0) ? "write" : "read";
                 for (int offset = 0; offset <= span; offset++) begin
                     reg_write(B_ADDR, OLD_VALUE);
                     fork
@@ -1704,7 +1710,7 @@ module spgemm_tb;
                     if (!with_core) begin
                         if (data != OLD_VALUE && !(operation == 0 && data == NEW_VALUE)) begin
                             fail($sformatf("B_ADDR %08h after fabric reset %0d cycles into a %s (old %08h new %08h)",
-                                           data, offset, operation == 0 ? "write" : "read", OLD_VALUE, NEW_VALUE));
+                                           data, offset, operation_name, OLD_VALUE, NEW_VALUE));
                         end
                     end else begin
                         // A write answered OKAY after the core left reset has
@@ -1713,8 +1719,7 @@ module spgemm_tb;
                         if (data != 32'h0 && !(kind == 1 && operation == 0 && !response_error
                                                && response_end > released && data == NEW_VALUE)) begin
                             fail($sformatf("B_ADDR %08h after %s reset %0d cycles into a %s",
-                                           data, kind == 1 ? "core" : "both", offset,
-                                           operation == 0 ? "write" : "read"));
+                                           data, kind_name, offset, operation_name));
                         end
                     end
                     if (kind == 1 && operation == 1 && !response_error && response_data != OLD_VALUE
