@@ -252,7 +252,7 @@ module spgemm_tb;
                 fail($sformatf("AHB access to %02h hangs, readyout %0b", sequence_address[data_item < 0 ? 0 : data_item],
                                sampled_readyout));
                 $display("BENCH FAIL %0d checks failed", failures);
-                $finish;
+                $finish(0);
             end
             if (sampled_readyout) begin
                 if (data_item >= 0) begin
@@ -643,7 +643,7 @@ module spgemm_tb;
                                case_name, deadline - start_cycle, status, count));
                 u_memory.report();
                 $display("BENCH FAIL %0d checks failed", failures);
-                $finish;
+                $finish(0);
             end
         end else begin
             status = 0;
@@ -664,7 +664,7 @@ module spgemm_tb;
                 fail($sformatf("job %s: not done within %0d cycles", case_name, deadline - start_cycle));
                 u_memory.report();
                 $display("BENCH FAIL %0d checks failed", failures);
-                $finish;
+                $finish(0);
             end
         end
         done_cycle = u_memory.cycle;
@@ -1888,7 +1888,7 @@ module spgemm_tb;
         end else begin
             $display("BENCH FAIL %0d checks failed", failures);
         end
-        $finish;
+        $finish(0);
     end
 
     // clocks
@@ -1915,7 +1915,7 @@ module spgemm_tb;
         #(watchdog_ns);
         fail($sformatf("watchdog: test %s still running after %0.0f ns", test_name, watchdog_ns));
         $display("BENCH FAIL %0d checks failed", failures);
-        $finish;
+        $finish(0);
     end
 
 endmodule
