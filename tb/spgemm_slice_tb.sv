@@ -969,8 +969,6 @@ module spgemm_slice_tb;
         int missing;
         int compress_cycles;
         int compress_limit;
-        int pass_start;
-        int pass_limit;
         int span;
         int span_limit;
         bit [39:0] slot;
