@@ -122,8 +122,7 @@ module compress (
     wire event_open1 = take & open1;
     wire event_allocate = take & (close0 | single_close | head_last);
 
-    // Accumulating adds in flight, newest first. An add whose run has
-    // closed returns into the drain register of its partial sum.
+    // accumulating adds in flight, newest first
     reg [2:0] flight_valid;
     reg [2:0] flight_closed;
     reg [2:0] flight_slot [0:2];
@@ -144,26 +143,28 @@ module compress (
     end
 
     wire       return_live = flight_valid[2] & ~flight_closed[2];
-    wire       return_drain = flight_valid[2] & flight_closed[2];
     wire [2:0] return_slot = flight_slot[2];
+    wire       forward = return_live & ((return_slot & slot_before) != 3'b000);
 
-    // sources of the finishing sums at close
-    wire [2:0] source_forward = {3{event_add}} & slot_before;
-    wire [2:0] source_drain = ({3{flight_valid[0] & ~flight_closed[0]}} & flight_slot[0])
-                            | ({3{flight_valid[1] & ~flight_closed[1]}} & flight_slot[1]);
+    // Adds still in flight when a run closes are written into its snapshot
+    // on their return, one or two cycles later, or forwarded on the third.
+    wire [2:0] fix_second = {3{flight_valid[0] & ~flight_closed[0]}} & flight_slot[0];
+    wire [2:0] fix_first = {3{flight_valid[1] & ~flight_closed[1]}} & flight_slot[1];
+    wire [2:0] fix_forward = {3{event_add}} & slot_before;
 
     // ==========================================================================
     // Word stage: pair adder issue and allocation
     // ==========================================================================
 
-    localparam CONTROL = 21;
+    localparam CONTROL = 24;
 
     wire [CONTROL-1:0] control = {
-        source_drain,
-        source_forward,
+        fix_second,
+        fix_first,
+        fix_forward,
         return_slot,
-        return_drain,
         return_live,
+        forward,
         single_group,
         two_groups,
         event_open1,
@@ -245,11 +246,12 @@ module compress (
     // ==========================================================================
 
     wire [CONTROL+3:0] group_control = control_delay[2];
-    wire [2:0] group_source_drain = group_control[24:22];
-    wire [2:0] group_source_forward = group_control[21:19];
+    wire [2:0] group_fix_second = group_control[27:25];
+    wire [2:0] group_fix_first = group_control[24:22];
+    wire [2:0] group_fix_forward = group_control[21:19];
     wire [2:0] group_return_slot = group_control[18:16];
-    wire       group_return_drain = group_control[15];
-    wire       group_return_live = group_control[14];
+    wire       group_return_live = group_control[15];
+    wire       group_forward = group_control[14];
     wire       group_single = group_control[13];
     wire       group_two = group_control[12];
     wire       group_open1 = group_control[11];
@@ -265,15 +267,11 @@ module compress (
     wire [31:0] accumulate_sum;
 
     reg [31:0] partial [0:2];
-    reg [31:0] drain [0:2];
+    reg [31:0] partial_selected;
 
     // The add of three groups ago returns in this cycle and is forwarded
     // when it belongs to the same partial sum.
-    wire [31:0] partial_selected = ({32{group_slot[0]}} & partial[0])
-                                 | ({32{group_slot[1]}} & partial[1])
-                                 | ({32{group_slot[2]}} & partial[2]);
-    wire        forward = group_return_live & ((group_return_slot & group_slot) != 3'b000);
-    wire [31:0] accumulate_operand = forward ? accumulate_sum : partial_selected;
+    wire [31:0] accumulate_operand = group_forward ? accumulate_sum : partial_selected;
 
     fp32_add u_accumulate_adder (
         .clk (clk),
@@ -284,6 +282,7 @@ module compress (
 
     // partial sums after this cycle, as seen by a run closing now
     wire [31:0] partial_now [0:2];
+    wire [31:0] partial_next [0:2];
 
     genvar k;
     generate
@@ -291,71 +290,72 @@ module compress (
             assign partial_now[k] = (group_write & group_slot[k]) ? group0
                                   : (group_return_live & group_return_slot[k]) ? accumulate_sum
                                   : partial[k];
+            if (k == 0) begin : g_open
+                assign partial_next[k] = group_open1 ? group1 : partial_now[k];
+            end else begin : g_keep
+                assign partial_next[k] = partial_now[k];
+            end
 
             always @(posedge clk) begin
-                if (group_open1 && (k == 0)) begin
-                    partial[k] <= group1;
-                end else begin
-                    partial[k] <= partial_now[k];
-                end
-                if (group_return_drain && group_return_slot[k]) begin
-                    drain[k] <= accumulate_sum;
-                end
+                partial[k] <= partial_next[k];
             end
         end
     endgenerate
+
+    // The partial sum for the next cycle is selected a cycle early to keep
+    // the selection out of the accumulating adder's first stage.
+    wire [2:0] next_slot = control_delay[1][8:6];
+
+    always @(posedge clk) begin
+        partial_selected <= ({32{next_slot[0]}} & partial_next[0])
+                          | ({32{next_slot[1]}} & partial_next[1])
+                          | ({32{next_slot[2]}} & partial_next[2]);
+    end
 
     // ==========================================================================
     // Finishing adders
     // ==========================================================================
 
-    // A closed run waits three cycles for its last accumulating adds.
-    reg [95:0] snapshot [0:2];
-    reg [9:0]  finish_control [0:2];
+    // A closed run waits four cycles in a snapshot, in which the accumulating
+    // adds still in flight at the close return into their partial sums.
+    reg [95:0] snapshot [0:3];
+    reg [14:0] finish_control [0:3];
+
+    wire [2:0]  return_first = finish_control[0][14:12];
+    wire [2:0]  return_second = finish_control[1][11:9];
+    wire [2:0]  return_third = finish_control[2][8:6];
+    wire [95:0] accumulate_copies = {3{accumulate_sum}};
+    wire [95:0] fix_first_mask = {{32{return_first[2]}}, {32{return_first[1]}}, {32{return_first[0]}}};
+    wire [95:0] fix_second_mask = {{32{return_second[2]}}, {32{return_second[1]}}, {32{return_second[0]}}};
+    wire [95:0] fix_third_mask = {{32{return_third[2]}}, {32{return_third[1]}}, {32{return_third[0]}}};
 
     always @(posedge clk) begin
         snapshot[0] <= {partial_now[2], partial_now[1], partial_now[0]};
-        snapshot[1] <= snapshot[0];
-        snapshot[2] <= snapshot[1];
+        snapshot[1] <= (snapshot[0] & ~fix_first_mask) | (accumulate_copies & fix_first_mask);
+        snapshot[2] <= (snapshot[1] & ~fix_second_mask) | (accumulate_copies & fix_second_mask);
+        snapshot[3] <= (snapshot[2] & ~fix_third_mask) | (accumulate_copies & fix_third_mask);
     end
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            finish_control[0] <= 10'd0;
-            finish_control[1] <= 10'd0;
-            finish_control[2] <= 10'd0;
+            finish_control[0] <= 15'd0;
+            finish_control[1] <= 15'd0;
+            finish_control[2] <= 15'd0;
+            finish_control[3] <= 15'd0;
         end else begin
-            finish_control[0] <= {group_close & ~group_single, group_two, group_source_drain[1:0], group_source_forward[1:0], group_index};
+            finish_control[0] <= {group_fix_first, group_fix_second, group_fix_forward, group_close & ~group_single, group_two, group_index};
             finish_control[1] <= finish_control[0];
             finish_control[2] <= finish_control[1];
+            finish_control[3] <= finish_control[2];
         end
     end
 
-    // the third partial sum needs its sources one stage further
-    reg [1:0] third_source [0:2];
-
-    always @(posedge clk) begin
-        third_source[0] <= {group_source_drain[2], group_source_forward[2]};
-        third_source[1] <= third_source[0];
-        third_source[2] <= third_source[1];
-    end
-
-    wire [9:0]  first_control = finish_control[2];
+    wire [5:0]  first_control = finish_control[3][5:0];
     wire [31:0] final_partial [0:2];
-    wire [1:0]  final_drain = first_control[7:6];
-    wire [1:0]  final_forward = first_control[5:4];
 
-    generate
-        for (k = 0; k < 2; k = k + 1) begin : g_final
-            assign final_partial[k] = final_forward[k] ? accumulate_sum
-                                    : final_drain[k] ? drain[k]
-                                    : snapshot[2][32*k+31:32*k];
-        end
-    endgenerate
-
-    assign final_partial[2] = third_source[2][0] ? accumulate_sum
-                            : third_source[2][1] ? drain[2]
-                            : snapshot[2][95:64];
+    assign final_partial[0] = snapshot[3][31:0];
+    assign final_partial[1] = snapshot[3][63:32];
+    assign final_partial[2] = snapshot[3][95:64];
 
     wire [31:0] first_sum;
 
@@ -381,7 +381,7 @@ module compress (
             second_control[1] <= 6'd0;
             second_control[2] <= 6'd0;
         end else begin
-            second_control[0] <= {first_control[9:8], first_control[3:0]};
+            second_control[0] <= first_control;
             second_control[1] <= second_control[0];
             second_control[2] <= second_control[1];
         end

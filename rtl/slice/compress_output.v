@@ -4,7 +4,7 @@
 // -----------------------------------------------------------------------------
 
 module compress_output #(
-    parameter COMMIT_DELAY = 12
+    parameter COMMIT_DELAY = 13
 ) (
     input  wire         clk,
     input  wire         rst_n,
