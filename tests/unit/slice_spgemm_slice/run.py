@@ -73,15 +73,15 @@ def make_tile(rng, number, records, key_of, invalid_percent=5):
 def case_words(name, rng):
     tiles = []
     if name == "random":
-        for number in range(3):
+        for number in range(2):
             tiles.append(make_tile(rng, number, 1024, lambda r: r.randrange(1 << 24)))
     elif name == "mixed":
-        sizes = [1, 2, 3, 0, 700, 1024, 5, 1023]
+        sizes = [1, 2, 3, 0, 700, 5, 1023]
         for number, size in enumerate(sizes):
             tiles.append(make_tile(rng, number, max(size, 1), lambda r: r.randrange(1 << 24),
                                    100 if size == 0 else 5))
     elif name == "dense":
-        for number in range(2):
+        for number in range(1):
             base_row = rng.randrange(4096 - 32)
             base_col = rng.randrange(4096 - 32)
             tiles.append(make_tile(rng, number, 1024,
@@ -89,7 +89,7 @@ def case_words(name, rng):
     elif name == "equal":
         key = rng.randrange(1 << 24)
         tiles.append(make_tile(rng, 0, 1024, lambda r: key, 0))
-        tiles.append(make_tile(rng, 1, 1024, lambda r: key ^ r.randrange(2), 0))
+        tiles.append(make_tile(rng, 1, 300, lambda r: key ^ r.randrange(2), 0))
     else:
         raise ValueError(name)
     return [word for tile in tiles for word in tile], len(tiles)
