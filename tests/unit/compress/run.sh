@@ -6,7 +6,7 @@
 
 set -e
 ROOT=$(cd "$(dirname "$0")/../../.." && pwd)
-BUILD=${BUILD:-$ROOT/build/unit_compress}
+BUILD=${BUILD:-$ROOT/build/rtl_compress/unit_compress}
 RTL=${RTL:-$ROOT/rtl/slice}
 
 mkdir -p "$BUILD"

@@ -6,7 +6,7 @@
 
 set -e
 ROOT=$(cd "$(dirname "$0")/../../.." && pwd)
-BUILD=${BUILD:-$ROOT/build/unit_fp32}
+BUILD=${BUILD:-$ROOT/build/rtl_compress/unit_fp32}
 RTL=${RTL:-$ROOT/rtl/slice}
 
 mkdir -p "$BUILD"
