@@ -1812,6 +1812,10 @@ module spgemm_tb;
         power_up(20, 6);
         memory_profile("ideal");
         run_job("job_sustained", 1'b1);
+        if (u_memory.log_cycle.size() > 1) begin
+            note($sformatf("%0.3f products per cycle from the first to the last C beat",
+                           real'(case_counts[5]) / real'(u_memory.last_write_cycle - u_memory.log_cycle[0])));
+        end
         $display("FIGURE products_per_cycle %0.3f", rate_window);
         $display("FIGURE products_per_cycle_whole %0.3f", rate_whole);
         $display("FIGURE cycles %0d", done_cycle - start_cycle);
