@@ -147,10 +147,10 @@ module compress (
     wire       forward = return_live & ((return_slot & slot_before) != 3'b000);
 
     // Adds still in flight when a run closes are written into its snapshot
-    // on their return, one or two cycles later, or forwarded on the third.
+    // on their return, one to three cycles later.
     wire [2:0] fix_second = {3{flight_valid[0] & ~flight_closed[0]}} & flight_slot[0];
     wire [2:0] fix_first = {3{flight_valid[1] & ~flight_closed[1]}} & flight_slot[1];
-    wire [2:0] fix_forward = {3{event_add}} & slot_before;
+    wire [2:0] fix_third = {3{event_add}} & slot_before;
 
     // ==========================================================================
     // Word stage: pair adder issue and allocation
@@ -161,7 +161,7 @@ module compress (
     wire [CONTROL-1:0] control = {
         fix_second,
         fix_first,
-        fix_forward,
+        fix_third,
         return_slot,
         return_live,
         forward,
@@ -248,7 +248,7 @@ module compress (
     wire [CONTROL+3:0] group_control = control_delay[2];
     wire [2:0] group_fix_second = group_control[27:25];
     wire [2:0] group_fix_first = group_control[24:22];
-    wire [2:0] group_fix_forward = group_control[21:19];
+    wire [2:0] group_fix_third = group_control[21:19];
     wire [2:0] group_return_slot = group_control[18:16];
     wire       group_return_live = group_control[15];
     wire       group_forward = group_control[14];
@@ -343,7 +343,7 @@ module compress (
             finish_control[2] <= 15'd0;
             finish_control[3] <= 15'd0;
         end else begin
-            finish_control[0] <= {group_fix_first, group_fix_second, group_fix_forward, group_close & ~group_single, group_two, group_index};
+            finish_control[0] <= {group_fix_first, group_fix_second, group_fix_third, group_close & ~group_single, group_two, group_index};
             finish_control[1] <= finish_control[0];
             finish_control[2] <= finish_control[1];
             finish_control[3] <= finish_control[2];
