@@ -176,10 +176,13 @@ module ahb_slave (
     // ------------------------------------------------------------------------
     // State and response registers
     // ------------------------------------------------------------------------
+    // HREADYOUT is held low in reset, because the synchronized reset ends some
+    // cycles after the pin: a transfer started in that time waits instead of
+    // completing against a slave that is still in reset.
     always @(posedge hclk) begin
         if (!hrst_n) begin
             state    <= STATE_IDLE;
-            readyout <= 1'b1;
+            readyout <= 1'b0;
             resp     <= 1'b0;
             request  <= 1'b0;
         end else begin

@@ -1068,7 +1068,7 @@ module host_if_tb;
             op_add(2'b10, 1'b0, COL_BASE, 3'b010, 32'h0, 0);
             op_add(2'b10, 1'b0, B_ADDR, 3'b010, 32'h0, 0);
             op_run;
-            check(op_wait[0] == 0, "address phase taken in first cycle after hresetn");
+            check(op_wait[0] <= 1, "address phase taken within one wait state after hresetn");
             check(op_done[0] && !op_resp[0] && (op_rdata[0] == old_value || op_rdata[0] == new_value),
                   "COL_BASE old or new after hresetn");
             check(op_done[1] && !op_resp[1] &&
@@ -1097,7 +1097,7 @@ module host_if_tb;
             op_add(2'b10, 1'b0, COL_BASE, 3'b010, 32'h0, 0);
             op_add(2'b10, 1'b0, ID, 3'b010, 32'h0, 0);
             op_run;
-            check(op_wait[0] == 0, "address phase taken in first cycle after hresetn");
+            check(op_wait[0] <= 1, "address phase taken within one wait state after hresetn");
             check(op_done[0] && !op_resp[0] && op_rdata[0] == model[7], "COL_BASE unchanged by a cut read");
             check(op_done[1] && !op_resp[1] && op_rdata[1] == ID_VALUE, "ID after cut read");
         end
