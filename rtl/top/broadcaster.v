@@ -90,6 +90,7 @@ module broadcaster (
     reg         p2_valid;
     reg  [10:0] p2_start;
     reg  [10:0] p2_end;
+    wire [10:0] p2_left = p2_end - p2_start;
     reg  [11:0] p2_row;
     reg  [31:0] p2_value;
 
@@ -144,7 +145,7 @@ module broadcaster (
 
     reg         head_valid;
     reg  [10:0] head_cur;
-    reg  [10:0] head_end;
+    reg  [10:0] head_left;
     reg  [11:0] head_row;
     reg  [31:0] head_value;
 
@@ -159,9 +160,11 @@ module broadcaster (
     wire        queue_push  = p2_push & ~bypass;
     wire [65:0] queue_front = queue[queue_read];
 
+    // The slot is written for every lookup, and kept only when pushed. It is
+    // always free because six elements in flight fill the head and the queue.
     always @(posedge clk) begin
-        if (queue_push) begin
-            queue[queue_write] <= {p2_value, p2_row, p2_end, p2_start};
+        if (p2_valid) begin
+            queue[queue_write] <= {p2_value, p2_row, p2_left, p2_start};
         end
     end
 
@@ -188,16 +191,17 @@ module broadcaster (
     always @(posedge clk) begin
         if (from_queue) begin
             head_cur   <= queue_front[10:0];
-            head_end   <= queue_front[21:11];
+            head_left  <= queue_front[21:11];
             head_row   <= queue_front[33:22];
             head_value <= queue_front[65:34];
         end else if (bypass) begin
             head_cur   <= p2_start;
-            head_end   <= p2_end;
+            head_left  <= p2_left;
             head_row   <= p2_row;
             head_value <= p2_value;
         end else if (issue) begin
             head_cur   <= head_cur + {9'd0, word_entries};
+            head_left  <= head_left - {9'd0, word_entries};
         end
     end
 
@@ -249,8 +253,7 @@ module broadcaster (
     // Word formation
     // -------------------------------------------------------------------------
 
-    wire [10:0] remaining  = head_end - head_cur;
-    wire        two_left   = (remaining != 11'd1);
+    wire        two_left   = (head_left != 11'd1);
     wire        two_room   = ~tile_active | (tile_slots != 10'h3FF);
     wire        pair       = two_left & two_room;
     wire        tile_full  = tile_active & ((tile_slots == 10'h3FF) | (pair & (tile_slots == 10'h3FE)));
@@ -258,7 +261,7 @@ module broadcaster (
     wire        close_ok   = ~row_end | next_row | stream_done;
 
     assign word_entries = pair ? 2'd2 : 2'd1;
-    assign row_end      = (remaining == {9'd0, word_entries});
+    assign row_end      = pair ? (head_left == 11'd2) : (head_left == 11'd1);
     assign issue        = head_valid & close_ok & target_ok & credit_ok;
 
     wire        last       = tile_full | (row_end & ~next_row);
@@ -464,25 +467,26 @@ module broadcaster (
     // Counters
     // -------------------------------------------------------------------------
 
-    always @(posedge clk) begin
-        if (!rst_n || job_start) begin
-            count_drop_a <= 32'd0;
-            count_tiles  <= 32'd0;
-        end else begin
-            if (drop) begin
-                count_drop_a <= count_drop_a + 32'd1;
-            end
-            if (opening) begin
-                count_tiles <= count_tiles + 32'd1;
-            end
-        end
-    end
-
+    // counted a cycle late from the registered events
     always @(posedge clk) begin
         if (!rst_n) begin
             error_event <= 1'b0;
         end else begin
             error_event <= drop;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n || job_start) begin
+            count_drop_a <= 32'd0;
+            count_tiles  <= 32'd0;
+        end else begin
+            if (error_event) begin
+                count_drop_a <= count_drop_a + 32'd1;
+            end
+            if (tile_open) begin
+                count_tiles <= count_tiles + 32'd1;
+            end
         end
     end
 

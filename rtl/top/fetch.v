@@ -65,13 +65,20 @@ module fetch (
     reg [8:0]  row_count;
     reg [19:0] row_base;
     reg [31:0] col_base;
+    reg [7:0]  row_base_next;
+    reg [19:0] col_base_next;
 
+    // The window checks compare the upper bits with the base or the base plus
+    // one, picked by the borrow of the low twelve bits, to keep them off a
+    // full-width subtraction.
     always @(posedge clk) begin
         if (job_start) begin
-            b_count   <= job_b_count;
-            row_count <= job_row_count;
-            row_base  <= job_row_base;
-            col_base  <= job_col_base;
+            b_count       <= job_b_count;
+            row_count     <= job_row_count;
+            row_base      <= job_row_base;
+            col_base      <= job_col_base;
+            row_base_next <= job_row_base[19:12] + 8'd1;
+            col_base_next <= job_col_base[31:12] + 20'd1;
         end
     end
 
@@ -250,8 +257,8 @@ module fetch (
     reg  [3:0]   b_dropped;
     wire [7:0]   b_beat_index = {rd_tag[3:0], b_position};
 
-    reg [31:0] column_offset;
-    reg [19:0] row_offset;
+    reg [12:0] column_offset;
+    reg [12:0] row_offset;
     reg [9:0]  entry_index;
     reg        in_window;
     reg        used;
@@ -262,11 +269,12 @@ module fetch (
         converted = 256'd0;
         b_dropped = 4'd0;
         for (e = 0; e < 4; e = e + 1) begin
-            column_offset = rd_data[64 * e +: 32] - col_base;
-            row_offset    = rd_data[64 * e + 44 +: 20] - row_base;
+            column_offset = {1'b0, rd_data[64 * e +: 12]} - {1'b0, col_base[11:0]};
+            row_offset    = {1'b0, rd_data[64 * e + 44 +: 12]} - {1'b0, row_base[11:0]};
             entry_index   = {b_beat_index, e[1:0]};
-            in_window     = (column_offset[31:12] == 20'd0);
-            used          = ({2'b00, rd_data[64 * e + 32 +: 9]} < {2'b00, row_count}) & (row_offset[19:12] == 8'd0);
+            in_window     = (rd_data[64 * e + 12 +: 20] == (column_offset[12] ? col_base_next : col_base[31:12]));
+            used          = ({2'b00, rd_data[64 * e + 32 +: 9]} < {2'b00, row_count})
+                          & (rd_data[64 * e + 56 +: 8] == (row_offset[12] ? row_base_next : row_base[19:12]));
             b_dropped[e]  = ~in_window & ({1'b0, entry_index} < b_count);
             if (a_tag) begin
                 converted[54 * e +: 54] = {used, row_offset[11:0], rd_data[64 * e + 32 +: 9], rd_data[64 * e +: 32]};

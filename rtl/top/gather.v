@@ -115,6 +115,7 @@ module gather (
     reg  [1:0] last_slice;
     wire [3:0] waiting;
     wire       fifo_room;
+    wire       drain_room;
 
     assign waiting[0] = (buffer_count[0] != 3'd0);
     assign waiting[1] = (buffer_count[1] != 3'd0);
@@ -125,7 +126,7 @@ module gather (
     wire [1:0] slice2 = last_slice + 2'd2;
     wire [1:0] slice3 = last_slice + 2'd3;
     wire [1:0] pick   = waiting[slice1] ? slice1 : (waiting[slice2] ? slice2 : (waiting[slice3] ? slice3 : last_slice));
-    wire       drain  = (waiting != 4'd0) & fifo_room;
+    wire       drain  = (waiting != 4'd0) & drain_room;
 
     assign buffer_pop = drain ? (4'b0001 << pick) : 4'b0000;
 
@@ -138,7 +139,25 @@ module gather (
     end
 
     wire [4:0]   pick_index = DEPTH * pick + buffer_read[pick];
-    wire [120:0] word       = buffer[121 * pick_index +: 121];
+
+    // drained word, packed in the next cycle
+    reg          drained;
+    reg  [120:0] word;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            drained <= 1'b0;
+        end else begin
+            drained <= drain;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (drain) begin
+            word <= buffer[121 * pick_index +: 121];
+        end
+    end
+
     wire [6:0]   word_tile_number = word[120:114];
     wire [1:0]   word_entries     = word[113:112];
     wire [63:0]  entry0 = {1'b1, word_tile_number, word[87:64], word[31:0]};
@@ -153,7 +172,7 @@ module gather (
     reg          flushed;
     wire         flush;
 
-    wire [1:0]   incoming = drain ? ({1'b0, word_entries[0]} + {1'b0, word_entries[1]}) : 2'd0;
+    wire [1:0]   incoming = drained ? ({1'b0, word_entries[0]} + {1'b0, word_entries[1]}) : 2'd0;
     wire [63:0]  in0      = word_entries[0] ? entry0 : entry1;
     wire [63:0]  in1      = entry1;
     wire [2:0]   total    = {1'b0, fill} + {1'b0, incoming};
@@ -194,7 +213,7 @@ module gather (
             slot[1] <= 64'd0;
             slot[2] <= 64'd0;
             slot[3] <= 64'd0;
-        end else if (drain) begin
+        end else if (drained) begin
             slot[0] <= combined[0];
             slot[1] <= combined[1];
             slot[2] <= combined[2];
@@ -233,7 +252,9 @@ module gather (
         end
     endgenerate
 
-    assign fifo_room = (beat_count != 3'd4);
+    // a drained word can still complete a beat behind the one being packed
+    assign fifo_room  = (beat_count != 3'd4);
+    assign drain_room = ({1'b0, beat_count} + {3'd0, drained}) <= 4'd3;
 
     // write requests cover beats already queued
     reg  [2:0]  unrequested;
@@ -303,7 +324,7 @@ module gather (
 
     // The last beat is padded once every tile has come back and every word
     // has been packed.
-    assign flush = job_busy & ~flushed & broadcast_done & tiles_clear & (waiting == 4'd0) & (word_valid == 8'd0) & fifo_room;
+    assign flush = job_busy & ~flushed & broadcast_done & tiles_clear & (waiting == 4'd0) & (word_valid == 8'd0) & ~drained & fifo_room;
 
     wire written = flushed & (beat_count == 3'd0) & (unrequested == 3'd0) & (requested == 5'd0);
 
@@ -320,8 +341,10 @@ module gather (
             if (flush) begin
                 flushed <= 1'b1;
             end
-            job_done <= job_busy & written;
-            if (written) begin
+            // Busy falls on the edge on which the host side takes the done
+            // pulse, so that STATUS never reads neither busy nor done.
+            job_done <= job_busy & written & ~job_done;
+            if (job_done) begin
                 job_busy <= 1'b0;
             end
         end
@@ -331,13 +354,27 @@ module gather (
     // Counters
     // -------------------------------------------------------------------------
 
+    // counted a cycle late from registered events
+    reg [1:0] entries_added;
+    reg       beat_sent;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            entries_added <= 2'd0;
+            beat_sent     <= 1'b0;
+        end else begin
+            entries_added <= incoming;
+            beat_sent     <= wr_send;
+        end
+    end
+
     always @(posedge clk) begin
         if (!rst_n || job_start) begin
             count_c_entries <= 32'd0;
             count_c_beats   <= 32'd0;
         end else begin
-            count_c_entries <= count_c_entries + {30'd0, incoming};
-            if (wr_send) begin
+            count_c_entries <= count_c_entries + {30'd0, entries_added};
+            if (beat_sent) begin
                 count_c_beats <= count_c_beats + 32'd1;
             end
         end
