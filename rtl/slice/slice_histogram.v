@@ -40,32 +40,27 @@ module slice_histogram (
     end
 
     // Scan steps: distance 1, 2, 4, 8, 16, 32, then the pointer load
-    reg       scanning;
-    reg [2:0] step;
+    reg [5:0] distance;
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            scanning <= 1'b0;
-            step <= 3'd0;
+            distance <= 6'd0;
             load <= 1'b0;
         end else begin
-            load <= scanning & (step == 3'd5);
+            load <= distance[5];
             if (scan_start) begin
-                scanning <= 1'b1;
-                step <= 3'd0;
-            end else if (scanning) begin
-                if (step == 3'd5) begin
-                    scanning <= 1'b0;
-                end
-                step <= step + 3'd1;
+                distance <= 6'd1;
+            end else begin
+                distance <= {distance[4:0], 1'b0};
             end
         end
     end
 
+    wire scanning = (distance != 6'd0);
+
     // Counters, modulo 1024: a full bucket wraps to 0, and the buckets after
     // it are empty, so their wrapped start is never used.
     wire       counter_clk;
-    wire [5:0] distance = scanning ? (6'd1 << step) : 6'd0;
     reg  [9:0] counter [0:63];
 
     clock_gate u_counter_gate (
@@ -80,9 +75,7 @@ module slice_histogram (
         for (b = 0; b < 64; b = b + 1) begin : g_counter
             wire       hit0 = count_valid[0] & (count_digit0 == b);
             wire       hit1 = count_valid[1] & (count_digit1 == b);
-            wire [9:0] increment = {8'd0, hit0 & hit1, hit0 ^ hit1};
-
-            // Counting and scanning never overlap, so one adder serves both
+            wire [1:0] increment = {hit0 & hit1, hit0 ^ hit1};
             wire [9:0] partner;
 
             if (b == 0) begin : g_first
@@ -108,8 +101,10 @@ module slice_histogram (
             always @(posedge counter_clk) begin
                 if (!rst_n || load) begin
                     counter[b] <= 10'd0;
+                end else if (scanning) begin
+                    counter[b] <= counter[b] + partner;
                 end else begin
-                    counter[b] <= counter[b] + (increment | partner);
+                    counter[b] <= counter[b] + {8'd0, increment};
                 end
             end
         end
