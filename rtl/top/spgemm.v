@@ -79,6 +79,9 @@ module spgemm (
     // The top logic takes its reset from the same pipeline depth as the
     // slices, so that both leave and enter reset on one edge and no credit,
     // release or C word crosses between a reset side and a running side.
+    // The reset reaches these registers four edges after rst_n falls and six
+    // or seven after it rises, so a 16-cycle rst_n holds all core logic in
+    // reset for at least 15 cycles and releases it within the 12 allowed.
     reg       reset_stage;
     reg       core_rst_n;
     reg [3:0] slice_rst_n;
