@@ -73,7 +73,7 @@ endef
 define stage
 	@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
 	FLOW_LEVEL=$(1) FLOW_IN=$(3) FLOW_OUT=$(4) FLOW_VT="$(FLOW_VT)" $(5) \
-	FLOW_REPORTS=$(BUILD)/$(1)/reports FLOW_DONT_USE="$(DONT_USE)" \
+	FLOW_REPORTS=$(BUILD)/$(1)/reports FLOW_DONT_USE="$(DONT_USE)" FLOW_SLICE=$(SLICE) \
 	$(OPENROAD) -no_init -exit -threads $(NUM_CORES) $(2) \
 	    > $(BUILD)/$(1)/logs/$(notdir $(basename $(4))).log 2>&1 \
 	    || { tail -30 $(BUILD)/$(1)/logs/$(notdir $(basename $(4))).log; exit 1; }
@@ -122,7 +122,7 @@ $(SLICE)/2_4_scan.hash: $(SLICE)/2_3_power.odb flow/scan.tcl $(COMMON_TCL) FORCE
 $(SLICE)/2_4_scan.odb: $(SLICE)/2_4_scan.hash
 	$(call stage,spgemm_slice,flow/scan.tcl,$(SLICE)/2_3_power.odb,$@)
 
-$(SLICE)/3_place.hash: $(SLICE)/2_4_scan.odb flow/place.tcl $(COMMON_TCL) $(SLICE_SDC) FORCE
+$(SLICE)/3_place.hash: $(SLICE)/2_4_scan.odb flow/place.tcl flow/stitch.tcl flow/worst_paths.tcl $(COMMON_TCL) $(SLICE_SDC) FORCE
 	$(call hash,$(filter-out FORCE,$^),$(FLOW_VT))
 $(SLICE)/3_place.odb: $(SLICE)/3_place.hash
 	$(call stage,spgemm_slice,flow/place.tcl,$(SLICE)/2_4_scan.odb,$@)
@@ -182,7 +182,7 @@ $(TOP)/2_4_scan.hash: $(TOP)/2_3_power.odb flow/scan.tcl $(COMMON_TCL) FORCE
 $(TOP)/2_4_scan.odb: $(TOP)/2_4_scan.hash
 	$(call stage,spgemm,flow/scan.tcl,$(TOP)/2_3_power.odb,$@)
 
-$(TOP)/3_place.hash: $(TOP)/2_4_scan.odb flow/place.tcl $(COMMON_TCL) $(TOP_SDC) FORCE
+$(TOP)/3_place.hash: $(TOP)/2_4_scan.odb flow/place.tcl flow/stitch.tcl flow/worst_paths.tcl $(COMMON_TCL) $(TOP_SDC) FORCE
 	$(call hash,$(filter-out FORCE,$^),$(FLOW_VT))
 $(TOP)/3_place.odb: $(TOP)/3_place.hash
 	$(call stage,spgemm,flow/place.tcl,$(TOP)/2_4_scan.odb,$@)
@@ -211,15 +211,15 @@ top-early: $(TOP)/1_synth.odb
 
 early: slice-early top-early
 
-# Constraint and macro checks of the placed slice
-$(SLICE)/reports/ci.ok: $(SLICE)/3_place.odb flow/check_placed.tcl $(COMMON_TCL)
-	$(call stage,spgemm_slice,flow/check_placed.tcl,$(SLICE)/3_place.odb,$@)
+# Constraint, macro and supply checks of the placed slice, one session a mode
+$(SLICE)/reports/ci_%.ok: $(SLICE)/3_place.odb flow/check_placed.tcl $(COMMON_TCL) $(SLICE_SDC)
+	$(call stage,spgemm_slice,flow/check_placed.tcl,$(SLICE)/3_place.odb,$@,FLOW_MODES=$*)
 
 check-floorplan: $(SLICE)/3_place.odb
-	FLOW_VT="$(FLOW_VT)" $(OPENROAD) -no_init -exit -threads $(NUM_CORES) \
-	    scripts/check_floorplan.tcl -- $(SLICE)/3_place.odb
+	CHECK_DB=$(SLICE)/3_place.odb FLOW_VT="$(FLOW_VT)" \
+	    $(OPENROAD) -no_init -exit -threads $(NUM_CORES) scripts/check_floorplan.tcl
 
-ci-slice: $(SLICE)/reports/ci.ok check-floorplan slice-early
+ci-slice: $(SLICE)/reports/ci_func.ok $(SLICE)/reports/ci_shift.ok $(SLICE)/reports/ci_flow.ok check-floorplan slice-early
 
 ci: ci-slice
 

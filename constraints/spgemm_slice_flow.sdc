@@ -9,8 +9,12 @@ create_clock -name clk -period 1000 [get_ports clk]
 
 source constraints/spgemm_slice_common.sdc
 
-# The scan enable and test mode change only between shift and capture, at the
-# tester's 10 ns period, so their trees are given ten core cycles.
-set_multicycle_path 10 -setup -from [get_ports {scan_en test_mode}]
-# Hold stays at the launch edge.
-set_multicycle_path 9 -hold -from [get_ports {scan_en test_mode}]
+# Scan ports, the scan enable and test mode serve only shift, at the tester's
+# 10 ns period, so their paths are given ten core cycles here.
+set_multicycle_path 10 -setup -from [get_ports {scan_en test_mode scan_in[*]}]
+# The same for the scan outputs.
+set_multicycle_path 10 -setup -to [get_ports {scan_out[*]}]
+# Hold stays at the launch edge, counted in the capture clock.
+set_multicycle_path 9 -hold -end -from [get_ports {scan_en test_mode scan_in[*]}]
+# Hold stays at the launch edge, counted in the capture clock.
+set_multicycle_path 9 -hold -end -to [get_ports {scan_out[*]}]

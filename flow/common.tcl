@@ -48,7 +48,7 @@ proc library_files {corner} {
         lappend files $platform/lib/NLDM/$macro.lib
     }
     if {$level eq "spgemm"} {
-        lappend files build/spgemm_slice/spgemm_slice_[dict get {WC ss BC ff} $corner].lib
+        lappend files $::env(FLOW_SLICE)/spgemm_slice_[dict get {WC ss BC ff} $corner].lib
     }
     return $files
 }

@@ -5,6 +5,7 @@
 
 source flow/common.tcl
 source flow/stitch.tcl
+source flow/worst_paths.tcl
 load_stage
 
 # ------------------------------------------------------------------------------
@@ -49,6 +50,7 @@ repair_timing -setup -setup_margin 10 -repair_tns 100 -sequence "unbuffer,sizeup
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+connect_supplies
 
 # ------------------------------------------------------------------------------
 # Reports
@@ -59,6 +61,7 @@ report_checks -path_delay max -group_path_count 10 -fields {fanout cap slew} -di
 report_checks -path_delay min -group_path_count 5 -digits 1 > $reports/place_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_electrical.rpt
 report_design_area > $reports/place_area.rpt
+report_worst_buses $reports/place_worst_paths.txt 10
 
 set core_area [expr {[microns [[[block] getCoreArea] dx]] * [microns [[[block] getCoreArea] dy]]}]
 set cells 0

@@ -23,27 +23,26 @@ proc scan_flops_in_order {band} {
     return $ordered
 }
 
-# The port's own net, freed from the tie cell or buffer that drives it now.
-proc free_output_net {port} {
+# A fresh net for the scan output port. The tie cell that held the port low
+# goes once nothing else reads it.
+proc free_output_net {port index} {
     set bterm [[block] findBTerm $port]
-    set net [$bterm getNet]
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set driver [$iterm getInst]
-            $iterm disconnect
-            set used 0
-            foreach other [$driver getITerms] {
-                if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
-                    set used 1
-                }
-            }
-            if {!$used} {
-                foreach other [$driver getITerms] {
-                    $other disconnect
-                }
-                odb::dbInst_destroy $driver
-            }
+    set old [$bterm getNet]
+    set net [odb::dbNet_create [block] "scan_out_chain_$index"]
+    $bterm disconnect
+    $bterm connect $net
+
+    set loads 0
+    foreach iterm [$old getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr loads
         }
+    }
+    if {$loads == 0 && [llength [$old getBTerms]] == 0} {
+        foreach iterm [$old getITerms] {
+            odb::dbInst_destroy [$iterm getInst]
+        }
+        odb::dbNet_destroy $old
     }
     return $net
 }
@@ -67,7 +66,7 @@ proc stitch_chains {flops count first} {
             set previous [[$inst findITerm QN] getNet]
         }
 
-        set out_net [free_output_net "scan_out\[$port\]"]
+        set out_net [free_output_net "scan_out\[$port\]" $port]
         set last_output [[lindex $flops $end] findITerm QN]
         set last_net [$last_output getNet]
         if {[llength [$last_net getBTerms]] == 0 && [llength [$last_net getITerms]] == 1} {
