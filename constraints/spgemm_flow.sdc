@@ -9,6 +9,8 @@ create_clock -name clk  -period 1000 [get_ports clk]
 create_clock -name hclk -period 2000 [get_ports hclk]
 
 source constraints/spgemm_common.sdc
+source constraints/spgemm_ports.sdc
+source constraints/spgemm_scan.sdc
 
 # Scan ports, the scan enable and test mode serve only shift, at the tester's
 # 10 ns period, so their paths are given ten core cycles here.

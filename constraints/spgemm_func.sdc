@@ -10,6 +10,8 @@ create_clock -name hclk -period 2000 [get_ports hclk]
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 source constraints/spgemm_common.sdc
+source constraints/spgemm_ports.sdc
+source constraints/spgemm_scan.sdc
 
 # ------------------------------------------------------------------------------
 # Asynchronous resets

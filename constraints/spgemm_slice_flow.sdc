@@ -8,6 +8,8 @@
 create_clock -name clk -period 1000 [get_ports clk]
 
 source constraints/spgemm_slice_common.sdc
+source constraints/spgemm_slice_ports.sdc
+source constraints/spgemm_slice_scan.sdc
 
 # Scan ports, the scan enable and test mode serve only shift, at the tester's
 # 10 ns period, so their paths are given ten core cycles here.
