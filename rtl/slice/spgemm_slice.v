@@ -4,7 +4,7 @@
 // -----------------------------------------------------------------------------
 
 module spgemm_slice #(
-    parameter LANES = 2
+    parameter LANES = 1
 ) (
     input  wire         clk,
     input  wire         rst_n,
