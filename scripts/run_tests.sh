@@ -53,7 +53,11 @@ step model python3 -m pytest -q tests/test_model.py
 step cases python3 tests/gen_cases.py --check
 for unit in tests/unit/*/; do
     name=unit_$(basename "$unit")
-    step "$name" make -C "$unit" test
+    if [ -f "$unit/Makefile" ]; then
+        step "$name" make -C "$unit" test
+    else
+        step "$name" bash "$unit/run.sh"
+    fi
 done
 
 # Function sign-off
@@ -61,10 +65,8 @@ step slice_function signoff_step signoff/spgemm_slice.toml --only lock,design,be
 step top_function signoff_step signoff/spgemm.toml --only lock,design,bench --out "$OUT/signoff_top_function"
 
 # Flow through global placement, floorplan targets, early sign-off
-step slice_place make slice-ci NUM_CORES="$JOBS"
-step floorplan_check make check-floorplan
-step slice_early signoff_step signoff/spgemm_slice.toml --early build/spgemm_slice/3_place.odb --out "$OUT/signoff_slice_early"
-step top_early signoff_step signoff/spgemm.toml --early build/spgemm/1_synth.v --out "$OUT/signoff_top_early"
+step slice_flow make ci-slice NUM_CORES="$JOBS"
+step top_early make top-early NUM_CORES="$JOBS"
 
 echo
 if [ "$failed" -gt 0 ]; then
