@@ -182,7 +182,7 @@ $(TOP)/2_4_scan.hash: $(TOP)/2_3_power.odb flow/scan.tcl $(COMMON_TCL) FORCE
 $(TOP)/2_4_scan.odb: $(TOP)/2_4_scan.hash
 	$(call stage,spgemm,flow/scan.tcl,$(TOP)/2_3_power.odb,$@)
 
-$(TOP)/3_place.hash: $(TOP)/2_4_scan.odb flow/place.tcl flow/stitch.tcl flow/worst_paths.tcl $(COMMON_TCL) $(TOP_SDC) FORCE
+$(TOP)/3_place.hash: $(TOP)/2_4_scan.odb flow/spgemm/port_registers.tcl flow/place.tcl flow/stitch.tcl flow/worst_paths.tcl $(COMMON_TCL) $(TOP_SDC) FORCE
 	$(call hash,$(filter-out FORCE,$^),$(FLOW_VT))
 $(TOP)/3_place.odb: $(TOP)/3_place.hash
 	$(call stage,spgemm,flow/place.tcl,$(TOP)/2_4_scan.odb,$@)

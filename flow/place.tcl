@@ -34,6 +34,15 @@ if {$level eq "spgemm_slice"} {
     set lengths [stitch_chains [scan_flops_in_order 10.0] 4 0]
     record scan_chains [join $lengths ,]
 }
+
+# ------------------------------------------------------------------------------
+# Port register row
+# ------------------------------------------------------------------------------
+
+if {$level eq "spgemm"} {
+    source flow/spgemm/port_registers.tcl
+    record port_row_cells [move_port_registers mem_*]
+}
 buffer_ports -inputs -outputs
 
 # ------------------------------------------------------------------------------

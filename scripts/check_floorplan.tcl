@@ -63,6 +63,7 @@ foreach {pattern orientation edge} {*u_ram_a* MY west *u_ram_b* R0 east} {
         fail "[llength $column] SRAMs match $pattern, not 4"
         continue
     }
+    set before [llength $failures]
     set top [$core yMax]
     foreach sram [lsort -command {apply {{a b} {expr {[[$b getBBox] yMax] - [[$a getBBox] yMax]}}}} $column] {
         set box  [$sram getBBox]
@@ -81,7 +82,9 @@ foreach {pattern orientation edge} {*u_ram_a* MY west *u_ram_b* R0 east} {
         }
         set top [$box yMin]
     }
-    pass "SRAM column $pattern"
+    if {[llength $failures] == $before} {
+        pass "SRAM column $pattern"
+    }
 }
 
 # No standard cell stands within the keep-out around an SRAM.
