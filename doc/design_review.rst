@@ -145,7 +145,9 @@ design as it stood.
      - high
      - Two more stages without asynchronous reset follow each synchronizer,
        so an assertion reaches the logic on a clock edge. They are counted in
-       the minimum reset length.
+       the minimum reset length. The AHB slave holds HREADYOUT low while its
+       synchronized reset is asserted, so a transfer that starts before the
+       release reaches the logic waits.
      - ``spgemm_tb`` ``reset_cdc`` and the host interface unit test, which
        steps each reset across a register write and read
    * - S3
