@@ -15,7 +15,7 @@ SLICE := $(BUILD)/spgemm_slice
 TOP   := $(BUILD)/spgemm
 
 .PHONY: all synth floorplan place views early ci ci-slice check-floorplan \
-        slice-synth slice-floorplan slice-place slice-views slice-early \
+        slice-synth slice-floorplan slice-global slice-place slice-views slice-early \
         top-synth top-floorplan top-place top-early clean-slice clean-top FORCE
 
 all: place
@@ -88,6 +88,7 @@ COMMON_TCL := flow/common.tcl
 
 slice-synth:     $(SLICE)/1_synth.odb
 slice-floorplan: $(SLICE)/2_4_scan.odb
+slice-global:    $(SLICE)/3_1_global.odb
 slice-place:     $(SLICE)/3_place.odb
 slice-views:     $(SLICE)/spgemm_slice.lef $(SLICE)/spgemm_slice_ss.lib $(SLICE)/spgemm_slice_ff.lib
 
@@ -122,10 +123,15 @@ $(SLICE)/2_4_scan.hash: $(SLICE)/2_3_power.odb flow/scan.tcl $(COMMON_TCL) FORCE
 $(SLICE)/2_4_scan.odb: $(SLICE)/2_4_scan.hash
 	$(call stage,spgemm_slice,flow/scan.tcl,$(SLICE)/2_3_power.odb,$@)
 
-$(SLICE)/3_place.hash: $(SLICE)/2_4_scan.odb flow/place.tcl flow/stitch.tcl flow/worst_paths.tcl $(COMMON_TCL) $(SLICE_SDC) FORCE
+$(SLICE)/3_1_global.hash: $(SLICE)/2_4_scan.odb flow/global_place.tcl flow/stitch.tcl $(COMMON_TCL) $(SLICE_SDC) FORCE
+	$(call hash,$(filter-out FORCE,$^),$(FLOW_VT))
+$(SLICE)/3_1_global.odb: $(SLICE)/3_1_global.hash
+	$(call stage,spgemm_slice,flow/global_place.tcl,$(SLICE)/2_4_scan.odb,$@)
+
+$(SLICE)/3_place.hash: $(SLICE)/3_1_global.odb flow/place.tcl flow/worst_paths.tcl $(COMMON_TCL) $(SLICE_SDC) FORCE
 	$(call hash,$(filter-out FORCE,$^),$(FLOW_VT))
 $(SLICE)/3_place.odb: $(SLICE)/3_place.hash
-	$(call stage,spgemm_slice,flow/place.tcl,$(SLICE)/2_4_scan.odb,$@)
+	$(call stage,spgemm_slice,flow/place.tcl,$(SLICE)/3_1_global.odb,$@)
 
 # Abstract and one timing view a corner, each in its own session
 $(SLICE)/views.hash: $(SLICE)/3_place.odb flow/views.tcl $(COMMON_TCL) $(SLICE_SDC) FORCE
@@ -144,28 +150,30 @@ clean-slice:
 # Top
 # ------------------------------------------------------------------------------
 
-top-synth:     $(TOP)/1_synth.odb
+top-synth:     $(TOP)/1_synth.v
 top-floorplan: $(TOP)/2_4_scan.odb
 top-place:     $(TOP)/3_place.odb
 
 SLICE_VIEWS := $(SLICE)/spgemm_slice.lef $(SLICE)/spgemm_slice_ss.lib $(SLICE)/spgemm_slice_ff.lib
 
-$(TOP)/1_synth.hash: $(TOP_VERILOG) flow/spgemm/config.mk $(TOP_SDC) $(SLICE)/spgemm_slice.lef $(SLICE)/spgemm_slice_ss.lib FORCE
+TOP_SYNTH_VERILOG := $(TOP_VERILOG) $(sort $(abspath $(wildcard $(SLICE_RTL)/*.v)))
+
+$(TOP)/1_synth.hash: $(TOP_SYNTH_VERILOG) flow/spgemm/config.mk $(TOP_SDC) FORCE
 	$(call hash,$(filter-out FORCE,$^),$(FLOW_VT) $(FLOW_SYNTH_ARGS) $(DONT_USE))
 
-$(TOP)/1_synth.odb: $(TOP)/1_synth.hash | $(SLICE_VIEWS)
+# Synthesis stops at the netlist, since the slice has no LEF yet
+$(TOP)/1_synth.v: $(TOP)/1_synth.hash
 	rm -rf $(TOP)/orfs
 	$(ORFS) DESIGN_CONFIG=$(PROJECT)/flow/spgemm/config.mk WORK_HOME=$(PROJECT)/$(TOP)/orfs \
-	    "TOP_VERILOG=$(TOP_VERILOG)" SLICE_LEF=$(PROJECT)/$(SLICE)/spgemm_slice.lef \
-	    SLICE_SLOW_LIB=$(PROJECT)/$(SLICE)/spgemm_slice_ss.lib synth > $(TOP)/synth.log 2>&1 || { tail -30 $(TOP)/synth.log; exit 1; }
-	cp $(TOP)/orfs/results/asap7/spgemm/base/1_2_yosys.v $(TOP)/1_synth.v
-	cp $(TOP)/orfs/results/asap7/spgemm/base/1_synth.odb $@
+	    "TOP_VERILOG=$(TOP_SYNTH_VERILOG)" \
+	    $(PROJECT)/$(TOP)/orfs/results/asap7/spgemm/base/1_2_yosys.v > $(TOP)/synth.log 2>&1 || { tail -30 $(TOP)/synth.log; exit 1; }
+	cp $(TOP)/orfs/results/asap7/spgemm/base/1_2_yosys.v $@
 	cp $(TOP)/orfs/reports/asap7/spgemm/base/synth_stat.txt $(TOP)/synth_stat.txt
 
-$(TOP)/2_1_floorplan.hash: $(TOP)/1_synth.odb $(SLICE_VIEWS) flow/spgemm/floorplan.tcl $(COMMON_TCL) $(TOP_SDC) FORCE
+$(TOP)/2_1_floorplan.hash: $(TOP)/1_synth.v $(SLICE_VIEWS) flow/spgemm/floorplan.tcl $(COMMON_TCL) $(TOP_SDC) FORCE
 	$(call hash,$(filter-out FORCE,$^),$(FLOW_VT))
 $(TOP)/2_1_floorplan.odb: $(TOP)/2_1_floorplan.hash
-	$(call stage,spgemm,flow/spgemm/floorplan.tcl,$(TOP)/1_synth.odb,$@)
+	$(call stage,spgemm,flow/spgemm/floorplan.tcl,$(TOP)/1_synth.v,$@)
 
 $(TOP)/2_2_pins.hash: $(TOP)/2_1_floorplan.odb flow/spgemm/pins.tcl $(COMMON_TCL) FORCE
 	$(call hash,$(filter-out FORCE,$^),)
@@ -182,10 +190,15 @@ $(TOP)/2_4_scan.hash: $(TOP)/2_3_power.odb flow/scan.tcl $(COMMON_TCL) FORCE
 $(TOP)/2_4_scan.odb: $(TOP)/2_4_scan.hash
 	$(call stage,spgemm,flow/scan.tcl,$(TOP)/2_3_power.odb,$@)
 
-$(TOP)/3_place.hash: $(TOP)/2_4_scan.odb flow/spgemm/port_registers.tcl flow/place.tcl flow/stitch.tcl flow/worst_paths.tcl $(COMMON_TCL) $(TOP_SDC) FORCE
+$(TOP)/3_1_global.hash: $(TOP)/2_4_scan.odb flow/global_place.tcl flow/stitch.tcl flow/spgemm/port_registers.tcl $(COMMON_TCL) $(TOP_SDC) FORCE
+	$(call hash,$(filter-out FORCE,$^),$(FLOW_VT))
+$(TOP)/3_1_global.odb: $(TOP)/3_1_global.hash
+	$(call stage,spgemm,flow/global_place.tcl,$(TOP)/2_4_scan.odb,$@)
+
+$(TOP)/3_place.hash: $(TOP)/3_1_global.odb flow/place.tcl flow/worst_paths.tcl $(COMMON_TCL) $(TOP_SDC) FORCE
 	$(call hash,$(filter-out FORCE,$^),$(FLOW_VT))
 $(TOP)/3_place.odb: $(TOP)/3_place.hash
-	$(call stage,spgemm,flow/place.tcl,$(TOP)/2_4_scan.odb,$@)
+	$(call stage,spgemm,flow/place.tcl,$(TOP)/3_1_global.odb,$@)
 
 clean-top:
 	rm -rf $(TOP)
@@ -206,20 +219,25 @@ views:     slice-views
 slice-early: $(SLICE)/3_place.odb
 	$(SIGNOFF) run signoff/spgemm_slice.toml --early $(SLICE)/3_place.odb
 
-top-early: $(TOP)/1_synth.odb
+top-early: $(TOP)/1_synth.v
 	$(SIGNOFF) run signoff/spgemm.toml --early $(TOP)/1_synth.v
 
 early: slice-early top-early
 
-# Constraint, macro and supply checks of the placed slice, one session a mode
-$(SLICE)/reports/ci_%.ok: $(SLICE)/3_place.odb flow/check_placed.tcl $(COMMON_TCL) $(SLICE_SDC)
-	$(call stage,spgemm_slice,flow/check_placed.tcl,$(SLICE)/3_place.odb,$@,FLOW_MODES=$*)
+# CI holds the slice after global placement to its constraints, macros,
+# supplies and floorplan, one session a mode.
+CI_DB    := $(SLICE)/3_1_global.odb
+CHECK_DB ?= $(CI_DB)
 
-check-floorplan: $(SLICE)/3_place.odb
-	CHECK_DB=$(SLICE)/3_place.odb FLOW_VT="$(FLOW_VT)" \
+$(SLICE)/reports/ci_%.ok: $(CI_DB) flow/check_placed.tcl $(COMMON_TCL) $(SLICE_SDC)
+	$(call stage,spgemm_slice,flow/check_placed.tcl,$(CI_DB),$@,FLOW_MODES=$*)
+
+check-floorplan: $(CHECK_DB)
+	CHECK_DB=$(CHECK_DB) FLOW_VT="$(FLOW_VT)" \
 	    $(OPENROAD) -no_init -exit -threads $(NUM_CORES) scripts/check_floorplan.tcl
 
-ci-slice: $(SLICE)/reports/ci_func.ok $(SLICE)/reports/ci_shift.ok $(SLICE)/reports/ci_flow.ok check-floorplan slice-early
+ci-slice: $(SLICE)/reports/ci_func.ok $(SLICE)/reports/ci_shift.ok $(SLICE)/reports/ci_flow.ok check-floorplan
+	$(SIGNOFF) run signoff/spgemm_slice.toml --early $(CI_DB)
 
 ci: ci-slice
 

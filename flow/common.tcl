@@ -77,9 +77,31 @@ proc set_parasitic_estimates {} {
     set_routing_layers -signal [join [setting signal_layers] -] -clock [join [setting clock_layers] -]
 }
 
+# A netlist is linked against the LEFs of the cells, the SRAMs and, at the
+# top, the slice abstract; a database carries its own.
+proc read_netlist {netlist} {
+    global platform level
+    read_lef $platform/lef/asap7_tech_1x_201209.lef
+    foreach vt $::env(FLOW_VT) {
+        read_lef $platform/lef/asap7sc7p5t_28_[string map {VT ""} $vt]_1x_220121a.lef
+    }
+    foreach macro [setting macros] {
+        read_lef $platform/lef/$macro.lef
+    }
+    if {$level eq "spgemm"} {
+        read_lef $::env(FLOW_SLICE)/spgemm_slice.lef
+    }
+    read_verilog $netlist
+    link_design $level
+}
+
 proc load_stage {{corner WC}} {
     read_libraries $corner
-    read_db $::env(FLOW_IN)
+    if {[file extension $::env(FLOW_IN)] eq ".v"} {
+        read_netlist $::env(FLOW_IN)
+    } else {
+        read_db $::env(FLOW_IN)
+    }
     read_sdc [flow_sdc]
     set_dont_use $::env(FLOW_DONT_USE)
     if {[[block] getRows] ne ""} {

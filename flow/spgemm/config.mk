@@ -11,15 +11,15 @@ export DESIGN_NICKNAME = spgemm
 # Sources
 # ------------------------------------------------------------------------------
 
-# The slice enters as its own Liberty and LEF views, so its RTL is not read.
-export VERILOG_FILES   = $(TOP_VERILOG)
-export SDC_FILE        = $(PROJECT)/constraints/spgemm_flow.sdc
-export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
-                         $(PLATFORM_DIR)/lef/fakeram7_256x32.lef \
-                         $(SLICE_LEF)
-export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
-                         $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib \
-                         $(SLICE_SLOW_LIB)
+# The slice RTL is read for its ports only and kept as a black box, so the
+# top's netlist does not wait for the slice views.
+export VERILOG_FILES    = $(TOP_VERILOG)
+export SYNTH_BLACKBOXES = spgemm_slice
+export SDC_FILE         = $(PROJECT)/constraints/spgemm_flow.sdc
+export ADDITIONAL_LEFS  = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+                          $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
+export ADDITIONAL_LIBS  = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+                          $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
 
 # ------------------------------------------------------------------------------
 # Synthesis

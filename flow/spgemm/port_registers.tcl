@@ -7,30 +7,36 @@
 # each port register, and an inverter or buffer between it and the pin, is
 # moved into a row along the south core edge under its pin. The placer left
 # them near their other logic.
-proc port_register {net} {
+proc is_register {inst} {
+    set master [[$inst getMaster] getName]
+    return [expr {[string match DFF* $master] || [string match SDFH* $master]}]
+}
+
+# The register on a port net and the inverters and buffers between them,
+# register first, searched at most three cells deep.
+proc port_register {net {depth 3} {seen {}}} {
     foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        set master [[$inst getMaster] getName]
-        if {[string match *DFF* $master] || [string match SDFH* $master]} {
-            return [list $inst]
+        if {[is_register [$iterm getInst]]} {
+            return [list [$iterm getInst]]
         }
+    }
+    if {$depth == 0} {
+        return {}
     }
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
-        if {![regexp {^(INV|BUF)} [[$inst getMaster] getName]]} {
+        if {![regexp {^(INV|BUF)} [[$inst getMaster] getName]] || [$inst getName] in $seen} {
             continue
         }
+        lappend seen [$inst getName]
         foreach other [$inst getITerms] {
             set next [$other getNet]
             if {$next eq "NULL" || $next eq $net || [[$other getMTerm] getSigType] ne "SIGNAL"} {
                 continue
             }
-            foreach far [$next getITerms] {
-                set register [$far getInst]
-                set master [[$register getMaster] getName]
-                if {[string match *DFF* $master] || [string match SDFH* $master]} {
-                    return [list $register $inst]
-                }
+            set found [port_register $next [expr {$depth - 1}] $seen]
+            if {$found ne ""} {
+                return [concat $found [list $inst]]
             }
         }
     }
@@ -47,7 +53,11 @@ proc move_port_registers {pattern} {
         set pin_box [[lindex [$bterm getBPins] 0] getBBox]
         set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
         set step 0
-        foreach inst [port_register [$bterm getNet]] {
+        set cells [port_register [$bterm getNet]]
+        if {$cells eq ""} {
+            puts "no port register found for [$bterm getName]"
+        }
+        foreach inst $cells {
             $inst setLocation [expr {$x + $step}] $row_y
             $inst setPlacementStatus PLACED
             set step [dbu 0.5]
