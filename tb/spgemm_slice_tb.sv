@@ -573,6 +573,7 @@ module spgemm_slice_tb;
             end
             "fp": begin
                 load_case("from_fp");
+                load_case("cancel");
                 ready_mode    = READY_RANDOM;
                 receiver_room = 6;
                 drain_percent = 70;

@@ -624,6 +624,102 @@ def case_slice_edges():
     write_slice("slice_edges", "empty, single, partial and wrapped tiles", words)
 
 
+def aligned_leading_zeros(a, b):
+    """Leading zeros of |a + b| in the adder's 28-bit field, whose bit 26 is the larger operand's hidden bit."""
+    _, sign_a, significand_a, exponent_a = fp32.decode(a)
+    _, sign_b, significand_b, exponent_b = fp32.decode(b)
+    top = max(exponent_a, exponent_b)
+    total = (-1) ** sign_a * (significand_a << (exponent_a - top + 64))
+    total += (-1) ** sign_b * (significand_b << (exponent_b - top + 64))
+    total = abs(total) >> 61
+    return 28 - total.bit_length()
+
+
+def cancelling_pair(rng, exponent, zeros, force=0):
+    """Two normal values of opposite sign whose sum has the given leading zeros, in random order."""
+    while True:
+        first = rng.getrandbits(23) | (1 << 23)
+        if zeros == 0:
+            distance = rng.randint(0, 2)
+            second = rng.getrandbits(23) | (1 << 23)
+            sign = rng.getrandbits(1)
+            codes = [(sign << 31) | (exponent << 23) | (first & 0x7FFFFF),
+                     (sign << 31) | ((exponent - distance) << 23) | (second & 0x7FFFFF)]
+        else:
+            distance = rng.randint(0, 1) if zeros <= 24 else 1
+            if zeros == 25:
+                # only 1.0 less the largest significand a place below reaches bit 2
+                first = 1 << 23
+            step = 8 >> distance
+            total = (1 << (27 - zeros)) | rng.getrandbits(27 - zeros) | force
+            total &= ~(step - 1)
+            if total >> (27 - zeros) != 1 or (8 * first - total) % step:
+                continue
+            second = (8 * first - total) // step
+            if not (1 << 23) <= second < (1 << 24) or exponent - distance < 1:
+                continue
+            sign = rng.getrandbits(1)
+            codes = [(sign << 31) | (exponent << 23) | (first & 0x7FFFFF),
+                     ((sign ^ 1) << 31) | ((exponent - distance) << 23) | (second & 0x7FFFFF)]
+        if aligned_leading_zeros(*codes) == zeros:
+            rng.shuffle(codes)
+            return codes
+
+
+def cancelling_sums(rng, samples):
+    """Sums of every leading-zero count from 0 to 25, then exact sums that flush to zero."""
+    pairs = []
+    for zeros in range(26):
+        for _ in range(samples):
+            pairs.append(cancelling_pair(rng, rng.randint(zeros + 40, 200), zeros))
+
+    # small exponents, leading one at bit 7 or above but below the normal range
+    for exponent in range(1, 20):
+        for force in (0, 1 << 7):
+            zeros = rng.randint(exponent + 1, 20)
+            pairs.append(cancelling_pair(rng, exponent, zeros, force))
+    return pairs
+
+
+def column_words(tile, row, values):
+    """Records of one row with the given (column, value) list, two to a word, A value one."""
+    words = []
+    for index in range(0, len(values), 2):
+        words.append(word(tile, row, ONE, values[index:index + 2]))
+    return close_tile(words)
+
+
+def case_slice_cancel():
+    rng = random.Random(37)
+    words = []
+
+    # pair adder: runs of two at even positions
+    values = []
+    for column, (x, y) in enumerate(cancelling_sums(rng, 3)):
+        values += [(column, x), (column, y)]
+    words += column_words(50, 0x321, values)
+
+    # first finishing adder: runs of two records at odd positions form two groups
+    values = [(0, random_value(rng))]
+    for column, (x, y) in enumerate(cancelling_sums(rng, 3), start=1):
+        values += [(column, x), (column, y)]
+    words += column_words(51, 0x654, values)
+
+    # second finishing adder: runs of four at odd positions, the middle pair sums to zero
+    values = [(0, random_value(rng))]
+    for column, (x, y) in enumerate(cancelling_sums(rng, 3), start=1):
+        middle = random_value(rng)
+        values += [(column, x), (column, middle), (column, middle ^ 0x80000000), (column, y)]
+    words += column_words(52, 0x987, values)
+
+    # accumulating adder: runs of eight at even positions, the fourth group cancels the first
+    values = []
+    for column, (x, y) in enumerate(cancelling_sums(rng, 3)):
+        values += [(column, x)] + [(column, 0)] * 5 + [(column, y), (column, 0)]
+    words += column_words(53, 0xABC, values)
+    write_slice("slice_cancel", "sums with every leading-zero count and flushed sums in each adder", words)
+
+
 def case_slice_from_job(name, result, seed):
     rng = random.Random(seed)
     write_slice("slice_from_" + name[4:], "broadcast words of " + name, job_words(result, rng))
@@ -663,6 +759,7 @@ def main():
     single, paired = case_slice_bank_conflict()
     case_slice_dense()
     case_slice_edges()
+    case_slice_cancel()
     for number, name in enumerate(("job_split", "job_random_1", "job_window", "job_runs", "job_fp")):
         case_slice_from_job(name, jobs[name], 40 + number)
 
