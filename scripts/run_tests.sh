@@ -51,6 +51,7 @@ signoff_step() {
 # Model and unit tests
 step model python3 -m pytest -q tests/test_model.py
 step cases python3 tests/gen_cases.py --check
+step design_lists python3 scripts/update_designs.py --check
 for unit in tests/unit/*/; do
     name=unit_$(basename "$unit")
     if [ -f "$unit/Makefile" ]; then
