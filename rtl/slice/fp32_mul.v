@@ -171,7 +171,19 @@ module fp32_mul (
         .carry (level7_carry)
     );
 
-    wire [47:0] significand_product = level7_sum + level7_carry;
+    wire [47:0] significand_product;
+
+    prefix_adder #(
+        .WIDTH (48)
+    ) u_product_adder (
+        .x        (level7_sum),
+        .y        (level7_carry),
+        .carry_in (1'b0),
+        .sum      (significand_product)
+    );
+
+    // Bits below the guard bits only feed the sticky bit.
+    wire        sticky_product = (significand_product[21:0] != 22'd0);
 
     // The biased result exponent is exponent_sum - 127 + k, where k (0 to 2)
     // counts the normalizing shift and the rounding carry. Each candidate is
@@ -190,7 +202,8 @@ module fp32_mul (
         end
     endgenerate
 
-    reg [47:0] significand_product_s2;
+    reg [47:22] significand_product_s2;
+    reg        sticky_s2;
     reg [7:0]  exponent_field_s2 [0:2];
     reg [2:0]  underflow_s2;
     reg [2:0]  overflow_s2;
@@ -200,7 +213,8 @@ module fp32_mul (
     reg        zero_s2;
 
     always @(posedge clk) begin
-        significand_product_s2 <= significand_product;
+        significand_product_s2 <= significand_product[47:22];
+        sticky_s2 <= sticky_product;
         exponent_field_s2[0] <= exponent_candidate[0][7:0];
         exponent_field_s2[1] <= exponent_candidate[1][7:0];
         exponent_field_s2[2] <= exponent_candidate[2][7:0];
@@ -222,16 +236,36 @@ module fp32_mul (
 
     wire [22:0] fraction_low = significand_product_s2[45:23];
     wire        guard_low = significand_product_s2[22];
-    wire        sticky_low = (significand_product_s2[21:0] != 22'd0);
+    wire        sticky_low = sticky_s2;
     wire        round_low = guard_low & (sticky_low | fraction_low[0]);
-    wire [22:0] rounded_low = fraction_low + {22'd0, round_low};
+    wire [22:0] rounded_low;
+
+    prefix_adder #(
+        .WIDTH (23)
+    ) u_round_low (
+        .x        (fraction_low),
+        .y        (23'd0),
+        .carry_in (round_low),
+        .sum      (rounded_low)
+    );
+
     wire        carry_low = round_low & (&fraction_low);
 
     wire [22:0] fraction_high = significand_product_s2[46:24];
     wire        guard_high = significand_product_s2[23];
     wire        sticky_high = sticky_low | significand_product_s2[22];
     wire        round_high = guard_high & (sticky_high | fraction_high[0]);
-    wire [22:0] rounded_high = fraction_high + {22'd0, round_high};
+    wire [22:0] rounded_high;
+
+    prefix_adder #(
+        .WIDTH (23)
+    ) u_round_high (
+        .x        (fraction_high),
+        .y        (23'd0),
+        .carry_in (round_high),
+        .sum      (rounded_high)
+    );
+
     wire        carry_high = round_high & (&fraction_high);
 
     // candidate index

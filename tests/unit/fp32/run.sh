@@ -13,7 +13,7 @@ mkdir -p "$BUILD"
 verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
     --top-module fp32_tb -Mdir "$BUILD" -o fp32_tb \
     "$ROOT/tests/unit/fp32/fp32_tb.sv" \
-    "$RTL/fp32_mul.v" "$RTL/fp32_add.v" "$RTL/fp32_csa.v" "$RTL/fp32_lzc28.v" > "$BUILD/build.log"
+    "$RTL/fp32_mul.v" "$RTL/fp32_add.v" "$RTL/fp32_csa.v" "$RTL/fp32_lzc28.v" "$RTL/prefix_adder.v" > "$BUILD/build.log"
 
 cd "$ROOT"
 "$BUILD/fp32_tb"
