@@ -11,7 +11,7 @@ module fp32_add (
 );
 
     // ==========================================================================
-    // Stage 1: decode, order by exponent, align the other operand
+    // Stage 1: decode, order by magnitude, align the smaller operand
     // ==========================================================================
 
     wire       a_zero = (a[30:23] == 8'd0);
@@ -31,32 +31,28 @@ module fp32_add (
     wire [23:0] a_significand = a_zero ? 24'd0 : {1'b1, a[22:0]};
     wire [23:0] b_significand = b_zero ? 24'd0 : {1'b1, b[22:0]};
 
-    // Operands are ordered by exponent only. With equal exponents the
-    // significands are swapped in stage 2 if b is the larger.
-    wire        a_first = (a[30:23] >= b[30:23]);
-    wire        swap = (a[30:23] == b[30:23]) & (b[22:0] > a[22:0]);
+    // Operands are ordered by magnitude, so the difference is never negative.
+    wire        a_larger = (a[30:0] >= b[30:0]);
+    wire        a_exponent_first = (a[30:23] >= b[30:23]);
 
     wire [7:0]  a_minus_b = a[30:23] - b[30:23];
     wire [7:0]  b_minus_a = b[30:23] - a[30:23];
-    wire [7:0]  distance = a_first ? a_minus_b : b_minus_a;
+    wire [7:0]  distance = a_exponent_first ? a_minus_b : b_minus_a;
 
-    wire [7:0]  first_exponent = a_first ? a[30:23] : b[30:23];
-    wire [23:0] first_significand = a_first ? a_significand : b_significand;
-    wire [23:0] second_significand = a_first ? b_significand : a_significand;
-    wire        first_sign = a_first ? a[31] : b[31];
-    wire        second_sign = a_first ? b[31] : a[31];
+    wire [7:0]  larger_exponent = a_larger ? a[30:23] : b[30:23];
+    wire [23:0] larger_significand = a_larger ? a_significand : b_significand;
+    wire [23:0] smaller_significand = a_larger ? b_significand : a_significand;
+    wire        larger_sign = a_larger ? a[31] : b[31];
 
     // The leading one of a nonzero operand stays inside the field at every
     // shift up to 31, which is all the sticky bit needs.
     wire [4:0]  shift = distance[4:0] | {5{distance[7] | distance[6] | distance[5]}};
-    wire [49:0] aligned = {second_significand, 26'd0} >> shift;
+    wire [49:0] aligned = {smaller_significand, 26'd0} >> shift;
 
     reg [49:0] aligned_s1;
-    reg [23:0] first_significand_s1;
-    reg [7:0]  first_exponent_s1;
-    reg        first_sign_s1;
-    reg        second_sign_s1;
-    reg        swap_s1;
+    reg [23:0] larger_significand_s1;
+    reg [7:0]  larger_exponent_s1;
+    reg        larger_sign_s1;
     reg        subtract_s1;
     reg        both_negative_zero_s1;
     reg        nan_s1;
@@ -65,11 +61,9 @@ module fp32_add (
 
     always @(posedge clk) begin
         aligned_s1 <= aligned;
-        first_significand_s1 <= first_significand;
-        first_exponent_s1 <= first_exponent;
-        first_sign_s1 <= first_sign;
-        second_sign_s1 <= second_sign;
-        swap_s1 <= swap;
+        larger_significand_s1 <= larger_significand;
+        larger_exponent_s1 <= larger_exponent;
+        larger_sign_s1 <= larger_sign;
         subtract_s1 <= a[31] ^ b[31];
         both_negative_zero_s1 <= a_zero & b_zero & a[31] & b[31];
         nan_s1 <= nan;
@@ -81,17 +75,36 @@ module fp32_add (
     // Stage 2: add or subtract, exponent candidates
     // ==========================================================================
 
-    // operands with guard, round and sticky bits, larger magnitude in x
+    // Operands with guard, round and sticky bits. The sticky bit is the
+    // lowest bit of the total, and a subtraction borrows from it, so it
+    // enters the adder as its carry input.
     wire        sticky_in = (aligned_s1[23:0] != 24'd0);
-    wire [23:0] x_significand = swap_s1 ? aligned_s1[49:26] : first_significand_s1;
-    wire [23:0] y_significand = swap_s1 ? first_significand_s1 : aligned_s1[49:26];
-    wire [27:0] x_extended = {1'b0, x_significand, 3'b000};
-    wire [27:0] y_extended = {1'b0, y_significand, aligned_s1[25:24], sticky_in};
-    wire [27:0] total = subtract_s1 ? x_extended - y_extended : x_extended + y_extended;
+    wire [26:0] x_extended = {1'b0, larger_significand_s1, 2'b00};
+    wire [26:0] y_extended = {1'b0, aligned_s1[49:24]};
+    wire [26:0] total_high;
+
+    prefix_adder #(
+        .WIDTH (27)
+    ) u_adder (
+        .x        (x_extended),
+        .y        (y_extended ^ {27{subtract_s1}}),
+        .carry_in (subtract_s1 & ~sticky_in),
+        .sum      (total_high)
+    );
+
+    wire [27:0] total = {total_high, sticky_in};
+
+    // The leading zero count serves the exact path of stage 3.
+    wire [4:0]  leading_zeros;
+
+    fp32_lzc28 u_lzc (
+        .value (total),
+        .count (leading_zeros)
+    );
 
     // With the leading one at bit 27, 26 or 25 the result is rounded, and
     // the biased exponent is first_exponent - 1 + k, with k from 0 to 3.
-    wire [9:0]  exponent_base = {2'b00, first_exponent_s1} - 10'd1;
+    wire [9:0]  exponent_base = {2'b00, larger_exponent_s1} - 10'd1;
     wire [9:0]  exponent_candidate [0:3];
     wire [3:0]  candidate_underflow;
     wire [3:0]  candidate_overflow;
@@ -106,6 +119,7 @@ module fp32_add (
     endgenerate
 
     reg [27:0] total_s2;
+    reg [4:0]  leading_zeros_s2;
     reg [7:0]  exponent_field_s2 [0:3];
     reg [3:0]  underflow_s2;
     reg [3:0]  overflow_s2;
@@ -117,14 +131,15 @@ module fp32_add (
 
     always @(posedge clk) begin
         total_s2 <= total;
+        leading_zeros_s2 <= leading_zeros;
         exponent_field_s2[0] <= exponent_candidate[0][7:0];
         exponent_field_s2[1] <= exponent_candidate[1][7:0];
         exponent_field_s2[2] <= exponent_candidate[2][7:0];
         exponent_field_s2[3] <= exponent_candidate[3][7:0];
         underflow_s2 <= candidate_underflow;
         overflow_s2 <= candidate_overflow;
-        exponent_s2 <= first_exponent_s1;
-        sign_s2 <= inf_s1 ? inf_sign_s1 : (swap_s1 ? second_sign_s1 : first_sign_s1);
+        exponent_s2 <= larger_exponent_s1;
+        sign_s2 <= inf_s1 ? inf_sign_s1 : larger_sign_s1;
         both_negative_zero_s2 <= both_negative_zero_s1;
         nan_s2 <= nan_s1;
         inf_s2 <= inf_s1;
@@ -137,19 +152,49 @@ module fp32_add (
     // rounding with the leading one at bit 27
     wire [22:0] fraction_27 = total_s2[26:4];
     wire        round_27 = total_s2[3] & ((total_s2[2:0] != 3'd0) | fraction_27[0]);
-    wire [22:0] rounded_27 = fraction_27 + {22'd0, round_27};
+    wire [22:0] rounded_27;
+
+    prefix_adder #(
+        .WIDTH (23)
+    ) u_round_27 (
+        .x        (fraction_27),
+        .y        (23'd0),
+        .carry_in (round_27),
+        .sum      (rounded_27)
+    );
+
     wire        carry_27 = round_27 & (&fraction_27);
 
     // rounding with the leading one at bit 26
     wire [22:0] fraction_26 = total_s2[25:3];
     wire        round_26 = total_s2[2] & ((total_s2[1:0] != 2'd0) | fraction_26[0]);
-    wire [22:0] rounded_26 = fraction_26 + {22'd0, round_26};
+    wire [22:0] rounded_26;
+
+    prefix_adder #(
+        .WIDTH (23)
+    ) u_round_26 (
+        .x        (fraction_26),
+        .y        (23'd0),
+        .carry_in (round_26),
+        .sum      (rounded_26)
+    );
+
     wire        carry_26 = round_26 & (&fraction_26);
 
     // rounding with the leading one at bit 25
     wire [22:0] fraction_25 = total_s2[24:2];
     wire        round_25 = total_s2[1] & (total_s2[0] | fraction_25[0]);
-    wire [22:0] rounded_25 = fraction_25 + {22'd0, round_25};
+    wire [22:0] rounded_25;
+
+    prefix_adder #(
+        .WIDTH (23)
+    ) u_round_25 (
+        .x        (fraction_25),
+        .y        (23'd0),
+        .carry_in (round_25),
+        .sum      (rounded_25)
+    );
+
     wire        carry_25 = round_25 & (&fraction_25);
 
     reg [22:0] rounded_fraction;
@@ -169,29 +214,11 @@ module fp32_add (
     end
 
     // A leading one below bit 25 comes from cancellation with the operands at
-    // most one place apart, so the result is exact and needs no rounding.
-    wire [4:0]  leading_zeros;
-
-    fp32_lzc28 u_lzc (
-        .value (total_s2),
-        .count (leading_zeros)
-    );
-
-    wire [26:0] normalized = total_s2[26:0] << leading_zeros;
-    wire [7:0]  exact_exponent = exponent_s2 + 8'd1 - {3'd0, leading_zeros};
-
-    // The exact result underflows when its leading one lies below bit 27 - e,
-    // which is checked on the sum directly to keep it off the count.
-    wire [27:0] underflow_mask;
-
-    genvar i;
-    generate
-        for (i = 0; i < 28; i = i + 1) begin : g_mask
-            assign underflow_mask[i] = ({2'b00, exponent_s2} + i >= 27);
-        end
-    endgenerate
-
-    wire        exact_underflow = ((total_s2 & underflow_mask) == 28'd0);
+    // most one place apart, so the result is exact and needs no rounding. It
+    // underflows when its exponent, exponent_s2 + 1 - leading_zeros, is 0 or less.
+    wire [26:0] normalized = total_s2[26:0] << leading_zeros_s2;
+    wire [7:0]  exact_exponent = exponent_s2 + 8'd1 - {3'd0, leading_zeros_s2};
+    wire        exact_underflow = ({3'd0, leading_zeros_s2} > exponent_s2);
 
     wire        rounded_path = (total_s2[27:25] != 3'd0);
     wire        exact_zero = (total_s2 == 28'd0);

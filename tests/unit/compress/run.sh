@@ -14,7 +14,7 @@ verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
     --top-module compress_tb -Mdir "$BUILD" -o compress_tb \
     "$ROOT/tests/unit/compress/compress_tb.sv" \
     "$RTL/compress.v" "$RTL/compress_input.v" "$RTL/compress_output.v" \
-    "$RTL/fp32_add.v" "$RTL/fp32_lzc28.v" > "$BUILD/build.log"
+    "$RTL/fp32_add.v" "$RTL/fp32_lzc28.v" "$RTL/prefix_adder.v" > "$BUILD/build.log"
 
 cd "$ROOT"
 "$BUILD/compress_tb"
