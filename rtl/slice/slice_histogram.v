@@ -19,10 +19,10 @@ module slice_histogram (
     output wire [639:0] prefix
 );
 
-    // Input register
-    reg [1:0] count_valid;
-    reg [5:0] count_digit0;
-    reg [5:0] count_digit1;
+    // Input register, each digit decoded to its bucket
+    reg [1:0]  count_valid;
+    reg [63:0] hit0;
+    reg [63:0] hit1;
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -33,21 +33,22 @@ module slice_histogram (
     end
 
     always @(posedge clk) begin
-        if (in_valid != 2'b00) begin
-            count_digit0 <= in_digit0;
-            count_digit1 <= in_digit1;
-        end
+        hit0 <= in_valid[0] ? (64'd1 << in_digit0) : 64'd0;
+        hit1 <= in_valid[1] ? (64'd1 << in_digit1) : 64'd0;
     end
 
     // Scan steps: distance 1, 2, 4, 8, 16, 32, then the pointer load
     reg [5:0] distance;
+    reg       scanning;
 
     always @(posedge clk) begin
         if (!rst_n) begin
             distance <= 6'd0;
+            scanning <= 1'b0;
             load <= 1'b0;
         end else begin
             load <= distance[5];
+            scanning <= scan_start | (distance[4:0] != 5'd0);
             if (scan_start) begin
                 distance <= 6'd1;
             end else begin
@@ -55,8 +56,6 @@ module slice_histogram (
             end
         end
     end
-
-    wire scanning = (distance != 6'd0);
 
     // Counters, modulo 1024: a full bucket wraps to 0, and the buckets after
     // it are empty, so their wrapped start is never used.
@@ -73,9 +72,9 @@ module slice_histogram (
     genvar b;
     generate
         for (b = 0; b < 64; b = b + 1) begin : g_counter
-            wire       hit0 = count_valid[0] & (count_digit0 == b);
-            wire       hit1 = count_valid[1] & (count_digit1 == b);
-            wire [1:0] increment = {hit0 & hit1, hit0 ^ hit1};
+            wire [1:0] increment = {hit0[b] & hit1[b], hit0[b] ^ hit1[b]};
+            wire [9:0] addend;
+            wire [9:0] total;
             wire [9:0] partner;
 
             if (b == 0) begin : g_first
@@ -98,13 +97,22 @@ module slice_histogram (
                 assign prefix[10*b +: 10] = counter[b - 1];
             end
 
+            assign addend = scanning ? partner : {8'd0, increment};
+
+            prefix_adder #(
+                .WIDTH (10)
+            ) u_adder (
+                .x        (counter[b]),
+                .y        (addend),
+                .carry_in (1'b0),
+                .sum      (total)
+            );
+
             always @(posedge counter_clk) begin
                 if (!rst_n || load) begin
                     counter[b] <= 10'd0;
-                end else if (scanning) begin
-                    counter[b] <= counter[b] + partner;
                 end else begin
-                    counter[b] <= counter[b] + {8'd0, increment};
+                    counter[b] <= total;
                 end
             end
         end

@@ -19,6 +19,7 @@ SOURCES = [
     "rtl/slice/slice_histogram.v",
     "rtl/slice/slice_sort.v",
     "rtl/slice/slice_bank_queue.v",
+    "rtl/slice/prefix_adder.v",
     "rtl/common/sram_256x64.v",
     "rtl/common/clock_gate.v",
     "sim/fakeram_256x64.v",
