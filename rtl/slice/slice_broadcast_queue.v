@@ -70,8 +70,10 @@ module slice_broadcast_queue #(
         .gated_clk   (head_clk)
     );
 
+    // While the head is loaded, refill is the same as a nonempty back, which
+    // keeps the pop decision off the data select.
     always @(posedge head_clk) begin
-        head_word <= refill ? storage[read_pointer*WIDTH +: WIDTH] : in_word;
+        head_word <= back_empty ? in_word : storage[read_pointer*WIDTH +: WIDTH];
     end
 
     // Pointers and count

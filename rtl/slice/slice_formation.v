@@ -120,16 +120,16 @@ module slice_formation #(
         end
     end
 
+    // Loaded in every cycle, so the issue decision drives no wide enable.
+    // Only step1 and histogram_valid mark a loaded word.
     always @(posedge clk) begin
-        if (issue) begin
-            a_value1 <= head_a_value;
-            b_value1_0 <= entry_value0;
-            b_value1_1 <= entry_value1;
-            key1_0 <= {head_row, entry_col0};
-            key1_1 <= {head_row, entry_col1};
-            position1_0 <= record_count[9:0];
-            position1_1 <= record_count[9:0] + {9'd0, entry_valid[0]};
-        end
+        a_value1 <= head_a_value;
+        b_value1_0 <= entry_value0;
+        b_value1_1 <= entry_value1;
+        key1_0 <= {head_row, entry_col0};
+        key1_1 <= {head_row, entry_col1};
+        position1_0 <= record_count[9:0];
+        position1_1 <= record_count[9:0] + {9'd0, entry_valid[0]};
     end
 
     assign histogram_digit0 = key1_0[5:0];
