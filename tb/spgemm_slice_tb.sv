@@ -29,6 +29,10 @@ module spgemm_slice_tb;
     // Compress takes two records per cycle for any key pattern
     localparam int COMPRESS_SLACK = 40;
 
+    // Ready cycles a tile of one or two C entries may use once compress has
+    // had time for all its records: one per entry, and the done pulse
+    localparam int SHORT_TILE_READY = 4;
+
     // All-distinct keys leave two entries per word
     localparam int DISTINCT_SLACK = 4;
 
@@ -193,6 +197,8 @@ module spgemm_slice_tb;
     bit           ready_prev2;
     int           occupancy;
     int           last_ready_low;
+    int           ready_high_total;
+    int           ready_high_at    [];
     int           pulse_wait;
     int           stall_left;
     bit           stall_high;
@@ -550,6 +556,7 @@ module spgemm_slice_tb;
             end
             "equal": begin
                 load_case("equal_keys");
+                ready_mode = READY_RANDOM;
                 plan_tiles(0, case_tiles, 5);
             end
             "bucket": begin
@@ -598,6 +605,7 @@ module spgemm_slice_tb;
             "ready": begin
                 load_case("from_split");
                 load_case("small");
+                load_case("long_runs");
                 ready_mode    = READY_MIXED;
                 receiver_room = 5;
                 drain_percent = 50;
@@ -630,6 +638,7 @@ module spgemm_slice_tb;
         if (plan_count == 0) begin
             fail($sformatf("test '%s' has no tiles to send", test_name));
         end
+        ready_high_at = new[max_cycles + 2];
         index_expected();
     endfunction
 
@@ -669,6 +678,7 @@ module spgemm_slice_tb;
         scan_in        = 4'd0;
 
         cycle          = 0;
+        ready_high_total = 0;
         fail_count     = 0;
         printed        = 0;
         finished       = 1'b0;
@@ -972,6 +982,8 @@ module spgemm_slice_tb;
         int compress_limit;
         int span;
         int span_limit;
+        int deadline;
+        int ready_cycles;
         bit [39:0] slot;
 
         t = plan_tile[p];
@@ -1018,6 +1030,21 @@ module spgemm_slice_tb;
             if (span > span_limit) begin
                 fail($sformatf("tile %0d: %0d distinct keys left over %0d cycles, limit %0d",
                                plan_number[p], tile_records[t], span, span_limit));
+            end
+        end
+
+        // A slow receiver holds back no record of a tile with one or two C
+        // entries, which then waits only for a ready cycle per entry
+        if (tile_entry_count[t] <= 2 && life_release[p] >= 0
+            && (p == 0 || life_cut[p - 1] || (life_done[p - 1] >= 0 && life_done[p - 1] < life_release[p]))) begin
+            deadline = life_release[p] + tile_records[t] / 2 + COMPRESS_SLACK;
+            if (deadline < cycle) begin
+                ready_cycles = ready_high_total - ready_high_at[deadline];
+                if (ready_cycles > tile_entry_count[t] + SHORT_TILE_READY) begin
+                    fail($sformatf("tile %0d: %0d records, %0d entries, %0d ready cycles between cycle %0d and cout_done, limit %0d",
+                                   plan_number[p], tile_records[t], tile_entry_count[t], ready_cycles, deadline,
+                                   tile_entry_count[t] + SHORT_TILE_READY));
+                end
             end
         end
         life_done[p] = cycle;
@@ -1188,6 +1215,9 @@ module spgemm_slice_tb;
         if (!ready_prev) begin
             last_ready_low = cycle;
         end
+        else begin
+            ready_high_total = ready_high_total + 1;
+        end
     endfunction
 
     // -------------------------------------------------------------------------
@@ -1205,6 +1235,7 @@ module spgemm_slice_tb;
                                cycle, plan_pos, plan_count, open_tiles.size()));
                 finish_run();
             end
+            ready_high_at[cycle - 1] = ready_high_total;
             if (!rst_n) begin
                 reset_cycle();
             end

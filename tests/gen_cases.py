@@ -720,6 +720,24 @@ def case_slice_cancel():
     write_slice("slice_cancel", "sums with every leading-zero count and flushed sums in each adder", words)
 
 
+def case_slice_long_runs():
+    rng = random.Random(38)
+    words = []
+    for tile in (54, 55):
+        values = []
+        column = 0
+        while True:
+            block = [(column + index, random_value(rng)) for index in range(rng.randint(4, 20))]
+            column += len(block)
+            run = [(column, random_value(rng)) for _ in range(rng.randint(20, 64))]
+            column += 1
+            if len(values) + len(block) + len(run) > spgemm_model.SLOTS:
+                break
+            values += block + run
+        words += column_words(tile, 0x5A5 + tile, values)
+    write_slice("slice_long_runs", "blocks of lone keys between runs of 20 to 64 records", words)
+
+
 def case_slice_from_job(name, result, seed):
     rng = random.Random(seed)
     write_slice("slice_from_" + name[4:], "broadcast words of " + name, job_words(result, rng))
@@ -760,6 +778,7 @@ def main():
     case_slice_dense()
     case_slice_edges()
     case_slice_cancel()
+    case_slice_long_runs()
     for number, name in enumerate(("job_split", "job_random_1", "job_window", "job_runs", "job_fp")):
         case_slice_from_job(name, jobs[name], 40 + number)
 
