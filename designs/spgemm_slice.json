@@ -10,6 +10,7 @@
     "rtl/slice/fp32_csa.v",
     "rtl/slice/fp32_lzc28.v",
     "rtl/slice/fp32_mul.v",
+    "rtl/slice/prefix_adder.v",
     "rtl/slice/slice_bank_queue.v",
     "rtl/slice/slice_broadcast_queue.v",
     "rtl/slice/slice_formation.v",
