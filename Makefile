@@ -90,7 +90,7 @@ slice-synth:     $(SLICE)/1_synth.odb
 slice-floorplan: $(SLICE)/2_4_scan.odb
 slice-global:    $(SLICE)/3_1_global.odb
 slice-place:     $(SLICE)/3_place.odb
-slice-views:     $(SLICE)/spgemm_slice.lef $(SLICE)/spgemm_slice_ss.lib $(SLICE)/spgemm_slice_ff.lib
+slice-views:     $(SLICE)/spgemm_slice.lef $(SLICE)/spgemm_slice_ss.lib $(SLICE)/spgemm_slice_tt.lib $(SLICE)/spgemm_slice_ff.lib
 
 $(SLICE)/1_synth.hash: $(SLICE_VERILOG) flow/spgemm_slice/config.mk $(SLICE_SDC) FORCE
 	$(call hash,$(filter-out FORCE,$^),$(FLOW_VT) $(FLOW_SYNTH_ARGS) $(DONT_USE) $(VERILOG_PARAMS))
@@ -140,6 +140,8 @@ $(SLICE)/spgemm_slice.lef: $(SLICE)/views.hash
 	$(call stage,spgemm_slice,flow/views.tcl,$(SLICE)/3_place.odb,$@)
 $(SLICE)/spgemm_slice_ss.lib: $(SLICE)/views.hash
 	$(call stage,spgemm_slice,flow/views.tcl,$(SLICE)/3_place.odb,$@,FLOW_CORNER=WC)
+$(SLICE)/spgemm_slice_tt.lib: $(SLICE)/views.hash
+	$(call stage,spgemm_slice,flow/views.tcl,$(SLICE)/3_place.odb,$@,FLOW_CORNER=TC)
 $(SLICE)/spgemm_slice_ff.lib: $(SLICE)/views.hash
 	$(call stage,spgemm_slice,flow/views.tcl,$(SLICE)/3_place.odb,$@,FLOW_CORNER=BC)
 

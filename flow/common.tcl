@@ -32,10 +32,10 @@ proc setting {name} {
 # ------------------------------------------------------------------------------
 
 # Standard cells of every Vt in use, the SRAMs and, at the top, the slice view.
-# WC is SS at 0.63 V and 100 C, BC is FF.
+# WC is SS at 0.63 V and 100 C, TC is TT and BC is FF.
 proc library_files {corner} {
     global platform level
-    set process [dict get {WC SS BC FF} $corner]
+    set process [dict get {WC SS TC TT BC FF} $corner]
     set files {}
     foreach vt $::env(FLOW_VT) {
         set tag [string map {VT ""} $vt]
@@ -48,7 +48,7 @@ proc library_files {corner} {
         lappend files $platform/lib/NLDM/$macro.lib
     }
     if {$level eq "spgemm"} {
-        lappend files $::env(FLOW_SLICE)/spgemm_slice_[dict get {WC ss BC ff} $corner].lib
+        lappend files $::env(FLOW_SLICE)/spgemm_slice_[dict get {WC ss TC tt BC ff} $corner].lib
     }
     return $files
 }
