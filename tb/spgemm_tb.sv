@@ -532,6 +532,19 @@ module spgemm_tb;
                 u_memory.latency_low      = 20;
                 u_memory.latency_high     = 120;
                 u_memory.interleave       = 1'b1;
+                u_memory.beat_gap         = 0;
+            end
+            "gaps": begin
+                u_memory.request_capacity = 16;
+                u_memory.write_capacity   = 16;
+                u_memory.request_drain    = 100;
+                u_memory.write_drain      = 100;
+                u_memory.request_pattern  = 0;
+                u_memory.write_pattern    = 0;
+                u_memory.latency_low      = 20;
+                u_memory.latency_high     = 120;
+                u_memory.interleave       = 1'b1;
+                u_memory.beat_gap         = 24;
             end
             "stream": begin
                 u_memory.request_capacity = 16;
@@ -543,6 +556,7 @@ module spgemm_tb;
                 u_memory.latency_low      = 20;
                 u_memory.latency_high     = 20;
                 u_memory.interleave       = 1'b0;
+                u_memory.beat_gap         = 0;
             end
             "tight": begin
                 u_memory.request_capacity = 4;
@@ -554,6 +568,7 @@ module spgemm_tb;
                 u_memory.latency_low      = 20;
                 u_memory.latency_high     = 120;
                 u_memory.interleave       = 1'b1;
+                u_memory.beat_gap         = 0;
             end
             default: begin
                 u_memory.request_capacity = random_range(0, 1) ? 4 : random_range(5, 24);
@@ -565,12 +580,13 @@ module spgemm_tb;
                 u_memory.latency_low      = 20;
                 u_memory.latency_high     = random_range(20, 120);
                 u_memory.interleave       = random_range(0, 3) != 0;
+                u_memory.beat_gap         = 0;
             end
         endcase
-        note($sformatf("memory %s: capacity %0d/%0d drain %0d/%0d pattern %0d/%0d latency %0d-%0d interleave %0b",
+        note($sformatf("memory %s: capacity %0d/%0d drain %0d/%0d pattern %0d/%0d latency %0d-%0d interleave %0b gap %0d",
                        profile, u_memory.request_capacity, u_memory.write_capacity, u_memory.request_drain,
                        u_memory.write_drain, u_memory.request_pattern, u_memory.write_pattern,
-                       u_memory.latency_low, u_memory.latency_high, u_memory.interleave));
+                       u_memory.latency_low, u_memory.latency_high, u_memory.interleave, u_memory.beat_gap));
     endfunction
 
     // -------------------------------------------------------------------------
@@ -1418,6 +1434,10 @@ module spgemm_tb;
         run_job("job_empty", 1'b0);
         run_job("job_exact", 1'b1);
         run_job("job_fp", 1'b0);
+        run_job("job_cancel", 1'b0);
+        memory_profile("gaps");
+        run_job("job_drops", 1'b0);
+        memory_profile("ideal");
         run_built(BUILD_RANDOM, 3000, "built_random", 1'b1);
     endtask
 

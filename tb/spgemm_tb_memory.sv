@@ -52,6 +52,7 @@ module spgemm_tb_memory (
     int latency_low      = 20;
     int latency_high     = 120;
     bit interleave       = 1'b1;
+    int beat_gap         = 0;
 
     // -------------------------------------------------------------------------
     // Job regions
@@ -469,6 +470,10 @@ module spgemm_tb_memory (
             tag_last_beat[entry.tag] = cycle;
             reads.delete(pick);
         end else begin
+            // the next beat of the request may come a few cycles later
+            if (beat_gap > 0) begin
+                entry.due = 64'(cycle + longint'(random_range(0, beat_gap)));
+            end
             reads[pick] = entry;
         end
     endtask

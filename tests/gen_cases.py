@@ -401,6 +401,59 @@ def case_job_fp():
     return write_job("job_fp", "FP32 corner values", registers, image, end)
 
 
+def case_job_cancel():
+    rng = random.Random(21)
+    sums = cancelling_sums(rng, 1)
+
+    # each row starts at an even position of its tile, so odd rows get a lone last entry
+    pair_row = []
+    for column, (x, y) in enumerate(sums):
+        pair_row += [(column, x), (column, y)]
+    first_row = [(0, random_value(rng))]
+    for column, (x, y) in enumerate(sums, start=1):
+        first_row += [(column, x), (column, y)]
+    first_row.append((4095, random_value(rng)))
+    second_row = [(0, random_value(rng))]
+    for column, (x, y) in enumerate(sums, start=1):
+        middle = random_value(rng)
+        second_row += [(column, x), (column, middle), (column, middle ^ 0x80000000), (column, y)]
+    second_row.append((4095, random_value(rng)))
+    accumulate_row = []
+    for column, (x, y) in enumerate(sums[:48]):
+        accumulate_row += [(column, x)] + [(column, 0)] * 5 + [(column, y), (column, 0)]
+    rows = [pair_row, first_row, second_row, accumulate_row]
+    filler = spgemm_model.SLOTS - sum(len(row) for row in rows)
+    rows.append([(column, random_value(rng)) for column in sorted(rng.sample(range(4096), filler))])
+
+    # one full tile per repeat, so every slice gets each adder's sums
+    elements = [(16 * repeat + k, k, ONE) for repeat in range(5) for k in range(len(rows))]
+    registers, image, end = build_job(rng, rows, elements)
+    result = write_job("job_cancel", "sums with every leading-zero count and flushed sums in each adder",
+                       registers, image, end)
+    assert result.tile_count == 5 and all(tile.slots == spgemm_model.SLOTS for tile in result.tiles)
+    return result
+
+
+def case_job_drops():
+    rng = random.Random(22)
+    rows = [[], [(rng.randrange(4096), random_value(rng))], [(rng.randrange(4096), random_value(rng)) for _ in range(2)]]
+
+    # mostly dropped or empty elements, which the engine reads far faster than products
+    elements = []
+    for index in range(1500):
+        choice = rng.random()
+        if choice < 0.4:
+            elements.append((rng.randrange(4096, 1 << 20), rng.randrange(3), random_value(rng)))
+        elif choice < 0.6:
+            elements.append((rng.randrange(4096), rng.randrange(3, 512), random_value(rng)))
+        elif choice < 0.9:
+            elements.append((rng.randrange(4096), 0, random_value(rng)))
+        else:
+            elements.append((index, rng.randrange(1, 3), random_value(rng)))
+    registers, image, end = build_job(rng, rows, elements, row_count=3)
+    return write_job("job_drops", "long A stream of dropped elements and empty rows", registers, image, end)
+
+
 def case_job_sustained():
     rng = random.Random(20)
     rows = []
@@ -769,6 +822,8 @@ def main():
     jobs["job_window"] = case_job_window()
     jobs["job_runs"] = case_job_runs()
     jobs["job_fp"] = case_job_fp()
+    jobs["job_cancel"] = case_job_cancel()
+    jobs["job_drops"] = case_job_drops()
     jobs["job_sustained"] = case_job_sustained()
 
     case_slice_small()
