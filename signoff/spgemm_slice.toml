@@ -29,22 +29,18 @@ sdc  = ["constraints/spgemm_slice_shift.sdc"]
 
 [[timing.port]]
 name     = ["bcast_valid", "bcast_last", "bcast_tile*", "bcast_row*", "bcast_a_value*", "bcast_b_*", "cout_ready", "rst_n"]
-modes    = ["func"]
 input_ns = [0.0, 0.4]
 
 [[timing.port]]
 name      = ["bcast_credit", "bcast_release", "cout_valid*", "cout_key*", "cout_value*", "cout_tile*", "cout_done"]
-modes     = ["func"]
 output_ns = [0.0, 0.6]
 
 [[timing.port]]
 name      = ["scan_in*"]
-modes     = ["shift"]
 input_pct = [0.0, 40.0]
 
 [[timing.port]]
 name       = ["scan_out*"]
-modes      = ["shift"]
 output_pct = [0.0, 40.0]
 
 [[timing.port]]
