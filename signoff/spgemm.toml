@@ -24,6 +24,37 @@ name = "shift"
 sdc  = ["constraints/spgemm_shift.sdc"]
 
 # ------------------------------------------------------------------------------
+# Port budgets in the other mode
+# ------------------------------------------------------------------------------
+
+[[timing.port]]
+name      = ["mem_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 0.65]
+output_ns = [0.0, 0.65]
+
+[[timing.port]]
+name      = ["ahb_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 0.9]
+output_ns = [0.0, 0.9]
+
+[[timing.port]]
+name      = ["irq"]
+modes     = ["shift"]
+output_ns = [0.0, 1.0]
+
+[[timing.port]]
+name      = ["scan_in*"]
+modes     = ["func"]
+input_pct = [0.0, 40.0]
+
+[[timing.port]]
+name       = ["scan_out*"]
+modes      = ["func"]
+output_pct = [0.0, 40.0]
+
+# ------------------------------------------------------------------------------
 # Macros and inserted logic
 # ------------------------------------------------------------------------------
 
@@ -34,6 +65,12 @@ model = ["sim/fakeram_256x64.v"]
 [[macro]]
 name  = "fakeram7_256x32"
 model = ["sim/fakeram7_256x32.v"]
+
+[[macro]]
+name = "spgemm_slice"
+lef  = "build/spgemm_slice/spgemm_slice.lef"
+gds  = "build/spgemm_slice/6_final.gds"
+lib  = { slow = "build/spgemm_slice/spgemm_slice_ss.lib", typical = "build/spgemm_slice/spgemm_slice_tt.lib", fast = "build/spgemm_slice/spgemm_slice_ff.lib" }
 
 [[inserted]]
 hold   = { scan_en = 0, test_mode = 0 }
