@@ -95,7 +95,8 @@
   "model": "model/spgemm_model.py",
   "macros": [
     "fakeram_256x64",
-    "fakeram7_256x32"
+    "fakeram7_256x32",
+    "spgemm_slice"
   ],
   "platform": "asap7",
   "flow": {
