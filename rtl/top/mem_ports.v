@@ -23,11 +23,11 @@ module mem_ports (
     input  wire         mem_req_ready,
 
     // registered inputs
-    output reg          rd_valid,
+    output wire         rd_valid,
     output reg  [255:0] rd_data,
     output reg  [7:0]   rd_tag,
-    output reg          wr_ready,
-    output reg          req_ready,
+    output wire         wr_ready,
+    output wire         req_ready,
 
     // read ready for the next cycle
     input  wire         rd_ready_next,
@@ -59,17 +59,26 @@ module mem_ports (
     reg         write_last;
 
     // input row
+    // The pins go straight into registers without reset, so no gate stands
+    // between pin and flop. The reset is applied one register later.
+    reg rd_valid_pin;
+    reg wr_ready_pin;
+    reg req_ready_pin;
+    reg running;
+
     always @(posedge clk) begin
-        if (!rst_n) begin
-            rd_valid  <= 1'b0;
-            wr_ready  <= 1'b0;
-            req_ready <= 1'b0;
-        end else begin
-            rd_valid  <= mem_rd_valid;
-            wr_ready  <= mem_wr_ready;
-            req_ready <= mem_req_ready;
-        end
+        rd_valid_pin  <= mem_rd_valid;
+        wr_ready_pin  <= mem_wr_ready;
+        req_ready_pin <= mem_req_ready;
     end
+
+    always @(posedge clk) begin
+        running <= rst_n;
+    end
+
+    assign rd_valid  = rd_valid_pin & running;
+    assign wr_ready  = wr_ready_pin & running;
+    assign req_ready = req_ready_pin & running;
 
     always @(posedge clk) begin
         rd_data <= mem_rd_data;
