@@ -1,0 +1,41 @@
+.. ----------------------------------------------------------------------------
+.. runs.rst
+.. Table of implementation runs
+.. ----------------------------------------------------------------------------
+
+====
+Runs
+====
+
+Every timing figure below is setup at SS (0.63 V, 100 C) with ideal clocks,
+placement parasitics, scan flops and clock gates in, 5% derates early and
+late, 10% on the SRAMs and 30 ps of setup uncertainty, read from the flow's
+own reports after the stage named. The SRAMs have a typical view only, so
+every figure is an estimate. No run has reached global routing, so the
+overflow and DRC columns are empty. Area is the placed cells, taps and
+macros. Runs 1 to 3 used a placeholder or a throwaway RTL outside the
+repository and show only that the stages ran.
+
+The runs are listed below, each with the commit of its RTL.
+
+===  ==================  =======  ======  =======  ========  ======  ========  ======  ==================
+Run  Level, RTL          Stage    WNS ps  TNS ps   Hold ps   Util    Area um2  Cells   Record
+===  ==================  =======  ======  =======  ========  ======  ========  ======  ==================
+1    slice, stand-in     place    -235.7  -166822  +18.4     52.9%   8,433     18,740  slice_scan_paths
+2    slice, stand-in     place    +14.5   0        +19.4     53.0%   8,444     18,629  slice_scan_paths
+3    slice, stand-in     place    +6.8    0        +31.3     52.3%   12,602    48,638
+4    slice, 6bebc2e      place    -240.1  -22327   +21.0     52.2%   16,475    72,825  slice_placement
+5    top, 6bebc2e        place    -216.6  -147630  n/a                110,861   46,050  top_placement
+6    top, 57946c7        place    -79.7   -315.5   +20.3              110,779   45,034  top_placement
+7    top, 255a841        place    -56.8   -170.1   +20.3              110,756   44,629  top_placement
+8    slice, 255a841      place    +11.8   0        +36.4     52.0%   15,965    69,351  slice_placement
+9    top, 255a841        place    -1.1    -1.1     +20.2              137,574   44,770  top_placement
+===  ==================  =======  ======  =======  ========  ======  ========  ======  ==================
+
+Runs 4 and 8 have ``LANES`` = 2 and 1. The top runs 5 to 7 used slice views
+from run 3, and run 9 those of run 8. Cells are all placed instances except
+taps and macros. The top's utilization is not given, because the slices
+count as macros in it and the band's own cells fill about 20% of the space
+left to them.
+
+The cell counts at first synthesis are in ``slice_lanes.rst``.
