@@ -72,6 +72,11 @@ lef  = "build/spgemm_slice/spgemm_slice.lef"
 gds  = "build/spgemm_slice/6_final.gds"
 lib  = { slow = "build/spgemm_slice/spgemm_slice_ss.lib", typical = "build/spgemm_slice/spgemm_slice_tt.lib", fast = "build/spgemm_slice/spgemm_slice_ff.lib" }
 
+[[allow]]
+what   = "constant_output"
+names  = ["mem_req_tag[4]", "mem_req_tag[5]"]
+reason = "the read tags are 8'h00 to 8'h0F, 8'h40 to 8'h47 and 8'h80 to 8'h87, so bits 5 and 4 are always zero"
+
 [[inserted]]
 hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
