@@ -544,7 +544,7 @@ module spgemm_tb;
                 u_memory.latency_low      = 20;
                 u_memory.latency_high     = 120;
                 u_memory.interleave       = 1'b1;
-                u_memory.beat_gap         = 24;
+                u_memory.beat_gap         = 64;
             end
             "stream": begin
                 u_memory.request_capacity = 16;
