@@ -288,6 +288,12 @@ Core at 54%                                    19,700 um2
 Core outline                                   86 x 229 um
 =============================================  ==================
 
+The first synthesis gave 68,627 cells and about 9,000 um2 of standard cells,
+2.6 times the estimate, so the flow sizes the core from the synthesized area
+with the same 20% growth and 54% utilization, in the same 86 to 229 aspect
+ratio. The placed slice of the runs table has a die of 109.5 x 288.4 um and
+a utilization of 52.1% before the clock tree.
+
 Set A stands in a column of four SRAMs against the west edge, mirrored so that
 its pins face east, and set B in a column against the east edge with its pins
 facing west. The columns fill the upper 170 um, abut each other and sit flush
@@ -314,6 +320,9 @@ Width, 4 x 86 + 3 x 10 + 2 x 6                  386 um
 Height, 229 + 64 (band) + 6                     299 um
 Aspect ratio                                    1.29 : 1
 ==============================================  ==================
+
+With the larger slice, the placed top is 479.9 x 358.6 um (1.34 to 1), with
+channels of 10.0 um between the slices.
 
 The band under the slices is 64 um high. The memory port register row runs
 along the south edge under the port pins. The six staging SRAMs stand in the
