@@ -65,6 +65,9 @@ done
 step slice_function signoff_step signoff/spgemm_slice.toml --only lock,design,bench --out "$OUT/signoff_slice_function"
 step top_function signoff_step signoff/spgemm.toml --only lock,design,bench --out "$OUT/signoff_top_function"
 
+# Mutants of the top, whose bench passes every run
+step top_mutants signoff_step signoff/spgemm.toml --only mutants --out "$OUT/signoff_top_mutants"
+
 # Flow through global placement, floorplan targets, early sign-off
 step slice_flow make ci-slice NUM_CORES="$JOBS"
 step top_early make top-early NUM_CORES="$JOBS"
