@@ -43,9 +43,92 @@ proc port_register {net {depth 3} {seen {}}} {
     return {}
 }
 
+# The register that drives an output port and the inverters and buffers
+# after it, register first. Only the driver of each net is followed, since
+# timing-driven placement may already have buffered a long port wire.
+proc output_register {net} {
+    set cells {}
+    for {set depth 0} {$depth < 8} {incr depth} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return {}
+        }
+        if {[is_register $driver]} {
+            return [concat [list $driver] $cells]
+        }
+        if {![regexp {^(INV|BUF)} [[$driver getMaster] getName]]} {
+            return {}
+        }
+        set cells [concat [list $driver] $cells]
+        set next ""
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal]} {
+                set next [$iterm getNet]
+            }
+        }
+        if {$next eq "" || $next eq "NULL"} {
+            return {}
+        }
+        set net $next
+    }
+    return {}
+}
+
+proc port_cells {bterm} {
+    if {[$bterm getIoType] eq "OUTPUT"} {
+        return [output_register [$bterm getNet]]
+    }
+    return [port_register [$bterm getNet]]
+}
+
+# The pins stand closer than a scan flop is wide, so the registers are spread
+# over four rows in pin order. In one row the legalizer pushed the overflow
+# hundreds of microns away from its pin.
 proc move_port_registers {pattern} {
-    set row_y [expr {[[[block] getCoreArea] yMin] + [dbu 0.54]}]
+    set row_y      [expr {[[[block] getCoreArea] yMin] + [dbu 0.54]}]
+    set row_height [dbu 0.27]
+    set ports {}
+    foreach bterm [[block] getBTerms] {
+        if {![string match $pattern [$bterm getName]]} {
+            continue
+        }
+        set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+        lappend ports [list [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] $bterm]
+    }
+
     set moved 0
+    set index 0
+    foreach port [lsort -integer -index 0 $ports] {
+        lassign $port x bterm
+        set y [expr {$row_y + ($index % 4) * $row_height}]
+        incr index
+        set step 0
+        set cells [port_cells $bterm]
+        if {$cells eq ""} {
+            puts "no port register found for [$bterm getName]"
+        }
+        foreach inst $cells {
+            $inst setLocation [expr {$x + $step}] $y
+            $inst setPlacementStatus PLACED
+            set step [dbu 0.5]
+            incr moved
+        }
+    }
+    return $moved
+}
+
+# Legalization can still push a register far from its pin when its site is
+# taken. Such registers are put back beside their pin, one row further up,
+# and legalized again.
+proc return_port_registers {pattern limit} {
+    set row_y      [expr {[[[block] getCoreArea] yMin] + [dbu 0.54]}]
+    set row_height [dbu 0.27]
+    set returned 0
     foreach bterm [[block] getBTerms] {
         if {![string match $pattern [$bterm getName]]} {
             continue
@@ -53,16 +136,14 @@ proc move_port_registers {pattern} {
         set pin_box [[lindex [$bterm getBPins] 0] getBBox]
         set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
         set step 0
-        set cells [port_register [$bterm getNet]]
-        if {$cells eq ""} {
-            puts "no port register found for [$bterm getName]"
-        }
-        foreach inst $cells {
-            $inst setLocation [expr {$x + $step}] $row_y
-            $inst setPlacementStatus PLACED
+        foreach inst [port_cells $bterm] {
+            set distance [expr {abs([lindex [$inst getLocation] 0] - $x)}]
+            if {$distance > [dbu $limit]} {
+                $inst setLocation [expr {$x + $step}] [expr {$row_y + 4 * $row_height}]
+                incr returned
+            }
             set step [dbu 0.5]
-            incr moved
         }
     }
-    return $moved
+    return $returned
 }
