@@ -30,10 +30,18 @@ Run  Level, RTL          Stage    WNS ps  TNS ps   Hold ps   Util    Area um2  C
 7    top, 255a841        place    -56.8   -170.1   +20.3              110,756   44,629  top_placement
 8    slice, 255a841      place    +11.8   0        +36.4     52.0%   15,965    69,351  slice_placement
 9    top, 255a841        place    -1.1    -1.1     +20.2              137,574   44,770  top_placement
+10   slice, 22c8633      place    +11.1   0        +35.1     52.1%   15,990    69,079  slice_placement
+11   top, 22c8633        place    -138.3  -211.2   +20.3              137,693   44,942  top_port_row
+12   top, 22c8633        place    -139.2  -212.2   +20.3              137,693   44,940  top_port_row
+13   top, 22c8633        place    +12.5   0        +20.3              137,699   44,979  top_port_row
 ===  ==================  =======  ======  =======  ========  ======  ========  ======  ==================
 
-Runs 4 and 8 have ``LANES`` = 2 and 1. The top runs 5 to 7 used slice views
-from run 3, and run 9 those of run 8. Cells are all placed instances except
+Runs 4 and 8 have ``LANES`` = 2 and 1, and run 10 is the slice of the RTL
+as it stands, with one lane. The top runs 5 to 7 used slice views from run 3,
+run 9 those of run 8, and runs 11 to 13 those of run 10. Runs 10 to 13 read
+the RTL of commit 22c8633 (later commits change tests, constraints and flow
+only), and runs 12 and 13 the flow of commit 14df4aa in its state at each
+run. Cells are all placed instances except
 taps and macros. The top's utilization is not given, because the slices
 count as macros in it and the band's own cells fill about 20% of the space
 left to them.
