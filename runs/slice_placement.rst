@@ -32,6 +32,12 @@ Placed cells                       72,825       69,351
 Die, um                                         109.368 x 288.360
 =================================  ===========  ===========
 
+Run 10 placed the slice of commit 22c8633, after the RTL rework of the
+multiplier, the FP32 adder and the histogram. It met timing at +11.1 ps, from
+-235.6 ps after global placement, with 149 buffers added by repair against 368
+in run 8. Its tightest path is the histogram scan step, whose six bits drive
+640 counters. Chains are 3,046 and 3,047 flops long.
+
 Run 4's scan chains ended on a net shared by all four scan outputs. The
 flow's floorplan check caught it, and run 8 has four chains of 3,019 and
 3,020 flops. Hold was not repaired in either run, since it is judged after

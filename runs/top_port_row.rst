@@ -40,7 +40,7 @@ tightest paths.
 =====================================  ========  ========  ========
 Figure                                 Run 11    Run 12    Run 13
 =====================================  ========  ========  ========
-WNS after global placement, ps                   -277.1    -983.9
+WNS after global placement, ps         -280.3    -277.1    -983.9
 WNS after repair, ps                   -138.3    -139.2    +12.5
 TNS after repair, ps                   -211.2    -212.2    0
 =====================================  ========  ========  ========

@@ -10,7 +10,7 @@ SRAM macros.
 
 ![Placed top level](doc/images/top_placed.png)
 
-The picture shows the placed top (run 9 of `runs/runs.rst`): four slices in a
+The picture shows the placed top (run 13 of `runs/runs.rst`): four slices in a
 row along the north edge, and the band with the staging SRAMs and the top's
 logic under them.
 
@@ -25,19 +25,20 @@ ideal clocks, so every timing figure is an estimate.
 
 | Target | Measured | Run, commit | State |
 |---|---|---|---|
-| Placed setup at SS, WNS no worse than -50 ps, slice | +11.8 ps | run 8, 255a841 | met at placement |
-| Placed setup at SS, WNS no worse than -50 ps, top | -1.1 ps | run 9, 255a841 | met at placement |
+| Placed setup at SS, WNS no worse than -50 ps, slice | +11.1 ps | run 10, 22c8633 | met at placement |
+| Placed setup at SS, WNS no worse than -50 ps, top | +12.5 ps | run 13, 22c8633 and 14df4aa | met at placement |
 | Setup and hold at SS and FF after routing | not measured | | open |
 | Throughput, at least 1.3 products per cycle | 1.018 | bench `workload`, e142fad | missed, `LANES` is 1 |
 | Slice size, about 26,000 cells | 68,627 cells | `runs/slice_lanes.rst`, 57946c7 | 2.6 times the plan |
 | Top own logic, about 16,000 cells | 43,743 cells | flow report of run 9, 255a841 | 2.7 times the plan |
-| Slice utilization 54% | 52.0% (placed, before the tree) | run 8, 255a841 | open until routed |
-| Channels between slices at most 12 um | 10.0 um | run 9, 255a841 | met |
+| Slice utilization 54% | 52.1% (placed, before the tree) | run 10, 22c8633 | open until routed |
+| Channels between slices at most 12 um | 10.0 um | run 13, 22c8633 | met |
 | Skew over both levels within 100 ps | not measured | | open, no tree |
-| SLVT at most 28% of cells | 0% (RVT and LVT only) | run 8, 255a841 | met at placement |
+| SLVT at most 28% of cells | 0%, SLVT is not among the flow's Vt | run 10, 22c8633 | met at placement |
 | Static IR drop 1.0% slice, 2.0% top | not measured | | open |
 | Flat setup and hold with extracted parasitics | not measured | | open |
-| Benches pass against the model | all runs pass but the slice `throughput` run | e142fad | slice throughput listed |
+| Benches pass against the model | all runs pass but the slice `throughput` run | bfa8b3d | slice throughput listed |
+| Mutants caught, top | 25 of 30 over all modules (26 needed), control passes | CI of 14df4aa | listed |
 
 `LANES` sets the products formed per cycle in a slice. It is 1, the value
 whose first synthesis came nearest 26,000 cells (68,627 cells against 71,890
