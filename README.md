@@ -38,7 +38,7 @@ ideal clocks, so every timing figure is an estimate.
 | Static IR drop 1.0% slice, 2.0% top | not measured | | open |
 | Flat setup and hold with extracted parasitics | not measured | | open |
 | Benches pass against the model | all runs pass but the slice `throughput` run | bfa8b3d | slice throughput listed |
-| Mutants caught, top | 25 of 30 over all modules (26 needed), control passes | CI of 14df4aa | listed |
+| Mutants caught, top | 25 of 30 over all modules (26 needed), control passes | `signoff run --only mutants`, bfa8b3d | listed |
 
 `LANES` sets the products formed per cycle in a slice. It is 1, the value
 whose first synthesis came nearest 26,000 cells (68,627 cells against 71,890
