@@ -108,7 +108,7 @@ $(SLICE)/2_1_floorplan.hash: $(SLICE)/1_synth.odb flow/spgemm_slice/floorplan.tc
 $(SLICE)/2_1_floorplan.odb: $(SLICE)/2_1_floorplan.hash
 	$(call stage,spgemm_slice,flow/spgemm_slice/floorplan.tcl,$(SLICE)/1_synth.odb,$@)
 
-$(SLICE)/2_2_pins.hash: $(SLICE)/2_1_floorplan.odb flow/spgemm_slice/pins.tcl $(COMMON_TCL) FORCE
+$(SLICE)/2_2_pins.hash: $(SLICE)/2_1_floorplan.odb flow/spgemm_slice/pins.tcl flow/ports.tcl $(COMMON_TCL) FORCE
 	$(call hash,$(filter-out FORCE,$^),)
 $(SLICE)/2_2_pins.odb: $(SLICE)/2_2_pins.hash
 	$(call stage,spgemm_slice,flow/spgemm_slice/pins.tcl,$(SLICE)/2_1_floorplan.odb,$@)
@@ -177,7 +177,7 @@ $(TOP)/2_1_floorplan.hash: $(TOP)/1_synth.v $(SLICE_VIEWS) flow/spgemm/floorplan
 $(TOP)/2_1_floorplan.odb: $(TOP)/2_1_floorplan.hash
 	$(call stage,spgemm,flow/spgemm/floorplan.tcl,$(TOP)/1_synth.v,$@)
 
-$(TOP)/2_2_pins.hash: $(TOP)/2_1_floorplan.odb flow/spgemm/pins.tcl $(COMMON_TCL) FORCE
+$(TOP)/2_2_pins.hash: $(TOP)/2_1_floorplan.odb flow/spgemm/pins.tcl flow/ports.tcl $(COMMON_TCL) FORCE
 	$(call hash,$(filter-out FORCE,$^),)
 $(TOP)/2_2_pins.odb: $(TOP)/2_2_pins.hash
 	$(call stage,spgemm,flow/spgemm/pins.tcl,$(TOP)/2_1_floorplan.odb,$@)

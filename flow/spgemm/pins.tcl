@@ -4,40 +4,12 @@
 # ------------------------------------------------------------------------------
 
 source flow/common.tcl
+source flow/ports.tcl
 load_stage
 
 set die [[block] getDieArea]
 set die_width  [microns [$die dx]]
 set die_height [microns [$die dy]]
-
-proc bit_index {name} {
-    if {[regexp {\[(\d+)\]$} $name -> index]} {
-        return $index
-    }
-    return 0
-}
-
-proc compare_bits {a b} {
-    return [expr {[bit_index $a] - [bit_index $b]}]
-}
-
-proc ports_of {patterns} {
-    set names {}
-    foreach pattern $patterns {
-        set group {}
-        foreach bterm [[block] getBTerms] {
-            set name [$bterm getName]
-            if {[string match $pattern $name] && $name ni $names} {
-                lappend group $name
-            }
-        }
-        if {$group eq ""} {
-            error "no port matches $pattern"
-        }
-        lappend names {*}[lsort -command compare_bits $group]
-    }
-    return $names
-}
 
 # Pins at a fixed step from a start point, along x on M5 (south edge) or
 # along y on M4 (west edge), each on a track of its layer.

@@ -4,6 +4,7 @@
 # ------------------------------------------------------------------------------
 
 source flow/common.tcl
+source flow/ports.tcl
 load_stage
 
 # Every signal pin lies on M5 on the south edge, with clk in the middle. Pins
@@ -15,36 +16,6 @@ set pitch      0.192
 set pin_size   {0.024 0.48}
 set die_width  [microns [[[block] getDieArea] dx]]
 set center     [expr {$die_width / 2.0}]
-
-proc bit_index {name} {
-    if {[regexp {\[(\d+)\]$} $name -> index]} {
-        return $index
-    }
-    return 0
-}
-
-proc compare_bits {a b} {
-    return [expr {[bit_index $a] - [bit_index $b]}]
-}
-
-# Port names matching each pattern in turn, buses in bit order
-proc ports_of {patterns} {
-    set names {}
-    foreach pattern $patterns {
-        set group {}
-        foreach bterm [[block] getBTerms] {
-            set name [$bterm getName]
-            if {[string match $pattern $name] && $name ni $names} {
-                lappend group $name
-            }
-        }
-        if {$group eq ""} {
-            error "no port matches $pattern"
-        }
-        lappend names {*}[lsort -command compare_bits $group]
-    }
-    return $names
-}
 
 proc place_side {names direction} {
     global center pitch pin_size
