@@ -45,13 +45,6 @@ if {$level eq "spgemm"} {
 buffer_ports -inputs -outputs
 
 detailed_placement
-if {$level eq "spgemm"} {
-    set returned [return_port_registers mem_* 20.0]
-    record port_registers_returned $returned
-    if {$returned > 0} {
-        detailed_placement
-    }
-}
 check_placement -verbose
 connect_supplies
 

@@ -86,9 +86,9 @@ proc port_cells {bterm} {
     return [port_register [$bterm getNet]]
 }
 
-# The pins stand closer than a scan flop is wide, so the registers are spread
-# over four rows in pin order. In one row the legalizer pushed the overflow
-# hundreds of microns away from its pin.
+# The south pins stand 0.768 um apart and a scan flop is 1.35 um wide, so the
+# registers are spread over four rows in pin order, which leaves room for the
+# buffers moved with them.
 proc move_port_registers {pattern} {
     set row_y      [expr {[[[block] getCoreArea] yMin] + [dbu 0.54]}]
     set row_height [dbu 0.27]
@@ -122,28 +122,3 @@ proc move_port_registers {pattern} {
     return $moved
 }
 
-# Legalization can still push a register far from its pin when its site is
-# taken. Such registers are put back beside their pin, one row further up,
-# and legalized again.
-proc return_port_registers {pattern limit} {
-    set row_y      [expr {[[[block] getCoreArea] yMin] + [dbu 0.54]}]
-    set row_height [dbu 0.27]
-    set returned 0
-    foreach bterm [[block] getBTerms] {
-        if {![string match $pattern [$bterm getName]]} {
-            continue
-        }
-        set pin_box [[lindex [$bterm getBPins] 0] getBBox]
-        set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-        set step 0
-        foreach inst [port_cells $bterm] {
-            set distance [expr {abs([lindex [$inst getLocation] 0] - $x)}]
-            if {$distance > [dbu $limit]} {
-                $inst setLocation [expr {$x + $step}] [expr {$row_y + 4 * $row_height}]
-                incr returned
-            }
-            set step [dbu 0.5]
-        }
-    }
-    return $returned
-}
