@@ -14,9 +14,10 @@ BUILD ?= build
 SLICE := $(BUILD)/spgemm_slice
 TOP   := $(BUILD)/spgemm
 
-.PHONY: all synth floorplan place views early ci ci-slice check-floorplan \
+.PHONY: all synth floorplan place views final signoff early ci ci-slice check-floorplan \
         slice-synth slice-floorplan slice-global slice-place slice-views slice-early \
-        top-synth top-floorplan top-place top-early clean-slice clean-top FORCE
+        slice-cts slice-grt slice-route slice-final \
+        top-synth top-floorplan top-place top-cts top-grt top-route top-final top-early clean-slice clean-top FORCE
 
 all: place
 
@@ -90,6 +91,10 @@ slice-synth:     $(SLICE)/1_synth.odb
 slice-floorplan: $(SLICE)/2_4_scan.odb
 slice-global:    $(SLICE)/3_1_global.odb
 slice-place:     $(SLICE)/3_place.odb
+slice-cts:       $(SLICE)/4_cts.odb
+slice-grt:       $(SLICE)/5_1_grt.odb
+slice-route:     $(SLICE)/5_2_route.odb
+slice-final:     $(SLICE)/6_final.odb
 slice-views:     $(SLICE)/spgemm_slice.lef $(SLICE)/spgemm_slice_ss.lib $(SLICE)/spgemm_slice_tt.lib $(SLICE)/spgemm_slice_ff.lib
 
 $(SLICE)/1_synth.hash: $(SLICE_VERILOG) flow/spgemm_slice/config.mk $(SLICE_SDC) FORCE
@@ -133,17 +138,45 @@ $(SLICE)/3_place.hash: $(SLICE)/3_1_global.odb flow/place.tcl flow/worst_paths.t
 $(SLICE)/3_place.odb: $(SLICE)/3_place.hash
 	$(call stage,spgemm_slice,flow/place.tcl,$(SLICE)/3_1_global.odb,$@)
 
+$(SLICE)/4_cts.hash: $(SLICE)/3_place.odb flow/cts.tcl flow/corners.tcl flow/clock_pins.tcl flow/worst_paths.tcl $(COMMON_TCL) $(SLICE_SDC) FORCE
+	$(call hash,$(filter-out FORCE,$^),$(FLOW_VT))
+$(SLICE)/4_cts.odb: $(SLICE)/4_cts.hash
+	$(call stage,spgemm_slice,flow/cts.tcl,$(SLICE)/3_place.odb,$@)
+
+$(SLICE)/5_1_grt.hash: $(SLICE)/4_cts.odb flow/grt.tcl flow/corners.tcl $(COMMON_TCL) $(SLICE_SDC) FORCE
+	$(call hash,$(filter-out FORCE,$^),$(FLOW_VT))
+$(SLICE)/5_1_grt.odb: $(SLICE)/5_1_grt.hash
+	$(call stage,spgemm_slice,flow/grt.tcl,$(SLICE)/4_cts.odb,$@)
+
+$(SLICE)/5_2_route.hash: $(SLICE)/5_1_grt.odb flow/route.tcl flow/corners.tcl $(COMMON_TCL) $(SLICE_SDC) FORCE
+	$(call hash,$(filter-out FORCE,$^),$(FLOW_VT))
+$(SLICE)/5_2_route.odb: $(SLICE)/5_2_route.hash
+	$(call stage,spgemm_slice,flow/route.tcl,$(SLICE)/5_1_grt.odb,$@)
+
+$(SLICE)/6_final.hash: $(SLICE)/5_2_route.odb flow/final.tcl flow/corners.tcl flow/clock_pins.tcl scripts/stream_gds.sh $(COMMON_TCL) $(SLICE_SDC) FORCE
+	$(call hash,$(filter-out FORCE,$^),$(FLOW_VT))
+$(SLICE)/6_final.odb: $(SLICE)/6_final.hash
+	$(call stage,spgemm_slice,flow/final.tcl,$(SLICE)/5_2_route.odb,$@)
+	FLOW_VT="$(FLOW_VT)" scripts/stream_gds.sh spgemm_slice $(SLICE)/6_final.def $(SLICE)/6_final.gds \
+	    > $(SLICE)/logs/6_gds.log 2>&1 || { tail -20 $(SLICE)/logs/6_gds.log; exit 1; }
+
+$(SLICE)/6_final.gds: $(SLICE)/6_final.odb ;
+
 # Abstract and one timing view a corner, each in its own session
-$(SLICE)/views.hash: $(SLICE)/3_place.odb flow/views.tcl $(COMMON_TCL) $(SLICE_SDC) FORCE
+# The views come from the routed slice. VIEW_DB=$(SLICE)/3_place.odb gives
+# early views from placement, for trials of the top.
+VIEW_DB ?= $(SLICE)/6_final.odb
+
+$(SLICE)/views.hash: $(VIEW_DB) flow/views.tcl $(COMMON_TCL) $(SLICE_SDC) FORCE
 	$(call hash,$(filter-out FORCE,$^),$(FLOW_VT))
 $(SLICE)/spgemm_slice.lef: $(SLICE)/views.hash
-	$(call stage,spgemm_slice,flow/views.tcl,$(SLICE)/3_place.odb,$@)
+	$(call stage,spgemm_slice,flow/views.tcl,$(VIEW_DB),$@)
 $(SLICE)/spgemm_slice_ss.lib: $(SLICE)/views.hash
-	$(call stage,spgemm_slice,flow/views.tcl,$(SLICE)/3_place.odb,$@,FLOW_CORNER=WC)
+	$(call stage,spgemm_slice,flow/views.tcl,$(VIEW_DB),$@,FLOW_CORNER=WC)
 $(SLICE)/spgemm_slice_tt.lib: $(SLICE)/views.hash
-	$(call stage,spgemm_slice,flow/views.tcl,$(SLICE)/3_place.odb,$@,FLOW_CORNER=TC)
+	$(call stage,spgemm_slice,flow/views.tcl,$(VIEW_DB),$@,FLOW_CORNER=TC)
 $(SLICE)/spgemm_slice_ff.lib: $(SLICE)/views.hash
-	$(call stage,spgemm_slice,flow/views.tcl,$(SLICE)/3_place.odb,$@,FLOW_CORNER=BC)
+	$(call stage,spgemm_slice,flow/views.tcl,$(VIEW_DB),$@,FLOW_CORNER=BC)
 
 clean-slice:
 	rm -rf $(SLICE)
@@ -155,6 +188,10 @@ clean-slice:
 top-synth:     $(TOP)/1_synth.v
 top-floorplan: $(TOP)/2_4_scan.odb
 top-place:     $(TOP)/3_place.odb
+top-cts:       $(TOP)/4_cts.odb
+top-grt:       $(TOP)/5_1_grt.odb
+top-route:     $(TOP)/5_2_route.odb
+top-final:     $(TOP)/6_final.odb
 
 SLICE_VIEWS := $(SLICE)/spgemm_slice.lef $(SLICE)/spgemm_slice_ss.lib $(SLICE)/spgemm_slice_ff.lib
 
@@ -197,10 +234,40 @@ $(TOP)/3_1_global.hash: $(TOP)/2_4_scan.odb flow/global_place.tcl flow/stitch.tc
 $(TOP)/3_1_global.odb: $(TOP)/3_1_global.hash
 	$(call stage,spgemm,flow/global_place.tcl,$(TOP)/2_4_scan.odb,$@)
 
-$(TOP)/3_place.hash: $(TOP)/3_1_global.odb flow/place.tcl flow/worst_paths.tcl $(COMMON_TCL) $(TOP_SDC) FORCE
+# Four chains of the top's own, stitched by location, with a lockup latch
+# where a chain passes from hclk to clk flops
+$(TOP)/3_2_chains.hash: $(TOP)/3_1_global.odb flow/spgemm/scan_chains.tcl flow/spgemm/check_chains.tcl flow/stitch.tcl $(COMMON_TCL) $(TOP_SDC) FORCE
+	$(call hash,$(filter-out FORCE,$^),$(FLOW_VT))
+$(TOP)/3_2_chains.odb: $(TOP)/3_2_chains.hash
+	$(call stage,spgemm,flow/spgemm/scan_chains.tcl,$(TOP)/3_1_global.odb,$@)
+
+$(TOP)/3_place.hash: $(TOP)/3_2_chains.odb flow/place.tcl flow/worst_paths.tcl $(COMMON_TCL) $(TOP_SDC) FORCE
 	$(call hash,$(filter-out FORCE,$^),$(FLOW_VT))
 $(TOP)/3_place.odb: $(TOP)/3_place.hash
-	$(call stage,spgemm,flow/place.tcl,$(TOP)/3_1_global.odb,$@)
+	$(call stage,spgemm,flow/place.tcl,$(TOP)/3_2_chains.odb,$@)
+
+$(TOP)/4_cts.hash: $(TOP)/3_place.odb $(SLICE_VIEWS) flow/cts.tcl flow/corners.tcl flow/clock_pins.tcl flow/worst_paths.tcl $(COMMON_TCL) $(TOP_SDC) FORCE
+	$(call hash,$(filter-out FORCE,$^),$(FLOW_VT) $(FLOW_SLICE_LATENCY_PS))
+$(TOP)/4_cts.odb: $(TOP)/4_cts.hash
+	$(call stage,spgemm,flow/cts.tcl,$(TOP)/3_place.odb,$@)
+
+$(TOP)/5_1_grt.hash: $(TOP)/4_cts.odb flow/grt.tcl flow/corners.tcl $(COMMON_TCL) $(TOP_SDC) FORCE
+	$(call hash,$(filter-out FORCE,$^),$(FLOW_VT))
+$(TOP)/5_1_grt.odb: $(TOP)/5_1_grt.hash
+	$(call stage,spgemm,flow/grt.tcl,$(TOP)/4_cts.odb,$@)
+
+$(TOP)/5_2_route.hash: $(TOP)/5_1_grt.odb flow/route.tcl flow/corners.tcl $(COMMON_TCL) $(TOP_SDC) FORCE
+	$(call hash,$(filter-out FORCE,$^),$(FLOW_VT))
+$(TOP)/5_2_route.odb: $(TOP)/5_2_route.hash
+	$(call stage,spgemm,flow/route.tcl,$(TOP)/5_1_grt.odb,$@)
+
+$(TOP)/6_final.hash: $(TOP)/5_2_route.odb $(SLICE)/6_final.gds flow/final.tcl flow/corners.tcl flow/clock_pins.tcl scripts/stream_gds.sh $(COMMON_TCL) $(TOP_SDC) FORCE
+	$(call hash,$(filter-out FORCE,$^),$(FLOW_VT))
+$(TOP)/6_final.odb: $(TOP)/6_final.hash
+	$(call stage,spgemm,flow/final.tcl,$(TOP)/5_2_route.odb,$@)
+	FLOW_VT="$(FLOW_VT)" scripts/stream_gds.sh spgemm $(TOP)/6_final.def $(TOP)/6_final.gds \
+	    $(SLICE)/spgemm_slice.lef $(SLICE)/6_final.gds \
+	    > $(TOP)/logs/6_gds.log 2>&1 || { tail -20 $(TOP)/logs/6_gds.log; exit 1; }
 
 clean-top:
 	rm -rf $(TOP)
@@ -213,6 +280,24 @@ synth:     slice-synth top-synth
 floorplan: slice-floorplan top-floorplan
 place:     slice-place top-place
 views:     slice-views
+final:     slice-final top-final
+
+# ------------------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------------------
+
+# Both levels to GDS, the sign-off command on each, then the project's own
+# checks on the results. Each step runs even when the one before missed, and
+# the target fails if any did.
+SIGNOFF_OUT := $(BUILD)/signoff
+
+signoff: final slice-views
+	@status=0; \
+	$(SIGNOFF) run signoff/spgemm_slice.toml -j $(NUM_CORES) || status=1; \
+	$(SIGNOFF) run signoff/spgemm.toml -j $(NUM_CORES) || status=1; \
+	scripts/checks/run_all.sh $(BUILD) || status=1; \
+	scripts/scan_shift/run_all.sh $(BUILD) || status=1; \
+	exit $$status
 
 # ------------------------------------------------------------------------------
 # Checks

@@ -20,12 +20,20 @@ set corner $::env(FLOW_CORNER)
 read_libraries $corner
 read_db $::env(FLOW_IN)
 
+# A routed database comes with its tree and its extracted parasitics.
+set spef [file rootname $::env(FLOW_IN)].spef
+set ::clock_tree_built [file exists $spef]
+
 rename set_driving_cell set_driving_cell_skipped
 proc set_driving_cell {args} {}
 read_sdc [flow_sdc]
 rename set_driving_cell {}
 rename set_driving_cell_skipped set_driving_cell
 
-set_parasitic_estimates
-estimate_parasitics -placement
+if {$::clock_tree_built} {
+    read_spef $spef
+} else {
+    set_parasitic_estimates
+    estimate_parasitics -placement
+}
 write_timing_model -library_name spgemm_slice_[string tolower [file rootname [lindex [split [file tail $output] _] end]]] $output

@@ -77,6 +77,11 @@ what   = "constant_output"
 names  = ["mem_req_tag[4]", "mem_req_tag[5]"]
 reason = "the read tags are 8'h00 to 8'h0F, 8'h40 to 8'h47 and 8'h80 to 8'h87, so bits 5 and 4 are always zero"
 
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_0"]
+reason = "lockup latch where top scan chain 0 passes from hclk to clk flops, transparent while hclk is low"
+
 [[inserted]]
 hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]

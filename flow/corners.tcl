@@ -1,0 +1,38 @@
+# ------------------------------------------------------------------------------
+# corners.tcl
+# Slow and fast corners in one session, for clock tree and routing stages
+# ------------------------------------------------------------------------------
+
+# Hold is repaired at the fast corner and setup at the slow one, so the
+# stages from the clock tree on load both. The views stage and the reports
+# of the final stage load one corner a session instead.
+proc load_corners {{tree_built 0}} {
+    set ::clock_tree_built $tree_built
+    define_corners slow fast
+    foreach file [library_files WC] {
+        read_liberty -corner slow $file
+    }
+    foreach file [library_files BC] {
+        read_liberty -corner fast $file
+    }
+    read_db $::env(FLOW_IN)
+    read_sdc [flow_sdc]
+    set_dont_use $::env(FLOW_DONT_USE)
+    set_parasitic_estimates
+}
+
+# The constraints are read again once the tree stands, so that port budgets
+# count from the mean clock arrival at the registers.
+proc read_sdc_after_tree {} {
+    set ::clock_tree_built 1
+    read_sdc [flow_sdc]
+}
+
+# Setup and hold figures of both corners for the run record
+proc record_slack {prefix} {
+    foreach corner {slow fast} {
+        record ${prefix}_wns_${corner}_ps  [format %.1f [expr {1e12 * [sta::worst_slack_scene [sta::find_scene $corner] max]}]]
+        record ${prefix}_hold_${corner}_ps [format %.1f [expr {1e12 * [sta::worst_slack_scene [sta::find_scene $corner] min]}]]
+    }
+    record ${prefix}_tns_ps [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+}

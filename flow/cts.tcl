@@ -1,0 +1,75 @@
+# ------------------------------------------------------------------------------
+# cts.tcl
+# Clock tree, timing repair at both corners and legalization
+# ------------------------------------------------------------------------------
+
+source flow/common.tcl
+source flow/corners.tcl
+source flow/clock_pins.tcl
+source flow/worst_paths.tcl
+load_corners
+
+# ------------------------------------------------------------------------------
+# Tree
+# ------------------------------------------------------------------------------
+
+# The tree builder would put the macros' clock pins on a macro tree of their
+# own and clock them far from the registers, so they are taken off the clock
+# net here and hung on the register tree once it stands.
+set held [hold_macro_clock_pins]
+
+# LVT buffers on M5 wires, the lowest resistance that the clock layers give.
+set buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
+    -buf_list $buffers -root_buf BUFx12f_ASAP7_75t_L
+
+estimate_parasitics -placement
+set early {}
+if {$level eq "spgemm"} {
+    set latency [slice_insertion_ps]
+    foreach slice {u_slice0 u_slice1 u_slice2 u_slice3} {
+        dict set early $slice $latency
+    }
+    record slice_insertion_ps $latency
+}
+hang_macro_clock_pins $held $early
+
+read_sdc_after_tree
+estimate_parasitics -placement
+report_clock_latencies $reports/cts_latency.rpt
+record_slack tree
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+estimate_parasitics -placement
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 10 -repair_tns 100 -sequence "unbuffer,sizeup,swap,buffer,vt_swap"
+
+# Flat timing reads hold inside a block a few ps worse than the block alone,
+# so hold keeps 8 ps beyond the uncertainty. Hold repair may not spend setup
+# slack, because the reset input is both setup and hold critical.
+repair_timing -hold -hold_margin 8
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 5 -repair_tns 100 -sequence "unbuffer,sizeup,swap,buffer,vt_swap"
+detailed_placement
+check_placement -verbose
+connect_supplies
+
+# ------------------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------------------
+
+estimate_parasitics -placement
+report_checks -path_delay max -scenes slow -group_path_count 10 -fields {fanout cap slew} -digits 1 > $reports/cts_setup.rpt
+report_checks -path_delay min -scenes fast -group_path_count 10 -digits 1 > $reports/cts_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/cts_electrical.rpt
+report_clock_latencies $reports/cts_latency_repaired.rpt
+record_slack cts
+record cells [llength [get_cells *]]
+
+save_stage

@@ -1,0 +1,58 @@
+# ------------------------------------------------------------------------------
+# final.tcl
+# Extraction, sign-off style reports and final views
+# ------------------------------------------------------------------------------
+
+source flow/common.tcl
+source flow/corners.tcl
+source flow/clock_pins.tcl
+load_corners 1
+
+set base [file rootname $::env(FLOW_OUT)]
+
+# ------------------------------------------------------------------------------
+# Extraction
+# ------------------------------------------------------------------------------
+
+# The kit has one set of extraction rules, so both scenes read one SPEF.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $base.spef
+read_spef -corner slow $base.spef
+read_spef -corner fast $base.spef
+
+# ------------------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------------------
+
+report_checks -path_delay max -scenes slow -group_path_count 10 -fields {fanout cap slew} -digits 1 > $reports/final_setup.rpt
+report_checks -path_delay min -scenes fast -group_path_count 10 -digits 1 > $reports/final_hold_fast.rpt
+report_checks -path_delay min -scenes slow -group_path_count 10 -digits 1 > $reports/final_hold_slow.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final_electrical.rpt
+report_clock_latencies $reports/final_latency.rpt
+report_design_area > $reports/final_area.rpt
+record_slack final
+
+set core_area [expr {[microns [[[block] getCoreArea] dx]] * [microns [[[block] getCoreArea] dy]]}]
+set used_area 0.0
+set cells 0
+foreach inst [[block] getInsts] {
+    set master [$inst getMaster]
+    if {[regexp {^(FILLER|DECAP)} [$master getName]]} {
+        continue
+    }
+    set used_area [expr {$used_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    if {![$master isBlock] && ![string match TAPCELL* [$master getName]]} {
+        incr cells
+    }
+}
+record cells       $cells
+record utilization [format %.3f [expr {$used_area / $core_area}]]
+
+# ------------------------------------------------------------------------------
+# Views
+# ------------------------------------------------------------------------------
+
+write_def $base.def
+write_verilog $base.v
+save_stage

@@ -1,0 +1,51 @@
+# ------------------------------------------------------------------------------
+# grt.tcl
+# Global routing, repair on routed estimates and antennas
+# ------------------------------------------------------------------------------
+
+source flow/common.tcl
+source flow/corners.tcl
+load_corners 1
+
+# ------------------------------------------------------------------------------
+# Global routing
+# ------------------------------------------------------------------------------
+
+# M2 and M3 carry the cells' pin access, so they are derated most.
+set_global_routing_layer_adjustment M2 0.50
+set_global_routing_layer_adjustment M3 0.35
+set_global_routing_layer_adjustment M4-[lindex [setting signal_layers] end] 0.20
+
+pin_access
+global_route -congestion_iterations 30 -congestion_report_file $reports/grt_congestion.rpt -verbose
+estimate_parasitics -global_routing
+record_slack grt_first
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 5 -repair_tns 100 -sequence "unbuffer,sizeup,swap,buffer,vt_swap"
+repair_timing -hold -hold_margin 10 -allow_setup_violations
+
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/grt_congestion_repair.rpt
+
+repair_antennas -iterations 5 -ratio_margin 20
+check_placement -verbose
+connect_supplies
+
+# ------------------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------------------
+
+estimate_parasitics -global_routing
+report_checks -path_delay max -scenes slow -group_path_count 10 -fields {fanout cap slew} -digits 1 > $reports/grt_setup.rpt
+report_checks -path_delay min -scenes fast -group_path_count 10 -digits 1 > $reports/grt_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/grt_electrical.rpt
+record_slack grt
+record cells [llength [get_cells *]]
+
+save_stage

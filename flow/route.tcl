@@ -1,0 +1,40 @@
+# ------------------------------------------------------------------------------
+# route.tcl
+# Detailed routing and filler cells
+# ------------------------------------------------------------------------------
+
+source flow/common.tcl
+source flow/corners.tcl
+load_corners 1
+
+# ------------------------------------------------------------------------------
+# Detailed routing
+# ------------------------------------------------------------------------------
+
+set_routing_layers -signal [join [setting signal_layers] -] -clock [join [setting clock_layers] -]
+detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter 64 -drc_report_iter_step 10 -verbose 1
+
+if {[repair_antennas]} {
+    detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter 64 -verbose 1
+}
+check_antennas -report_file $reports/route_antennas.rpt
+
+# ------------------------------------------------------------------------------
+# Fill
+# ------------------------------------------------------------------------------
+
+set tag [string map {VT ""} [lindex $::env(FLOW_VT) 0]]
+filler_placement [list FILLERxp5_ASAP7_75t_$tag FILLER_ASAP7_75t_$tag DECAPx1_ASAP7_75t_$tag \
+    DECAPx2_ASAP7_75t_$tag DECAPx4_ASAP7_75t_$tag DECAPx6_ASAP7_75t_$tag DECAPx10_ASAP7_75t_$tag]
+connect_supplies
+check_placement -verbose
+
+set drc_count 0
+if {[file exists $reports/route_drc.rpt]} {
+    set file [open $reports/route_drc.rpt]
+    set drc_count [regexp -all -line {^violation type} [read $file]]
+    close $file
+}
+record drc_count $drc_count
+
+save_stage
