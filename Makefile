@@ -16,8 +16,8 @@ TOP   := $(BUILD)/spgemm
 
 .PHONY: all synth floorplan place views final signoff early ci ci-slice check-floorplan \
         slice-synth slice-floorplan slice-global slice-place slice-views slice-early \
-        slice-cts slice-grt slice-route slice-final \
-        top-synth top-floorplan top-place top-cts top-grt top-route top-final top-early clean-slice clean-top FORCE
+        slice-cts slice-grt slice-route slice-eco slice-final \
+        top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-final top-early clean-slice clean-top FORCE
 
 all: place
 
@@ -94,6 +94,7 @@ slice-place:     $(SLICE)/3_place.odb
 slice-cts:       $(SLICE)/4_cts.odb
 slice-grt:       $(SLICE)/5_1_grt.odb
 slice-route:     $(SLICE)/5_2_route.odb
+slice-eco:       $(SLICE)/5_3_eco.odb
 slice-final:     $(SLICE)/6_final.odb
 slice-views:     $(SLICE)/spgemm_slice.lef $(SLICE)/spgemm_slice_ss.lib $(SLICE)/spgemm_slice_tt.lib $(SLICE)/spgemm_slice_ff.lib
 
@@ -153,10 +154,15 @@ $(SLICE)/5_2_route.hash: $(SLICE)/5_1_grt.odb flow/route.tcl flow/corners.tcl $(
 $(SLICE)/5_2_route.odb: $(SLICE)/5_2_route.hash
 	$(call stage,spgemm_slice,flow/route.tcl,$(SLICE)/5_1_grt.odb,$@)
 
-$(SLICE)/6_final.hash: $(SLICE)/5_2_route.odb flow/final.tcl flow/corners.tcl flow/clock_pins.tcl scripts/stream_gds.sh $(COMMON_TCL) $(SLICE_SDC) FORCE
+$(SLICE)/5_3_eco.hash: $(SLICE)/5_2_route.odb flow/eco.tcl flow/corners.tcl $(COMMON_TCL) $(SLICE_SDC) FORCE
+	$(call hash,$(filter-out FORCE,$^),$(FLOW_VT))
+$(SLICE)/5_3_eco.odb: $(SLICE)/5_3_eco.hash
+	$(call stage,spgemm_slice,flow/eco.tcl,$(SLICE)/5_2_route.odb,$@)
+
+$(SLICE)/6_final.hash: $(SLICE)/5_3_eco.odb flow/final.tcl flow/corners.tcl flow/clock_pins.tcl scripts/stream_gds.sh $(COMMON_TCL) $(SLICE_SDC) FORCE
 	$(call hash,$(filter-out FORCE,$^),$(FLOW_VT))
 $(SLICE)/6_final.odb: $(SLICE)/6_final.hash
-	$(call stage,spgemm_slice,flow/final.tcl,$(SLICE)/5_2_route.odb,$@)
+	$(call stage,spgemm_slice,flow/final.tcl,$(SLICE)/5_3_eco.odb,$@)
 	FLOW_VT="$(FLOW_VT)" scripts/stream_gds.sh spgemm_slice $(SLICE)/6_final.def $(SLICE)/6_final.gds \
 	    > $(SLICE)/logs/6_gds.log 2>&1 || { tail -20 $(SLICE)/logs/6_gds.log; exit 1; }
 
@@ -191,6 +197,7 @@ top-place:     $(TOP)/3_place.odb
 top-cts:       $(TOP)/4_cts.odb
 top-grt:       $(TOP)/5_1_grt.odb
 top-route:     $(TOP)/5_2_route.odb
+top-eco:       $(TOP)/5_3_eco.odb
 top-final:     $(TOP)/6_final.odb
 
 SLICE_VIEWS := $(SLICE)/spgemm_slice.lef $(SLICE)/spgemm_slice_ss.lib $(SLICE)/spgemm_slice_ff.lib
@@ -229,7 +236,7 @@ $(TOP)/2_4_scan.hash: $(TOP)/2_3_power.odb flow/scan.tcl $(COMMON_TCL) FORCE
 $(TOP)/2_4_scan.odb: $(TOP)/2_4_scan.hash
 	$(call stage,spgemm,flow/scan.tcl,$(TOP)/2_3_power.odb,$@)
 
-$(TOP)/3_1_global.hash: $(TOP)/2_4_scan.odb flow/global_place.tcl flow/stitch.tcl flow/spgemm/port_registers.tcl $(COMMON_TCL) $(TOP_SDC) FORCE
+$(TOP)/3_1_global.hash: $(TOP)/2_4_scan.odb $(SLICE_VIEWS) flow/global_place.tcl flow/stitch.tcl flow/spgemm/port_registers.tcl $(COMMON_TCL) $(TOP_SDC) FORCE
 	$(call hash,$(filter-out FORCE,$^),$(FLOW_VT))
 $(TOP)/3_1_global.odb: $(TOP)/3_1_global.hash
 	$(call stage,spgemm,flow/global_place.tcl,$(TOP)/2_4_scan.odb,$@)
@@ -241,7 +248,7 @@ $(TOP)/3_2_chains.hash: $(TOP)/3_1_global.odb flow/spgemm/scan_chains.tcl flow/s
 $(TOP)/3_2_chains.odb: $(TOP)/3_2_chains.hash
 	$(call stage,spgemm,flow/spgemm/scan_chains.tcl,$(TOP)/3_1_global.odb,$@)
 
-$(TOP)/3_place.hash: $(TOP)/3_2_chains.odb flow/place.tcl flow/worst_paths.tcl $(COMMON_TCL) $(TOP_SDC) FORCE
+$(TOP)/3_place.hash: $(TOP)/3_2_chains.odb $(SLICE_VIEWS) flow/place.tcl flow/worst_paths.tcl $(COMMON_TCL) $(TOP_SDC) FORCE
 	$(call hash,$(filter-out FORCE,$^),$(FLOW_VT))
 $(TOP)/3_place.odb: $(TOP)/3_place.hash
 	$(call stage,spgemm,flow/place.tcl,$(TOP)/3_2_chains.odb,$@)
@@ -261,10 +268,15 @@ $(TOP)/5_2_route.hash: $(TOP)/5_1_grt.odb flow/route.tcl flow/corners.tcl $(COMM
 $(TOP)/5_2_route.odb: $(TOP)/5_2_route.hash
 	$(call stage,spgemm,flow/route.tcl,$(TOP)/5_1_grt.odb,$@)
 
-$(TOP)/6_final.hash: $(TOP)/5_2_route.odb $(SLICE)/6_final.gds flow/final.tcl flow/corners.tcl flow/clock_pins.tcl scripts/stream_gds.sh $(COMMON_TCL) $(TOP_SDC) FORCE
+$(TOP)/5_3_eco.hash: $(TOP)/5_2_route.odb flow/eco.tcl flow/corners.tcl $(COMMON_TCL) $(TOP_SDC) FORCE
+	$(call hash,$(filter-out FORCE,$^),$(FLOW_VT))
+$(TOP)/5_3_eco.odb: $(TOP)/5_3_eco.hash
+	$(call stage,spgemm,flow/eco.tcl,$(TOP)/5_2_route.odb,$@)
+
+$(TOP)/6_final.hash: $(TOP)/5_3_eco.odb $(SLICE)/6_final.gds flow/final.tcl flow/corners.tcl flow/clock_pins.tcl scripts/stream_gds.sh $(COMMON_TCL) $(TOP_SDC) FORCE
 	$(call hash,$(filter-out FORCE,$^),$(FLOW_VT))
 $(TOP)/6_final.odb: $(TOP)/6_final.hash
-	$(call stage,spgemm,flow/final.tcl,$(TOP)/5_2_route.odb,$@)
+	$(call stage,spgemm,flow/final.tcl,$(TOP)/5_3_eco.odb,$@)
 	FLOW_VT="$(FLOW_VT)" scripts/stream_gds.sh spgemm $(TOP)/6_final.def $(TOP)/6_final.gds \
 	    $(SLICE)/spgemm_slice.lef $(SLICE)/6_final.gds \
 	    > $(TOP)/logs/6_gds.log 2>&1 || { tail -20 $(TOP)/logs/6_gds.log; exit 1; }

@@ -58,6 +58,9 @@ proc tree_nets {root} {
             if {![string match BUF* [[$inst getMaster] getName]] && ![string match INV* [[$inst getMaster] getName]]} {
                 continue
             }
+            if {[string match clkbuf_pin_* [$inst getName]] || [string match clkbuf_sram_* [$inst getName]]} {
+                continue
+            }
             foreach out [$inst getITerms] {
                 if {[$out isOutputSignal] && [$out getNet] ne "NULL" && [$out getNet] ne $net} {
                     lappend found [list [$out getNet] [expr {$depth + 1}]]
@@ -102,6 +105,10 @@ proc driver_location {net} {
 # that much, nearest the pin among equals, so that the registers behind the
 # pin (a slice's own tree) are clocked with the top's.
 proc hang_macro_clock_pins {held {early {}}} {
+    if {[llength $early]} {
+        set_propagated_clock [all_clocks]
+        sta::worst_slack_cmd max
+    }
     set report [open $::reports/clock_pins.txt w]
     foreach entry $held {
         lassign $entry inst_name net_name
@@ -120,20 +127,31 @@ proc hang_macro_clock_pins {held {early {}}} {
                 }
             }
             set target [expr {[mean_leaf_arrival $leaves] - [dict get $early $inst_name]}]
+            set box [$iterm getBBox]
+            set px [expr {([$box xMin] + [$box xMax]) / 2}]
+            set py [expr {[$box yMin] - [dbu 3.0]}]
             foreach tree_entry [tree_nets $root] {
                 set net [lindex $tree_entry 0]
+                if {[llength [$net getBTerms]]} {
+                    continue
+                }
                 set arrival [net_arrival_ps $net slow]
                 if {$arrival eq ""} {
                     continue
                 }
                 lassign [driver_location $net] dx dy
-                set cost [expr {abs($arrival - $target) + 0.5 * [microns [expr {abs($dx - $px) + abs($dy - $py)}]]}]
+                set distance [microns [expr {abs($dx - $px) + abs($dy - $py)}]]
+                set estimate [expr {$arrival + 40.0 + 0.1 * $distance}]
+                set cost [expr {abs($estimate - $target) + 0.05 * $distance}]
                 if {$best eq "" || $cost < $best_cost} {
                     set best $net
                     set best_cost $cost
                 }
             }
             puts $report [format "%-24s target %.1f ps" $inst_name $target]
+            if {$best ne ""} {
+                set best [pin_driver $best $inst_name $px $py BUFx16f_ASAP7_75t_L]
+            }
         } else {
             set box [$iterm getBBox]
             set px [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -208,14 +226,36 @@ proc sram_leaf {leaf inst_name px py} {
     return $net
 }
 
+# Arrival at a net's first timed load
 proc net_arrival_ps {net scene} {
     foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set pin [sta::find_pin [iterm_name $iterm]]
-            return [clock_arrival_ps $pin $scene]
+        if {[$iterm isInputSignal]} {
+            set arrival [clock_arrival_ps [sta::find_pin [iterm_name $iterm]] $scene]
+            if {$arrival ne ""} {
+                return $arrival
+            }
         }
     }
     return ""
+}
+
+# A clock buffer of its own for a slice pin, set just below the pin and fed
+# from the chosen tree net
+proc pin_driver {source inst_name px py master} {
+    set name [string map {. _ / _} $inst_name]
+    set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster $master] clkbuf_pin_$name]
+    set net [odb::dbNet_create [block] clknet_pin_$name]
+    $net setSigType CLOCK
+    foreach iterm [$buffer getITerms] {
+        if {[$iterm isInputSignal]} {
+            $iterm connect $source
+        } elseif {[$iterm isOutputSignal]} {
+            $iterm connect $net
+        }
+    }
+    $buffer setLocation [expr {$px - [[$buffer getMaster] getWidth] / 2}] [expr {$py - [[$buffer getMaster] getHeight]}]
+    $buffer setPlacementStatus PLACED
+    return $net
 }
 
 proc mean_leaf_arrival {leaves} {
@@ -299,4 +339,94 @@ proc slice_insertion_ps {} {
         error "no slow clk insertion in the slice's final report"
     }
     return $insertion
+}
+
+# Clock arrival at each macro clock pin, in both scenes
+proc report_macro_pin_arrivals {held file} {
+    sta::worst_slack_cmd max
+    set out [open $file w]
+    foreach entry $held {
+        set name [lindex $entry 0]/clk
+        set pin [sta::find_pin $name]
+        puts $out [format "%-40s slow %7.1f  fast %7.1f ps" $name \
+            [clock_arrival_ps $pin slow] [clock_arrival_ps $pin fast]]
+    }
+    close $out
+}
+
+# Mean late arrival at the registers and SRAMs of one clock in the slow
+# scene, slice clock pins aside
+proc mean_register_arrival {clock_name} {
+    sta::worst_slack_cmd max
+    set sum 0.0
+    set count 0
+    foreach pin [sta::all_registers -clock_pins] {
+        if {[[[$pin instance] cell] name] eq "spgemm_slice"} {
+            continue
+        }
+        if {[lsearch -exact [get_name [get_property $pin clocks]] $clock_name] < 0} {
+            continue
+        }
+        set arrival [clock_arrival_ps $pin slow]
+        if {$arrival ne ""} {
+            set sum [expr {$sum + $arrival}]
+            incr count
+        }
+    }
+    return [expr {$count ? $sum / $count : 0.0}]
+}
+
+# Slice clock pins are fed straight from the clock port, each by a buffer of
+# its own beside the pin. The top's own tree then gets a delay chain at its
+# root until its registers are clocked with the slices' registers, which sit
+# behind the slice's own insertion delay.
+proc feed_slice_pins {slices insertion} {
+    set port_net [[[block] findBTerm clk] getNet]
+    set drivers {}
+    foreach slice $slices {
+        set iterm [[[block] findInst $slice] findITerm clk]
+        set box [$iterm getBBox]
+        set px [expr {([$box xMin] + [$box xMax]) / 2}]
+        set py [expr {[$box yMin] - [dbu 3.0]}]
+        $iterm connect [pin_driver $port_net $slice $px $py BUFx16f_ASAP7_75t_L]
+        lappend drivers clkbuf_pin_[string map {. _ / _} $slice]
+    }
+
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+    set chain_net $port_net
+    set px [[[[block] findBTerm clk] getBBox] xMin]
+    set py [[[[block] findBTerm clk] getBBox] yMax]
+    for {set step 0} {$step < 24} {incr step} {
+        set slice_mean 0.0
+        foreach slice $slices {
+            set slice_mean [expr {$slice_mean + [clock_arrival_ps [sta::find_pin $slice/clk] slow] / [llength $slices]}]
+        }
+        set top_mean [mean_register_arrival clk]
+        set shortfall [expr {$slice_mean + $insertion - $top_mean}]
+        record balance_step_$step [format "slices %.1f top %.1f shortfall %.1f" $slice_mean $top_mean $shortfall]
+        if {$shortfall < 12.0} {
+            break
+        }
+
+        # One more buffer between the port and the top's tree
+        set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster BUFx8_ASAP7_75t_L] clkbuf_delay_$step]
+        set net [odb::dbNet_create [block] clknet_delay_$step]
+        $net setSigType CLOCK
+        foreach iterm [$chain_net getITerms] {
+            if {[$iterm isInputSignal] && [[$iterm getInst] getName] ni $drivers} {
+                $iterm disconnect
+                $iterm connect $net
+            }
+        }
+        [$buffer findITerm A] connect $chain_net
+        [$buffer findITerm Y] connect $net
+        $buffer setLocation [expr {$px + [dbu [expr {1.0 + 0.6 * $step}]]}] [expr {$py + [dbu 3.0]}]
+        $buffer setPlacementStatus PLACED
+        lappend drivers [$buffer getName]
+        set chain_net $net
+        estimate_parasitics -placement
+    }
+    record slice_pin_mean_ps [format %.1f $slice_mean]
+    record top_register_mean_ps [format %.1f $top_mean]
 }

@@ -24,19 +24,23 @@ clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
     -buf_list $buffers -root_buf BUFx12f_ASAP7_75t_L
 
 estimate_parasitics -placement
-set early {}
-if {$level eq "spgemm"} {
-    set latency [slice_insertion_ps]
-    foreach slice {u_slice0 u_slice1 u_slice2 u_slice3} {
-        dict set early $slice $latency
+set srams {}
+foreach entry $held {
+    if {![string match u_slice* [lindex $entry 0]]} {
+        lappend srams $entry
     }
-    record slice_insertion_ps $latency
 }
-hang_macro_clock_pins $held $early
+hang_macro_clock_pins $srams
+if {$level eq "spgemm"} {
+    set insertion [slice_insertion_ps]
+    record slice_insertion_ps $insertion
+    feed_slice_pins {u_slice0 u_slice1 u_slice2 u_slice3} $insertion
+}
 
 read_sdc_after_tree
 estimate_parasitics -placement
 report_clock_latencies $reports/cts_latency.rpt
+report_macro_pin_arrivals $held $reports/cts_macro_pins.rpt
 record_slack tree
 
 # ------------------------------------------------------------------------------
@@ -69,6 +73,7 @@ report_checks -path_delay max -scenes slow -group_path_count 10 -fields {fanout 
 report_checks -path_delay min -scenes fast -group_path_count 10 -digits 1 > $reports/cts_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/cts_electrical.rpt
 report_clock_latencies $reports/cts_latency_repaired.rpt
+report_macro_pin_arrivals $held $reports/cts_macro_pins_repaired.rpt
 record_slack cts
 record cells [llength [get_cells *]]
 

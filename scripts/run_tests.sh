@@ -32,11 +32,43 @@ step() {
     fi
 }
 
+# Start one step in the background; finish_steps counts it
+background=()
+background_step() {
+    local name=$1
+    shift
+    echo "=== $name (in the background)"
+    ( local start=$SECONDS
+      if "$@" >"$OUT/$name.log" 2>&1; then echo "passed $((SECONDS - start))"; else echo "failed $((SECONDS - start))"; fi \
+          >"$OUT/$name.status" ) &
+    background+=("$name:$!")
+}
+
+finish_steps() {
+    local entry name pid result
+    for entry in "${background[@]}"; do
+        name=${entry%%:*}
+        pid=${entry##*:}
+        wait "$pid"
+        echo "=== $name"
+        result=$(cat "$OUT/$name.status" 2>/dev/null || echo "failed 0")
+        if [ "${result%% *}" = passed ]; then
+            passed=$((passed + 1))
+            echo "    passed (${result##* } s)"
+        else
+            failed=$((failed + 1))
+            failures+=("$name")
+            echo "    FAILED (${result##* } s), last lines of $OUT/$name.log:"
+            tail -n 25 "$OUT/$name.log" | sed 's/^/    | /'
+        fi
+    done
+}
+
 # A signoff run passes on PASS, OPEN or PARTIAL, and fails otherwise
 signoff_step() {
     local log
     log=$(mktemp)
-    signoff run "$@" -j "$JOBS" | tee "$log"
+    signoff run "$@" -j "$SIGNOFF_JOBS" | tee "$log"
     local status=${PIPESTATUS[0]}
     local verdict
     verdict=$(tail -n 1 "$log")
@@ -47,6 +79,11 @@ signoff_step() {
         *) return 1 ;;
     esac
 }
+
+# The slice flow through global placement runs beside the other steps
+FLOW_JOBS=$(( JOBS > 4 ? JOBS / 2 : 2 ))
+SIGNOFF_JOBS=$(( JOBS - FLOW_JOBS > 2 ? JOBS - FLOW_JOBS : 2 ))
+background_step slice_flow make ci-slice NUM_CORES="$FLOW_JOBS"
 
 # Model and unit tests
 step model python3 -m pytest -q tests/test_model.py
@@ -68,9 +105,14 @@ step top_function signoff_step signoff/spgemm.toml --only lock,design,bench --ou
 # Mutants of the top, whose bench passes every run
 step top_mutants signoff_step signoff/spgemm.toml --only mutants --out "$OUT/signoff_top_mutants"
 
-# Flow through global placement, floorplan targets, early sign-off
-step slice_flow make ci-slice NUM_CORES="$JOBS"
-step top_early make top-early NUM_CORES="$JOBS"
+# Line and branch coverage of both benches. The slice's stays open while its
+# throughput run fails, as the pending list says.
+step top_coverage signoff_step signoff/spgemm.toml --only coverage --out "$OUT/signoff_top_coverage"
+step slice_coverage signoff_step signoff/spgemm_slice.toml --only coverage --out "$OUT/signoff_slice_coverage"
+
+# Early sign-off of the top's netlist, then the slice flow's result
+step top_early make top-early NUM_CORES="$SIGNOFF_JOBS"
+finish_steps
 
 echo
 if [ "$failed" -gt 0 ]; then
