@@ -1,0 +1,47 @@
+# ------------------------------------------------------------------------------
+# utilization.tcl
+# Slice utilization over cells, taps and macros
+# ------------------------------------------------------------------------------
+
+# Usage: CHECK_DB=DATABASE openroad -no_init -exit scripts/checks/utilization.tcl
+source [file dirname [info script]]/common.tcl
+
+read_db [required_file CHECK_DB]
+set block [ord::get_db_block]
+
+# The specification sizes the core at 54% and gives no tolerance, so 54% is
+# the bound.
+set limit 54.0
+
+# ------------------------------------------------------------------------------
+# Used area
+# ------------------------------------------------------------------------------
+
+# Fillers and decaps (class CORE SPACER) are left out. Logic cells, tie cells,
+# taps and macros count.
+set units [$block getDbUnitsPerMicron]
+set used 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER"} {
+        continue
+    }
+    set used [expr {$used + double([$master getWidth]) * [$master getHeight] / $units / $units}]
+}
+
+set core [$block getCoreArea]
+set core_area [expr {double([$core dx]) * [$core dy] / $units / $units}]
+if {$core_area <= 0} {
+    result 0 "core area of [$block getName]" 0 "above 0"
+    finish
+}
+
+# ------------------------------------------------------------------------------
+# Result
+# ------------------------------------------------------------------------------
+
+set utilization [expr {100.0 * $used / $core_area}]
+result info "used area [$block getName]" [format "%.1f um2" $used] ""
+result info "core area [$block getName]" [format "%.1f um2" $core_area] ""
+result [expr {$utilization <= $limit}] "utilization [$block getName]" [format "%.2f %%" $utilization] "at most $limit %"
+finish

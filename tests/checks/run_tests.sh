@@ -1,0 +1,16 @@
+#!/usr/bin/env bash
+# -----------------------------------------------------------------------------
+# run_tests.sh
+# Tests of the project checks that need no built database
+# -----------------------------------------------------------------------------
+# test_flat_timing.sh and test_skew.sh need both levels' sign-off outputs and
+# are run by hand after a sign-off run.
+set -u
+here=$(cd "$(dirname "$0")" && pwd)
+status=0
+for test in test_utilization test_channels test_slvt_share test_reset_x; do
+    echo "=== $test"
+    "$here/$test.sh" || status=1
+done
+echo "not run here: test_flat_timing, test_skew (they need build/signoff)"
+exit $status
