@@ -61,13 +61,14 @@ scripts/scan_shift/scan_shift.py build/signoff/spgemm/layout/final.v \
 
 Work files and the trace go to `build/scan_shift/<design>` unless `--work` is given. `--recheck` checks the trace of the last run again, for example with other lengths, without simulating. `--chains` limits the check to some chains. Verilator is the default simulator. `--simulator icarus` gives a four-state run of the slice.
 
-The following table gives the times measured on netlists written from the globally placed databases, with four threads.
+The following table gives the times measured with four threads on netlists written from the slice and top databases after global placement and chain stitching, and from the slice database after global routing.
 
-| Design                 | Cells   | Simulator | Build   | Shift   |
-|------------------------|---------|-----------|---------|---------|
-| slice                  | 72,000  | Verilator | 76 s    | 0 s     |
-| slice                  | 72,000  | Icarus    | 29 s    | 245 s   |
-| top, flat, four slices | 330,000 | Verilator | 265 s   | 1 s     |
+| Design                          | Cells   | Simulator | Build   | Shift   |
+|---------------------------------|---------|-----------|---------|---------|
+| slice, placed                   | 72,000  | Verilator | 76 s    | 0 s     |
+| slice, placed                   | 72,000  | Icarus    | 29 s    | 245 s   |
+| slice, routed                   | 79,500  | Verilator | 74 s    | 0 s     |
+| top, placed, flat, four slices  | 330,000 | Verilator | 265 s   | 1 s     |
 
 ## 6 Tests
 
