@@ -67,7 +67,7 @@ The following table gives the times measured with four threads on netlists writt
 |---------------------------------|---------|-----------|---------|---------|
 | slice, placed                   | 72,000  | Verilator | 76 s    | 0 s     |
 | slice, placed                   | 72,000  | Icarus    | 29 s    | 245 s   |
-| slice, routed                   | 79,500  | Verilator | 74 s    | 0 s     |
+| slice, globally routed          | 79,500  | Verilator | 74 s    | 0 s     |
 | top, placed, flat, four slices  | 330,000 | Verilator | 265 s   | 1 s     |
 
 ## 6 Tests
