@@ -73,8 +73,8 @@ endef
 # openroad stage: level, script, input, output, extra settings
 define stage
 	@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
-	FLOW_LEVEL=$(1) FLOW_IN=$(3) FLOW_OUT=$(4) FLOW_VT="$(FLOW_VT)" $(5) \
-	FLOW_REPORTS=$(BUILD)/$(1)/reports FLOW_DONT_USE="$(DONT_USE)" FLOW_SLICE=$(SLICE) \
+	FLOW_LEVEL=$(1) FLOW_IN=$(3) FLOW_OUT=$(4) FLOW_VT="$(FLOW_VT)" FLOW_SLICE=$(SLICE) $(5) \
+	FLOW_REPORTS=$(BUILD)/$(1)/reports FLOW_DONT_USE="$(DONT_USE)" \
 	$(OPENROAD) -no_init -exit -threads $(NUM_CORES) $(2) \
 	    > $(BUILD)/$(1)/logs/$(notdir $(basename $(4))).log 2>&1 \
 	    || { tail -30 $(BUILD)/$(1)/logs/$(notdir $(basename $(4))).log; exit 1; }
@@ -169,9 +169,21 @@ $(SLICE)/6_final.odb: $(SLICE)/6_final.hash
 $(SLICE)/6_final.gds: $(SLICE)/6_final.odb ;
 
 # Abstract and one timing view a corner, each in its own session
-# The views come from the routed slice. VIEW_DB=$(SLICE)/3_place.odb gives
-# early views from placement, for trials of the top.
+# The final views come from the routed slice and serve the top's ECO, final
+# stage and sign-off. Early views from the slice's global route, with its
+# clock tree, let the top run from floorplan to detailed routing meanwhile.
 VIEW_DB ?= $(SLICE)/6_final.odb
+SLICE_EARLY := $(SLICE)/early
+SLICE_EARLY_VIEWS := $(SLICE_EARLY)/spgemm_slice.lef $(SLICE_EARLY)/spgemm_slice_ss.lib $(SLICE_EARLY)/spgemm_slice_ff.lib
+
+$(SLICE_EARLY)/views.hash: $(SLICE)/5_1_grt.odb flow/views.tcl $(COMMON_TCL) $(SLICE_SDC) FORCE
+	$(call hash,$(filter-out FORCE,$^),$(FLOW_VT))
+$(SLICE_EARLY)/spgemm_slice.lef: $(SLICE_EARLY)/views.hash
+	$(call stage,spgemm_slice,flow/views.tcl,$(SLICE)/5_1_grt.odb,$@)
+$(SLICE_EARLY)/spgemm_slice_ss.lib: $(SLICE_EARLY)/views.hash
+	$(call stage,spgemm_slice,flow/views.tcl,$(SLICE)/5_1_grt.odb,$@,FLOW_CORNER=WC)
+$(SLICE_EARLY)/spgemm_slice_ff.lib: $(SLICE_EARLY)/views.hash
+	$(call stage,spgemm_slice,flow/views.tcl,$(SLICE)/5_1_grt.odb,$@,FLOW_CORNER=BC)
 
 $(SLICE)/views.hash: $(VIEW_DB) flow/views.tcl $(COMMON_TCL) $(SLICE_SDC) FORCE
 	$(call hash,$(filter-out FORCE,$^),$(FLOW_VT))
@@ -216,59 +228,59 @@ $(TOP)/1_synth.v: $(TOP)/1_synth.hash
 	cp $(TOP)/orfs/results/asap7/spgemm/base/1_2_yosys.v $@
 	cp $(TOP)/orfs/reports/asap7/spgemm/base/synth_stat.txt $(TOP)/synth_stat.txt
 
-$(TOP)/2_1_floorplan.hash: $(TOP)/1_synth.v $(SLICE_VIEWS) flow/spgemm/floorplan.tcl $(COMMON_TCL) $(TOP_SDC) FORCE
+$(TOP)/2_1_floorplan.hash: $(TOP)/1_synth.v $(SLICE_EARLY_VIEWS) flow/spgemm/floorplan.tcl $(COMMON_TCL) $(TOP_SDC) FORCE
 	$(call hash,$(filter-out FORCE,$^),$(FLOW_VT))
 $(TOP)/2_1_floorplan.odb: $(TOP)/2_1_floorplan.hash
-	$(call stage,spgemm,flow/spgemm/floorplan.tcl,$(TOP)/1_synth.v,$@)
+	$(call stage,spgemm,flow/spgemm/floorplan.tcl,$(TOP)/1_synth.v,$@,FLOW_SLICE=$(SLICE_EARLY))
 
 $(TOP)/2_2_pins.hash: $(TOP)/2_1_floorplan.odb flow/spgemm/pins.tcl flow/ports.tcl $(COMMON_TCL) FORCE
 	$(call hash,$(filter-out FORCE,$^),)
 $(TOP)/2_2_pins.odb: $(TOP)/2_2_pins.hash
-	$(call stage,spgemm,flow/spgemm/pins.tcl,$(TOP)/2_1_floorplan.odb,$@)
+	$(call stage,spgemm,flow/spgemm/pins.tcl,$(TOP)/2_1_floorplan.odb,$@,FLOW_SLICE=$(SLICE_EARLY))
 
 $(TOP)/2_3_power.hash: $(TOP)/2_2_pins.odb flow/spgemm/power.tcl $(COMMON_TCL) FORCE
 	$(call hash,$(filter-out FORCE,$^),)
 $(TOP)/2_3_power.odb: $(TOP)/2_3_power.hash
-	$(call stage,spgemm,flow/spgemm/power.tcl,$(TOP)/2_2_pins.odb,$@)
+	$(call stage,spgemm,flow/spgemm/power.tcl,$(TOP)/2_2_pins.odb,$@,FLOW_SLICE=$(SLICE_EARLY))
 
 $(TOP)/2_4_scan.hash: $(TOP)/2_3_power.odb flow/scan.tcl $(COMMON_TCL) FORCE
 	$(call hash,$(filter-out FORCE,$^),)
 $(TOP)/2_4_scan.odb: $(TOP)/2_4_scan.hash
-	$(call stage,spgemm,flow/scan.tcl,$(TOP)/2_3_power.odb,$@)
+	$(call stage,spgemm,flow/scan.tcl,$(TOP)/2_3_power.odb,$@,FLOW_SLICE=$(SLICE_EARLY))
 
-$(TOP)/3_1_global.hash: $(TOP)/2_4_scan.odb $(SLICE_VIEWS) flow/global_place.tcl flow/stitch.tcl flow/spgemm/port_registers.tcl $(COMMON_TCL) $(TOP_SDC) FORCE
+$(TOP)/3_1_global.hash: $(TOP)/2_4_scan.odb $(SLICE_EARLY_VIEWS) flow/global_place.tcl flow/stitch.tcl flow/spgemm/port_registers.tcl $(COMMON_TCL) $(TOP_SDC) FORCE
 	$(call hash,$(filter-out FORCE,$^),$(FLOW_VT))
 $(TOP)/3_1_global.odb: $(TOP)/3_1_global.hash
-	$(call stage,spgemm,flow/global_place.tcl,$(TOP)/2_4_scan.odb,$@)
+	$(call stage,spgemm,flow/global_place.tcl,$(TOP)/2_4_scan.odb,$@,FLOW_SLICE=$(SLICE_EARLY))
 
 # Four chains of the top's own, stitched by location, with a lockup latch
 # where a chain passes from hclk to clk flops
 $(TOP)/3_2_chains.hash: $(TOP)/3_1_global.odb flow/spgemm/scan_chains.tcl flow/spgemm/check_chains.tcl flow/stitch.tcl $(COMMON_TCL) $(TOP_SDC) FORCE
 	$(call hash,$(filter-out FORCE,$^),$(FLOW_VT))
 $(TOP)/3_2_chains.odb: $(TOP)/3_2_chains.hash
-	$(call stage,spgemm,flow/spgemm/scan_chains.tcl,$(TOP)/3_1_global.odb,$@)
+	$(call stage,spgemm,flow/spgemm/scan_chains.tcl,$(TOP)/3_1_global.odb,$@,FLOW_SLICE=$(SLICE_EARLY))
 
-$(TOP)/3_place.hash: $(TOP)/3_2_chains.odb $(SLICE_VIEWS) flow/place.tcl flow/worst_paths.tcl $(COMMON_TCL) $(TOP_SDC) FORCE
+$(TOP)/3_place.hash: $(TOP)/3_2_chains.odb $(SLICE_EARLY_VIEWS) flow/place.tcl flow/worst_paths.tcl $(COMMON_TCL) $(TOP_SDC) FORCE
 	$(call hash,$(filter-out FORCE,$^),$(FLOW_VT))
 $(TOP)/3_place.odb: $(TOP)/3_place.hash
-	$(call stage,spgemm,flow/place.tcl,$(TOP)/3_2_chains.odb,$@)
+	$(call stage,spgemm,flow/place.tcl,$(TOP)/3_2_chains.odb,$@,FLOW_SLICE=$(SLICE_EARLY))
 
-$(TOP)/4_cts.hash: $(TOP)/3_place.odb $(SLICE_VIEWS) flow/cts.tcl flow/corners.tcl flow/clock_pins.tcl flow/worst_paths.tcl $(COMMON_TCL) $(TOP_SDC) FORCE
-	$(call hash,$(filter-out FORCE,$^),$(FLOW_VT) $(FLOW_SLICE_LATENCY_PS))
+$(TOP)/4_cts.hash: $(TOP)/3_place.odb $(SLICE_EARLY_VIEWS) flow/cts.tcl flow/corners.tcl flow/clock_pins.tcl flow/worst_paths.tcl $(COMMON_TCL) $(TOP_SDC) FORCE
+	$(call hash,$(filter-out FORCE,$^),$(FLOW_VT))
 $(TOP)/4_cts.odb: $(TOP)/4_cts.hash
-	$(call stage,spgemm,flow/cts.tcl,$(TOP)/3_place.odb,$@)
+	$(call stage,spgemm,flow/cts.tcl,$(TOP)/3_place.odb,$@,FLOW_SLICE=$(SLICE_EARLY))
 
 $(TOP)/5_1_grt.hash: $(TOP)/4_cts.odb flow/grt.tcl flow/corners.tcl $(COMMON_TCL) $(TOP_SDC) FORCE
 	$(call hash,$(filter-out FORCE,$^),$(FLOW_VT))
 $(TOP)/5_1_grt.odb: $(TOP)/5_1_grt.hash
-	$(call stage,spgemm,flow/grt.tcl,$(TOP)/4_cts.odb,$@)
+	$(call stage,spgemm,flow/grt.tcl,$(TOP)/4_cts.odb,$@,FLOW_SLICE=$(SLICE_EARLY))
 
 $(TOP)/5_2_route.hash: $(TOP)/5_1_grt.odb flow/route.tcl flow/corners.tcl $(COMMON_TCL) $(TOP_SDC) FORCE
 	$(call hash,$(filter-out FORCE,$^),$(FLOW_VT))
 $(TOP)/5_2_route.odb: $(TOP)/5_2_route.hash
-	$(call stage,spgemm,flow/route.tcl,$(TOP)/5_1_grt.odb,$@)
+	$(call stage,spgemm,flow/route.tcl,$(TOP)/5_1_grt.odb,$@,FLOW_SLICE=$(SLICE_EARLY))
 
-$(TOP)/5_3_eco.hash: $(TOP)/5_2_route.odb flow/eco.tcl flow/corners.tcl $(COMMON_TCL) $(TOP_SDC) FORCE
+$(TOP)/5_3_eco.hash: $(TOP)/5_2_route.odb $(SLICE_VIEWS) flow/eco.tcl flow/corners.tcl $(COMMON_TCL) $(TOP_SDC) FORCE
 	$(call hash,$(filter-out FORCE,$^),$(FLOW_VT))
 $(TOP)/5_3_eco.odb: $(TOP)/5_3_eco.hash
 	$(call stage,spgemm,flow/eco.tcl,$(TOP)/5_2_route.odb,$@)
@@ -308,7 +320,7 @@ signoff: final slice-views
 	$(SIGNOFF) run signoff/spgemm_slice.toml -j $(NUM_CORES) || status=1; \
 	$(SIGNOFF) run signoff/spgemm.toml -j $(NUM_CORES) || status=1; \
 	scripts/checks/run_all.sh $(BUILD) || status=1; \
-	scripts/scan_shift/run_all.sh $(BUILD) || status=1; \
+	scripts/scan_shift/run_levels.sh $(BUILD) || status=1; \
 	exit $$status
 
 # ------------------------------------------------------------------------------

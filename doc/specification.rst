@@ -262,11 +262,22 @@ output register to its pin.
 -------------------
 
 Slice registers stand behind the top tree and the slice tree in series. The
-top delivers ``clk`` to each slice pin earlier than to its own registers by
-the slice's insertion delay, taken from the slice's routed database, so that
-the skew over every register of both levels stays within 100 ps. To keep that
-balance reachable, the slice tree is held to 200 ps of insertion at SS and
-the top tree to its own registers to 350 ps.
+slice tree is built from the slice's clock pin with LVT buffers on M5 wires,
+and its SRAM clock pins hang on leaves of their own beside each SRAM, so that
+they are clocked with the registers. Its insertion delay at SS, from the
+tree's root to the mean register, is read from the slice's routed database.
+
+The top feeds each slice clock pin from its clock port through a buffer of
+its own placed beside the pin. The root of the top's own tree then takes a
+chain of buffers until the mean arrival at the top's registers equals the
+mean arrival at the slice registers, which is the pin's arrival plus the
+slice's insertion delay. The skew over every register and SRAM clock pin of
+both levels must stay within 100 ps in flat timing at SS and FF.
+
+The tree builder gave the slice about 330 ps of insertion at SS, against the
+200 ps first planned, because its 12,000 sinks need six levels of buffers
+below the clock gates. The top's tree is therefore balanced by delaying its
+root, and no insertion limit is set for either level.
 
 6 Floorplan
 ===========

@@ -26,10 +26,10 @@ proc clock_arrival_ps {pin scene} {
 
 # Clock pins of the macros (SRAMs and, at the top, slices), as
 # {instance net} pairs, taken off their nets.
-proc hold_macro_clock_pins {} {
+proc hold_macro_clock_pins {pattern} {
     set held {}
     foreach inst [[block] getInsts] {
-        if {![[$inst getMaster] isBlock]} {
+        if {![[$inst getMaster] isBlock] || ![string match $pattern [[$inst getMaster] getName]]} {
             continue
         }
         set iterm [$inst findITerm clk]
@@ -58,7 +58,7 @@ proc tree_nets {root} {
             if {![string match BUF* [[$inst getMaster] getName]] && ![string match INV* [[$inst getMaster] getName]]} {
                 continue
             }
-            if {[string match clkbuf_pin_* [$inst getName]] || [string match clkbuf_sram_* [$inst getName]]} {
+            if {[string match clkbuf_sram_* [$inst getName]]} {
                 continue
             }
             foreach out [$inst getITerms] {
@@ -98,85 +98,39 @@ proc driver_location {net} {
     return {0 0}
 }
 
-# Each held clock pin goes onto the register tree of its former net: an SRAM
-# onto the nearest leaf net, so that it is clocked with the registers around
-# it. A pin listed in early (instance name to ps) goes onto the tree net
-# whose driver's arrival in the slow scene is nearest the registers' mean less
-# that much, nearest the pin among equals, so that the registers behind the
-# pin (a slice's own tree) are clocked with the top's.
-proc hang_macro_clock_pins {held {early {}}} {
-    if {[llength $early]} {
-        set_propagated_clock [all_clocks]
-        sta::worst_slack_cmd max
-    }
+# Each held SRAM clock pin goes onto the register tree of its former net, on
+# a leaf of its own fed like the nearest leaf, so that the SRAM is clocked with
+# the registers around it.
+proc hang_macro_clock_pins {held} {
     set report [open $::reports/clock_pins.txt w]
     foreach entry $held {
         lassign $entry inst_name net_name
         set inst [[block] findInst $inst_name]
         set iterm [$inst findITerm clk]
         set root [[block] findNet $net_name]
-        lassign [$inst getLocation] px py
+        set box [$iterm getBBox]
+        set px [expr {([$box xMin] + [$box xMax]) / 2}]
+        set py [expr {([$box yMin] + [$box yMax]) / 2}]
         set best ""
         set best_cost ""
-        if {[dict exists $early $inst_name]} {
-            set leaves {}
-            foreach tree_entry [tree_nets $root] {
-                set net [lindex $tree_entry 0]
-                if {[drives_registers $net]} {
-                    lappend leaves $net
-                }
+        foreach tree_entry [tree_nets $root] {
+            set net [lindex $tree_entry 0]
+            if {![drives_registers $net]} {
+                continue
             }
-            set target [expr {[mean_leaf_arrival $leaves] - [dict get $early $inst_name]}]
-            set box [$iterm getBBox]
-            set px [expr {([$box xMin] + [$box xMax]) / 2}]
-            set py [expr {[$box yMin] - [dbu 3.0]}]
-            foreach tree_entry [tree_nets $root] {
-                set net [lindex $tree_entry 0]
-                if {[llength [$net getBTerms]]} {
-                    continue
-                }
-                set arrival [net_arrival_ps $net slow]
-                if {$arrival eq ""} {
-                    continue
-                }
-                lassign [driver_location $net] dx dy
-                set distance [microns [expr {abs($dx - $px) + abs($dy - $py)}]]
-                set estimate [expr {$arrival + 40.0 + 0.1 * $distance}]
-                set cost [expr {abs($estimate - $target) + 0.05 * $distance}]
-                if {$best eq "" || $cost < $best_cost} {
-                    set best $net
-                    set best_cost $cost
-                }
-            }
-            puts $report [format "%-24s target %.1f ps" $inst_name $target]
-            if {$best ne ""} {
-                set best [pin_driver $best $inst_name $px $py BUFx16f_ASAP7_75t_L]
-            }
-        } else {
-            set box [$iterm getBBox]
-            set px [expr {([$box xMin] + [$box xMax]) / 2}]
-            set py [expr {([$box yMin] + [$box yMax]) / 2}]
-            foreach tree_entry [tree_nets $root] {
-                set net [lindex $tree_entry 0]
-                if {![drives_registers $net]} {
-                    continue
-                }
-                lassign [driver_location $net] dx dy
-                set cost [expr {abs($dx - $px) + abs($dy - $py)}]
-                if {$best eq "" || $cost < $best_cost} {
-                    set best $net
-                    set best_cost $cost
-                }
-            }
-            if {$best ne ""} {
-                set best [sram_leaf $best $inst_name $px $py]
+            lassign [driver_location $net] dx dy
+            set cost [expr {abs($dx - $px) + abs($dy - $py)}]
+            if {$best eq "" || $cost < $best_cost} {
+                set best $net
+                set best_cost $cost
             }
         }
         if {$best eq ""} {
             error "no tree net found for the clock pin of $inst_name"
         }
-        $iterm connect $best
-        puts $report [format "%-24s on %s" $inst_name [$best getName]]
+        set leaf [sram_leaf $best $inst_name $px $py]
+        $iterm connect $leaf
+        puts $report [format "%-40s on %s" $inst_name [$leaf getName]]
     }
     close $report
 }
@@ -224,55 +178,6 @@ proc sram_leaf {leaf inst_name px py} {
     $buffer setLocation $x $py
     $buffer setPlacementStatus PLACED
     return $net
-}
-
-# Arrival at a net's first timed load
-proc net_arrival_ps {net scene} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-            set arrival [clock_arrival_ps [sta::find_pin [iterm_name $iterm]] $scene]
-            if {$arrival ne ""} {
-                return $arrival
-            }
-        }
-    }
-    return ""
-}
-
-# A clock buffer of its own for a slice pin, set just below the pin and fed
-# from the chosen tree net
-proc pin_driver {source inst_name px py master} {
-    set name [string map {. _ / _} $inst_name]
-    set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster $master] clkbuf_pin_$name]
-    set net [odb::dbNet_create [block] clknet_pin_$name]
-    $net setSigType CLOCK
-    foreach iterm [$buffer getITerms] {
-        if {[$iterm isInputSignal]} {
-            $iterm connect $source
-        } elseif {[$iterm isOutputSignal]} {
-            $iterm connect $net
-        }
-    }
-    $buffer setLocation [expr {$px - [[$buffer getMaster] getWidth] / 2}] [expr {$py - [[$buffer getMaster] getHeight]}]
-    $buffer setPlacementStatus PLACED
-    return $net
-}
-
-proc mean_leaf_arrival {leaves} {
-    set sum 0.0
-    set count 0
-    foreach net $leaves {
-        foreach iterm [$net getITerms] {
-            if {[$iterm isInputSignal]} {
-                set arrival [clock_arrival_ps [sta::find_pin [iterm_name $iterm]] slow]
-                if {$arrival ne ""} {
-                    set sum [expr {$sum + $arrival}]
-                    incr count
-                }
-            }
-        }
-    }
-    return [expr {$count ? $sum / $count : 0.0}]
 }
 
 # Arrival at the first cell input on a clock port's net, which carries the
@@ -325,22 +230,6 @@ proc report_clock_latencies {file} {
     close $out
 }
 
-# The slice's own insertion delay at SS: the mean arrival at its registers,
-# less that at its clock port, in the routed slice's final report, or FLOW_SLICE_LATENCY_PS for trials on
-# views from placement.
-proc slice_insertion_ps {} {
-    if {[info exists ::env(FLOW_SLICE_LATENCY_PS)]} {
-        return $::env(FLOW_SLICE_LATENCY_PS)
-    }
-    set file [open $::env(FLOW_SLICE)/reports/final_latency.rpt]
-    set text [read $file]
-    close $file
-    if {![regexp -line {^slow\s+clk\s.*\sinsertion\s+(\S+) ps} $text -> insertion]} {
-        error "no slow clk insertion in the slice's final report"
-    }
-    return $insertion
-}
-
 # Clock arrival at each macro clock pin, in both scenes
 proc report_macro_pin_arrivals {held file} {
     sta::worst_slack_cmd max
@@ -354,79 +243,12 @@ proc report_macro_pin_arrivals {held file} {
     close $out
 }
 
-# Mean late arrival at the registers and SRAMs of one clock in the slow
-# scene, slice clock pins aside
-proc mean_register_arrival {clock_name} {
-    sta::worst_slack_cmd max
-    set sum 0.0
-    set count 0
-    foreach pin [sta::all_registers -clock_pins] {
-        if {[[[$pin instance] cell] name] eq "spgemm_slice"} {
-            continue
-        }
-        if {[lsearch -exact [get_name [get_property $pin clocks]] $clock_name] < 0} {
-            continue
-        }
-        set arrival [clock_arrival_ps $pin slow]
-        if {$arrival ne ""} {
-            set sum [expr {$sum + $arrival}]
-            incr count
+# The held SRAM pins, with the slice instances' clock pins after them
+proc hold_list_with_slices {held} {
+    foreach inst [[block] getInsts] {
+        if {[[$inst getMaster] getName] eq "spgemm_slice"} {
+            lappend held [list [$inst getName] clk]
         }
     }
-    return [expr {$count ? $sum / $count : 0.0}]
-}
-
-# Slice clock pins are fed straight from the clock port, each by a buffer of
-# its own beside the pin. The top's own tree then gets a delay chain at its
-# root until its registers are clocked with the slices' registers, which sit
-# behind the slice's own insertion delay.
-proc feed_slice_pins {slices insertion} {
-    set port_net [[[block] findBTerm clk] getNet]
-    set drivers {}
-    foreach slice $slices {
-        set iterm [[[block] findInst $slice] findITerm clk]
-        set box [$iterm getBBox]
-        set px [expr {([$box xMin] + [$box xMax]) / 2}]
-        set py [expr {[$box yMin] - [dbu 3.0]}]
-        $iterm connect [pin_driver $port_net $slice $px $py BUFx16f_ASAP7_75t_L]
-        lappend drivers clkbuf_pin_[string map {. _ / _} $slice]
-    }
-
-    set_propagated_clock [all_clocks]
-    estimate_parasitics -placement
-    set chain_net $port_net
-    set px [[[[block] findBTerm clk] getBBox] xMin]
-    set py [[[[block] findBTerm clk] getBBox] yMax]
-    for {set step 0} {$step < 24} {incr step} {
-        set slice_mean 0.0
-        foreach slice $slices {
-            set slice_mean [expr {$slice_mean + [clock_arrival_ps [sta::find_pin $slice/clk] slow] / [llength $slices]}]
-        }
-        set top_mean [mean_register_arrival clk]
-        set shortfall [expr {$slice_mean + $insertion - $top_mean}]
-        record balance_step_$step [format "slices %.1f top %.1f shortfall %.1f" $slice_mean $top_mean $shortfall]
-        if {$shortfall < 12.0} {
-            break
-        }
-
-        # One more buffer between the port and the top's tree
-        set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster BUFx8_ASAP7_75t_L] clkbuf_delay_$step]
-        set net [odb::dbNet_create [block] clknet_delay_$step]
-        $net setSigType CLOCK
-        foreach iterm [$chain_net getITerms] {
-            if {[$iterm isInputSignal] && [[$iterm getInst] getName] ni $drivers} {
-                $iterm disconnect
-                $iterm connect $net
-            }
-        }
-        [$buffer findITerm A] connect $chain_net
-        [$buffer findITerm Y] connect $net
-        $buffer setLocation [expr {$px + [dbu [expr {1.0 + 0.6 * $step}]]}] [expr {$py + [dbu 3.0]}]
-        $buffer setPlacementStatus PLACED
-        lappend drivers [$buffer getName]
-        set chain_net $net
-        estimate_parasitics -placement
-    }
-    record slice_pin_mean_ps [format %.1f $slice_mean]
-    record top_register_mean_ps [format %.1f $top_mean]
+    return $held
 }

@@ -13,10 +13,12 @@ load_corners
 # Tree
 # ------------------------------------------------------------------------------
 
-# The tree builder would put the macros' clock pins on a macro tree of their
+# The tree builder would put the SRAMs' clock pins on a macro tree of their
 # own and clock them far from the registers, so they are taken off the clock
-# net here and hung on the register tree once it stands.
-set held [hold_macro_clock_pins]
+# net here and hung on the register tree once it stands. The slices stay on
+# the net, and the tree builder balances them by the insertion delay that
+# their timing model gives.
+set held [hold_macro_clock_pins fakeram*]
 
 # LVT buffers on M5 wires, the lowest resistance that the clock layers give.
 set buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
@@ -24,23 +26,13 @@ clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
     -buf_list $buffers -root_buf BUFx12f_ASAP7_75t_L
 
 estimate_parasitics -placement
-set srams {}
-foreach entry $held {
-    if {![string match u_slice* [lindex $entry 0]]} {
-        lappend srams $entry
-    }
-}
-hang_macro_clock_pins $srams
-if {$level eq "spgemm"} {
-    set insertion [slice_insertion_ps]
-    record slice_insertion_ps $insertion
-    feed_slice_pins {u_slice0 u_slice1 u_slice2 u_slice3} $insertion
-}
+hang_macro_clock_pins $held
 
 read_sdc_after_tree
 estimate_parasitics -placement
 report_clock_latencies $reports/cts_latency.rpt
-report_macro_pin_arrivals $held $reports/cts_macro_pins.rpt
+set macros [hold_list_with_slices $held]
+report_macro_pin_arrivals $macros $reports/cts_macro_pins.rpt
 record_slack tree
 
 # ------------------------------------------------------------------------------
@@ -73,7 +65,7 @@ report_checks -path_delay max -scenes slow -group_path_count 10 -fields {fanout 
 report_checks -path_delay min -scenes fast -group_path_count 10 -digits 1 > $reports/cts_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/cts_electrical.rpt
 report_clock_latencies $reports/cts_latency_repaired.rpt
-report_macro_pin_arrivals $held $reports/cts_macro_pins_repaired.rpt
+report_macro_pin_arrivals $macros $reports/cts_macro_pins_repaired.rpt
 record_slack cts
 record cells [llength [get_cells *]]
 

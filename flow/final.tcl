@@ -10,6 +10,17 @@ load_corners 1
 
 set base [file rootname $::env(FLOW_OUT)]
 
+# A tie net that kept a scan output's name when the chain took the port would
+# give the port a second driver in the written netlist, so it is renamed.
+foreach bterm [[block] getBTerms] {
+    set net [[block] findNet [$bterm getName]]
+    if {$net ne "NULL" && $net ne [$bterm getNet]} {
+        set name [string map {[ _ ] ""} [$bterm getName]]_tie
+        $net rename $name
+        record renamed_net $name
+    }
+}
+
 # ------------------------------------------------------------------------------
 # Extraction
 # ------------------------------------------------------------------------------

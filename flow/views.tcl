@@ -20,9 +20,10 @@ set corner $::env(FLOW_CORNER)
 read_libraries $corner
 read_db $::env(FLOW_IN)
 
-# A routed database comes with its tree and its extracted parasitics.
+# A routed database comes with its tree and its extracted parasitics. The
+# model's clock tree paths give the top's tree builder the slice's insertion.
 set spef [file rootname $::env(FLOW_IN)].spef
-set ::clock_tree_built [file exists $spef]
+set ::clock_tree_built [expr {[file exists $spef] || [[block] findInst clkbuf_0_clk_regs] ne "NULL"}]
 
 rename set_driving_cell set_driving_cell_skipped
 proc set_driving_cell {args} {}
@@ -30,7 +31,7 @@ read_sdc [flow_sdc]
 rename set_driving_cell {}
 rename set_driving_cell_skipped set_driving_cell
 
-if {$::clock_tree_built} {
+if {[file exists $spef]} {
     read_spef $spef
 } else {
     set_parasitic_estimates
