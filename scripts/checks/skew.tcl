@@ -6,8 +6,6 @@
 source [file dirname [info script]]/flat_design.tcl
 
 set widest_spread 100.0
-set insertion_limits {slice 200.0 top 350.0}
-set limit_corner SS
 
 # ------------------------------------------------------------------------------
 # Arrivals
@@ -85,13 +83,12 @@ proc pin_arrival {slice} {
     return [tcl::mathfunc::min {*}$times]
 }
 
-set binding [expr {$corner eq $limit_corner}]
+# The specification sets no insertion limit for either level, so the mean
+# arrivals and the slice insertion are reported beside the spread.
 if {![dict exists $levels clk,top]} {
     result 0 "top registers on clk $corner" 0 "at least one"
 } else {
-    set limit [dict get $insertion_limits top]
-    set insertion [mean [dict get $levels clk,top]]
-    result [expr {$binding ? $insertion <= $limit : "info"}] "insertion top clk $corner" [format "%.1f ps" $insertion] "mean, at most $limit ps at $limit_corner"
+    result info "mean arrival top clk $corner" [format "%.1f ps" [mean [dict get $levels clk,top]]] "from the clk port"
 }
 foreach slice $slices {
     set start [pin_arrival $slice]
@@ -99,9 +96,9 @@ foreach slice $slices {
         result 0 "insertion $slice clk $corner" "not found" "registers and a clk pin arrival"
         continue
     }
-    set limit [dict get $insertion_limits slice]
-    set insertion [expr {[mean [dict get $levels clk,$slice]] - $start}]
-    result [expr {$binding ? $insertion <= $limit : "info"}] "insertion $slice clk $corner" [format "%.1f ps" $insertion] "mean from its pin, at most $limit ps at $limit_corner"
+    set average [mean [dict get $levels clk,$slice]]
+    result info "mean arrival $slice clk $corner" [format "%.1f ps" $average] "from the clk port"
+    result info "insertion $slice clk $corner" [format "%.1f ps" [expr {$average - $start}]] "from the slice pin"
 }
 
 finish
