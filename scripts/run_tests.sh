@@ -98,6 +98,10 @@ for unit in tests/unit/*/; do
     fi
 done
 
+# Project checks on made-up and altered inputs, and the scan shift models
+step project_checks bash tests/checks/run_tests.sh
+step scan_shift_models python3 -m pytest -q tests/scan_shift/test_models.py
+
 # Function sign-off
 step slice_function signoff_step signoff/spgemm_slice.toml --only lock,design,bench --out "$OUT/signoff_slice_function"
 step top_function signoff_step signoff/spgemm.toml --only lock,design,bench --out "$OUT/signoff_top_function"
