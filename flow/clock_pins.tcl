@@ -252,3 +252,78 @@ proc hold_list_with_slices {held} {
     }
     return $held
 }
+
+# Mean late arrival in the slow scene at the registers and SRAMs of one clock
+proc register_mean_arrival {clock_name} {
+    sta::worst_slack_cmd max
+    set sum 0.0
+    set count 0
+    foreach pin [sta::all_registers -clock_pins] {
+        if {[[[$pin instance] cell] name] eq "spgemm_slice"} {
+            continue
+        }
+        if {[lsearch -exact [get_name [get_property $pin clocks]] $clock_name] < 0} {
+            continue
+        }
+        set arrival [clock_arrival_ps $pin slow]
+        if {$arrival ne ""} {
+            set sum [expr {$sum + $arrival}]
+            incr count
+        }
+    }
+    return [expr {$count ? $sum / $count : 0.0}]
+}
+
+# A chain of buffers at the root of a clock's tree, between its port and the
+# tree, with a given number of stages
+proc extend_clock_root {port stages} {
+    set bterm [[block] findBTerm $port]
+    set net [$bterm getNet]
+    set box [$bterm getBBox]
+    set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+    for {set stage 0} {$stage < $stages} {incr stage} {
+        set index [llength [lsearch -all -glob [lmap inst [[block] getInsts] {$inst getName}] clkbuf_root_${port}_*]]
+        set buffer [odb::dbInst_create [block] $master clkbuf_root_${port}_$index]
+        set next [odb::dbNet_create [block] clknet_root_${port}_$index]
+        $next setSigType CLOCK
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                $iterm disconnect
+                $iterm connect $next
+            }
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $next
+        $buffer setLocation [expr {[$box xMax] + [dbu 2.0]}] [expr {[$box yMin] + [dbu [expr {1.0 * $index}]]}]
+        $buffer setPlacementStatus PLACED
+        set net $next
+    }
+}
+
+# In shift mode the tester drives both clocks in phase, so the fabric clock's
+# tree is delayed at its root until its registers are clocked with the core
+# clock's. The first stage also unloads the port, so the step is measured on
+# the second, and the rest are added at once and trimmed by one if needed.
+proc balance_clock_root {port reference} {
+    estimate_parasitics -placement
+    set target [register_mean_arrival $reference]
+    set before [register_mean_arrival $port]
+    record balance_${port}_before [format "%.1f against %.1f" $before $target]
+    if {$target - $before < 20.0} {
+        return
+    }
+    extend_clock_root $port 1
+    estimate_parasitics -placement
+    set one [register_mean_arrival $port]
+    extend_clock_root $port 1
+    estimate_parasitics -placement
+    set two [register_mean_arrival $port]
+    set step [expr {max($two - $one, 5.0)}]
+    set stages [expr {int(($target - $two) / $step + 0.5)}]
+    if {$stages > 0} {
+        extend_clock_root $port $stages
+        estimate_parasitics -placement
+    }
+    record balance_${port}_after [format "%.1f against %.1f with %d stages of %.1f ps" \
+        [register_mean_arrival $port] $target [expr {$stages + 2}] $step]
+}

@@ -29,6 +29,10 @@ estimate_parasitics -placement
 hang_macro_clock_pins $held
 
 read_sdc_after_tree
+if {$level eq "spgemm"} {
+    balance_clock_root hclk clk
+}
+write_db [file rootname $::env(FLOW_OUT)]_tree.odb
 estimate_parasitics -placement
 report_clock_latencies $reports/cts_latency.rpt
 set macros [hold_list_with_slices $held]

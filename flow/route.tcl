@@ -12,20 +12,28 @@ load_corners 1
 # ------------------------------------------------------------------------------
 
 set_routing_layers -signal [join [setting signal_layers] -] -clock [join [setting clock_layers] -]
-detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter 64 -drc_report_iter_step 10 -verbose 1
+# The last few violations of a slice run stayed from the 20th to the 64th
+# iteration, so the router stops at 24 and leaves them to the ECO stage.
+detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter 24 -drc_report_iter_step 10 -verbose 1
 
 if {[repair_antennas]} {
-    detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter 64 -verbose 1
+    detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter 24 -verbose 1
 }
 check_antennas -report_file $reports/route_antennas.rpt
+write_db [file rootname $::env(FLOW_OUT)]_unfilled.odb
 
 # ------------------------------------------------------------------------------
 # Fill
 # ------------------------------------------------------------------------------
 
-set tag [string map {VT ""} [lindex $::env(FLOW_VT) 0]]
-filler_placement [list FILLERxp5_ASAP7_75t_$tag FILLER_ASAP7_75t_$tag DECAPx1_ASAP7_75t_$tag \
-    DECAPx2_ASAP7_75t_$tag DECAPx4_ASAP7_75t_$tag DECAPx6_ASAP7_75t_$tag DECAPx10_ASAP7_75t_$tag]
+# Each Vt in use needs fillers of its own implant.
+set fillers {}
+foreach vt $::env(FLOW_VT) {
+    set tag [string map {VT ""} $vt]
+    lappend fillers FILLERxp5_ASAP7_75t_$tag FILLER_ASAP7_75t_$tag DECAPx1_ASAP7_75t_$tag \
+        DECAPx2_ASAP7_75t_$tag DECAPx4_ASAP7_75t_$tag DECAPx6_ASAP7_75t_$tag DECAPx10_ASAP7_75t_$tag
+}
+filler_placement $fillers
 connect_supplies
 check_placement -verbose
 

@@ -34,6 +34,9 @@ Run  Level, RTL          Stage    WNS ps  TNS ps   Hold ps   Util    Area um2  C
 11   top, 22c8633        place    -138.3  -211.2   +20.3              137,693   44,942  top_port_row
 12   top, 22c8633        place    -139.2  -212.2   +20.3              137,693   44,940  top_port_row
 13   top, 22c8633        place    +12.5   0        +20.3              137,699   44,979  top_port_row
+14   slice, 22c8633      tree     -37.7   -3291    +14.7                        80,967  slice_clock_tree
+15   slice, 22c8633      tree     +8.9    0        +7.8                         78,662  slice_clock_tree
+16   slice, 22c8633      grt      -15.7   -306     +9.9                         79,477  slice_clock_tree
 ===  ==================  =======  ======  =======  ========  ======  ========  ======  ==================
 
 Runs 4 and 8 have ``LANES`` = 2 and 1, and run 10 is the slice of the RTL
@@ -45,5 +48,11 @@ run. Cells are all placed instances except
 taps and macros. The top's utilization is not given, because the slices
 count as macros in it and the band's own cells fill about 20% of the space
 left to them.
+
+From run 14 on, clocks are propagated through the built tree, setup is read
+at SS and hold at FF with both corners loaded, and the stage ``grt`` uses the
+global route's parasitics. Runs 14 to 16 used the flow of commits c90caec
+and bdcf83c; the stage scripts were edited afterwards in ways that leave the
+slice's tree unchanged, which was reasoned from the edits and not rerun.
 
 The cell counts at first synthesis are in ``slice_lanes.rst``.
