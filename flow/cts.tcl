@@ -52,7 +52,13 @@ repair_timing -setup -setup_margin 10 -repair_tns 100 -sequence "unbuffer,sizeup
 # Flat timing reads hold inside a block a few ps worse than the block alone,
 # so hold keeps 8 ps beyond the uncertainty. Hold repair may not spend setup
 # slack, because the reset input is both setup and hold critical.
-repair_timing -hold -hold_margin 8
+# At the top, thousands of scan links and port inputs need hold delay, more
+# than the repair's default buffer budget allows.
+if {$level eq "spgemm"} {
+    repair_timing -hold -hold_margin 4 -max_buffer_percent 60
+} else {
+    repair_timing -hold -hold_margin 8
+}
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 5 -repair_tns 100 -sequence "unbuffer,sizeup,swap,buffer,vt_swap"
