@@ -106,4 +106,10 @@ tapcell \
     -halo_width_x 2 \
     -halo_width_y 2
 
+# No cell stands above the band. Repair buffers in the channels had given a
+# net from one channel to the next, which no horizontal layer can cross over
+# a slice.
+odb::dbBlockage_create [block] [dbu $margin] [dbu $slice_y] \
+    [dbu [expr {$die_width - $margin}]] [dbu [expr {$die_height - $margin}]]
+
 save_stage

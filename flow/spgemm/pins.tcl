@@ -49,12 +49,14 @@ place_row $write_ports south [expr {$center + 2 * $step}] $step
 # ------------------------------------------------------------------------------
 
 # The AHB-Lite slave, its clock and reset and the interrupt sit low on the
-# west edge beside the band's host logic. Scan takes the upper part.
+# west edge beside the band's host logic, and scan above them. Every west pin
+# stays beside the band, since no horizontal layer crosses a slice and a scan
+# pin higher up had routes over the slices.
 set host_ports [ports_of {hclk hresetn irq ahb_sel ahb_trans* ahb_write ahb_ready ahb_readyout ahb_resp ahb_size* ahb_burst* ahb_prot* ahb_addr* ahb_wdata* ahb_rdata*}]
 set scan_ports [ports_of {scan_en test_mode scan_in* scan_out*}]
-set step 0.48
-place_row $host_ports west 9.612 $step
-place_row $scan_ports west [expr {round(($die_height - 20.0 - $step * [llength $scan_ports]) / 0.048) * 0.048 + 0.012}] $step
+set step 0.384
+place_row $host_ports west 1.932 $step
+place_row $scan_ports west [expr {1.932 + $step * [llength $host_ports]}] $step
 
 set unplaced {}
 foreach bterm [[block] getBTerms] {

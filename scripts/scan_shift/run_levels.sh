@@ -6,7 +6,7 @@
 # Usage: run_levels.sh [BUILD]
 set -u
 ROOT=$(cd "$(dirname "$0")/../.." && pwd)
-BUILD=${1:-$ROOT/build}
+BUILD=$(cd "${1:-$ROOT/build}" && pwd) || exit 1
 SLICE_NETLIST=$BUILD/signoff/spgemm_slice/layout/final.v
 TOP_NETLIST=$BUILD/signoff/spgemm/layout/final.v
 
