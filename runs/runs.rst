@@ -37,6 +37,19 @@ Run  Level, RTL          Stage    WNS ps  TNS ps   Hold ps   Util    Area um2  C
 14   slice, 22c8633      tree     -37.7   -3291    +14.7                        80,967  slice_clock_tree
 15   slice, 22c8633      tree     +8.9    0        +7.8                         78,662  slice_clock_tree
 16   slice, 22c8633      grt      -15.7   -306     +9.9                         79,477  slice_clock_tree
+17   slice, 22c8633      route    lost                                                 slice_routing
+18   top, 22c8633        tree     trial                                                top_clock_tree
+19   top, 22c8633        tree     trial                                                top_clock_tree
+20   top, 22c8633        tree     trial                                                top_clock_tree
+21   top, 22c8633        tree     trial                                                top_clock_tree
+22   top, 22c8633        tree     -564.5           stopped                             top_clock_tree
+23   top, 22c8633        tree     stop                                                 top_clock_tree
+24   top, 22c8633        tree     -564.5           stopped                             top_clock_tree
+25   top, 22c8633        tree     -564.8  -60430   -14.8                       73,288  top_clock_tree
+26   top, 22c8633        grt      stop                                                 top_clock_tree
+27   slice, 22c8633      route                                                         slice_routing
+28   slice, 22c8633      final    +3.5    0        +1.7      54.6%   16,768    75,854  slice_routing
+29   slice, 22c8633      eco      stop                                                 slice_routing
 ===  ==================  =======  ======  =======  ========  ======  ========  ======  ==================
 
 Runs 4 and 8 have ``LANES`` = 2 and 1, and run 10 is the slice of the RTL
@@ -54,5 +67,12 @@ at SS and hold at FF with both corners loaded, and the stage ``grt`` uses the
 global route's parasitics. Runs 14 to 16 used the flow of commits c90caec
 and bdcf83c; the stage scripts were edited afterwards in ways that leave the
 slice's tree unchanged, which was reasoned from the edits and not rerun.
+
+Run 28 is the slice's ECO and final stage on run 27: timing from extracted
+parasitics needed no repair, and the figures are those of the final
+database. Its area is the cells, taps and macros over the core, fillers and
+decaps aside. The top runs 22 to 26 read the early slice views of run 16.
+The top's setup figures of runs 22 to 25 are paths from ``test_mode`` that
+exist only in the flow's SDC (``top_clock_tree.rst``).
 
 The cell counts at first synthesis are in ``slice_lanes.rst``.

@@ -4,7 +4,7 @@
 .. ----------------------------------------------------------------------------
 
 ====================================
-Slice Runs 17 and 23: Detailed Route
+Slice Runs 17 and 27: Detailed Route
 ====================================
 
 Run 17 routed the globally routed slice of run 16 with eight threads and up
@@ -21,7 +21,7 @@ The stage had been given the fillers of the first Vt only, and LVT cells need
 fillers of their own implant. The stage now writes the routed database
 before it fills, and fills with the fillers of every Vt in use.
 
-Run 23 routed the same database with ten threads and at most 24 iterations,
+Run 27 routed the same database with ten threads and at most 24 iterations,
 in 62 minutes and 27 GB. The violations ran 16,005, 1,607, 587, 12 and 6 over
 the first five passes, and 6 remained. Each is an M4 spacing violation between
 the ``read_data[0]`` pin wire of an SRAM and the SRAM that abuts it from below,
@@ -40,7 +40,7 @@ row between the SRAMs of a column would remove them and is left for the next
 floorplan.
 
 =================================  ===========  ===========
-Figure                             Run 17       Run 23
+Figure                             Run 17       Run 27
 =================================  ===========  ===========
 Iterations                         64           24
 Violations left                    6            6
@@ -52,3 +52,30 @@ Result                             lost         routed
 
 Signals use M2 to M6, with 236 mm on M3, 110 mm on M2, 83 mm on M4, 56 mm on
 M5 and 2.4 mm on M6.
+
+Run 28 extracted the routed slice and found no setup or hold miss, so its
+ECO stage changed nothing. At SS, setup is +3.5 ps with no failing endpoint,
+and hold is +10.2 ps. At FF, hold is +1.7 ps. Detailed routing gained 19 ps
+of setup over the global route's estimate of run 16. The slice holds 75,854
+cells besides taps, macros, fillers and decaps, and its utilization is
+54.6%, over the 54% that the core was sized for, because the tree and hold
+repair added about 6,800 cells after sizing. Its clock arrives at the
+registers 348 to 436 ps after the clock edge at SS, 379 ps on average, and
+312 ps of that lies behind the root buffer's input.
+
+Sign-off's own extraction read run 28 7 ps worse, at -3.8 ps on four
+endpoints, all from ``rst_n`` to the histogram counters. Run 29 repeated the
+ECO stage with 10 ps of setup margin, so that repair would act on the routed
+database. It stopped in the first repair step:
+
+.. code-block:: text
+
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin
+        'u_engine.u_histogram.distance\[0\]$_SDFF_PN0_/QN' ...
+
+The stage reads the routed database, whose nets carry no global routes, and
+starts an incremental global route before repair, so the repair looked for
+routes to estimate changed nets with and found none. The stage was left as
+run 28 used it, and the miss is listed. The stage needs the guides of the
+routed nets, or placement estimates for the nets that repair changes, before
+it can repair.

@@ -16,28 +16,35 @@ logic under them.
 
 ## Status
 
-The RTL of both levels is complete at full size, and both testbenches pass
-against the reference model. Both levels place at 1 GHz at SS. Clock trees,
-routing, GDS and a whole sign-off run have not been made, so the design is
-not signed off. The table gives each target against its measured figure.
-Figures rest on a typical-only SRAM model and on placement parasitics with
-ideal clocks, so every timing figure is an estimate.
+The RTL of both levels is complete at full size and frozen at commit e142fad
+(see below). Both testbenches pass against the reference model, except the
+slice's `throughput` run. The slice is routed to GDS and has had a whole
+sign-off run (run 28). The top has its own scan chains and a clock tree, but
+its first global route overflowed (run 26), and its second pass, with the pin
+and placement fixes, had not reached routing when these figures were taken,
+so the top has no routed database, no GDS and no sign-off run. Neither level
+is signed off. The table gives each target against its measured figure.
+Figures rest on a typical-only SRAM model, so every timing figure is an
+estimate.
 
 | Target | Measured | Run, commit | State |
 |---|---|---|---|
-| Placed setup at SS, WNS no worse than -50 ps, slice | +11.1 ps | run 10, 22c8633 | met at placement |
-| Placed setup at SS, WNS no worse than -50 ps, top | +12.5 ps | run 13, 22c8633 and 14df4aa | met at placement |
-| Setup and hold at SS and FF after routing | not measured | | open |
+| Slice setup and hold at SS and FF, extracted, flow's own extraction | +3.5 ps setup at SS, +1.7 ps hold at FF | run 28, flow 72be189 | met |
+| Slice setup and hold, sign-off | -3.8 ps setup at SS in func (4 endpoints, `rst_n` to the histogram), hold met | `signoff run`, run 28 | missed, listed |
+| Top setup and hold after routing | not measured | | open, not routed |
 | Throughput, at least 1.3 products per cycle | 1.018 | bench `workload`, e142fad | missed, `LANES` is 1 |
-| Slice size, about 26,000 cells | 68,627 cells | `runs/slice_lanes.rst`, 57946c7 | 2.6 times the plan |
+| Slice size, about 26,000 cells | 68,627 cells at synthesis, 75,854 routed | `runs/slice_lanes.rst`, run 28 | 2.6 times the plan |
 | Top own logic, about 16,000 cells | 43,743 cells | flow report of run 9, 255a841 | 2.7 times the plan |
-| Slice utilization 54% | 52.1% (placed, before the tree) | run 10, 22c8633 | open until routed |
-| Channels between slices at most 12 um | 10.0 um | run 13, 22c8633 | met |
-| Skew over both levels within 100 ps | not measured | | open, no tree |
-| SLVT at most 28% of cells | 0%, SLVT is not among the flow's Vt | run 10, 22c8633 | met at placement |
-| Static IR drop 1.0% slice, 2.0% top | not measured | | open |
-| Flat setup and hold with extracted parasitics | not measured | | open |
+| Slice utilization 54% | 54.6% | run 28, `scripts/checks/utilization.tcl` | missed by 0.6 points, listed |
+| Channels between slices at most 12 um | 10.0 um | run 13, `scripts/checks/channels.tcl` | met |
+| Skew over both levels within 100 ps | not measured in flat timing; slice alone 348 to 436 ps at SS | run 28 | open, top not routed |
+| SLVT at most 28% of cells | 0%, SLVT is not among the flow's Vt | run 28 | met |
+| Static IR drop 1.0% slice, 2.0% top | see `signoff/pending` | `signoff run`, run 28 | slice judged, top open |
+| Flat setup and hold with extracted parasitics | not run | | open, top not routed |
+| Scan shift through every chain | slice: 4 chains of 3,046 and 3,047 flops pass on the final netlist | run 28, `scripts/scan_shift/scan_shift.py` | slice met, top open |
+| No control output unknown after reset (four-state) | 0 unknowns | `scripts/checks/reset_x.sh`, e142fad | met |
 | Benches pass against the model | all runs pass but the slice `throughput` run | bfa8b3d | slice throughput listed |
+| Coverage, 90% of lines and branches | top passes (`signoff run --only coverage`); slice blocked by its throughput run | CI | top met, slice listed |
 | Mutants caught, top | 25 of 30 over all modules (26 needed), control passes | `signoff run --only mutants`, bfa8b3d | listed |
 
 `LANES` sets the products formed per cycle in a slice. It is 1, the value
@@ -46,6 +53,24 @@ with two lanes). With two lanes the workload run reaches 1.569 products per
 cycle. The record `runs/slice_lanes.rst` gives both counts and both figures.
 
 Open items stand in `signoff/pending`.
+
+### RTL freeze
+
+The RTL under `rtl/` and the SRAM models under `sim/` are frozen at commit
+e142fad, the last change to either. Every run from run 10 on read that RTL. A
+later RTL change needs a reason from a report, a review or a failing test,
+and is recorded in `runs/`.
+
+### Own checks
+
+The sign-off command leaves some targets to the project. Their scripts stand
+in `scripts/checks/` (utilization, channels, SLVT share, flat timing, skew
+across both levels, four-state reset) and `scripts/scan_shift/` (scan shift
+through every chain). Each has been seen to fail on a bad input, by the tests
+in `tests/checks/` and `tests/scan_shift/`. Flat timing and skew need both
+levels' sign-off outputs and have only been run on placed netlists with
+estimated parasitics, where they fail as expected, so they have not judged
+the design.
 
 ## Tools
 
@@ -57,15 +82,17 @@ The project needs the following tools, as installed on the build machine.
 | OpenROAD-flow-scripts, OpenROAD, Yosys | Synthesis and the project's own Tcl stages |
 | Verilator, Icarus Verilog | Testbenches and unit tests |
 | Python 3 with pytest | Reference model and case generator |
-| KLayout | Layout pictures |
+| KLayout | GDS streaming and layout pictures |
 
 ## Use
 
 | Command | What it does |
 |---|---|
-| `bash scripts/run_tests.sh` | The test suite that CI runs: model, unit tests, both benches through `signoff run --only lock,design,bench`, the slice flow through global placement with its checks, and the early sign-off of both levels |
+| `bash scripts/run_tests.sh` | The test suite that CI runs: model, unit tests, the project checks' tests, both benches through `signoff run --only lock,design,bench`, top mutants, coverage of both benches, the slice flow through global placement with its checks, and the early sign-off of both levels |
 | `make place` | Synthesis, floorplan, pins, power grid, scan and placement of both levels |
-| `make slice-views` | The slice's LEF abstract and Liberty models for the top |
+| `make final` | Both levels to GDS: clock tree, global and detailed routing, ECO, extraction and streaming; the top routes on early slice views and takes the routed slice's views from its ECO on |
+| `make slice-views` | The slice's LEF abstract and Liberty models for the top, from the routed slice |
+| `make signoff` | `make final`, then `signoff run` on the slice and the top, the project's checks and the scan shift check of both levels; it takes hours and runs outside CI |
 | `python3 tests/gen_cases.py` | Regenerates the test cases from the reference model |
 
 ## Contents
