@@ -86,4 +86,11 @@ if {$setup_miss || $hold_miss} {
 }
 
 record_slack eco
-save_stage
+
+# The extractor reorders the routed wires and drops the router's patches, so
+# a database with nothing to repair passes on unchanged.
+if {$setup_miss || $hold_miss} {
+    save_stage
+} else {
+    file copy -force $::env(FLOW_IN) $::env(FLOW_OUT)
+}

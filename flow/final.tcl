@@ -23,6 +23,17 @@ foreach bterm [[block] getBTerms] {
 }
 
 # ------------------------------------------------------------------------------
+# Views
+# ------------------------------------------------------------------------------
+
+# The database is written before extraction, because the extractor reorders
+# the routed wires and drops the router's patches (31,013 layout markers in
+# one 20 um box of a slice saved after extraction, none before).
+write_def $base.def
+write_verilog $base.v
+save_stage
+
+# ------------------------------------------------------------------------------
 # Extraction
 # ------------------------------------------------------------------------------
 
@@ -61,10 +72,3 @@ foreach inst [[block] getInsts] {
 record cells       $cells
 record utilization [format %.3f [expr {$used_area / $core_area}]]
 
-# ------------------------------------------------------------------------------
-# Views
-# ------------------------------------------------------------------------------
-
-write_def $base.def
-write_verilog $base.v
-save_stage

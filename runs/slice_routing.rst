@@ -79,3 +79,27 @@ routes to estimate changed nets with and found none. The stage was left as
 run 28 used it, and the miss is listed. The stage needs the guides of the
 routed nets, or placement estimates for the nets that repair changes, before
 it can repair.
+
+Sign-off of run 28 also failed its routing and layout checks, with 17,719
+M2 minimum-area markers, thousands of corner-spacing markers on M2 to M4 and
+1,055 corner-to-corner spacing errors on M2 and M3 in the GDS, where the
+router had left 6. A marker count of the router's own rule check over one
+20 by 20 um box found the cause:
+
+=================================  ========
+Database                           Markers
+=================================  ========
+``5_2_route_unfilled.odb``         0
+``5_2_route.odb``, filled          0
+``5_2_route.odb`` read and written 0
+``5_3_eco.odb``                    31,013
+``6_final.odb``                    31,013
+=================================  ========
+
+The ECO and final stages saved the database after extraction, and the
+extractor reorders the routed wires and drops the router's patches. The
+final stage now writes the database, DEF and netlist before it extracts, and
+the ECO stage passes a database with nothing to repair on unchanged. Its
+repair branch still saves after extraction and must not be used until that
+is changed. Run 30 is the final stage of the same routed slice with this
+fix.
