@@ -50,6 +50,8 @@ Run  Level, RTL          Stage    WNS ps  TNS ps   Hold ps   Util    Area um2  C
 27   slice, 22c8633      route                                                         slice_routing
 28   slice, 22c8633      final    +3.5    0        +1.7      54.6%   16,768    75,854  slice_routing
 29   slice, 22c8633      eco      stop                                                 slice_routing
+30   slice, 22c8633      final    +3.5    0        +1.7      54.6%   16,768    75,854  slice_routing
+31   top, 22c8633        place    +9.3    0        +20.3             137,569   45,603  top_clock_tree
 ===  ==================  =======  ======  =======  ========  ======  ========  ======  ==================
 
 Runs 4 and 8 have ``LANES`` = 2 and 1, and run 10 is the slice of the RTL
@@ -68,7 +70,8 @@ global route's parasitics. Runs 14 to 16 used the flow of commits c90caec
 and bdcf83c; the stage scripts were edited afterwards in ways that leave the
 slice's tree unchanged, which was reasoned from the edits and not rerun.
 
-Run 28 is the slice's ECO and final stage on run 27: timing from extracted
+Runs 28 and 30 are the slice's ECO and final stage on run 27, before and
+after the final stage was changed to save the database ahead of extraction: timing from extracted
 parasitics needed no repair, and the figures are those of the final
 database. Its area is the cells, taps and macros over the core, fillers and
 decaps aside. The top runs 22 to 26 read the early slice views of run 16.

@@ -68,3 +68,9 @@ channel between slices 0 and 1 and one between slices 1 and 2, at y = 184 to
 M1 to M6 and M8 is not a signal layer. The buffers had been placed along the
 scan nets from the west pins near y = 320 um to the slices' pins. The next
 run puts every west pin beside the band and blocks placement above it.
+
+Run 31 starts the top's second pass on the same early views, with every west
+pin beside the band and a placement blockage over everything above it, whose
+10,860 taps and end caps were removed. It placed at +9.3 ps with no failing
+endpoint and chains of 3,063 and 3,064 flops, and was in its clock tree stage
+when these records were written.
