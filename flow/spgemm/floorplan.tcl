@@ -112,4 +112,15 @@ tapcell \
 odb::dbBlockage_create [block] [dbu $margin] [dbu $slice_y] \
     [dbu [expr {$die_width - $margin}]] [dbu [expr {$die_height - $margin}]]
 
+# The taps and end caps in the channels stand under the blockage, which no
+# placement check allows, and serve no cell there.
+set removed 0
+foreach inst [[block] getInsts] {
+    if {[[$inst getMaster] getName] eq "TAPCELL_ASAP7_75t_R" && [lindex [$inst getLocation] 1] >= [dbu $slice_y]} {
+        odb::dbInst_destroy $inst
+        incr removed
+    }
+}
+record channel_taps_removed $removed
+
 save_stage
