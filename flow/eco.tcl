@@ -5,6 +5,7 @@
 
 source flow/common.tcl
 source flow/corners.tcl
+source flow/fill.tcl
 source flow/signoff_libraries.tcl
 load_corners 1
 
@@ -73,13 +74,7 @@ if {$setup_miss || $hold_miss} {
     global_route -end_incremental
     detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
 
-    set fillers {}
-    foreach vt $::env(FLOW_VT) {
-        set tag [string map {VT ""} $vt]
-        lappend fillers FILLERxp5_ASAP7_75t_$tag FILLER_ASAP7_75t_$tag DECAPx1_ASAP7_75t_$tag \
-            DECAPx2_ASAP7_75t_$tag DECAPx4_ASAP7_75t_$tag DECAPx6_ASAP7_75t_$tag DECAPx10_ASAP7_75t_$tag
-    }
-    filler_placement $fillers
+    place_fillers
     connect_supplies
     check_placement -verbose
     extract

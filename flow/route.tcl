@@ -5,6 +5,7 @@
 
 source flow/common.tcl
 source flow/corners.tcl
+source flow/fill.tcl
 load_corners 1
 
 # ------------------------------------------------------------------------------
@@ -13,7 +14,7 @@ load_corners 1
 
 set_routing_layers -signal [join [setting signal_layers] -] -clock [join [setting clock_layers] -]
 # The last few violations of a slice run stayed from the 20th to the 64th
-# iteration, so the router stops at 24 and leaves them to the ECO stage.
+# iteration, so the router stops at 24.
 detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter 24 -drc_report_iter_step 10 -verbose 1
 
 if {[repair_antennas]} {
@@ -26,14 +27,7 @@ write_db [file rootname $::env(FLOW_OUT)]_unfilled.odb
 # Fill
 # ------------------------------------------------------------------------------
 
-# Each Vt in use needs fillers of its own implant.
-set fillers {}
-foreach vt $::env(FLOW_VT) {
-    set tag [string map {VT ""} $vt]
-    lappend fillers FILLERxp5_ASAP7_75t_$tag FILLER_ASAP7_75t_$tag DECAPx1_ASAP7_75t_$tag \
-        DECAPx2_ASAP7_75t_$tag DECAPx4_ASAP7_75t_$tag DECAPx6_ASAP7_75t_$tag DECAPx10_ASAP7_75t_$tag
-}
-filler_placement $fillers
+place_fillers
 connect_supplies
 check_placement -verbose
 
