@@ -14,7 +14,7 @@ BUILD ?= build
 SLICE := $(BUILD)/spgemm_slice
 TOP   := $(BUILD)/spgemm
 
-.PHONY: all synth floorplan place views final signoff early ci ci-slice check-floorplan \
+.PHONY: all synth floorplan place views final signoff early ci ci-slice check-floorplan check-floorplan-test \
         slice-synth slice-floorplan slice-global slice-place slice-views slice-early \
         slice-cts slice-grt slice-route slice-eco slice-final \
         top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-final top-early clean-slice clean-top FORCE
@@ -63,10 +63,12 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # ------------------------------------------------------------------------------
 
 # A stage reruns only when the hash of its inputs changes. The hash file is
-# rewritten only then, so its time stamp follows the content.
+# rewritten only then, so its time stamp follows the content. Paths are
+# hashed relative to the project, so a checkout in another folder keeps its
+# hashes.
 define hash
 	@mkdir -p $(dir $@)
-	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
+	@{ cd $(PROJECT) && sha256sum $(patsubst $(PROJECT)/%,%,$(1)); echo '$(2)'; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
@@ -154,12 +156,12 @@ $(SLICE)/5_2_route.hash: $(SLICE)/5_1_grt.odb flow/route.tcl flow/fill.tcl flow/
 $(SLICE)/5_2_route.odb: $(SLICE)/5_2_route.hash
 	$(call stage,spgemm_slice,flow/route.tcl,$(SLICE)/5_1_grt.odb,$@)
 
-$(SLICE)/5_3_eco.hash: $(SLICE)/5_2_route.odb flow/eco.tcl flow/fill.tcl flow/corners.tcl flow/signoff_libraries.tcl $(COMMON_TCL) $(SLICE_SDC) FORCE
+$(SLICE)/5_3_eco.hash: $(SLICE)/5_2_route.odb flow/eco.tcl flow/fill.tcl flow/corners.tcl $(COMMON_TCL) $(SLICE_SDC) FORCE
 	$(call hash,$(filter-out FORCE,$^),$(FLOW_VT))
 $(SLICE)/5_3_eco.odb: $(SLICE)/5_3_eco.hash
 	$(call stage,spgemm_slice,flow/eco.tcl,$(SLICE)/5_2_route.odb,$@)
 
-$(SLICE)/6_final.hash: $(SLICE)/5_3_eco.odb flow/final.tcl flow/corners.tcl flow/signoff_libraries.tcl flow/clock_pins.tcl scripts/stream_gds.sh $(COMMON_TCL) $(SLICE_SDC) FORCE
+$(SLICE)/6_final.hash: $(SLICE)/5_3_eco.odb flow/final.tcl flow/corners.tcl flow/clock_pins.tcl scripts/stream_gds.sh $(COMMON_TCL) $(SLICE_SDC) FORCE
 	$(call hash,$(filter-out FORCE,$^),$(FLOW_VT))
 $(SLICE)/6_final.odb: $(SLICE)/6_final.hash
 	$(call stage,spgemm_slice,flow/final.tcl,$(SLICE)/5_3_eco.odb,$@)
@@ -280,12 +282,12 @@ $(TOP)/5_2_route.hash: $(TOP)/5_1_grt.odb flow/route.tcl flow/fill.tcl flow/corn
 $(TOP)/5_2_route.odb: $(TOP)/5_2_route.hash
 	$(call stage,spgemm,flow/route.tcl,$(TOP)/5_1_grt.odb,$@,FLOW_SLICE=$(SLICE_EARLY))
 
-$(TOP)/5_3_eco.hash: $(TOP)/5_2_route.odb $(SLICE_VIEWS) flow/eco.tcl flow/fill.tcl flow/corners.tcl flow/signoff_libraries.tcl $(COMMON_TCL) $(TOP_SDC) FORCE
+$(TOP)/5_3_eco.hash: $(TOP)/5_2_route.odb $(SLICE_VIEWS) flow/eco.tcl flow/fill.tcl flow/corners.tcl $(COMMON_TCL) $(TOP_SDC) FORCE
 	$(call hash,$(filter-out FORCE,$^),$(FLOW_VT))
 $(TOP)/5_3_eco.odb: $(TOP)/5_3_eco.hash
 	$(call stage,spgemm,flow/eco.tcl,$(TOP)/5_2_route.odb,$@)
 
-$(TOP)/6_final.hash: $(TOP)/5_3_eco.odb $(SLICE)/6_final.gds flow/final.tcl flow/corners.tcl flow/signoff_libraries.tcl flow/clock_pins.tcl scripts/stream_gds.sh $(COMMON_TCL) $(TOP_SDC) FORCE
+$(TOP)/6_final.hash: $(TOP)/5_3_eco.odb $(SLICE)/6_final.gds flow/final.tcl flow/corners.tcl flow/clock_pins.tcl scripts/stream_gds.sh $(COMMON_TCL) $(TOP_SDC) FORCE
 	$(call hash,$(filter-out FORCE,$^),$(FLOW_VT))
 $(TOP)/6_final.odb: $(TOP)/6_final.hash
 	$(call stage,spgemm,flow/final.tcl,$(TOP)/5_3_eco.odb,$@)
@@ -347,7 +349,12 @@ check-floorplan: $(CHECK_DB)
 	CHECK_DB=$(CHECK_DB) FLOW_VT="$(FLOW_VT)" \
 	    $(OPENROAD) -no_init -exit -threads $(NUM_CORES) scripts/check_floorplan.tcl
 
-ci-slice: $(SLICE)/reports/ci_func.ok $(SLICE)/reports/ci_shift.ok $(SLICE)/reports/ci_flow.ok check-floorplan
+# The floorplan check is also seen to fail on the same slice with two SRAMs
+# abutting.
+check-floorplan-test: $(CHECK_DB)
+	FLOW_VT="$(FLOW_VT)" tests/checks/test_floorplan.sh $(CHECK_DB)
+
+ci-slice: $(SLICE)/reports/ci_func.ok $(SLICE)/reports/ci_shift.ok $(SLICE)/reports/ci_flow.ok check-floorplan check-floorplan-test
 	$(SIGNOFF) run signoff/spgemm_slice.toml --early $(CI_DB)
 
 ci: ci-slice

@@ -39,8 +39,11 @@ proc library_files {corner} {
     set files {}
     foreach vt $::env(FLOW_VT) {
         set tag [string map {VT ""} $vt]
+        # The platform holds the FF RVT SIMPLE library twice, as 211120 and
+        # 250407, with the same content; reading both loads it twice. Each
+        # stage reads the earliest file of each library.
         foreach group {AO INVBUF OA SIMPLE} {
-            lappend files {*}[glob $platform/lib/NLDM/asap7sc7p5t_${group}_${tag}VT_${process}_nldm_*.lib.gz]
+            lappend files [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${tag}VT_${process}_nldm_*.lib.gz]] 0]
         }
         lappend files {*}[glob $platform/lib/NLDM/asap7sc7p5t_SEQ_${tag}VT_${process}_nldm_*.lib]
     }

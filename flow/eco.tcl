@@ -6,7 +6,6 @@
 source flow/common.tcl
 source flow/corners.tcl
 source flow/fill.tcl
-source flow/signoff_libraries.tcl
 load_corners 1
 
 proc extract {} {

@@ -5,7 +5,6 @@
 
 source flow/common.tcl
 source flow/corners.tcl
-source flow/signoff_libraries.tcl
 source flow/clock_pins.tcl
 load_corners 1
 
