@@ -301,14 +301,16 @@ Core outline                                   86 x 229 um
 
 The first synthesis gave 68,627 cells and about 9,000 um2 of standard cells,
 2.6 times the estimate, so the flow sizes the core from the synthesized area
-with the same 20% growth and 54% utilization, in the same 86 to 229 aspect
+with 54% utilization, in the same 86 to 229 aspect
 ratio. The placed slice of the runs table has a die of 109.5 x 288.4 um and
 a utilization of 52.1% before the clock tree.
 
 Set A stands in a column of four SRAMs against the west edge, mirrored so that
 its pins face east, and set B in a column against the east edge with its pins
-facing west. The columns fill the upper 170 um, abut each other and sit flush
-with the core edge on their backs, with about 5 um of cells on the pin side
+facing west. The columns fill the upper 170 um and sit flush with the core
+edge on their backs. The SRAMs of a column stand 0.96 um apart, 20 M4 tracks:
+abutting SRAMs left the router's wire on the lowest read data pin within the
+M4 spacing of the SRAM below (runs table, run 30). About 5 um of cells stay on the pin side
 for hold buffers. The sort datapath lies between the columns. The broadcast
 queue, multipliers and compress lie in the lower 59 um, beside the pins.
 

@@ -55,8 +55,10 @@ if {$utilization > $limit} {
 # ------------------------------------------------------------------------------
 
 # Set A is mirrored against the west core edge, set B upright against the
-# east edge, and each column of four abuts from the core top down.
+# east edge, and each column of four hangs from the core top down, its SRAMs
+# one gap apart (the floorplan's sram_gap, 0.960 um).
 set keepout [dbu 2.0]
+set sram_gap [dbu 0.960]
 foreach {pattern orientation edge} {*u_ram_a* MY west *u_ram_b* R0 east} {
     set column [macro_instances fakeram_256x64 $pattern]
     if {[llength $column] != 4} {
@@ -78,9 +80,9 @@ foreach {pattern orientation edge} {*u_ram_a* MY west *u_ram_b* R0 east} {
             fail "$name is not flush with the east core edge"
         }
         if {[$box yMax] != $top} {
-            fail "$name does not abut the SRAM above it or the core top"
+            fail "$name does not stand one gap below the SRAM above it, or flush with the core top"
         }
-        set top [$box yMin]
+        set top [expr {[$box yMin] - $sram_gap}]
     }
     if {[llength $failures] == $before} {
         pass "SRAM column $pattern"

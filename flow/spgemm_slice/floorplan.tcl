@@ -11,13 +11,19 @@ load_stage
 # ------------------------------------------------------------------------------
 
 # The core is sized for the final database at 54% utilization. Scan, the clock
-# tree and repair add about a fifth to the synthesized cell area.
+# tree and repair add about a quarter to the synthesized cell area: run 30
+# grew 9,047 um2 of synthesized cells by 1.23, which put a core sized for 1.20
+# at 54.6%. The growth taken here leaves the final database near 53.5%.
 set utilization 0.54
-set growth      1.20
+set growth      1.25
 set row_height  0.27
 set site_width  0.054
 set margin      1.08
 set column      4
+# SRAMs of a column stand this far apart, a multiple of the M4 track pitch so
+# that their pins stay on tracks. Abutting SRAMs left the router's wire on the
+# lowest read data pin too close to the SRAM below (run 30, M4 spacing).
+set sram_gap    0.960
 
 set cell_area  0.0
 set macro_area 0.0
@@ -41,7 +47,7 @@ set core_area  [expr {($cell_area * $growth + $macro_area) / $utilization / (1.0
 
 # The core keeps the planned 86:229 outline, and is never shorter than the
 # SRAM columns with 30 um below them.
-set height [expr {max(sqrt($core_area / (86.0 / 229.0)), $column * $sram_height + 30.0)}]
+set height [expr {max(sqrt($core_area / (86.0 / 229.0)), $column * $sram_height + ($column - 1) * $sram_gap + 30.0)}]
 set width  [expr {$core_area / $height}]
 
 # Rows are counted so that the core top lies on the M4 track grid, with the
@@ -66,18 +72,19 @@ record die_um         [format "%.3f x %.3f" $die_width $die_height]
 # ------------------------------------------------------------------------------
 
 # Set A stands against the west edge, mirrored so that its pins face east, and
-# set B against the east edge with its pins facing west. Both columns abut and
-# hang from the core top, leaving the strip between them to the sort datapath.
+# set B against the east edge with its pins facing west. Both columns hang
+# from the core top, their SRAMs a gap apart, leaving the strip between them
+# to the sort datapath.
 set core [[block] getCoreArea]
 set core_left   [microns [$core xMin]]
 set core_right  [microns [$core xMax]]
 set core_top    [microns [$core yMax]]
 
 proc place_column {instances x orientation} {
-    global core_top sram_height
-    set y $core_top
+    global core_top sram_height sram_gap
+    set y [expr {$core_top + $sram_gap}]
     foreach inst $instances {
-        set y [expr {$y - $sram_height}]
+        set y [expr {$y - $sram_gap - $sram_height}]
         $inst setOrient $orientation
         $inst setLocation [dbu $x] [dbu $y]
         $inst setPlacementStatus FIRM
