@@ -28,7 +28,11 @@ set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n hresetn}]
 
 # The clocks are asynchronous and cross only through synchronized handshakes,
 # so setup is bounded to one core period. Hold stays checked, as in shift,
-# where both clocks run in phase.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+# where both clocks run in phase. The bound starts at the registers only: an
+# input port budgeted against clk (the scan controls and scan inputs) would
+# otherwise take it to hclk flops in place of its ten shift cycles, which
+# made misses of up to 714 ps after the tree that exist only here (runs 22 to
+# 31).
+set_max_delay 1000 -ignore_clock_latency -from [all_registers -clock hclk -clock_pins] -to [get_clocks clk]
 # The return direction of the same handshake.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
+set_max_delay 1000 -ignore_clock_latency -from [all_registers -clock clk -clock_pins] -to [get_clocks hclk]

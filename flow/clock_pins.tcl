@@ -327,3 +327,209 @@ proc balance_clock_root {port reference} {
     record balance_${port}_after [format "%.1f against %.1f with %d stages of %.1f ps" \
         [register_mean_arrival $port] $target [expr {$stages + 2}] $step]
 }
+
+# ------------------------------------------------------------------------------
+# Gated branches and slices
+# ------------------------------------------------------------------------------
+
+# Flop clock pins on one net
+proc net_flop_clock_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"
+            && [regexp {^(DFF|SDF)} [[[$iterm getInst] getMaster] getName]]} {
+            lappend pins $iterm
+        }
+    }
+    return $pins
+}
+
+# Clock gates on one net, by their clock input
+proc net_clock_gates {net} {
+    set gates {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"
+            && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+            lappend gates [$iterm getInst]
+        }
+    }
+    return $gates
+}
+
+# Mean late arrival in the slow scene over a list of clock pins (iterms)
+proc mean_arrival_ps {iterms} {
+    sta::worst_slack_cmd max
+    set sum 0.0
+    set count 0
+    foreach iterm $iterms {
+        set arrival [clock_arrival_ps [sta::find_pin [iterm_name $iterm]] slow]
+        if {$arrival ne ""} {
+            set sum [expr {$sum + $arrival}]
+            incr count
+        }
+    }
+    return [expr {$count ? $sum / $count : ""}]
+}
+
+# The free flops of a clock port (those on its tree ahead of any clock gate)
+# and the gates on that tree
+proc free_flops_and_gates {port} {
+    set net [[[block] findBTerm $port] getNet]
+    set flops {}
+    set gates {}
+    foreach entry [tree_nets $net] {
+        set tree_net [lindex $entry 0]
+        lappend flops {*}[net_flop_clock_pins $tree_net]
+        lappend gates {*}[net_clock_gates $tree_net]
+    }
+    return [list $flops $gates]
+}
+
+# Flop clock pins on the tree below a clock gate
+proc gate_flops {gate} {
+    set flops {}
+    set out [$gate findITerm GCLK]
+    if {[$out getNet] eq "NULL"} {
+        return {}
+    }
+    foreach entry [tree_nets [$out getNet]] {
+        lappend flops {*}[net_flop_clock_pins [lindex $entry 0]]
+    }
+    return $flops
+}
+
+# A chain of buffers ahead of one clock input pin (an iterm), set beside it
+proc delay_clock_pin {iterm stages tag} {
+    set net [$iterm getNet]
+    set inst [$iterm getInst]
+    set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+    set box [$iterm getBBox]
+    set name [string map {. _ / _ [ _ ] _} [$inst getName]]
+    for {set stage 0} {$stage < $stages} {incr stage} {
+        set index $::clock_delay_index
+        incr ::clock_delay_index
+        set buffer [odb::dbInst_create [block] $master clkdelay_${tag}_${index}_$name]
+        set next [odb::dbNet_create [block] clknet_delay_${tag}_${index}_$name]
+        $next setSigType CLOCK
+        $iterm disconnect
+        $iterm connect $next
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $next
+        $buffer setLocation [$box xMin] [expr {max([$box yMin] - [dbu [expr {0.27 * ($stage + 1)}]], 0)}]
+        $buffer setPlacementStatus PLACED
+        set net $next
+    }
+}
+set ::clock_delay_index 0
+
+# Number of stages for each gap, from a first pass of a step's guess and a
+# second one from the step measured in it
+proc stages_for {gap step} {
+    return [expr {$gap > $step / 2.0 ? int($gap / $step + 0.5) : 0}]
+}
+
+# The tree builder balances a clock gate's branch only coarsely against the
+# free flops: after the top's tree of run 31 a gated flop was clocked at
+# 308 ps and a free one at 461 ps at FF. Each gate whose flops are early on
+# average gets buffers ahead of its clock input until their mean arrival
+# meets the free flops' at SS: a first pass at a guessed step short of the
+# gap, then the rest at the step measured.
+proc balance_clock_gates {port} {
+    estimate_parasitics -placement
+    lassign [free_flops_and_gates $port] free gates
+    if {![llength $gates] || ![llength $free]} {
+        return
+    }
+    set target [mean_arrival_ps $free]
+    set guess 30.0
+    set first {}
+    set before {}
+    foreach gate $gates {
+        set flops [gate_flops $gate]
+        set mean [mean_arrival_ps $flops]
+        if {$mean eq ""} {
+            continue
+        }
+        lappend before [expr {$target - $mean}]
+        set stages [expr {max([stages_for [expr {$target - $mean}] $guess] - 1, 0)}]
+        lappend first [list $gate $flops $mean $stages]
+        delay_clock_pin [$gate findITerm CLK] $stages gate
+    }
+    estimate_parasitics -placement
+    set target [mean_arrival_ps $free]
+    set after {}
+    foreach entry $first {
+        lassign $entry gate flops mean stages
+        set now [mean_arrival_ps $flops]
+        set step [expr {$stages ? max(($now - $mean) / $stages, 5.0) : $guess}]
+        delay_clock_pin [$gate findITerm CLK] [stages_for [expr {$target - $now}] $step] gate
+    }
+    estimate_parasitics -placement
+    set target [mean_arrival_ps $free]
+    foreach entry $first {
+        lappend after [expr {$target - [mean_arrival_ps [lindex $entry 1]]}]
+    }
+    record balance_gates_${port} [format "%d gates, early by %.1f to %.1f ps before, %.1f to %.1f after, free flops at %.1f" \
+        [llength $first] [tcl::mathfunc::min {*}$before] [tcl::mathfunc::max {*}$before] \
+        [tcl::mathfunc::min {*}$after] [tcl::mathfunc::max {*}$after] $target]
+}
+
+# Mean of the slice model's shortest and longest clock tree path at SS, in
+# ps: the view gives no mean of its own
+proc slice_model_insertion_ps {} {
+    set file [open $::env(FLOW_SLICE)/spgemm_slice_ss.lib]
+    set text [read $file]
+    close $file
+    set values {}
+    foreach kind {min_clock_tree_path max_clock_tree_path} {
+        set pattern "timing_type : $kind;\\s*cell_rise\\(scalar\\) \\x7b\\s*values\\(\"(\[0-9.\]+)\"\\)"
+        if {![regexp $pattern $text -> value]} {
+            error "no $kind in the slice's SS view"
+        }
+        lappend values $value
+    }
+    return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
+}
+
+# The tree builder clocks each slice pin so that the model's clock tree path
+# lands its flops at the top's flops, but it reads the model coarsely: run 31
+# had the slices' flops about 100 ps before the top's free flops at SS. Each
+# slice pin gets buffers ahead of it until the pin's arrival plus the model's
+# mean clock tree path meets the top's free flops.
+proc balance_slice_pins {port} {
+    estimate_parasitics -placement
+    set insertion [slice_model_insertion_ps]
+    set free [lindex [free_flops_and_gates $port] 0]
+    set target [mean_arrival_ps $free]
+    set guess 30.0
+    set first {}
+    set before {}
+    foreach inst [[block] getInsts] {
+        if {[[$inst getMaster] getName] ne "spgemm_slice"} {
+            continue
+        }
+        set iterm [$inst findITerm clk]
+        set mean [expr {[mean_arrival_ps [list $iterm]] + $insertion}]
+        lappend before [expr {$target - $mean}]
+        set stages [expr {max([stages_for [expr {$target - $mean}] $guess] - 1, 0)}]
+        lappend first [list $iterm $mean $stages]
+        delay_clock_pin $iterm $stages slice
+    }
+    estimate_parasitics -placement
+    set target [mean_arrival_ps $free]
+    foreach entry $first {
+        lassign $entry iterm mean stages
+        set now [expr {[mean_arrival_ps [list $iterm]] + $insertion}]
+        set step [expr {$stages ? max(($now - $mean) / $stages, 5.0) : $guess}]
+        delay_clock_pin $iterm [stages_for [expr {$target - $now}] $step] slice
+    }
+    estimate_parasitics -placement
+    set target [mean_arrival_ps $free]
+    set after {}
+    foreach entry $first {
+        lappend after [expr {$target - [mean_arrival_ps [list [lindex $entry 0]]] - $insertion}]
+    }
+    record balance_slices [format "model insertion %.1f ps, early by %.1f to %.1f ps before, %.1f to %.1f after, free flops at %.1f" \
+        $insertion [tcl::mathfunc::min {*}$before] [tcl::mathfunc::max {*}$before] \
+        [tcl::mathfunc::min {*}$after] [tcl::mathfunc::max {*}$after] $target]
+}

@@ -29,7 +29,10 @@ estimate_parasitics -placement
 hang_macro_clock_pins $held
 
 read_sdc_after_tree
+balance_clock_gates clk
 if {$level eq "spgemm"} {
+    balance_clock_gates hclk
+    balance_slice_pins clk
     balance_clock_root hclk clk
 }
 write_db [file rootname $::env(FLOW_OUT)]_tree.odb

@@ -25,8 +25,10 @@ record_slack grt_first
 # Repair
 # ------------------------------------------------------------------------------
 
+# Sign-off's extraction read the slice's routed reset paths 7.3 ps slower
+# than the flow's (run 30: -3.8 ps against +3.5 ps), so setup keeps 12 ps.
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 5 -repair_tns 100 -sequence "unbuffer,sizeup,swap,buffer,vt_swap"
+repair_timing -setup -setup_margin 12 -repair_tns 100 -sequence "unbuffer,sizeup,swap,buffer,vt_swap"
 repair_timing -hold -hold_margin 10 -allow_setup_violations
 
 global_route -start_incremental
