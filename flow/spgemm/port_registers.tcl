@@ -13,8 +13,10 @@ proc is_register {inst} {
 }
 
 # The register on a port net and the inverters and buffers between them,
-# register first, searched at most three cells deep.
-proc port_register {net {depth 3} {seen {}}} {
+# register first, searched at most eight cells deep: timing-driven placement
+# buffers a long port wire in a chain (run 31: mem_req_ready was not found
+# at three, and its register stood 347 um from its pin).
+proc port_register {net {depth 8} {seen {}}} {
     foreach iterm [$net getITerms] {
         if {[is_register [$iterm getInst]]} {
             return [list [$iterm getInst]]
