@@ -20,6 +20,10 @@ set_output_delay {*}$core -min 0   $c_outputs
 set_input_delay  {*}$core -max 400 [get_ports cout_ready]
 set_input_delay  {*}$core -min 0   [get_ports cout_ready]
 
-# Reset, registered and pipelined by the top
-set_input_delay {*}$core -max 400 [get_ports rst_n]
+# Reset, registered and pipelined by the top. The top's share is one
+# register beside the slice and its wire; inside the slice the reset fans out
+# to every counter and to clock gate enables, whose gates are clocked early,
+# so the slice takes the larger share (run 32: the histogram counter gate's
+# enable missed by 68.5 ps after the tree at a 400 ps share each).
+set_input_delay {*}$core -max 250 [get_ports rst_n]
 set_input_delay {*}$core -min 0   [get_ports rst_n]

@@ -247,7 +247,8 @@ budgets below are the slice's own timing constraints.
 =====================================  ==========  ===========  ============
 Group                                  Direction   Slice delay  Top share
 =====================================  ==========  ===========  ============
-bcast_* word, cout_ready, rst_n        in          400 ps       400 ps
+bcast_* word, cout_ready               in          400 ps       400 ps
+rst_n                                  in          250 ps       250 ps
 bcast_credit, bcast_release            out         600 ps       600 ps
 cout_* word, cout_done                 out         600 ps       600 ps
 scan_in, scan_out                      in, out     40%          60%
@@ -256,7 +257,11 @@ scan_in, scan_out                      in, out     40%          60%
 A top register reaches a slice pin with one repeater register and up to 150
 um of wire, about 150 ps at SS, so 400 ps leaves margin. Inside the slice,
 570 ps remain after uncertainty to write the queue, and 370 ps from a slice
-output register to its pin.
+output register to its pin. The reset is one register per slice at the top,
+beside the slice, while inside the slice it fans out to every counter and
+to clock gate enables, whose gates are clocked about 200 ps before their
+flops; at 400 ps the histogram counter gate's enable missed by 68.5 ps after
+the tree (run 32), so the top keeps 250 ps and the slice takes the rest.
 
 5.3 Clock insertion
 -------------------

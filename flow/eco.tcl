@@ -1,90 +1,38 @@
 # ------------------------------------------------------------------------------
 # eco.tcl
-# Timing repair on the routed database with extracted parasitics
+# Slack of the routed database with extracted parasitics
 # ------------------------------------------------------------------------------
 
 source flow/common.tcl
 source flow/corners.tcl
-source flow/fill.tcl
 load_corners 1
 
-proc extract {} {
-    global platform
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    write_spef $::reports/eco.spef
-    read_spef -corner slow $::reports/eco.spef
-    read_spef -corner fast $::reports/eco.spef
-}
-
-extract
+# The extractor reorders the routed wires and drops the router's patches, so
+# extraction runs in a session of its own (flow/extract.tcl), and this one
+# reads its SPEF and never extracts.
+set routed_spef $reports/eco_routed.spef
+exec env FLOW_IN=$::env(FLOW_IN) FLOW_SPEF=$routed_spef [info nameofexecutable] -no_init -exit \
+    -threads [thread_count] flow/extract.tcl >& $reports/eco_extract.log
+read_spef -corner slow $routed_spef
+read_spef -corner fast $routed_spef
 record_slack routed
 
 # ------------------------------------------------------------------------------
-# Repair round
+# Repair
 # ------------------------------------------------------------------------------
 
-# Setup and hold misses left after detailed routing are repaired on the
-# extracted parasitics. Only new and resized cells move, and only the nets
-# whose pins changed are routed again.
-set setup_miss [expr {[sta::worst_slack_scene [sta::find_scene slow] max] < 0}]
+# Setup under 8 ps or any hold miss on the extracted parasitics would call for
+# a repair round here; sign-off's extraction read the slice's reset paths
+# 7.3 ps slower than the flow's (run 30). No repair runs on a routed database
+# with this build of the tools (run 34): in the global router's incremental
+# mode the repair estimates changed nets from global routes, which a routed
+# database lacks (RSZ-0074); after a fresh global route some nets' routes
+# reach only one of their pins (RSZ-0074 again); and with neither, the global
+# router's database callback crashes on the first resized cell (signal 11 in
+# GlobalRouter::addDirtyNet). The stage therefore records the routed slack and
+# passes the database on unchanged, and a miss stays for sign-off to list.
+set setup_short [expr {[sta::worst_slack_scene [sta::find_scene slow] max] < 8e-12}]
 set hold_miss  [expr {[sta::worst_slack_scene [sta::find_scene fast] min] < 0 || [sta::worst_slack_scene [sta::find_scene slow] min] < 0}]
-record eco_needed [expr {$setup_miss || $hold_miss}]
-
-if {$setup_miss || $hold_miss} {
-    remove_fillers
-    set fixed {}
-    set before {}
-    foreach inst [[block] getInsts] {
-        dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-        if {[$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-            lappend fixed $inst
-        }
-    }
-    global_route -start_incremental
-    if {$setup_miss} {
-        repair_timing -setup -setup_margin 3 -sequence "sizeup,swap,buffer,vt_swap"
-    }
-    repair_timing -hold -hold_margin 3
-    detailed_placement
-    foreach inst $fixed {
-        if {[$inst getPlacementStatus] eq "LOCKED"} {
-            $inst setPlacementStatus PLACED
-        }
-    }
-
-    # Wires of every net on a new, resized or moved cell are routed again.
-    set changed 0
-    foreach inst [[block] getInsts] {
-        set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-        if {[dict exists $before [$inst getName]] && [dict get $before [$inst getName]] eq $now} {
-            continue
-        }
-        incr changed
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-            }
-        }
-    }
-    record eco_cells_changed $changed
-    global_route -end_incremental
-    detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
-
-    place_fillers
-    connect_supplies
-    check_placement -verbose
-    extract
-}
-
-record_slack eco
-
-# The extractor reorders the routed wires and drops the router's patches, so
-# a database with nothing to repair passes on unchanged.
-if {$setup_miss || $hold_miss} {
-    save_stage
-} else {
-    file copy -force $::env(FLOW_IN) $::env(FLOW_OUT)
-}
+record eco_needed [expr {$setup_short || $hold_miss}]
+record eco_repaired 0
+file copy -force $::env(FLOW_IN) $::env(FLOW_OUT)
