@@ -404,7 +404,7 @@ proc delay_clock_pin {iterm stages tag} {
     set inst [$iterm getInst]
     set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
     set box [$iterm getBBox]
-    set name [string map {. _ / _ [ _ ] _} [$inst getName]]
+    set name [string map {\\ "" . _ / _ [ _ ] _} [$inst getName]]
     for {set stage 0} {$stage < $stages} {incr stage} {
         set index $::clock_delay_index
         incr ::clock_delay_index

@@ -21,6 +21,16 @@ foreach bterm [[block] getBTerms] {
     }
 }
 
+# Clock delay buffers of runs 32 to 35 took their names from the escaped
+# instance name of their pin, so a backslash stood inside a plain name, which
+# a SPEF reader refuses. Such names lose the backslash.
+foreach object [concat [[block] getNets] [[block] getInsts]] {
+    set name [$object getName]
+    if {[string match {clk*delay_*\\*} $name]} {
+        $object rename [string map {\\ ""} $name]
+    }
+}
+
 # ------------------------------------------------------------------------------
 # Views
 # ------------------------------------------------------------------------------
