@@ -269,15 +269,21 @@ the tree (run 32), so the top keeps 250 ps and the slice takes the rest.
 Slice registers stand behind the top tree and the slice tree in series. The
 slice tree is built from the slice's clock pin with LVT buffers on M5 wires,
 and its SRAM clock pins hang on leaves of their own beside each SRAM, so that
-they are clocked with the registers. Its insertion delay at SS, from the
-tree's root to the mean register, is read from the slice's routed database.
+they are clocked with the registers. The specification sets no insertion
+limit, so insertion is reported and only the spread is judged.
 
-The top feeds each slice clock pin from its clock port through a buffer of
-its own placed beside the pin. The root of the top's own tree then takes a
-chain of buffers until the mean arrival at the top's registers equals the
-mean arrival at the slice registers, which is the pin's arrival plus the
-slice's insertion delay. The skew over every register and SRAM clock pin of
-both levels must stay within 100 ps in flat timing at SS and FF.
+At the top, the slices stay on the clock net while the tree is built, and
+the tree builder balances them by the clock tree paths of their timing
+models. The tree builder balances only coarsely, so the clock tree stage then
+delays early branches by buffers ahead of their pins, with SS arrivals from
+placement parasitics: each clock gate whose flops are early on average, at
+both levels, until their mean meets the free flops' mean; and at the top each
+slice pin, until the pin's arrival plus the mean of the model's shortest and
+longest clock tree path meets the top's free flops. The ``hclk`` tree is
+delayed at its root until its registers are clocked with the ``clk``
+registers, since shift mode runs both clocks in phase. The skew over every
+register and SRAM clock pin of both levels must stay within 100 ps in flat
+timing at SS and FF.
 
 The tree builder gave the slice about 330 ps of insertion at SS, against the
 200 ps first planned, because its 12,000 sinks need six levels of buffers

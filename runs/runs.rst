@@ -52,6 +52,11 @@ Run  Level, RTL          Stage    WNS ps  TNS ps   Hold ps   Util    Area um2  C
 29   slice, 22c8633      eco      stop                                                 slice_routing
 30   slice, 22c8633      final    +3.5    0        +1.7      54.6%   16,768    75,854  slice_routing
 31   top, 22c8633        place    +9.3    0        +20.3             137,569   45,603  top_clock_tree
+32   slice, 22c8633      tree     -68.5   -68.5    +7.8                        78,397  second_pass
+33   top, 22c8633        grt      -105.1  -20215   -20.3                       69,206  second_pass
+34   slice, 22c8633      eco      stop                                                 second_pass
+35   top, 22c8633        tree     -101.9  -1917    -23.3                       60,241  second_pass
+36   slice, 22c8633      grt      +8.9    0        +10.0                       79,954  second_pass
 ===  ==================  =======  ======  =======  ========  ======  ========  ======  ==================
 
 Runs 4 and 8 have ``LANES`` = 2 and 1, and run 10 is the slice of the RTL
@@ -77,5 +82,12 @@ database. Its area is the cells, taps and macros over the core, fillers and
 decaps aside. The top runs 22 to 26 read the early slice views of run 16.
 The top's setup figures of runs 22 to 25 are paths from ``test_mode`` that
 exist only in the flow's SDC (``top_clock_tree.rst``).
+
+Runs 32 and 36 are the slice's second pass (SRAM gaps, core for 25%
+growth, clock gate balancing; run 36 with the reset budget of 250 ps), run 33
+the top's trial from the placement of run 31 with the slice views of run 30,
+run 35 the top's second pass on the early views of run 36, stopped in global
+routing, and run 34 the ECO trials on the final slice of run 30
+(``second_pass.rst``).
 
 The cell counts at first synthesis are in ``slice_lanes.rst``.
