@@ -56,7 +56,7 @@ Run  Level, RTL          Stage    WNS ps  TNS ps   Hold ps   Util    Area um2  C
 33   top, 22c8633        grt      -105.1  -20215   -20.3                       69,206  second_pass
 34   slice, 22c8633      eco      stop                                                 second_pass
 35   top, 22c8633        tree     -101.9  -1917    -23.3                       60,241  second_pass
-36   slice, 22c8633      grt      +8.9    0        +10.0                       79,954  second_pass
+36   slice, 22c8633      final    +2.9    0        -3.0      53.2%   16,807    76,278  second_pass
 ===  ==================  =======  ======  =======  ========  ======  ========  ======  ==================
 
 Runs 4 and 8 have ``LANES`` = 2 and 1, and run 10 is the slice of the RTL

@@ -68,8 +68,13 @@ instance name of the gate, so a backslash stood inside a plain name. The
 final stage now strips them, new buffers no longer take them, and the ECO
 stage passes the database on (see run 34). The final stage was run on the
 routed database by hand, into a folder beside the build, so that the
-sign-off inputs of run 30 stayed in place for the top's trial; its figures
-are in the runs table when it ended.
+sign-off inputs of run 30 stayed in place for the top's trial, and the GDS
+was streamed. On the flow's own extraction setup met by 2.9 ps at SS and hold
+missed by 3.0 ps at FF, on an SRAM's write data input
+(``u_engine.g_queue[3].u_queue.write_record[32]`` to ``u_ram_a3``), with
+76,278 cells and no slew or load violation. Utilization was 53.2% (16,807 of
+31,580 um2; ``scripts/checks/utilization.tcl`` passes). No sign-off run was
+made on run 36 in this pass.
 
 Run 33: top trial on slice run 30
 =================================
