@@ -28,8 +28,14 @@ sdc  = ["constraints/spgemm_slice_shift.sdc"]
 # ------------------------------------------------------------------------------
 
 [[timing.port]]
-name     = ["bcast_valid", "bcast_last", "bcast_tile*", "bcast_row*", "bcast_a_value*", "bcast_b_*", "cout_ready", "rst_n"]
+name     = ["bcast_valid", "bcast_last", "bcast_tile*", "bcast_row*", "bcast_a_value*", "bcast_b_*", "cout_ready"]
 input_ns = [0.0, 0.4]
+
+# The reset is one top register beside each slice, and inside the slice it
+# fans out to every counter and clock gate enable, so the top keeps 250 ps.
+[[timing.port]]
+name     = ["rst_n"]
+input_ns = [0.0, 0.25]
 
 [[timing.port]]
 name      = ["bcast_credit", "bcast_release", "cout_valid*", "cout_key*", "cout_value*", "cout_tile*", "cout_done"]
