@@ -18,24 +18,27 @@ logic under them.
 
 The RTL of both levels is complete at full size and frozen at commit e142fad
 (see below). Both testbenches pass against the reference model, except the
-slice's `throughput` run. The slice is routed to GDS and has had a whole
-sign-off run (run 30). The top has its own scan chains and a clock tree, but
-its first global route overflowed (run 26), and its second pass, with the pin
-and placement fixes, had not reached routing when these figures were taken,
-so the top has no routed database, no GDS and no sign-off run. Neither level
-is signed off. The table gives each target against its measured figure.
-Figures rest on a typical-only SRAM model, so every timing figure is an
-estimate.
+slice's `throughput` run. The slice of run 30 is routed to GDS and has had
+two whole sign-off runs, the second with `--record` (row in
+`runs/signoff.csv`). The slice's second pass (run 36: SRAM gaps, a core for
+25% growth, clock gate balancing, a 250 ps reset budget) is routed with no
+router violation and streamed to GDS, but has had no sign-off run. The top
+has scan chains, a balanced clock tree and a global route without overflow
+(run 33, on slice run 30); its detailed routing was still running when these
+figures were taken, so the top has no routed database, no GDS, no sign-off
+run, no flat timing and no skew figure. Neither level is signed off. The
+table gives each target against its measured figure. Figures rest on a
+typical-only SRAM model, so every timing figure is an estimate.
 
 | Target | Measured | Run, commit | State |
 |---|---|---|---|
-| Slice setup and hold at SS and FF, extracted, flow's own extraction | +3.5 ps setup at SS, +1.7 ps hold at FF | run 30, flow dd0e1ca | met |
-| Slice setup and hold, sign-off | -3.8 ps setup at SS in func (4 endpoints, `rst_n` to the histogram), hold met | `signoff run`, run 30 | missed, listed |
-| Top setup and hold after routing | not measured | | open, not routed |
+| Slice setup and hold at SS and FF, extracted, flow's own extraction | run 30: +3.5 ps setup at SS, +1.7 ps hold at FF; run 36: +2.9 ps setup, -3.0 ps hold at FF | runs 30 and 36 | run 30 met, run 36 hold missed |
+| Slice setup and hold, sign-off | met in both modes at every corner with the 250 ps reset budget (run 30 had missed by 3.8 ps at 400 ps) | `signoff run --record`, run 30, 2d3d81e | met |
+| Top setup and hold after routing | not measured; after global routing -105.1 ps setup at SS and -20.3 ps hold at FF on memory port inputs | run 33 | open, not routed |
 | Throughput, at least 1.3 products per cycle | 1.018 | bench `workload`, e142fad | missed, `LANES` is 1 |
 | Slice size, about 26,000 cells | 68,627 cells at synthesis, 75,854 routed | `runs/slice_lanes.rst`, run 30 | 2.6 times the plan |
 | Top own logic, about 16,000 cells | 43,743 cells | flow report of run 9, 255a841 | 2.7 times the plan |
-| Slice utilization 54% | 54.6% | run 30, `scripts/checks/utilization.tcl` | missed by 0.6 points |
+| Slice utilization 54% | run 30: 54.6%; run 36: 53.2% | runs 30 and 36, `scripts/checks/utilization.tcl` | run 36 met |
 | Channels between slices at most 12 um | 10.0 um | run 13, `scripts/checks/channels.tcl` | met |
 | Skew over both levels within 100 ps | not measured in flat timing; slice alone 348 to 436 ps at SS | run 30 | open, top not routed |
 | SLVT at most 28% of cells | 0%, SLVT is not among the flow's Vt | run 30 | met |
@@ -43,8 +46,8 @@ estimate.
 | Flat setup and hold with extracted parasitics | not run | | open, top not routed |
 | Scan shift through every chain | slice: 4 chains of 3,046 and 3,047 flops pass on the final netlist | run 28, `scripts/scan_shift/scan_shift.py` | slice met, top open |
 | Slice equivalence, clocks, constraints, crossings, power grid, DRC, LVS | pass; LVS failed only on a pending row that no longer applied, removed after the run | `signoff run`, run 30 | met |
-| Slice routing rules | 6 M4 spacing markers at the SRAM column joints | `signoff run`, run 30 | missed, listed |
-| Slice sign-off verdict | SIGNOFF FAIL: routing, lvs (the stale row) and record (no row in `runs/signoff.csv` yet); open: bench, coverage, mutants, gatesim, slack | `signoff run`, run 30 | not signed off |
+| Slice routing rules | run 30: 6 M4 spacing markers at the SRAM column joints; run 36: no router violation, not signed off | `signoff run`, run 30; run 36 router | run 30 listed |
+| Slice sign-off verdict | SIGNOFF FAIL: slack (a pending row no longer needed, since removed), sdc (the configuration's reset budget, since corrected); open: bench, coverage, mutants, gatesim, routing (listed) | `signoff run --record`, run 30, 2d3d81e | not signed off |
 | No control output unknown after reset (four-state) | 0 unknowns | `scripts/checks/reset_x.sh`, e142fad | met |
 | Benches pass against the model | all runs pass but the slice `throughput` run | bfa8b3d | slice throughput listed |
 | Coverage, 90% of lines and branches | top passes (`signoff run --only coverage`); slice blocked by its throughput run | CI | top met, slice listed |
