@@ -147,3 +147,17 @@ on unchanged and says so; the final stage reports the routed slack, and a
 miss stays listed. Extraction also moved into a session of its own for a
 while, since the extractor reorders routed wires (``slice_routing.rst``); the
 final stage already writes its database before extracting.
+
+Sign-off of slice run 30 with the new reset budget
+==================================================
+
+``signoff run signoff/spgemm_slice.toml -j 5 --record`` on run 30, with the
+constraints of commit 0b24c2c (reset budget 250 ps), took 54 minutes:
+SIGNOFF FAIL, 20 checks passed. Setup and hold were met in both modes at
+every corner, so the pending row for the -3.8 ps reset paths failed as no
+longer needed and was removed. ``sdc`` failed because the port budget in
+``signoff/spgemm_slice.toml`` still gave ``rst_n`` 400 ps; it now has an
+entry of its own at 250 ps, and the early run of CI passes with it.
+``routing`` stayed open on the 6 M4 markers of run 30 (listed), and bench,
+coverage, mutants and gatesim on the throughput run (listed). The run wrote
+the first rows of ``runs/signoff.csv``.
