@@ -116,6 +116,11 @@ repair at global routing took about two and a half hours. It left hold at
 inputs: their registers were clocked 89 ps before the mean at SS, while at FF
 they needed ten hold buffers, each about 30 ps at SS.
 
+Detailed routing of run 33 took 2 h 17 min with nine threads (15.0 GB at
+its peak), while the slice's sign-off and CI ran beside it, and ended with no
+violation and no antenna violation. Its final stage followed with the slice
+views of run 30.
+
 Run 35: top second pass on slice run 36
 =======================================
 
