@@ -53,7 +53,7 @@ Run  Level, RTL          Stage    WNS ps  TNS ps   Hold ps   Util    Area um2  C
 30   slice, 22c8633      final    +3.5    0        +1.7      54.6%   16,768    75,854  slice_routing
 31   top, 22c8633        place    +9.3    0        +20.3             137,569   45,603  top_clock_tree
 32   slice, 22c8633      tree     -68.5   -68.5    +7.8                        78,397  second_pass
-33   top, 22c8633        route    -105.1  -20215   -20.3                       69,206  second_pass
+33   top, 22c8633        final    -93.6   -16188   -21.3                       65,591  second_pass
 34   slice, 22c8633      eco      stop                                                 second_pass
 35   top, 22c8633        tree     -101.9  -1917    -23.3                       60,241  second_pass
 36   slice, 22c8633      final    +2.9    0        -3.0      53.2%   16,807    76,278  second_pass

@@ -119,7 +119,15 @@ they needed ten hold buffers, each about 30 ps at SS.
 Detailed routing of run 33 took 2 h 17 min with nine threads (15.0 GB at
 its peak), while the slice's sign-off and CI ran beside it, and ended with no
 violation and no antenna violation. Its final stage followed with the slice
-views of run 30.
+views of run 30, and the GDS was streamed with the slice's GDS of run 30. On
+the flow's own extraction setup missed by 93.6 ps at SS (TNS -16.2 ns) on
+``mem_rd_data`` port inputs behind chains of hold buffers, and hold by 21.3 ps
+at FF, from ``u_slice1`` to a repeater register; 61 pins broke the 320 ps
+slew limit (worst 588 ps, on a placement buffer); 65,591 cells. The clock
+reached the ``clk`` registers and slice pins at 396 to 898 ps, 750 ps on
+average, at SS. These are the flow's figures, not sign-off's: no whole
+sign-off run was made on the top, and a partial one (lock, size, placement,
+structure, macros, routing) was started at the end of the pass.
 
 Run 35: top second pass on slice run 36
 =======================================

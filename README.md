@@ -24,9 +24,10 @@ two whole sign-off runs, the second with `--record` (row in
 25% growth, clock gate balancing, a 250 ps reset budget) is routed with no
 router violation and streamed to GDS, but has had no sign-off run. The top
 has scan chains, a balanced clock tree and a global route without overflow
-(run 33, on slice run 30); its detailed routing was still running when these
-figures were taken, so the top has no routed database, no GDS, no sign-off
-run, no flat timing and no skew figure. Neither level is signed off. The
+(run 33, on slice run 30), and was routed with no router violation and
+streamed to GDS at the end of this pass, missing setup and hold on the flow's
+extraction; it has had no whole sign-off run, no flat timing and no skew
+figure. Neither level is signed off. The
 table gives each target against its measured figure. Figures rest on a
 typical-only SRAM model, so every timing figure is an estimate.
 
@@ -34,7 +35,7 @@ typical-only SRAM model, so every timing figure is an estimate.
 |---|---|---|---|
 | Slice setup and hold at SS and FF, extracted, flow's own extraction | run 30: +3.5 ps setup at SS, +1.7 ps hold at FF; run 36: +2.9 ps setup, -3.0 ps hold at FF | runs 30 and 36 | run 30 met, run 36 hold missed |
 | Slice setup and hold, sign-off | met in both modes at every corner with the 250 ps reset budget (run 30 had missed by 3.8 ps at 400 ps) | `signoff run --record`, run 30, 2d3d81e | met |
-| Top setup and hold after routing | not measured; after global routing -105.1 ps setup at SS and -20.3 ps hold at FF on memory port inputs | run 33 | open, not routed |
+| Top setup and hold after routing | flow's extraction: -93.6 ps setup at SS (memory port inputs), -21.3 ps hold at FF; no sign-off timing | run 33 (slice run 30 views) | missed, top not signed off |
 | Throughput, at least 1.3 products per cycle | 1.018 | bench `workload`, e142fad | missed, `LANES` is 1 |
 | Slice size, about 26,000 cells | 68,627 cells at synthesis, 75,854 routed | `runs/slice_lanes.rst`, run 30 | 2.6 times the plan |
 | Top own logic, about 16,000 cells | 43,743 cells | flow report of run 9, 255a841 | 2.7 times the plan |
