@@ -174,3 +174,15 @@ entry of its own at 250 ps, and the early run of CI passes with it.
 ``routing`` stayed open on the 6 M4 markers of run 30 (listed), and bench,
 coverage, mutants and gatesim on the throughput run (listed). The run wrote
 the first rows of ``runs/signoff.csv``.
+
+Partial sign-off of top run 33
+==============================
+
+With the top's final database and GDS of run 33 (slice views and GDS of run
+30), ``signoff run signoff/spgemm.toml --only
+lock,size,placement,structure,macros,routing`` was started at the end of the
+pass, with its own output folder. Lock, size, placement and macros passed.
+Structure failed on 32 inputs that no cell reads (``ahb_addr[10]`` and up,
+and 27 more), which are listed until each is examined. The routing check had
+not finished when this record was written. A partial run is no sign-off; the
+top's whole run, flat timing, skew and scan shift remain to be done.
