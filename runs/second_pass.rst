@@ -181,8 +181,8 @@ Partial sign-off of top run 33
 With the top's final database and GDS of run 33 (slice views and GDS of run
 30), ``signoff run signoff/spgemm.toml --only
 lock,size,placement,structure,macros,routing`` was started at the end of the
-pass, with its own output folder. Lock, size, placement and macros passed.
-Structure failed on 32 inputs that no cell reads (``ahb_addr[10]`` and up,
-and 27 more), which are listed until each is examined. The routing check had
-not finished when this record was written. A partial run is no sign-off; the
+pass, with its own output folder. Lock, size, placement, macros and
+routing (6 of 6 items, 554 s) passed. Structure failed on 32 inputs that no
+cell reads (``ahb_addr[10]`` and up, and 27 more), which are listed until
+each is examined. A partial run is no sign-off; the
 top's whole run, flat timing, skew and scan shift remain to be done.

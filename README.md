@@ -26,8 +26,9 @@ router violation and streamed to GDS, but has had no sign-off run. The top
 has scan chains, a balanced clock tree and a global route without overflow
 (run 33, on slice run 30), and was routed with no router violation and
 streamed to GDS at the end of this pass, missing setup and hold on the flow's
-extraction; it has had no whole sign-off run, no flat timing and no skew
-figure. Neither level is signed off. The
+extraction; a partial sign-off run passed lock, size, placement, macros and
+routing and failed structure on 32 unread inputs (listed). It has had no
+whole sign-off run, no flat timing and no skew figure. Neither level is signed off. The
 table gives each target against its measured figure. Figures rest on a
 typical-only SRAM model, so every timing figure is an estimate.
 
