@@ -34,13 +34,13 @@ typical-only SRAM model, so every timing figure is an estimate.
 
 | Target | Measured | Run, commit | State |
 |---|---|---|---|
-| Slice setup and hold at SS and FF, extracted, flow's own extraction | run 30: +3.5 ps setup at SS, +1.7 ps hold at FF; run 36: +2.9 ps setup, -3.0 ps hold at FF | runs 30 and 36 | run 30 met, run 36 hold missed |
+| Slice setup and hold at SS and FF, extracted, flow's own extraction | run 30: +3.5 ps setup at SS, +1.7 ps hold at FF; run 36: +2.9 ps setup, -3.0 ps hold at FF | run 30 (flow dd0e1ca); run 36 (flow 7ef9686, final stage 085bc5c) | run 30 met, run 36 hold missed |
 | Slice setup and hold, sign-off | met in both modes at every corner with the 250 ps reset budget (run 30 had missed by 3.8 ps at 400 ps) | `signoff run --record`, run 30, 2d3d81e | met |
-| Top setup and hold after routing | flow's extraction: -93.6 ps setup at SS (memory port inputs), -21.3 ps hold at FF; no sign-off timing | run 33 (slice run 30 views) | missed, top not signed off |
+| Top setup and hold after routing | flow's extraction: -93.6 ps setup at SS (memory port inputs), -21.3 ps hold at FF; no sign-off timing | run 33 (slice run 30 views; tree 9bb176f, final 085bc5c) | missed, top not signed off |
 | Throughput, at least 1.3 products per cycle | 1.018 | bench `workload`, e142fad | missed, `LANES` is 1 |
 | Slice size, about 26,000 cells | 68,627 cells at synthesis, 75,854 routed | `runs/slice_lanes.rst`, run 30 | 2.6 times the plan |
 | Top own logic, about 16,000 cells | 43,743 cells | flow report of run 9, 255a841 | 2.7 times the plan |
-| Slice utilization 54% | run 30: 54.6%; run 36: 53.2% | runs 30 and 36, `scripts/checks/utilization.tcl` | run 36 met |
+| Slice utilization 54% | run 30: 54.6%; run 36: 53.2% | run 30; run 36 (flow 7ef9686); `scripts/checks/utilization.tcl` | run 36 met |
 | Channels between slices at most 12 um | 10.0 um | run 13, `scripts/checks/channels.tcl` | met |
 | Skew over both levels within 100 ps | not measured in flat timing; slice alone 348 to 436 ps at SS | run 30 | open, top not routed |
 | SLVT at most 28% of cells | 0%, SLVT is not among the flow's Vt | run 30 | met |
@@ -48,7 +48,7 @@ typical-only SRAM model, so every timing figure is an estimate.
 | Flat setup and hold with extracted parasitics | not run | | open, top not routed |
 | Scan shift through every chain | slice: 4 chains of 3,046 and 3,047 flops pass on the final netlist | run 28, `scripts/scan_shift/scan_shift.py` | slice met, top open |
 | Slice equivalence, clocks, constraints, crossings, power grid, DRC, LVS | pass; LVS failed only on a pending row that no longer applied, removed after the run | `signoff run`, run 30 | met |
-| Slice routing rules | run 30: 6 M4 spacing markers at the SRAM column joints; run 36: no router violation, not signed off | `signoff run`, run 30; run 36 router | run 30 listed |
+| Slice routing rules | run 30: 6 M4 spacing markers at the SRAM column joints; run 36: no router violation, not signed off | `signoff run`, run 30; run 36 router (flow 7ef9686) | run 30 listed, run 36 open |
 | Slice sign-off verdict | SIGNOFF FAIL: slack (a pending row no longer needed, since removed), sdc (the configuration's reset budget, since corrected); open: bench, coverage, mutants, gatesim, routing (listed) | `signoff run --record`, run 30, 2d3d81e | not signed off |
 | No control output unknown after reset (four-state) | 0 unknowns | `scripts/checks/reset_x.sh`, e142fad | met |
 | Benches pass against the model | all runs pass but the slice `throughput` run | bfa8b3d | slice throughput listed |
