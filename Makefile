@@ -261,7 +261,7 @@ $(TOP)/3_1_global.odb: $(TOP)/3_1_global.hash
 
 # Four chains of the top's own, stitched by location, with a lockup latch
 # where a chain passes from hclk to clk flops
-$(TOP)/3_2_chains.hash: $(TOP)/3_1_global.odb flow/spgemm/scan_chains.tcl flow/spgemm/check_chains.tcl flow/spgemm/slice_resets.tcl flow/stitch.tcl $(COMMON_TCL) $(TOP_SDC) FORCE
+$(TOP)/3_2_chains.hash: $(TOP)/3_1_global.odb flow/spgemm/scan_chains.tcl flow/spgemm/check_chains.tcl flow/spgemm/slice_resets.tcl flow/spgemm/clock_gates.tcl flow/stitch.tcl $(COMMON_TCL) $(TOP_SDC) FORCE
 	$(call hash,$(filter-out FORCE,$^),$(FLOW_VT))
 $(TOP)/3_2_chains.odb: $(TOP)/3_2_chains.hash
 	$(call stage,spgemm,flow/spgemm/scan_chains.tcl,$(TOP)/3_1_global.odb,$@,FLOW_SLICE=$(SLICE_EARLY))
@@ -318,13 +318,27 @@ final:     slice-final top-final
 
 # Both levels to GDS, the sign-off command on each, then the project's own
 # checks on the results. Each step runs even when the one before missed, and
-# the target fails if any did.
+# the target fails if any did. The slice's run needs only the slice, so with
+# make -j2 it runs while the top is built.
 SIGNOFF_OUT := $(BUILD)/signoff
 
-signoff: final slice-views
+.PHONY: signoff-slice signoff-top
+
+signoff-slice: slice-final slice-views
+	@mkdir -p $(SIGNOFF_OUT)
+	@status=0; $(SIGNOFF) run signoff/spgemm_slice.toml -j $(NUM_CORES) || status=1; \
+	echo $$status > $(SIGNOFF_OUT)/spgemm_slice.status
+
+signoff-top: top-final slice-views
+	@mkdir -p $(SIGNOFF_OUT)
+	@status=0; $(SIGNOFF) run signoff/spgemm.toml -j $(NUM_CORES) || status=1; \
+	echo $$status > $(SIGNOFF_OUT)/spgemm.status
+
+signoff: signoff-slice signoff-top
 	@status=0; \
-	$(SIGNOFF) run signoff/spgemm_slice.toml -j $(NUM_CORES) || status=1; \
-	$(SIGNOFF) run signoff/spgemm.toml -j $(NUM_CORES) || status=1; \
+	for level in spgemm_slice spgemm; do \
+	    test "$$(cat $(SIGNOFF_OUT)/$$level.status 2>/dev/null)" = 0 || { echo "signoff: $$level not signed off"; status=1; }; \
+	done; \
 	scripts/checks/run_all.sh $(BUILD) || status=1; \
 	scripts/scan_shift/run_levels.sh $(BUILD) || status=1; \
 	exit $$status

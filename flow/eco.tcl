@@ -52,6 +52,28 @@ if {[info exists ::env(FLOW_ECO_SWAPS)]} {
     exit
 }
 
+# A round whose routing fails keeps the routed input with the Vt swaps alone,
+# which change no route: a fourth session applies them to the input.
+if {[info exists ::env(FLOW_ECO_APPLY)]} {
+    read_db $::env(FLOW_IN)
+    set count 0
+    if {[file exists $::env(FLOW_ECO_APPLY)]} {
+        set file [open $::env(FLOW_ECO_APPLY)]
+        foreach line [split [string trim [read $file]] \n] {
+            if {$line eq ""} {
+                continue
+            }
+            lassign $line name master
+            [[block] findInst $name] swapMaster [[ord::get_db] findMaster $master]
+            incr count
+        }
+        close $file
+    }
+    record eco_fallback_vt_swaps $count
+    save_stage
+    exit
+}
+
 # Extraction session
 set openroad [expr {[info exists ::env(FLOW_OPENROAD)] ? $::env(FLOW_OPENROAD) : "openroad"}]
 set spef $reports/eco_routed.spef
@@ -159,9 +181,9 @@ foreach inst [[block] getInsts] {
 # run 41's slice routed the 14 changed nets again over the whole slice, with
 # 631 and then 938 violations in the router's first passes and DRT-1231 in
 # its third. A failed choice of swaps is recorded and the round goes on.
+set swaps $reports/eco_swaps.txt
+file delete $swaps
 if {$setup_misses} {
-    set swaps $reports/eco_swaps.txt
-    file delete $swaps
     set ::env(FLOW_ECO_SWAPS)  $swaps
     set ::env(FLOW_ECO_ROUTED) $spef
     if {[catch {exec $openroad -no_init -exit -threads [ord::thread_count] [info script] >@ stdout 2>@ stderr} message]} {
@@ -363,11 +385,27 @@ proc route_design {} {
     error "detailed routing stopped with DRT-1231 in each of 3 rounds"
 }
 
-# Routing and antennas, where nets changed
+# The routed input with the Vt swaps alone, written by a session of its own,
+# and the end of this one
+proc fall_back {reason} {
+    global openroad
+    record eco_fallback $reason
+    set ::env(FLOW_ECO_APPLY) $::swaps
+    exec $openroad -no_init -exit -threads [ord::thread_count] [info script] >@ stdout 2>@ stderr
+    record eco_repaired 0
+    exit
+}
+
+# Routing and antennas, where nets changed. A router that stops, or leaves
+# violations, ends the round with the input's routes and the swaps alone.
 if {[llength $touched]} {
-    route_design
-    if {[repair_antennas]} {
+    if {[catch {
         route_design
+        if {[repair_antennas]} {
+            route_design
+        }
+    } message]} {
+        fall_back "detailed routing failed: [lindex [split $message \n] 0]"
     }
 }
 check_antennas -report_file $reports/eco_antennas.rpt
@@ -380,6 +418,9 @@ if {[file exists $reports/eco_drc.rpt]} {
     close $file
 }
 record eco_drc_count $drc_count
+if {$drc_count} {
+    fall_back "$drc_count router violations left"
+}
 
 # ------------------------------------------------------------------------------
 # Fill

@@ -7,9 +7,11 @@ source flow/common.tcl
 source flow/stitch.tcl
 source flow/spgemm/check_chains.tcl
 source flow/spgemm/slice_resets.tcl
+source flow/spgemm/clock_gates.tcl
 load_stage
 
 record slice_reset_registers [split_slice_resets]
+record low_vt_clock_gates [fast_clock_gates]
 
 set chain_count 4
 set clocks      [register_clocks]
