@@ -171,9 +171,9 @@ $(SLICE)/6_final.odb: $(SLICE)/6_final.hash
 $(SLICE)/6_final.gds: $(SLICE)/6_final.odb ;
 
 # Abstract and one timing view a corner, each in its own session
-# The final views come from the routed slice and serve the top's ECO, final
-# stage and sign-off. Early views from the slice's global route, with its
-# clock tree, let the top run from floorplan to detailed routing meanwhile.
+# The final views come from the routed slice and serve the top from its clock
+# tree on, and its sign-off. Early views from the slice's global route, with
+# its clock tree, let the top run from floorplan to placement meanwhile.
 VIEW_DB ?= $(SLICE)/6_final.odb
 SLICE_EARLY := $(SLICE)/early
 SLICE_EARLY_VIEWS := $(SLICE_EARLY)/spgemm_slice.lef $(SLICE_EARLY)/spgemm_slice_ss.lib $(SLICE_EARLY)/spgemm_slice_ff.lib \
@@ -271,20 +271,26 @@ $(TOP)/3_place.hash: $(TOP)/3_2_chains.odb $(SLICE_EARLY_VIEWS) flow/place.tcl f
 $(TOP)/3_place.odb: $(TOP)/3_place.hash
 	$(call stage,spgemm,flow/place.tcl,$(TOP)/3_2_chains.odb,$@,FLOW_SLICE=$(SLICE_EARLY))
 
-$(TOP)/4_cts.hash: $(TOP)/3_place.odb $(SLICE_EARLY_VIEWS) flow/cts.tcl flow/corners.tcl flow/clock_pins.tcl flow/worst_paths.tcl $(COMMON_TCL) $(TOP_SDC) FORCE
+# From the clock tree on, the top reads the routed slice's views: the tree
+# balances each slice pin by the routed slice's own register insertion. The
+# early views had read it 40 ps later than the routed slice (353.5 against
+# 312.9 ps at SS, run 41), so run 44's top clocked its slices about 40 ps
+# early, and flat timing read -47.5 ps setup into the slices' inputs and
+# -16.4 ps hold from their outputs.
+$(TOP)/4_cts.hash: $(TOP)/3_place.odb $(SLICE_VIEWS) flow/cts.tcl flow/corners.tcl flow/clock_pins.tcl flow/worst_paths.tcl $(COMMON_TCL) $(TOP_SDC) FORCE
 	$(call hash,$(filter-out FORCE,$^),$(FLOW_VT))
 $(TOP)/4_cts.odb: $(TOP)/4_cts.hash
-	$(call stage,spgemm,flow/cts.tcl,$(TOP)/3_place.odb,$@,FLOW_SLICE=$(SLICE_EARLY))
+	$(call stage,spgemm,flow/cts.tcl,$(TOP)/3_place.odb,$@)
 
 $(TOP)/5_1_grt.hash: $(TOP)/4_cts.odb flow/grt.tcl flow/corners.tcl flow/clock_pins.tcl $(COMMON_TCL) $(TOP_SDC) FORCE
 	$(call hash,$(filter-out FORCE,$^),$(FLOW_VT))
 $(TOP)/5_1_grt.odb: $(TOP)/5_1_grt.hash
-	$(call stage,spgemm,flow/grt.tcl,$(TOP)/4_cts.odb,$@,FLOW_SLICE=$(SLICE_EARLY))
+	$(call stage,spgemm,flow/grt.tcl,$(TOP)/4_cts.odb,$@)
 
 $(TOP)/5_2_route.hash: $(TOP)/5_1_grt.odb flow/route.tcl flow/fill.tcl flow/corners.tcl $(COMMON_TCL) $(TOP_SDC) FORCE
 	$(call hash,$(filter-out FORCE,$^),$(FLOW_VT))
 $(TOP)/5_2_route.odb: $(TOP)/5_2_route.hash
-	$(call stage,spgemm,flow/route.tcl,$(TOP)/5_1_grt.odb,$@,FLOW_SLICE=$(SLICE_EARLY))
+	$(call stage,spgemm,flow/route.tcl,$(TOP)/5_1_grt.odb,$@)
 
 $(TOP)/5_3_eco.hash: $(TOP)/5_2_route.odb $(SLICE_VIEWS) flow/eco.tcl flow/corners.tcl flow/fill.tcl $(COMMON_TCL) $(TOP_SDC) FORCE
 	$(call hash,$(filter-out FORCE,$^),$(FLOW_VT))
