@@ -325,7 +325,7 @@ final:     slice-final top-final
 # Both levels to GDS, the sign-off command on each, then the project's own
 # checks on the results. Each step runs even when the one before missed, and
 # the target fails if any did. The slice's run needs only the slice, so with
-# make -j2 it runs while the top is built.
+# make -j2 it runs while the top is built, and the top's run follows it.
 SIGNOFF_OUT := $(BUILD)/signoff
 
 .PHONY: signoff-slice signoff-top
@@ -335,7 +335,9 @@ signoff-slice: slice-final slice-views
 	@status=0; $(SIGNOFF) run signoff/spgemm_slice.toml -j $(NUM_CORES) || status=1; \
 	echo $$status > $(SIGNOFF_OUT)/spgemm_slice.status
 
-signoff-top: top-final slice-views
+# The two runs do not overlap: together they ran out of memory, and the
+# slice's routing rule check lost a tile process to the kernel (run 46).
+signoff-top: top-final slice-views | signoff-slice
 	@mkdir -p $(SIGNOFF_OUT)
 	@status=0; $(SIGNOFF) run signoff/spgemm.toml -j $(NUM_CORES) || status=1; \
 	echo $$status > $(SIGNOFF_OUT)/spgemm.status

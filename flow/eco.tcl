@@ -139,10 +139,18 @@ set setup_misses [llength [find_timing_paths -path_delay max -scenes slow -group
 record eco_hold_endpoints [dict size $endpoints]
 record eco_setup_misses $setup_misses
 
+# The routed input passed on unchanged. A copy keeps the input's date, which
+# is older than the stage's hash, so make ran the stage again at each call
+# (run 46); the output is dated now.
+proc pass_input_on {} {
+    file copy -force $::env(FLOW_IN) $::env(FLOW_OUT)
+    file mtime $::env(FLOW_OUT) [clock seconds]
+}
+
 # Nothing to repair
 if {![dict size $endpoints] && !$setup_misses} {
     record eco_repaired 0
-    file copy -force $::env(FLOW_IN) $::env(FLOW_OUT)
+    pass_input_on
     exit
 }
 
@@ -315,7 +323,7 @@ dict for {name pins} [net_pins] {
 if {![llength $touched] && !$changed} {
     record eco_rerouted_nets 0
     record eco_repaired 0
-    file copy -force $::env(FLOW_IN) $::env(FLOW_OUT)
+    pass_input_on
     exit
 }
 

@@ -67,6 +67,7 @@ Run  Level, RTL          Stage    WNS ps  TNS ps   Hold ps   Util    Area um2  C
 43   top, e462f6c        tree     -11.8   -23.6    -19.8                       61,417  fourth_pass
 44   top, e462f6c        final    -43.1   -137.6   -25.5                       64,785  fourth_pass
 45   top, e462f6c        grt      -38.0   -124.0   -32.3                       68,165  fourth_pass
+46   slice, e462f6c      final    +12.0   0        +9.7      53.4%   17,564    84,721  fifth_pass
 ===  ==================  =======  ======  =======  ========  ======  ========  ======  ==================
 
 Runs 4 and 8 have ``LANES`` = 2 and 1, and run 10 is the slice of the RTL

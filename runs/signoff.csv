@@ -16,15 +16,15 @@ spgemm,synth_cells,44053
 spgemm,timed_endpoints,51749
 spgemm,wire_length_um,577777
 spgemm_slice,bench_slice_tile_cycles,2642
-spgemm_slice,cell_area_um2,11982.1
-spgemm_slice,core_area_um2,32654.7
-spgemm_slice,die_area_um2,33537.2
+spgemm_slice,cell_area_um2,11946.3
+spgemm_slice,core_area_um2,33118.5
+spgemm_slice,die_area_um2,34010.9
 spgemm_slice,excepted_endpoints,0
 spgemm_slice,exceptions,3
-spgemm_slice,hold_slack_ns,0.005407
+spgemm_slice,hold_slack_ns,0.009714
 spgemm_slice,period_ns,1
-spgemm_slice,power_mw,59.8554
-spgemm_slice,setup_slack_ns,0.000538
+spgemm_slice,power_mw,59.9038
+spgemm_slice,setup_slack_ns,0.011996
 spgemm_slice,synth_cells,72470
 spgemm_slice,timed_endpoints,51348
-spgemm_slice,wire_length_um,517419
+spgemm_slice,wire_length_um,514760
