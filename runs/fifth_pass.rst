@@ -159,3 +159,115 @@ Power (TT)                         59.9 mW
 IR drop                            0.74%
 Router violations, DRC             0, 0
 =================================  ==================================
+
+Top run 47
+==========
+
+The top read the early views of run 46 up to placement and the routed
+slice's views from its tree on. Its die is 496.776 x 369.360 um with
+channels of 10.008 um (run 45: 493.704 x 367.200). Placement met setup at
++10.9 ps (45,609 cells, the band's density 82.0%); the chains stage made the
+same four chains of 3,064 to 3,065 flops and swapped the 58 clock gates.
+
+The tree stage balanced the 58 gates to -40.9 to +16.2 ps of the free flops
+(free flops at 694.1 ps at SS) and the slice pins, against the routed
+slice's insertion of 312.5 ps, to -2.2 to +17.4 ps; it ended at +3.1 ps
+setup and -6.1 ps hold at FF (run 45: -23.4 and -16.3 ps). On the global
+routes setup read -98.1 ps at first and -57.8 ps after repair (the merged
+slice reset register's fanout into the gather and the repeaters), hold
+-35.4 ps at FF on memory read data port registers, 67,924 cells. The
+gather's gate enables no longer led the setup list.
+
+Detailed routing took 60 minutes at 7 threads (13.9 GB peak): 17,391
+violations after the first pass, 1,826 after the second, none at the end.
+On the ECO stage's extraction setup read -10.4 ps at SS (the fetch
+reorder's element registers) and hold -25.5 ps at FF, with 292 hold
+endpoints and 11 setup misses. Three Vt swaps took setup to +2.5 ps. Hold
+cells went on 31 endpoints; 261 were skipped since setup could not give the
+delay, the memory read data inputs among them. The 70 nets the edits
+touched were routed again in the router's incremental mode, over the whole
+top: 532 and 386 violations after its first two passes, then DRT-1231 on a
+pin of an untouched net; the second round did the same, and the third stood
+at 593 violations 30% into its first pass after 40 minutes in all. It was
+stopped there by hand, and the stage's own fallback session (routed input
+with the three Vt swaps) wrote ``5_3_eco.odb``; make then went on. The
+stage's fallback would have run by itself had the third round failed too;
+it was started early to save about half an hour.
+
+The final stage read +2.5 ps setup at SS and -25.5 ps hold at FF, 64,309
+cells; GDS streamed with the slice's.
+
+Sign-off of run 47
+------------------
+
+``make signoff``'s run of ``signoff run signoff/spgemm.toml -j 7`` took 70
+minutes (drc 65 minutes of it): SIGNOFF FAIL, 25 passed; failed: slack,
+levels, record; open: clocks, electrical.
+
+- slack: setup is met at every corner (+2.5 ps at SS, +126 ps at TT), so the
+  pending setup row of run 33 had to go. Hold misses at FF by 24.4 ps (268
+  endpoints) and at TT by 11.5 ps (161), worst on memory read data inputs.
+- clocks: clock slew at TT 141.1 ps against 60 (40 of 12,278 pins), at the
+  repeaters' gated leaves at the top of the band; port skew 26.1 ps; skew
+  138.7 ps.
+- electrical: 44 pins over the 320 ps slew limit at SS, worst 382 ps at the
+  broadcaster's inverters on broadcast B nets to slices 0 and 1.
+- levels: the slice's own sign-off run on the same GDS, started by the same
+  make beside the top's, had lost one tile of its routing rule check to the
+  kernel's out-of-memory killer (openroad exited with -9), so its verdict was
+  FAIL and levels found no passing run of the slice.
+- record: the top's figures in ``runs/signoff.csv`` were those of run 33
+  (one lane); they differ, as the run did not write them (no ``--record``).
+
+Passed: lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl,
+structure, crossings, placement, macros, grid, routing, power, ir, drc, lvs,
+corners, parasitics, sdc, constrained, exceptions, goals.
+
+=================================  ==================================
+Figure                             Run 47
+=================================  ==================================
+Die                                496.776 x 369.360 um
+Core                               179,755 um2
+Placed cells (top's own)           64,309
+Setup, worst corner                +2.5 ps (SS)
+Hold, worst corner                 -24.4 ps (FF)
+Clock skew, port skew              138.7 ps, 26.1 ps
+Clock slew                         141.1 ps (TT)
+Clock latency                      663 ps
+Power (TT)                         44.2 mW
+IR drop                            1.19%
+Router violations, DRC             0, 0
+=================================  ==================================
+
+Project checks on runs 46 and 47
+================================
+
+``make signoff`` ran its checks after both sign-off runs; this record's
+figures come from running them again by hand on the same build, for the
+reason below.
+
+- utilization 53.37% (at most 54%), channels 10.008 um three times with
+  slices 0 and 1 R0 and 2 and 3 MY, SLVT share 0% at both levels, and the
+  four-state reset check: pass.
+- Scan shift (``scripts/scan_shift/run_levels.sh``): the slice's 4 chains of
+  3,121 flops and the top's 20 (its own 3,064 to 3,065, through the one
+  lockup latch, and the slices' 16): pass.
+- Flat timing: setup met in both modes at SS and FF (+2.5 ps at SS in func);
+  every slice port group met (inputs +18.7 ps and outputs +208.8 ps setup at
+  SS, outputs +19.6 ps hold at FF; run 44 had -47.5 and -16.4 ps there).
+  Hold misses at FF by 15.6 ps (TNS -1,732 ps) in both modes; sign-off's own
+  hold figure at FF is -24.4 ps.
+- Skew: clk spread 138.7 ps at SS and 112.9 ps at FF (limit 100 ps) over
+  62,144 register pins; hclk 3.2 ps. The slices' mean arrivals stand 13 and
+  10 ps before the top's mean (slices 0 and 3) and 16 and 17 ps after it
+  (slices 1 and 2) at SS; the insertion from each slice pin reads 288 ps at
+  SS and 179 ps at FF.
+
+The make run stopped in flat timing: it was ended by hand so that the
+slice's sign-off could be run again in its own folder (flat timing reads
+that folder), after the out-of-memory loss above. A first try of flat timing
+and skew beside the top's ``--record`` run found the top's sign-off folder
+emptied by that run and failed as unable to run (missing SPEF), as it
+should; the run that gave the figures read a copy of the top's folder from
+``make signoff``'s run (same database) and the slice's folder of its run
+after.

@@ -68,6 +68,7 @@ Run  Level, RTL          Stage    WNS ps  TNS ps   Hold ps   Util    Area um2  C
 44   top, e462f6c        final    -43.1   -137.6   -25.5                       64,785  fourth_pass
 45   top, e462f6c        grt      -38.0   -124.0   -32.3                       68,165  fourth_pass
 46   slice, e462f6c      final    +12.0   0        +9.7      53.4%   17,564    84,721  fifth_pass
+47   top, e462f6c        final    +2.5    0        -25.5                       64,309  fifth_pass
 ===  ==================  =======  ======  =======  ========  ======  ========  ======  ==================
 
 Runs 4 and 8 have ``LANES`` = 2 and 1, and run 10 is the slice of the RTL
@@ -118,5 +119,10 @@ stopped at the stage named; run 44 reached the final stage by hand, without
 its ECO stage, and lost 8 pins' driver in its chains stage, so it is no
 valid top. Run 45 is the top again with that stage mended, stopped after
 global routing.
+
+Runs 46 and 47 are one ``make -j2 signoff`` from an empty build folder at
+the flow of ef42903 (``fifth_pass.rst``): the slice and the top from
+synthesis to GDS and sign-off. Their figures are the final stage's;
+sign-off read the same for run 46 and -24.4 ps hold at FF for run 47.
 
 The cell counts at first synthesis are in ``slice_lanes.rst``.

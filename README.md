@@ -8,62 +8,61 @@ keys, and the top writes the C entries back. It is built in ASAP7 at 1.0 GHz,
 as the slice `spgemm_slice` (four instances) and the top `spgemm`, with 38
 SRAM macros.
 
-![Routed top level](doc/images/top_routed_run44.png)
+![Routed top level](doc/images/top_routed_run47.png)
 
-The picture shows the routed top of run 44 (`runs/fourth_pass.rst`): four
+The picture shows the routed top of run 47 (`runs/fifth_pass.rst`): four
 slices in a row along the north edge (their abstracts, with the top's power
 straps over them), and the band with the staging SRAMs and the top's logic
-under them. The routed slice of run 41, with its two columns of four SRAMs,
-is in `doc/images/slice_routed_run41.png`.
+under them. The routed slice of the same make run (run 46), with its two
+columns of four SRAMs, is in `doc/images/slice_routed_run46.png`.
 
 ## Status
 
-The slice is signed off: `signoff run signoff/spgemm_slice.toml` gave
-SIGNOFF PASS on run 41 (27 checks, setup +0.5 ps and hold +5.4 ps at the
-worst corner), built through make from an empty build folder with two lanes
-(`runs/fourth_pass.rst`). Its utilization of 54.23% misses the project's 54%
-check by 0.23 points; the floorplan now sizes the core for that, which takes
-effect at the next slice build. The top is not signed off. Its latest whole
-sign-off run is still that of run 33 (one lane, older flow), which missed
-setup, hold, port skew, clock slew and signal slew. The top's run 44 on the
-new slice was routed with no violation and taken through its final stage by
-hand, without the ECO stage: setup -43.1 ps at SS at four gather clock gate
-enables and hold -27.0 ps at FF on memory read data port registers, with
-port skew and the scan outputs met. It is no valid top, though: its chains
-stage had removed buffers of the merged slice reset register that also fed
-other logic, which left 8 pins undriven and failed equivalence; the stage
-is fixed (611657b), and run 45 on it reached global routing with no
-undriven net, setup -38.0 ps and hold -32.3 ps at FF, before the session
-ended it.
-`make signoff` has not run end to end: the slice's stages ran through make
-over several flow commits, and the top's final stage ran by hand. The
-project's own checks on the pair of runs 33 and 30 are in the table; on run
-41 alone, reset (four-state) and the slice's scan shift pass and
-utilization fails. Figures rest on a typical-only SRAM model, so every
-timing figure is an estimate.
+`make -j2 NUM_CORES=7 signoff` ran from a clean clone with an empty build
+folder (runs 46 and 47, flow of ef42903, `runs/fifth_pass.rst`). Make was
+started anew three times on the way, and the top's ECO stage was stopped by
+hand in its third routing round, with its own fallback then written by hand;
+the record says where and why.
+
+The slice is signed off: run 46 gave SIGNOFF PASS (28 checks; setup
++12.0 ps, hold +9.7 ps at the worst corner), and again on the same build
+with `--record`. Die 113.688 x 299.160 um, core 111.510 x 297.000 um,
+utilization 53.37%.
+
+The top is not signed off. Run 47 is routed with no violation and streamed;
+its sign-off run in `make signoff` gave SIGNOFF FAIL with 25 checks passed.
+Setup is met at every corner (+2.5 ps at SS); hold misses by 24.4 ps at FF
+(268 endpoints, worst on memory read data port inputs), clock slew at TT by
+81 ps (40 pins), signal slew at SS on 44 pins. Two more checks failed for
+reasons outside the design: levels, because the slice's run in the same make
+had lost a tile of its routing rule check to the out-of-memory killer (the
+two runs overlapped; they no longer do), and record, because the top's
+recorded figures were those of run 33. Die 496.776 x 369.360 um, channels
+10.008 um. Figures rest on a typical-only SRAM model, so every timing and
+power figure is an estimate.
 
 | Target | Measured | Run, commit | State |
 |---|---|---|---|
-| Slice sign-off | SIGNOFF PASS, 27 checks; setup +0.5 ps, hold +5.4 ps | `signoff run --record`, run 41, acd945f | met |
-| Top setup and hold, sign-off | setup -310 ps at SS (441 endpoints, 256 on `mem_rd_data` port registers), scan outputs -363 ps in func mode; hold -21.3 ps at FF (179 endpoints) | `signoff run --record`, run 33, b0d56d8 | missed, listed |
-| Top setup and hold on the two-lane slice | setup -43.1 ps at SS (8 endpoints, gather clock gate enables), hold -27.0 ps at FF (272 endpoints, `mem_rd_data` port registers) | partial `signoff run`, run 44 (not valid: 8 undriven pins), 204fc7c | missed |
-| Top timing at global routing, reset split mended | setup -38.0 ps at SS (gather clock gate enables), hold -32.3 ps at FF (memory read port registers) | flow's report, run 45, 611657b | not sign-off, open |
-| Throughput, at least 1.3 products per cycle | 1.569 (1.353 with both write channels ready half the time) | `signoff run --only lock,design,bench,goals`, e462f6c; top bench, 04419cb | met |
-| Slice size, about 26,000 cells | 72,470 cells at synthesis, 85,333 routed | `signoff run`, run 41, acd945f | 2.8 times the plan |
-| Top own logic, about 16,000 cells | 44,063 cells at synthesis, 68,400 after global routing | flow's records, run 44, 204fc7c | 2.8 times the plan |
-| Slice utilization 54% | run 41: 54.23% | `scripts/checks/utilization.tcl`, run 41, 2b6c2e2 | missed by 0.23 points |
-| Channels between slices at most 12 um | 10.008 um, three channels | flow's floorplan record, run 44 (204fc7c); `scripts/checks/channels.tcl`, run 33 (b0d56d8) | met |
-| Skew over both levels within 100 ps | clk 215.5 ps at SS, 161.1 ps at FF over 60,944 register pins; hclk 5.3 ps | `scripts/checks/skew.sh`, runs 33 and 30, b0d56d8 | missed |
-| SLVT at most 28% of cells | 0%, SLVT is not among the flow's Vt | `scripts/checks/slvt_share.tcl`, runs 33 and 30, b0d56d8 | met |
-| Static IR drop 1.0% slice, 2.0% top | within the limits at both levels (check `ir`) | `signoff run`, runs 41 (acd945f) and 33 (b0d56d8) | met |
-| Flat setup and hold with extracted parasitics | func SS setup -376.2 ps, FF hold -36.3 ps; shift meets setup, misses hold by 36.3 ps at FF | `scripts/checks/flat_timing.sh`, runs 33 and 30, b0d56d8 | missed |
-| Scan shift through every chain | slice run 41: 4 chains of 3,121 pass; runs 33 and 30: all 24 chains pass | `scripts/scan_shift/scan_shift.py`, run 41 (acd945f); `run_levels.sh`, runs 33 and 30 (b0d56d8) | met |
-| No control output unknown after reset (four-state) | 0 unknowns after each reset | `scripts/checks/reset_x.sh`, 2b6c2e2 | met |
-| Equivalence, crossings, constraints, power grid, DRC, LVS, routing | pass on slice run 41 and top run 33; top run 44 failed equivalence, rtl, power and IR on its reset split fault (mended in 611657b, not yet run through sign-off) | `signoff run`, runs 41 (acd945f), 33 (b0d56d8) and 44 (partial, 204fc7c) | met on runs 41 and 33, open at the top |
-| Port skew at port registers, 50 ps | slice met; top 51.3 ps (19 of 572) on run 33, met on run 44 | `signoff run`, runs 41 (acd945f), 33 (b0d56d8) and 44 (partial, 204fc7c) | slice met; top open until a whole run on a valid top |
-| Benches pass against the model | all runs of both benches pass | `signoff run` bench, run 41 (acd945f) and top at e462f6c | met |
-| Coverage, 90% of lines and branches | both levels pass | `signoff run`, run 41 (acd945f); top 04419cb; CI at cacedee | met |
-| Mutants caught | slice passes; top 26 of 30 over all modules (26 needed), 16 of 20 in control logic (14 needed) | `signoff run`, run 41 (acd945f); `--only ... mutants`, 04419cb | met |
+| Slice sign-off | SIGNOFF PASS, 28 checks; setup +12.0 ps, hold +9.7 ps | `make signoff` and `signoff run --record`, run 46, ef42903 | met |
+| Top sign-off | SIGNOFF FAIL, 25 checks passed; slack, levels, record failed; clocks, electrical open | `make signoff`, run 47, ef42903 | missed, listed |
+| Top setup and hold | setup +2.5 ps at SS; hold -24.4 ps at FF (268 endpoints), -11.5 ps at TT (161) | `signoff run`, run 47, ef42903 | setup met, hold missed |
+| Throughput, at least 1.3 products per cycle | 1.569 (1.353 with both write channels ready half the time) | `signoff run` bench, run 47 (ef42903); top bench, 04419cb | met |
+| Slice size, about 26,000 cells | 72,470 cells at synthesis, 84,721 routed | `signoff run`, run 46, ef42903 | 2.8 times the plan |
+| Top own logic, about 16,000 cells | 44,053 cells at synthesis, 64,309 routed | `signoff run`, run 47, ef42903 | 2.8 times the plan |
+| Slice utilization 54% | 53.37% | `scripts/checks/utilization.tcl`, run 46, ef42903 | met |
+| Channels between slices at most 12 um | 10.008 um, three channels | `scripts/checks/channels.tcl`, run 47, ef42903 | met |
+| Skew over both levels within 100 ps | clk 138.7 ps at SS, 112.9 ps at FF over 62,144 register pins; hclk 3.2 ps; slices within 17 ps of the top's mean | `scripts/checks/skew.sh`, runs 47 and 46, ef42903 | missed |
+| SLVT at most 28% of cells | 0%, SLVT is not among the flow's Vt | `scripts/checks/slvt_share.tcl`, runs 47 and 46, ef42903 | met |
+| Static IR drop 1.0% slice, 2.0% top | slice 0.74%, top 1.19% | `signoff run`, runs 46 and 47, ef42903 | met |
+| Flat setup and hold with extracted parasitics | setup met in both modes at SS and FF (+2.5 ps at SS), every slice port group met; hold -15.6 ps at FF (TNS -1,732 ps) in both modes | `scripts/checks/flat_timing.sh`, runs 47 and 46, ef42903 | setup met, hold missed |
+| Scan shift through every chain | all 20 chains pass (slice 4 of 3,121 flops; top 4 of 3,064 to 3,065 and the slices' 16) | `scripts/scan_shift/run_levels.sh`, runs 46 and 47, ef42903 | met |
+| No control output unknown after reset (four-state) | 0 unknowns after each reset | `scripts/checks/reset_x.sh`, ef42903 | met |
+| Equivalence, crossings, constraints, power grid, DRC, LVS, routing | pass at both levels | `signoff run`, runs 46 and 47, ef42903 | met |
+| Port skew at port registers, 50 ps | slice 38.4 ps, top 26.1 ps | `signoff run`, runs 46 and 47, ef42903 | met |
+| Clock slew at register pins, 60 ps at TT | slice 22.1 ps; top 141.1 ps (40 of 12,278 pins) | `signoff run`, runs 46 and 47, ef42903 | slice met, top missed |
+| Benches pass against the model | all runs of both benches pass | `signoff run` bench, runs 46 and 47, ef42903 | met |
+| Coverage, 90% of lines and branches | slice 98.6% and 97.9%; top passes | `signoff run`, runs 46 and 47, ef42903; CI | met |
+| Mutants caught | both levels pass the check | `signoff run`, runs 46 and 47, ef42903 | met |
 
 `LANES` sets the products formed per cycle in a slice. It is 2, as the
 specification's slice forms two FP32 products per cycle; with one lane the
@@ -92,8 +91,8 @@ across both levels, four-state reset) and `scripts/scan_shift/` (scan shift
 through every chain). Each has been seen to fail on a bad input, by the tests
 in `tests/checks/` and `tests/scan_shift/`. Flat timing and skew read both
 levels' final netlists with the parasitics of their sign-off runs; their
-figures above come from runs 33 and 30, as the top of the two-lane slice has
-no final database yet.
+figures above come from runs 47 and 46, on the outputs of the top's sign-off
+run within `make signoff` and the slice's run after it.
 
 ## Tools
 
@@ -113,9 +112,9 @@ The project needs the following tools, as installed on the build machine.
 |---|---|
 | `bash scripts/run_tests.sh` | The test suite that CI runs: model, unit tests, the project checks' tests, both benches through `signoff run --only lock,design,bench`, top mutants, coverage of both benches, the slice flow through global placement with its checks, and the early sign-off of both levels |
 | `make place` | Synthesis, floorplan, pins, power grid, scan and placement of both levels |
-| `make final` | Both levels to GDS: clock tree, global and detailed routing, ECO, extraction and streaming; the top routes on early slice views and takes the routed slice's views from its ECO on |
+| `make final` | Both levels to GDS: clock tree, global and detailed routing, ECO, extraction and streaming; the top is placed on early slice views and takes the routed slice's views from its clock tree on |
 | `make slice-views` | The slice's LEF abstract and Liberty models for the top, from the routed slice |
-| `make signoff` | `make final`, then `signoff run` on the slice and the top, the project's checks and the scan shift check of both levels; it takes hours and runs outside CI |
+| `make -j2 signoff` | `make final`, then `signoff run` on the slice (while the top is built) and on the top, the project's checks and the scan shift check of both levels; it takes about five hours at `NUM_CORES=7` and runs outside CI |
 | `python3 tests/gen_cases.py` | Regenerates the test cases from the reference model |
 
 ## Contents
