@@ -234,10 +234,23 @@ Hold, worst corner                 -24.4 ps (FF)
 Clock skew, port skew              138.7 ps, 26.1 ps
 Clock slew                         141.1 ps (TT)
 Clock latency                      663 ps
-Power (TT)                         44.2 mW
-IR drop                            1.19%
+Power (TT), slices included        283.8 mW (record run below)
+IR drop                            1.45% (record run below)
 Router violations, DRC             0, 0
 =================================  ==================================
+
+Top sign-off with the slice's run beside it passing
+---------------------------------------------------
+
+Once the slice's run on the same build had passed again on its own, the
+top's run was repeated alone with ``--record`` (``signoff run
+signoff/spgemm.toml -j 7 --record``, 68 minutes): SIGNOFF OPEN, 26 passed;
+open: slack, clocks, electrical, each under its pending row; not applicable:
+frozen, antenna, rebuilt, faults, record. Levels now passed. Its figures are
+in ``runs/signoff.csv``. With the slice's run passing, sign-off counts the
+slices' own power into the top's: 283.8 mW at TT (44.2 mW in the run inside
+make, which had no passing slice run to take it from) and IR drop 1.45%
+against 2.0% (1.19% there). Every other figure equals the first run's.
 
 Project checks on runs 46 and 47
 ================================

@@ -30,7 +30,10 @@ with `--record`. Die 113.688 x 299.160 um, core 111.510 x 297.000 um,
 utilization 53.37%.
 
 The top is not signed off. Run 47 is routed with no violation and streamed;
-its sign-off run in `make signoff` gave SIGNOFF FAIL with 25 checks passed.
+its sign-off run in `make signoff` gave SIGNOFF FAIL with 25 checks passed,
+and the same run repeated alone with `--record` gave SIGNOFF OPEN with 26
+passed and slack, clocks and electrical open, each under its row in
+`signoff/pending`.
 Setup is met at every corner (+2.5 ps at SS); hold misses by 24.4 ps at FF
 (268 endpoints, worst on memory read data port inputs), clock slew at TT by
 81 ps (40 pins), signal slew at SS on 44 pins. Two more checks failed for
@@ -44,7 +47,7 @@ power figure is an estimate.
 | Target | Measured | Run, commit | State |
 |---|---|---|---|
 | Slice sign-off | SIGNOFF PASS, 28 checks; setup +12.0 ps, hold +9.7 ps | `make signoff` and `signoff run --record`, run 46, ef42903 | met |
-| Top sign-off | SIGNOFF FAIL, 25 checks passed; slack, levels, record failed; clocks, electrical open | `make signoff`, run 47, ef42903 | missed, listed |
+| Top sign-off | SIGNOFF OPEN, 26 checks passed; slack, clocks, electrical open (in `make signoff`: FAIL, 25 passed, with levels and record failed as described above) | `signoff run --record`, run 47, ef42903 | missed, listed |
 | Top setup and hold | setup +2.5 ps at SS; hold -24.4 ps at FF (268 endpoints), -11.5 ps at TT (161) | `signoff run`, run 47, ef42903 | setup met, hold missed |
 | Throughput, at least 1.3 products per cycle | 1.569 (1.353 with both write channels ready half the time) | `signoff run` bench, run 47 (ef42903); top bench, 04419cb | met |
 | Slice size, about 26,000 cells | 72,470 cells at synthesis, 84,721 routed | `signoff run`, run 46, ef42903 | 2.8 times the plan |
@@ -53,7 +56,7 @@ power figure is an estimate.
 | Channels between slices at most 12 um | 10.008 um, three channels | `scripts/checks/channels.tcl`, run 47, ef42903 | met |
 | Skew over both levels within 100 ps | clk 138.7 ps at SS, 112.9 ps at FF over 62,144 register pins; hclk 3.2 ps; slices within 17 ps of the top's mean | `scripts/checks/skew.sh`, runs 47 and 46, ef42903 | missed |
 | SLVT at most 28% of cells | 0%, SLVT is not among the flow's Vt | `scripts/checks/slvt_share.tcl`, runs 47 and 46, ef42903 | met |
-| Static IR drop 1.0% slice, 2.0% top | slice 0.74%, top 1.19% | `signoff run`, runs 46 and 47, ef42903 | met |
+| Static IR drop 1.0% slice, 2.0% top | slice 0.74%, top 1.45% with the slices' power counted | `signoff run`, runs 46 and 47 (`--record`), ef42903 | met |
 | Flat setup and hold with extracted parasitics | setup met in both modes at SS and FF (+2.5 ps at SS), every slice port group met; hold -15.6 ps at FF (TNS -1,732 ps) in both modes | `scripts/checks/flat_timing.sh`, runs 47 and 46, ef42903 | setup met, hold missed |
 | Scan shift through every chain | all 20 chains pass (slice 4 of 3,121 flops; top 4 of 3,064 to 3,065 and the slices' 16) | `scripts/scan_shift/run_levels.sh`, runs 46 and 47, ef42903 | met |
 | No control output unknown after reset (four-state) | 0 unknowns after each reset | `scripts/checks/reset_x.sh`, ef42903 | met |
