@@ -19,10 +19,13 @@ columns of four SRAMs, is in `doc/images/slice_routed_run46.png`.
 ## Status
 
 `make -j2 NUM_CORES=7 signoff` ran from a clean clone with an empty build
-folder (runs 46 and 47, flow of ef42903, `runs/fifth_pass.rst`). Make was
-started anew three times on the way, and the top's ECO stage was stopped by
-hand in its third routing round, with its own fallback then written by hand;
-the record says where and why.
+folder (runs 46 and 47, flow of ef42903, `runs/fifth_pass.rst`). It was not
+one uninterrupted call: make was started three times to take new commits;
+the top's ECO stage was stopped by hand in its third incremental routing
+round, its fallback session (the routed input with its Vt swaps) was run by
+hand, and make was started once more; the project's checks at its end were
+ended by hand and run again by hand after the slice's sign-off was repeated.
+The record says where and why.
 
 The slice is signed off: run 46 gave SIGNOFF PASS (28 checks; setup
 +12.0 ps, hold +9.7 ps at the worst corner), and again on the same build
@@ -36,8 +39,8 @@ passed and slack, clocks and electrical open, each under its row in
 `signoff/pending`.
 Setup is met at every corner (+2.5 ps at SS); hold misses by 24.4 ps at FF
 (268 endpoints, worst on memory read data port inputs), clock slew at TT by
-81 ps (40 pins), signal slew at SS on 44 pins. Two more checks failed for
-reasons outside the design: levels, because the slice's run in the same make
+81 ps (40 pins), signal slew at SS on 44 pins. In the run inside make two
+more checks failed for reasons outside the design: levels, because the slice's run in the same make
 had lost a tile of its routing rule check to the out-of-memory killer (the
 two runs overlapped; they no longer do), and record, because the top's
 recorded figures were those of run 33. Die 496.776 x 369.360 um, channels
