@@ -17,9 +17,9 @@ every stage ran on the committed files that its hash names.
 How make was driven
 ===================
 
-Make was started three times in the clone, at commits 3b6f760, a84d6bc and
-ef42903, and stopped twice between or inside stages to take the later
-Makefile (``make -j2`` reads it once, at its start):
+Make was started four times in the clone, at commits 3b6f760, a84d6bc and
+ef42903 (twice), and stopped between or inside stages to take the later
+Makefile (``make -j2`` reads it once, at its start) or to save time:
 
 - At 3b6f760 (``slice-final slice-views top-synth``): slice synthesis to the
   clock tree stage; stopped as its global routing began.
@@ -27,11 +27,21 @@ Makefile (``make -j2`` reads it once, at its start):
   slice's detailed routing and early views had begun. Its detailed routing
   ran on to the end outside make, as a process of its own, and wrote
   ``5_2_route.odb``; the early views were made again.
-- At ef42903: ``top-place``, then ``-j2 signoff`` for everything after.
+- At ef42903: ``top-place``, then ``-j2 signoff`` for everything after,
+  until the top's ECO stage was stopped by hand (Top run 47, below).
+- At ef42903 again, once ``5_3_eco.odb`` had been written by the stage's
+  fallback session run by hand: ``-j2 signoff`` to the end. It ran the
+  slice's ECO stage once more (the passed-on copy kept an older date than
+  its hash; fixed in 1f69dc6, content unchanged), the top's final stage and
+  both sign-off runs side by side, and was ended by hand in its flat timing
+  check (Project checks, below).
 
-No stage's inputs changed under it: the later commits change the top's
-constraints, the top's chains stage, the ECO stage (before the slice reached
-it) and the Makefile.
+No stage's inputs changed under it: the commits up to ef42903 change the
+top's constraints (before the top's synthesis, which ran again), the top's
+chains stage, the ECO stage (before the slice reached it) and the Makefile.
+The commits after ef42903 change the ECO stage's copy date (1f69dc6), the
+order of the two sign-off runs and the records; make at the last commit
+would run both ECO stages and what follows them again.
 
 Flow changes of this pass
 =========================
