@@ -337,6 +337,8 @@ signoff-slice: slice-final slice-views
 
 # The two runs do not overlap: together they ran out of memory, and the
 # slice's routing rule check lost a tile process to the kernel (run 46).
+# The slice's run is phony, so make signoff-top alone runs it first too;
+# the top's levels check needs that run to have passed on the same GDS.
 signoff-top: top-final slice-views | signoff-slice
 	@mkdir -p $(SIGNOFF_OUT)
 	@status=0; $(SIGNOFF) run signoff/spgemm.toml -j $(NUM_CORES) || status=1; \

@@ -294,3 +294,35 @@ emptied by that run and failed as unable to run (missing SPEF), as it
 should; the run that gave the figures read a copy of the top's folder from
 ``make signoff``'s run (same database) and the slice's folder of its run
 after.
+
+Report excerpts
+===============
+
+Slice run 46, ``signoff run signoff/spgemm_slice.toml -j 6 --record``::
+
+    SIGNOFF PASS spgemm_slice: 27 passed; not applicable: frozen, antenna,
+      rebuilt, levels, goals, faults, record
+
+Top run 47, ``signoff run signoff/spgemm.toml -j 7 --record`` (lines
+shortened)::
+
+    OPEN  electrical   11 of 13 items passed
+      fail slew/func/SS: 44 pins over; worst _51424_/Y 0.382 ns (at most 0.32)
+    OPEN  slack        35 of 39 items passed
+      fail hold/func/TT: -0.011513 ns, mem_rd_data[201] to
+        u_ports.rd_data[201]$_DFF_P_/D; 161 of 25523 endpoints miss
+      fail hold/func/FF: -0.024379 ns, mem_rd_data[202] to
+        u_ports.rd_data[202]$_DFF_P_/D; 268 of 25523 endpoints miss
+    OPEN  clocks       14 of 16 items passed
+      fail slew/func/TT: 141.08 ps (at most 60),
+        gen_pair[0].u_repeater.bcast_b_value[34]$_DFF_P_/CLK; 40 of 12278 pins
+    PASS  drc          3 of 3 items passed
+    PASS  levels       1 of 1 items passed
+    SIGNOFF OPEN spgemm (not signed off): 26 passed; open: slack, clocks,
+      electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+Slice run 46 inside the restarted make (the out-of-memory loss)::
+
+    rules  error  openroad exited with -9: [INFO DRT-0177] GCELLGRID Y 0 DO 123
+      STEP 2428 ;; see .../signoff/spgemm_slice/routing/tile17-1.log
+    SIGNOFF FAIL spgemm_slice (not signed off): 27 passed; failed: routing

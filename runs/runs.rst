@@ -120,9 +120,10 @@ its ECO stage, and lost 8 pins' driver in its chains stage, so it is no
 valid top. Run 45 is the top again with that stage mended, stopped after
 global routing.
 
-Runs 46 and 47 are one ``make -j2 signoff`` from an empty build folder at
-the flow of ef42903 (``fifth_pass.rst``): the slice and the top from
-synthesis to GDS and sign-off. Their figures are the final stage's;
+Runs 46 and 47 come from ``make -j2 signoff`` from an empty build folder at
+the flow of ef42903, in four make calls with two steps by hand
+(``fifth_pass.rst``): the slice and the top from synthesis to GDS and
+sign-off. Their figures are the final stage's;
 sign-off read the same for run 46 and -24.4 ps hold at FF for run 47.
 
 The cell counts at first synthesis are in ``slice_lanes.rst``.

@@ -40,10 +40,10 @@ passed and slack, clocks and electrical open, each under its row in
 Setup is met at every corner (+2.5 ps at SS); hold misses by 24.4 ps at FF
 (268 endpoints, worst on memory read data port inputs), clock slew at TT by
 81 ps (40 pins), signal slew at SS on 44 pins. In the run inside make two
-more checks failed for reasons outside the design: levels, because the slice's run in the same make
-had lost a tile of its routing rule check to the out-of-memory killer (the
-two runs overlapped; they no longer do), and record, because the top's
-recorded figures were those of run 33. Die 496.776 x 369.360 um, channels
+more checks failed for reasons outside the design: levels, because the
+slice's run in the same make had lost a tile of its routing rule check to
+the out-of-memory killer (the two runs overlapped; they no longer do), and
+record, because the top's recorded figures were those of run 33. Die 496.776 x 369.360 um, channels
 10.008 um. Figures rest on a typical-only SRAM model, so every timing and
 power figure is an estimate.
 
