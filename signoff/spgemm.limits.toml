@@ -89,3 +89,14 @@ macro_mw = { fakeram_256x64 = 2.0, fakeram7_256x32 = 2.0 }
 [[goal]]
 figure = "bench_products_per_cycle"
 min    = 1.3
+
+# ------------------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------------------
+
+# Four slices at the slice's die area goal and 299.16 um high (114.66 um
+# wide), three channels of 12 um, 6 um edges and the 64 um band with its
+# edge: 506.63 x 369.36 um = 187,129 um2.
+[[goal]]
+figure = "die_area_um2"
+max    = 187200
