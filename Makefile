@@ -354,6 +354,33 @@ signoff: signoff-slice signoff-top
 	exit $$status
 
 # ------------------------------------------------------------------------------
+# Hand-off
+# ------------------------------------------------------------------------------
+
+# The views of both levels for the chip go into build/handoff: the top's GDS
+# with its slices, both abstracts, the timing models at SS, TT and FF, both
+# netlists, SPEF a corner and the SDC of each mode as signed off. Each view
+# is then read back by the tool that consumes it, and the target fails on a
+# mismatch. handoff-views runs the same scripts on the final databases in
+# BUILD as they stand and starts no stage, for a build folder whose stage
+# hashes were made at another commit (make handoff-views BUILD=...).
+HANDOFF := $(BUILD)/handoff
+
+.PHONY: handoff handoff-views
+
+define handoff_views
+	OPENROAD=$(OPENROAD) FLOW_VT="$(FLOW_VT)" flow/handoff/views.sh $(BUILD)
+	OPENROAD=$(OPENROAD) FLOW_VT="$(FLOW_VT)" flow/handoff/readback.sh $(HANDOFF) $(TOP)/6_final.def \
+	    > $(HANDOFF)/readback.log 2>&1; status=$$?; cat $(HANDOFF)/readback.log; exit $$status
+endef
+
+handoff: top-final slice-final slice-views
+	$(handoff_views)
+
+handoff-views:
+	$(handoff_views)
+
+# ------------------------------------------------------------------------------
 # Checks
 # ------------------------------------------------------------------------------
 
