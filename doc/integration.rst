@@ -1,0 +1,462 @@
+.. ----------------------------------------------------------------------------
+.. integration.rst
+.. Integration of the top block into a chip
+.. ----------------------------------------------------------------------------
+
+===============================
+Riom-SpGEMM Integration Notes
+===============================
+
+The engine is delivered as one hard block, ``spgemm``, of 496.776 by 369.360
+um in ASAP7. It holds four hardened slices (``u_slice0`` to ``u_slice3``,
+each an instance of ``spgemm_slice``) in a row along its north edge, and a
+band of 64 um under them with the top's own logic and six staging SRAMs. The
+block is clocked at 1.0 GHz (``clk``) and 500 MHz (``hclk``), is supplied
+through M9 straps, and is routed on M1 to M7. Every figure below names its
+run: the slice is run 46 and the top run 47, both of the flow of commit
+ef42903. The slice is signed off. The top is not (section 8.2).
+
+1 Outline
+=========
+
+The outline and the slice placements are the following. Coordinates are in
+um from the block's lower left corner.
+
+=============================  ================================================
+Item                           Value (run 47)
+=============================  ================================================
+Block outline                  496.776 x 369.360 um (183,489 um2)
+Core                           492.426 x 365.040 um, 2.16 um in from each edge
+Slice outline                  113.688 x 299.160 um
+Slice lower left corners       x = 6.000, 129.696, 253.392 and 377.088, y = 63.990
+Slice orientation              ``u_slice0`` and ``u_slice1`` R0, ``u_slice2``
+                               and ``u_slice3`` MY
+Channels between slices        10.008 um, three
+Routing layers                 M1 to M7 for signals, M8 and M9 for the grid
+=============================  ================================================
+
+No cell is placed above the band, and no horizontal layer of the top crosses
+a slice, so the chip must not route over the slices below M8.
+
+2 Pins
+======
+
+2.1 Top pins
+------------
+
+Every signal pin is on the south or the west edge, as listed below. Pin
+positions are the centers of the pin shapes, in um along the edge.
+
+=====================  ======  =====  ====================  ========  ====  =====================================
+Group                  Edge    Layer  Position (um)         Pitch um  Pins  Order
+=====================  ======  =====  ====================  ========  ====  =====================================
+Read channel           south   M5     44.124 to 247.644     0.768     266   ``mem_rd_data[255]`` west to
+                                                                            ``mem_rd_ready`` east
+``clk``                south   M5     248.412                         1
+``rst_n``              south   M5     249.180                         1
+Request, write         south   M5     249.948 to 480.348    0.768     301   ``mem_req_ready`` west to
+                                                                            ``mem_wr_data[255]`` east
+Host                   west    M4     1.932 to 46.092       0.384     116   ``hclk``, ``hresetn``, ``irq``, then
+                                                                            the AHB-Lite slave, south to north
+Scan                   west    M4     46.476 to 62.220      0.384     42    ``scan_en``, ``test_mode``,
+                                                                            ``scan_in``, ``scan_out``
+=====================  ======  =====  ====================  ========  ====  =====================================
+
+Every west pin stays beside the band, so no chip route reaches it over a
+slice. The pins of each channel follow the port lists of the Riom-SpGEMM
+Interface, section 1.1, in bit order.
+
+2.2 Slice pins and their top connections
+----------------------------------------
+
+All signal pins of a slice lie on its south edge on M5, with ``clk`` at the
+slice's vertical center line and the other pins at 0.192 um steps on either
+side. Each slot and its mirror image fall on an M5 track of the top, so the
+one plan serves R0 and MY instances. The table below gives the plan as seen
+in an R0 instance. In an MY instance, west and east change places.
+
+===============  =====  ===================  ==================================  ===================================
+Slice pins       Pins   Slice x (um, R0)     Order, from ``clk`` outward          Top side that meets it
+===============  =====  ===================  ==================================  ===================================
+``clk``          1      56.844                                                    clock tree leaf, BUFx4 (LVT)
+``rst_n``        1      57.036               first slot east                      ``slice_rst_n`` register of that
+                                                                                  slice, set under the pin
+Broadcast word   143    57.228 to 84.492     east: ``bcast_valid``, ``last``,     repeater registers
+                                             ``b_valid``, ``tile``, ``row``,      ``gen_pair[p].u_repeater``
+                                             ``a_value``, ``b_col``,
+                                             ``b_value``
+Credit           2      56.460 to 56.652     west: ``bcast_credit``,              ``gen_pair[p].u_repeater``
+                                             ``bcast_release``
+``cout_ready``   1      56.268               third slot west                      ``u_gather``
+C word           122    32.844 to 56.076     west: ``cout_done``, ``valid``,      ``gen_pair[p].u_repeater`` word
+                                             ``tile``, ``key``, ``value``         registers and their clock gates
+Scan             10     30.924 to 32.652     west: ``scan_out``, ``scan_in``,     ports ``scan_in``, ``scan_out``
+                                             ``scan_en``, ``test_mode``           (chains 4 + 4s to 7 + 4s),
+                                                                                  ``scan_en``, ``test_mode``
+Supplies         2 x    M6 straps across     ``VDD`` and ``VSS`` pairs,           M7 straps of the same net
+                 55     the slice            symmetric about the core's middle
+===============  =====  ===================  ==================================  ===================================
+
+Slices 0 and 1 meet the repeater pair ``gen_pair[0]``, and slices 2 and 3
+``gen_pair[1]``. The plan was checked on the routed top of run 47 by
+``flow/handoff/pin_plan.tcl``, which reads the top's final database and
+prints, for every instance, each group's edge, layer, span, pitch, its pins
+on M5 tracks and the distance from each pin to the nearest route of its top
+net. Its result is summarized below.
+
+==================================  ============  ============  ============  ============
+Figure (run 47)                     u_slice0 R0   u_slice1 R0   u_slice2 MY   u_slice3 MY
+==================================  ============  ============  ============  ============
+Signal pins, south edge, M5         280           280           280           280
+Pins on an M5 track                 280           280           280           280
+Largest pin to route distance, um   0.000         0.000         0.000         0.000
+``clk`` at x, um                    62.844        186.540       310.236       433.932
+Broadcast word span, um             63.228 to     186.924 to    282.588 to    406.284 to
+                                    90.492        214.188       309.852       433.548
+M6 supply pins crossed by M7        110 of 110    110 of 110    110 of 110    110 of 110
+==================================  ============  ============  ============  ============
+
+3 Power
+=======
+
+3.1 Supply pins
+---------------
+
+The block's supply pins are its M9 straps, which the chip's grid must reach
+from above. The M9 straps are the top layer of an M8 and M9 mesh that feeds
+M7 straps across the whole die, and these land on the slices' M6 supply
+pins and on the band's own M5 and M6 grid.
+
+=============  =====  =====  ========  ========  ======================  =============
+Pin            Layer  Count  Width um  Pitch um  First strap center, x   y extent (um)
+=============  =====  =====  ========  ========  ======================  =============
+``VSS``        M9     23     1.600     21.600    6.160                   2.151 to 367.209
+``VDD``        M9     23     1.600     21.600    9.360                   2.151 to 367.209
+=============  =====  =====  ========  ========  ======================  =============
+
+3.2 IR drop
+-----------
+
+The specification allows 3% static IR drop on each rail, shared as 1.0% in
+the slice and 2.0% in the top, since the drops of the two levels add. Both
+levels are within their shares, as the sign-off runs read them.
+
+=======  ========  ======================  =====================================
+Level    Share     Worst drop              Run and conditions
+=======  ========  ======================  =====================================
+Slice    1.0%      0.74% (5.18 mV, VSS)    run 46, 59.9 mW at TT
+Top      2.0%      1.45% (10.2 mV, VSS)    run 47, 283.8 mW at TT with the
+                                           slices' power counted, worst in
+                                           ``u_slice0``
+=======  ========  ======================  =====================================
+
+The analysis holds the M9 pins at the nominal supply, so the 3% is used up
+inside the block. The chip's own drop down to the M9 straps comes on top of
+it and must be budgeted by the chip.
+
+4 Clocks and Resets
+===================
+
+4.1 Clocks
+----------
+
+The block has two clocks, each with its own tree inside. The tree of
+``clk`` reaches the top's registers and, through a delay buffer ahead of each
+slice pin, the slice's own tree. The insertion below is the mean clock
+arrival at the registers, from the clock pin, as the top's sign-off read it
+on run 47.
+
+=========  ========  ======  =====================  =====================  =====================
+Clock      Period    Pin     Insertion at SS        Insertion at TT        Insertion at FF
+=========  ========  ======  =====================  =====================  =====================
+clk        1.000 ns  south   663.1 ps               495.1 ps               401.3 ps
+hclk       2.000 ns  west    634.4 ps               468.3 ps               369.2 ps
+=========  ========  ======  =====================  =====================  =====================
+
+The ``hclk`` tree is delayed at its root to match ``clk``, because shift
+mode runs both clocks in phase. The timing models carry the shortest and
+longest clock tree path of each clock for the chip's tree builder (``clk``
+555.6 and 722.8 ps at SS, rising edge).
+
+The block's port budgets count from a reference register, the register whose
+clock arrival is nearest the mean arrival of its clock at the corner in
+hand. Every input and output delay of the hand-off constraints therefore
+names the clock pin of that register with ``-reference_pin``. At SS in
+functional mode these are
+``u_fetch.u_reorder.gen_beat[2].elements[34]$_DFF_P_/CLK`` for ``clk`` and
+``u_host_if.u_ahb_slave.state[4]$_DFF_P_/CLK`` for ``hclk`` (the same
+registers that sign-off chose). The port registers of each clock stand
+within 26.1 ps of that mean (port skew at FF, run 47). Seen from the pin,
+without the reference, an input must be held up to 514 ps after the clock
+edge at the pin at SS (350 ps at FF), so the chip's tree must balance the
+block's clock pins by their insertion.
+
+4.2 Resets
+----------
+
+Both resets are asserted asynchronously and released through a two-flop
+synchronizer and two more stages inside the block. Their timing is bounded
+to one core period from the pin, and hold is not checked on them.
+
+===========  ======  ===============  ==================================================
+Reset        Pin     Minimum length   Note
+===========  ======  ===============  ==================================================
+``rst_n``    south   16 cycles of     Also resets the controller's side of the memory
+                     ``clk``          channels. Each slice takes its reset from a
+                                      register of its own under its pin (250 ps of the
+                                      period for the top, 750 ps for the slice).
+``hresetn``  west    4 cycles of      Resets the AHB-Lite slave and the interrupt
+                     ``hclk``         registers
+===========  ======  ===============  ==================================================
+
+5 Modes and Scan
+================
+
+5.1 Modes
+---------
+
+The block has the two modes below. ``scan_en`` and ``test_mode`` must be 0
+in functional operation.
+
+=======  =====================  ======================  ==========================
+Mode     ``scan_en``,           ``rst_n``, ``hresetn``  Clocks
+         ``test_mode``
+=======  =====================  ======================  ==========================
+func     0                      free                    clk 1.0 ns, hclk 2.0 ns
+shift    1                      held at 1               both 10 ns, in phase
+=======  =====================  ======================  ==========================
+
+5.2 Scan chains
+---------------
+
+The block has 20 scan chains, each from a ``scan_in`` port to the
+``scan_out`` port of the same index. The slices' chains run from the top's
+ports to the slice pins with no top register between them.
+
+========  ======================  ==============  ===============================
+Chains    Owner                   Flops a chain   Note
+========  ======================  ==============  ===============================
+0         top                     3,064           passes from ``hclk`` to ``clk``
+                                                  flops through the lockup latch
+                                                  ``scan_lockup_0``, transparent
+                                                  while ``hclk`` is low
+1 to 3    top                     3,065
+4 to 7    ``u_slice0``            3,121
+8 to 11   ``u_slice1``            3,121
+12 to 15  ``u_slice2``            3,121
+16 to 19  ``u_slice3``            3,121
+========  ======================  ==============  ===============================
+
+The longest chain is 1.9% longer than the shortest. Scan shift through all
+20 chains passed on the final netlists of runs 46 and 47
+(``scripts/scan_shift/run_levels.sh``).
+
+6 Timing
+========
+
+6.1 Top ports
+-------------
+
+The top's port budgets are those of the specification, section 5.1, and
+are met at every corner in setup. Hold is not met at the memory read data
+inputs (section 8.2).
+
+========================  ==========  ===================  =====================
+Figure (run 47)           Corner      Functional mode      Note
+========================  ==========  ===================  =====================
+Setup, worst              SS          +2.5 ps
+Setup, worst              TT          +126.1 ps
+Hold, worst               TT          -11.5 ps             161 endpoints
+Hold, worst               FF          -24.4 ps             268 endpoints, on
+                                                           ``mem_rd_data`` inputs
+========================  ==========  ===================  =====================
+
+6.2 Slice port budgets in flat timing
+-------------------------------------
+
+Each slice port group has a share of the period inside the slice, and the
+top keeps the rest. The table below gives each budget with the worst slack
+of the group in flat timing across both levels, functional mode, setup at
+SS and hold at FF. The table comes from ``scripts/checks/flat_timing.sh``,
+which writes it between the two markers, and it stands here as that script
+read runs 47 and 46.
+
+.. flat-timing-table-begin (written by scripts/checks/flat_timing.sh)
+
+====================================  =========  ============  ================  ==============
+Slice port group                      Direction  Slice budget  Flat setup, SS    Flat hold, FF
+====================================  =========  ============  ================  ==============
+Broadcast word and ``cout_ready``     in         400 ps        +18.7 ps          +35.9 ps
+``rst_n``                             in         250 ps        +72.2 ps          +51.3 ps
+Credit, C word and ``cout_done``      out        600 ps        +208.8 ps         +19.6 ps
+``scan_in``                           in         40%           +49.2 ps          +37.1 ps
+``scan_out``                          out        40%           +14.2 ps          +102.2 ps
+====================================  =========  ============  ================  ==============
+
+.. flat-timing-table-end
+
+Flat hold over the whole design is -15.6 ps at FF (TNS -1,732 ps), outside
+the slice port groups.
+
+6.3 Timing model read-back
+--------------------------
+
+The top's timing models were read back in OpenROAD with its abstract, in a
+wrapper netlist that places the block alone, and compared with the routed
+netlist of run 47 with its extracted parasitics. Both sides used the same
+constraints: both clocks propagated from their pins, no derate, no
+uncertainty, no driving cell, a 4 fF load on every output, and zero input
+and output delays, so that a group's slack is the time that the block itself
+leaves of the period.
+
+The model's input checks are the netlist's own margins, so they must agree
+to the rounding of the Liberty values, and the tolerance is 0.1 ps. The
+clock-to-output tables are indexed by the load outside the block and leave
+out the port net's own capacitance, so an output reads early by that
+capacitance times the driver's delay slope. On run 47 the largest port net
+is 0.28 fF (``mem_req_len[1]``) and the drivers' slope 3.4 ps/fF at SS,
+about 0.95 ps, so the tolerance for outputs is 1.0 ps. The model keeps only
+the latest clock-to-output delay of each port, so output hold is listed and
+not compared.
+
+The differences below are the model's figure less the netlist's, over the
+groups of each kind, in ps.
+
+========  ==============  ==============  ==============  ===========================
+Corner    Inputs, setup   Inputs, hold    Outputs, setup  Outputs, hold (not compared)
+========  ==============  ==============  ==============  ===========================
+SS        0.00            0.00            +0.24 to +0.26  +22.5 to +31.2
+TT        0.00            0.00            +0.19 to +0.23  +14.6 to +21.6
+FF        0.00            0.00            +0.20 to +0.25  +10.0 to +15.5
+========  ==============  ==============  ==============  ===========================
+
+The groups compared are the memory channel inputs and outputs, the AHB-Lite
+inputs, the AHB-Lite outputs with ``irq``, and the scan inputs and outputs.
+The resets, ``scan_en`` and ``test_mode`` carry exceptions in the
+constraints that the model is built from, and are not compared. Hold at the
+chip's outputs must be taken from the top's own figures (section 6.1).
+
+7 Hand-off Views
+================
+
+7.1 Views
+---------
+
+``make handoff`` writes the views below into ``build/handoff`` from the
+final databases of both levels, and then reads each back with the tool that
+consumes it (``flow/handoff/readback.sh``). The target fails if a read-back
+fails. ``make handoff-views`` does the same on the databases in ``BUILD`` as
+they stand, without running any stage. None of the views is kept in the
+repository.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - View
+     - Made by
+     - Read back by
+   * - ``spgemm.gds``, the top with its four slices
+     - copy of the final stage's GDS, which was streamed with the slice's GDS
+     - KLayout: one top cell of the die's size, the slice cell of its
+       abstract's size, the four instances at their placements and
+       orientations, no empty cell but the SRAMs
+   * - ``spgemm.lef``, top abstract
+     - ``write_abstract_lef`` on the top's final database
+     - OpenROAD, with the model in a wrapper netlist, its pins against the
+       model's and the netlist's ports
+   * - ``spgemm_slice.lef``, slice abstract
+     - the slice's views stage
+     - OpenROAD, linking the top netlist, and KLayout against the slice cell
+   * - ``spgemm_{ss,tt,ff}.lib``, top timing models
+     - ``write_timing_model``, one corner a session, on the top's flow
+       constraints without ``set_driving_cell`` and with the extracted
+       parasitics
+     - OpenROAD, in the wrapper netlist against the routed netlist (section
+       6.3)
+   * - ``spgemm_slice_{ss,tt,ff}.lib``, slice timing models
+     - the slice's views stage, as the top reads them
+     - OpenROAD, linking the top netlist
+   * - ``spgemm.v``, ``spgemm_slice.v``
+     - copies of the final stage's netlists
+     - OpenROAD, linked against the cell, SRAM and hand-off slice views
+   * - ``<level>_{ss,tt,ff}.spef``
+     - copies of the final stage's extraction, one file a corner
+     - OpenSTA at TT with the netlist, and the SS and FF files compared with it
+   * - ``<level>_<mode>_<corner>.sdc``
+     - the SDC files of the level's sign-off configuration for the mode, read
+       at the corner with the parasitics and written out resolved
+     - OpenSTA at TT in func mode, with the netlist and the SPEF
+   * - ``pin_plan.txt``
+     - ``flow/handoff/pin_plan.tcl`` on the top's final database
+     - section 2.2
+
+The kit has one set of extraction rules, so the three SPEF files of a level
+are the same extraction. The sign-off runs extract each corner again, with
+the same result apart from the date line (runs 46 and 47). The SDC is
+written at each corner because the reference register of the port budgets
+is chosen there (section 4.1). Its times are in ps, the unit of the
+libraries. The func files name the same reference registers as the sign-off
+runs did at every corner of both levels. The shift files name other
+registers: sign-off's shift sessions named those of func mode, while these
+sessions, with shift's case analysis in, take another register nearest the
+mean (at SS in the top ``u_fetch.stage_data[179]$_DFFE_PP_/CLK``, 0.01 ps
+from its mean of 664.6 ps). Why the two differ was not traced. On runs 46 and 47 the netlists read back with the func TT
+constraints and SPEF gave the sign-off figures at TT: setup +175.4 ps and
+hold +17.2 ps in the slice, +126.1 ps and -11.5 ps in the top.
+
+``tests/handoff/test_readback.sh`` runs the read-back on views as made and
+on broken copies (a model cut off halfway, a model with every setup check 5
+ps larger, a GDS without the slice cell), and each broken copy must fail.
+
+7.2 Opening the top with its slices
+-----------------------------------
+
+The top's final database holds the slices as their abstract. With the
+corner's libraries of the cells, the SRAMs and the slice loaded first, the
+database times with the slices, and the hand-off SPEF and SDC can be read on
+it, for example at SS in functional mode:
+
+.. code-block:: tcl
+
+   # FLOW_LEVEL=spgemm FLOW_SLICE=build/handoff FLOW_VT="RVT LVT" FLOW_REPORTS=/tmp openroad -gui
+   source flow/common.tcl
+   read_libraries WC
+   read_db build/spgemm/6_final.odb
+   read_spef build/handoff/spgemm_ss.spef
+   read_sdc build/handoff/spgemm_func_ss.sdc
+
+The slices' own layout is seen in ``build/handoff/spgemm.gds``, for
+example in KLayout, or in the slice's own database,
+``build/spgemm_slice/6_final.odb``.
+
+8 Estimates and Open Items
+==========================
+
+8.1 Estimates
+-------------
+
+The SRAMs (``fakeram_256x64`` and ``fakeram7_256x32``) have a typical view
+only, which every corner reads with a 10% derate on its arcs. Every timing
+and power figure of this document therefore rests on a typical-only SRAM
+model and is an estimate. The top's own figures, its sign-off and its
+timing models also read the slices through their abstract and timing
+models. The flat timing and skew figures read both levels' netlists instead.
+
+8.2 Open items
+--------------
+
+The following stays open at hand-off.
+
+* The top is not signed off: hold misses by 24.4 ps at FF (268 endpoints)
+  and 11.5 ps at TT, clock slew at TT reaches 141.1 ps against 60 ps (40
+  pins), and 44 pins exceed the signal slew limit at SS (run 47).
+* Skew over both levels is 138.7 ps at SS and 112.9 ps at FF against 100 ps,
+  and flat hold misses by 15.6 ps at FF (runs 47 and 46).
+* The models' output hold is optimistic by up to 31.2 ps (section 6.3).
+* The views have been read back by the tools above, and have not been used
+  in a chip's floorplan, routing or sign-off. Of the SDC files only func at
+  TT was read back, and the shift files differ from sign-off's in their
+  reference registers (section 7.1).
+* ``make handoff`` was run as ``make handoff-views`` on copies of the final
+  databases of runs 46 and 47, not through the stages of one make run.
