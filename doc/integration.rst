@@ -35,8 +35,9 @@ Channels between slices        10.008 um, three
 Routing layers                 M1 to M7 for signals, M8 and M9 for the grid
 =============================  ================================================
 
-No cell is placed above the band, and no horizontal layer of the top crosses
-a slice, so the chip must not route over the slices below M8.
+The top's abstract obstructs M1 to M9 from the block's origin to 494.586 by
+367.223 um, the extent of its own shapes, so no chip route crosses the
+block.
 
 2 Pins
 ======
@@ -150,8 +151,8 @@ Top      2.0%      1.45% (10.2 mV, VSS)    run 47, 283.8 mW at TT with the
                                            ``u_slice0``
 =======  ========  ======================  =====================================
 
-The analysis holds the M9 pins at the nominal supply, so the 3% is used up
-inside the block. The chip's own drop down to the M9 straps comes on top of
+Both drops are counted from the M9 straps held at the supply, so the 3% is
+used up inside the block. The chip's own drop down to the M9 straps comes on top of
 it and must be budgeted by the chip.
 
 4 Clocks and Resets
@@ -188,8 +189,9 @@ functional mode these are
 registers that sign-off chose). The port registers of each clock stand
 within 26.1 ps of that mean (port skew at FF, run 47). Seen from the pin,
 without the reference, an input must be held up to 514 ps after the clock
-edge at the pin at SS (350 ps at FF), so the chip's tree must balance the
-block's clock pins by their insertion.
+edge at the pin at SS and 350 ps at FF (section 6.3, without derate or
+uncertainty), so the chip's tree must balance the block's clock pins by
+their insertion.
 
 4.2 Resets
 ----------
@@ -392,18 +394,18 @@ repository.
      - section 2.2
 
 The kit has one set of extraction rules, so the three SPEF files of a level
-are the same extraction. The sign-off runs extract each corner again, with
-the same result apart from the date line (runs 46 and 47). The SDC is
-written at each corner because the reference register of the port budgets
-is chosen there (section 4.1). Its times are in ps, the unit of the
-libraries. The func files name the same reference registers as the sign-off
-runs did at every corner of both levels. The shift files name other
-registers: sign-off's shift sessions named those of func mode, while these
-sessions, with shift's case analysis in, take another register nearest the
-mean (at SS in the top ``u_fetch.stage_data[179]$_DFFE_PP_/CLK``, 0.01 ps
-from its mean of 664.6 ps). Why the two differ was not traced. On runs 46 and 47 the netlists read back with the func TT
-constraints and SPEF gave the sign-off figures at TT: setup +175.4 ps and
-hold +17.2 ps in the slice, +126.1 ps and -11.5 ps in the top.
+are the same extraction. The sign-off runs extract each corner again, with the
+same result apart from the date line (runs 46 and 47). The SDC is written at
+each corner because the reference register of the port budgets is chosen there
+(section 4.1). Its times are in ps, the unit of the libraries. The func files
+name the same reference registers as the sign-off runs did at every corner of
+both levels. The shift files name other registers: sign-off's shift sessions
+named those of func mode, while these sessions, with shift's case analysis in,
+take another register nearest the mean (at SS in the top
+``u_fetch.stage_data[179]$_DFFE_PP_/CLK``, 0.01 ps from its mean of 664.6 ps).
+Why the two differ was not traced. On runs 46 and 47 the netlists read back
+with the func TT constraints and SPEF gave the sign-off figures at TT: setup
++175.4 ps and hold +17.2 ps in the slice, +126.1 ps and -11.5 ps in the top.
 
 ``tests/handoff/test_readback.sh`` runs the read-back on views as made and
 on broken copies (a model cut off halfway, a model with every setup check 5
