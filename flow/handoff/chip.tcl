@@ -118,15 +118,16 @@ foreach line [split [string trim [read $file]] \n] {
 }
 close $file
 
+set group_direction [dict create]
+foreach {group clock direction patterns} $port_groups {
+    dict set group_direction $group $direction
+}
+
 set failures 0
 puts [format "%-9s %-6s %12s %12s %9s  %s" group check "netlist ps" "model ps" "diff ps" result]
 foreach line [port_group_slacks] {
     lassign $line group check value
-    foreach {name clock dir patterns} $port_groups {
-        if {$name eq $group} {
-            set direction $dir
-        }
-    }
+    set direction [dict get $group_direction $group]
     if {![dict exists $reference $group,$check]} {
         puts [format "%-9s %-6s %12s %12s %9s  %s" $group $check - $value - "FAIL no reference figure"]
         incr failures
