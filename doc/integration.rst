@@ -45,8 +45,9 @@ block.
 2.1 Top pins
 ------------
 
-Every signal pin is on the south or the west edge, as listed below. Pin
-positions are the centers of the pin shapes, in um along the edge.
+Every signal pin is on the south or the west edge, as listed below from the
+top's abstract of run 47. Pin positions are the centers of the pin shapes,
+in um along the edge.
 
 =====================  ======  =====  ====================  ========  ====  =====================================
 Group                  Edge    Layer  Position (um)         Pitch um  Pins  Order
@@ -123,8 +124,8 @@ M6 supply pins crossed by M7        110 of 110    110 of 110    110 of 110    11
 3.1 Supply pins
 ---------------
 
-The block's supply pins are its M9 straps, which the chip's grid must reach
-from above. The M9 straps are the top layer of an M8 and M9 mesh that feeds
+The block's supply pins are its M9 straps (run 47), which the chip's grid
+must reach from above. The M9 straps are the top layer of an M8 and M9 mesh that feeds
 M7 straps across the whole die, and these land on the slices' M6 supply
 pins and on the band's own M5 and M6 grid.
 
@@ -232,7 +233,8 @@ shift    1                      held at 1               both 10 ns, in phase
 ---------------
 
 The block has 20 scan chains, each from a ``scan_in`` port to the
-``scan_out`` port of the same index. The slices' chains run from the top's
+``scan_out`` port of the same index, with the lengths below (top run 47,
+slice run 46). The slices' chains run from the top's
 ports to the slice pins with no top register between them.
 
 ========  ======================  ==============  ===============================

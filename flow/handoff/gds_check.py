@@ -87,7 +87,7 @@ if not (same(slice_box.left, 0) and same(slice_box.bottom, 0)
 
 # DEF places an instance by the lower left of its box. MY, which DEF writes
 # as FN, is a mirror about the y axis, which KLayout calls m90.
-rotations = {"N": "r0", "FN": "m90"}
+klayout_orients = {"N": "r0", "FN": "m90"}
 placed = []
 for instance in top.each_inst():
     if instance.cell_index == slice_cell.cell_index():
@@ -98,7 +98,7 @@ if len(placed) != 4:
 
 for name, (x, y, orient) in sorted(slices.items()):
     match = [bbox for bbox, rotation in placed
-             if same(bbox.left, x) and same(bbox.bottom, y) and rotation == rotations.get(orient)]
+             if same(bbox.left, x) and same(bbox.bottom, y) and rotation == klayout_orients.get(orient)]
     status = "found" if match else "FAIL missing"
     print(f"readback gds {name} {orient} at ({x:.3f}, {y:.3f}) um: {status}")
     if not match:
