@@ -12,6 +12,8 @@
 #   --corners "SS FF"      --modes "func shift"  --sdc MODE=FILE
 #   --root DIR             project root, for constraints and the slice configuration
 #   --jobs N               sessions at once (each takes about 5 GB)
+#   --out DIR              reports and port budget table, build/checks by default
+#   --run TEXT             run that made the inputs, named in the table
 set -u
 checks=$(cd "$(dirname "$0")" && pwd)
 check=${1:-}
@@ -30,6 +32,8 @@ top_netlist=$root/build/signoff/spgemm/layout/final.v
 slice_spef=$root/build/signoff/spgemm_slice/parasitics
 top_spef=$root/build/signoff/spgemm/parasitics
 parasitics=1
+out=""
+run=""
 declare -A sdc
 
 while [ $# -gt 0 ]; do
@@ -50,10 +54,13 @@ while [ $# -gt 0 ]; do
         --sdc)           sdc[${2%%=*}]=$(realpath "${2#*=}"); shift ;;
         --root)          root=$(cd "$2" && pwd); shift ;;
         --jobs)          jobs=$2; shift ;;
+        --out)           out=$2; shift ;;
+        --run)           run=$2; shift ;;
         *) echo "FAIL  unknown option $1"; exit 2 ;;
     esac
     shift
 done
+out=${out:-$root/build/checks}
 
 # ------------------------------------------------------------------------------
 # Inputs
@@ -101,7 +108,7 @@ for port in ports:
             else:
                 label = f"{stem}_{budget:g}pct"
                 text = f"{budget:g}% of the period"
-            print("{%s {%s} {%s} %s}" % (label, text, " ".join(port["name"]), mode))
+            print("{%s {%s} {%s} %s %g %s}" % (label, text, " ".join(port["name"]), mode, budget, unit))
 PYTHON
 ) || { echo "FAIL  slice port groups cannot be read"; exit 2; }
 [ -n "$port_groups" ] || { echo "FAIL  no slice port group with a budget"; exit 2; }
@@ -112,6 +119,15 @@ PYTHON
 
 work=$(mktemp -d)
 trap 'rm -rf "$work"' EXIT
+
+# Flat timing keeps its reports. Those of an earlier run in the same folder
+# are removed, so that none is taken for this run's.
+reports=$work/reports
+mkdir -p "$reports"
+if [ "$check" = flat_timing ]; then
+    reports=$(mkdir -p "$out/$check" && cd "$out/$check" && pwd) || { echo "FAIL  $out/$check cannot be made"; exit 2; }
+    rm -f "$reports"/*.rpt "$reports"/*.log "$reports"/port_slack_*.txt "$out/port_budgets.rst"
+fi
 
 session() {
     local mode=$1 corner=$2
@@ -125,7 +141,7 @@ session() {
     (
         cd "$root" &&
         FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow} \
-        CHECK_MODE=$mode CHECK_CORNER=$corner CHECK_WORK=$folder \
+        CHECK_MODE=$mode CHECK_CORNER=$corner CHECK_WORK=$folder CHECK_REPORTS=$reports \
         CHECK_SDC=${sdc[$mode]:-constraints/spgemm_$mode.sdc} \
         CHECK_SLICE_NETLIST=$(realpath "$slice_netlist") CHECK_TOP_NETLIST=$(realpath "$top_netlist") \
         CHECK_SLICE_SPEF=$slice_file CHECK_TOP_SPEF=$top_file \
@@ -149,12 +165,15 @@ wait
 # ------------------------------------------------------------------------------
 
 status=0
+slack_files=()
 if [ "$parasitics" = 0 ]; then
     echo "info  parasitics                                         none  no wires counted, not a sign-off figure"
 fi
 for mode in $modes; do
     for corner in $corners; do
         log=$work/${mode}_$corner/session.log
+        cp "$log" "$reports/${mode}_$corner.log"
+        slack_files+=("$reports/port_slack_${mode}_$corner.txt")
         grep -E '^(pass|FAIL|info) ' "$log"
         if ! grep -q '^CHECK COMPLETE' "$log"; then
             echo "FAIL  $check $mode $corner did not finish, last lines of its log:"
@@ -165,4 +184,11 @@ for mode in $modes; do
         fi
     done
 done
+
+# Port budget table
+if [ "$check" = flat_timing ]; then
+    label=$run
+    [ "$parasitics" = 1 ] || label="${run:-a run} without parasitics"
+    "$checks/flat_table.sh" --out "$out/port_budgets.rst" --run "$label" "${slack_files[@]}" || status=2
+fi
 exit $status
