@@ -1,12 +1,46 @@
 #!/usr/bin/env bash
 # -----------------------------------------------------------------------------
 # test_flat_timing.sh
-# Flat timing on sign-off outputs, with the func clock cut to 300 ps
+# Port budget table and flat timing with a 300 ps clock
 # -----------------------------------------------------------------------------
-# Usage: tests/checks/test_flat_timing.sh [--signoff DIR | options of flat_run.sh]
-# Needs both levels' netlists and parasitics, so it fails where none are built.
+# Usage: tests/checks/test_flat_timing.sh [--table-only | --signoff DIR | options of flat_run.sh]
+# The sessions need both levels' netlists and parasitics, so they fail where
+# none are built. --table-only runs the table writer tests alone, in seconds.
 source "$(dirname "$0")/common.sh"
+
+# ------------------------------------------------------------------------------
+# Table writer
+# ------------------------------------------------------------------------------
+
+cases=$project/tests/cases
+table=$work/port_budgets.rst
+write_table() {
+    "$project/scripts/checks/flat_table.sh" --out "$table" --run "test inputs" "$@"
+}
+no_table() {
+    [ ! -e "$table" ] && echo "no table"
+}
+
+expect "table from func at SS and FF" 0 '^info  port_budget_table +4 groups' \
+    write_table "$cases/flat_table_func_SS.txt" "$cases/flat_table_func_FF.txt"
+expect "table row with setup at SS and hold at FF" 0 '^top +memory_read_in +265 +650 +\+12\.0 +-5\.0 +no ' cat "$table"
+expect "group with no pins fails" 2 'scan_in_40pct has no pins in func FF' \
+    write_table "$cases/flat_table_func_SS.txt" "$cases/flat_table_no_pins.txt"
+expect "no table after a failure" 0 'no table' no_table
+expect "unparsed line fails" 2 'line 6 not understood' \
+    write_table "$cases/flat_table_func_SS.txt" "$cases/flat_table_unparsed.txt"
+expect "session without its file fails" 2 'cannot be read' \
+    write_table "$cases/flat_table_func_SS.txt" "$work/none.txt"
+
+if [ "${1:-}" = --table-only ]; then
+    finish
+    exit
+fi
 [ $# -gt 0 ] || set -- --signoff "$project/build/signoff"
+
+# ------------------------------------------------------------------------------
+# Sessions
+# ------------------------------------------------------------------------------
 
 sed 's/-name clk  -period 1000 /-name clk  -period 300 /' "$project/constraints/spgemm_func.sdc" > "$work/tight_func.sdc"
 if cmp -s "$work/tight_func.sdc" "$project/constraints/spgemm_func.sdc"; then
@@ -18,9 +52,9 @@ fi
 flat() {
     "$project/scripts/checks/flat_timing.sh" --modes func --corners SS "$@"
 }
-flat "$@" --sdc "func=$work/tight_func.sdc" > "$work/tight.log" 2>&1 &
+flat "$@" --out "$work/tight" --sdc "func=$work/tight_func.sdc" > "$work/tight.log" 2>&1 &
 tight=$!
-flat "$@" > "$work/design.log" 2>&1 &
+flat "$@" --out "$work/design" > "$work/design.log" 2>&1 &
 design=$!
 wait $tight
 tight_status=$?
