@@ -43,6 +43,7 @@ proc slack_text {slack} {
 }
 
 set slack_file [open $reports/port_slack_${mode}_$corner.txt w]
+set selections {}
 
 # Slice groups
 # Each group is {label budget patterns mode value unit}, from the slice's
@@ -64,6 +65,7 @@ foreach group $::env(CHECK_PORT_GROUPS) {
         }
         continue
     }
+    lappend selections "slice $label" [list -through $pins]
     foreach {check side} {setup max hold min} {
         set worst [worst_slack $side -through $pins]
         puts $slack_file "slice $label $mode $corner $check [llength $pins] $budget_ps [slack_text $worst] $patterns"
@@ -120,6 +122,9 @@ foreach {label patterns} $top_groups {
         set budget_ps [lindex $delays 0]..[lindex $delays end]
     }
     set side_option [expr {[string match *_in $label] ? "-from" : "-to"}]
+    if {$ports ne ""} {
+        lappend selections "top $label" [list $side_option $ports]
+    }
     foreach {check side binding} {setup max SS hold min FF} {
         set worst none
         if {$ports ne ""} {
@@ -203,21 +208,34 @@ proc slice_pins {end} {
 set report_options {-format full -fields {input_pins hierarchical_pins slew capacitance fanout} -digits 1}
 sta::parse_report_path_options report_checks report_options full 0
 
+proc write_path {report end} {
+    sta::redirect_string_begin
+    sta::report_path_end $end
+    set text [sta::redirect_string_end]
+    set crossed [slice_pins $end]
+    set line "Slice pins: [expr {$crossed eq "" ? "none" : [join $crossed {, }]}]"
+    set at [string first \n $text [string first "Path Type:" $text]]
+    set text [string replace $text $at $at "\n$line\n"]
+    puts $report $text
+}
+
 foreach {check side binding} {setup max SS hold min FF} {
     if {$corner ne $binding} {
         continue
     }
-    set ends [find_timing_paths -path_delay $side -group_path_count 5 -endpoint_path_count 1 -unique_paths_to_endpoint]
     set report [open $reports/${mode}_${corner}_$check.rpt w]
     puts $report "Worst $check paths of each path group, $mode at $corner, five per group\n"
-    foreach end $ends {
-        sta::redirect_string_begin
-        sta::report_path_end $end
-        set text [sta::redirect_string_end]
-        set crossed [slice_pins $end]
-        set line "Slice pins: [expr {$crossed eq "" ? "none" : [join $crossed {, }]}]"
-        regsub {(Path Type: [^\n]*\n)} $text "\\1$line\n" text
-        puts $report $text
+    foreach end [find_timing_paths -path_delay $side -group_path_count 5 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+        write_path $report $end
+    }
+
+    puts $report "Worst $check path of each port group, $mode at $corner\n"
+    foreach {group selection} $selections {
+        set ends [find_timing_paths {*}$selection -path_delay $side -group_path_count 1 -sort_by_slack]
+        if {$ends ne ""} {
+            puts $report "Port group: $group"
+            write_path $report [lindex $ends 0]
+        }
     }
     close $report
 }
