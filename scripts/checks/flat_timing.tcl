@@ -153,15 +153,28 @@ proc owner {pin} {
     return top
 }
 
-# A slice pin is found by the name of the net inside the slice, since the
-# slice netlist names each port's net after the port.
-proc boundary_pin {inside slice direction} {
+# A slice pin is found by the name of the net inside the slice, which the
+# slice netlist takes from the port, or else among the hierarchical pins on
+# the net outside. An assign in the slice netlist can leave the port's net
+# with another name.
+proc boundary_pin {inside outside slice direction} {
     set net [get_nets -quiet -of_objects $inside]
-    set name [expr {$net eq "" ? "unknown" : [get_full_name $net]}]
-    if {[get_pins -quiet $name] eq ""} {
-        return "$slice pin on net $name ($direction)"
+    if {$net ne "" && [get_pins -quiet [get_full_name $net]] ne ""} {
+        return "[get_full_name $net] ($direction)"
     }
-    return "$name ($direction)"
+    if {[owner $outside] eq "top"} {
+        if {[$outside is_top_level_port]} {
+            set outer [get_nets -quiet [get_full_name $outside]]
+        } else {
+            set outer [get_nets -quiet -of_objects $outside]
+        }
+        foreach pin [expr {$outer eq "" ? "" : [get_pins -quiet -of_objects $outer]}] {
+            if {[$pin is_hierarchical] && [string match $slice/* [get_full_name $pin]]} {
+                return "[get_full_name $pin] ($direction)"
+            }
+        }
+    }
+    return "$slice pin not found ($direction)"
 }
 
 # Rows of cells aligned in columns, r or l for each column
@@ -194,10 +207,10 @@ proc slice_pins {end} {
             continue
         }
         if {$leaving ne "top"} {
-            lappend crossed [boundary_pin $from $leaving out]
+            lappend crossed [boundary_pin $from $to $leaving out]
         }
         if {$entering ne "top"} {
-            lappend crossed [boundary_pin $to $entering in]
+            lappend crossed [boundary_pin $to $from $entering in]
         }
     }
     return $crossed
