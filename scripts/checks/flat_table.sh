@@ -156,7 +156,9 @@ rule = line(["=" * width for width in widths])
 source = run if run else "a run that was not named"
 intro = (f"The budget of each port group is listed below beside the flat slack through its pins, "
          f"setup at SS and hold at FF in each mode, from {source}. Budgets and slack are in ps. "
-         "Slice groups are judged by the flat timing check, and top groups are reported only.")
+         "Slice groups are judged by the flat timing check, and top groups are reported only. "
+         "The SRAMs have a typical view only, derated by 10%, so the slack of a path through an "
+         "SRAM is an estimate.")
 text = [
     ".. " + "-" * 76,
     ".. " + os.path.basename(out),
