@@ -6,7 +6,6 @@
 # Usage: scripts/checks/flat_table.sh --out FILE [--run TEXT] PORT_SLACK_FILE...
 # Each input line is written by flat_timing.tcl:
 #   LEVEL GROUP MODE CORNER CHECK PINS BUDGET_PS SLACK_PS PATTERN...
-# Exits with 2, leaving no table, on any line or group it cannot use.
 set -u
 out=""
 run=""
