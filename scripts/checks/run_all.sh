@@ -4,7 +4,7 @@
 # Project checks on built databases and sign-off outputs
 # -----------------------------------------------------------------------------
 # Usage: scripts/checks/run_all.sh [--stage 6_final] [--signoff DIR] [--jobs N]
-#                                  [--only "utilization channels ..."] [BUILD]
+#                                  [--only "utilization channels ..."] [--run TEXT] [BUILD]
 set -u
 checks=$(cd "$(dirname "$0")" && pwd)
 project=$(cd "$checks/../.." && pwd)
@@ -14,12 +14,14 @@ jobs=1
 only="utilization channels slvt_share reset_x flat_timing skew"
 build=""
 signoff=""
+run_label=""
 while [ $# -gt 0 ]; do
     case "$1" in
         --stage)   stage=$2; shift ;;
         --signoff) signoff=$2; shift ;;
         --jobs)    jobs=$2; shift ;;
         --only)    only=$2; shift ;;
+        --run)     run_label=$2; shift ;;
         -*) echo "unknown option $1"; exit 2 ;;
         *)  build=$1 ;;
     esac
@@ -48,7 +50,7 @@ run() {
         channels)    CHECK_DB=$top_db openroad_check channels ;;
         slvt_share)  CHECK_SLICE_DB=$slice_db CHECK_TOP_DB=$top_db openroad_check slvt_share ;;
         reset_x)     "$checks/reset_x.sh" "$project" ;;
-        flat_timing) "$checks/flat_timing.sh" --signoff "$signoff" --jobs "$jobs" ;;
+        flat_timing) "$checks/flat_timing.sh" --signoff "$signoff" --jobs "$jobs" --out "$logs" --run "${run_label:-$build}" ;;
         skew)        "$checks/skew.sh" --signoff "$signoff" --jobs "$jobs" ;;
         *) echo "FAIL  unknown check $name"; return 2 ;;
     esac
