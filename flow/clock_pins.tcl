@@ -43,6 +43,21 @@ proc hold_macro_clock_pins {pattern} {
     return $held
 }
 
+# At the top, the slices' clock pins are also taken off the net while the
+# tree is built. On it, the tree builder reached them through the gates'
+# macro tree (about 300 ps at SS) and padded every band branch to the
+# models' clock tree path, which put the band's flops at 694 ps (run 47).
+proc hold_slice_clock_pins {} {
+    set held {}
+    foreach inst [[block] getInsts] {
+        if {[[$inst getMaster] getName] eq "spgemm_slice"} {
+            [$inst findITerm clk] disconnect
+            lappend held [$inst getName]
+        }
+    }
+    return $held
+}
+
 # Clock nets of the tree grown below a net, with the depth of each
 proc tree_nets {root} {
     set found [list [list $root 0]]
@@ -496,11 +511,9 @@ proc slice_model_insertion_ps {} {
     return $value
 }
 
-# The tree builder clocks each slice pin so that the model's clock tree path
-# lands its flops at the top's flops, but it reads the model coarsely: run 31
-# had the slices' flops about 100 ps before the top's free flops at SS. Each
-# slice pin gets buffers ahead of it until the pin's arrival plus the mean
-# register insertion behind the pin meets the top's free flops.
+# The spine's chains differ in length, so the slices nearer the port are
+# early. Each slice pin gets buffers ahead of it until the pin's arrival plus
+# the mean register insertion behind the pin meets the top's free flops.
 proc balance_slice_pins {port} {
     estimate_parasitics -placement
     set insertion [slice_model_insertion_ps]
@@ -537,4 +550,252 @@ proc balance_slice_pins {port} {
     record balance_slices [format "slice register insertion %.1f ps, early by %.1f to %.1f ps before, %.1f to %.1f after, free flops at %.1f" \
         $insertion [tcl::mathfunc::min {*}$before] [tcl::mathfunc::max {*}$before] \
         [tcl::mathfunc::min {*}$after] [tcl::mathfunc::max {*}$after] $target]
+}
+
+# ------------------------------------------------------------------------------
+# Slice spine and band root
+# ------------------------------------------------------------------------------
+
+# One clock buffer fed from a net, with a new net on its output
+proc chain_buffer {name master net x y} {
+    set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster $master] clkbuf_$name]
+    set out [odb::dbNet_create [block] clknet_$name]
+    $out setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $out
+    $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+    $buffer setPlacementStatus PLACED
+    return $out
+}
+
+# Each held slice pin gets a chain of its own from a head buffer at the clock
+# port, a BUFx12f every 65 um or less on the line to the pin. The pins lie
+# 123 to 247 um from the port.
+proc build_slice_clock_spine {port held {spacing 65.0}} {
+    set bterm [[block] findBTerm $port]
+    set box [$bterm getBBox]
+    set px [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    set py [expr {[$box yMax] + [dbu 1.0]}]
+    set head [chain_buffer spine_head BUFx16f_ASAP7_75t_L [$bterm getNet] $px $py]
+    set lengths {}
+    foreach name $held {
+        set iterm [[[block] findInst $name] findITerm clk]
+        set pin [$iterm getBBox]
+        set sx [expr {([$pin xMin] + [$pin xMax]) / 2.0}]
+        set sy [expr {[$pin yMin] - [dbu 1.5]}]
+        set length [microns [expr {abs($sx - $px) + abs($sy - $py)}]]
+        set stages [expr {max(1, int(ceil($length / $spacing)))}]
+        set net $head
+        for {set stage 1} {$stage <= $stages} {incr stage} {
+            set fraction [expr {double($stage) / $stages}]
+            set net [chain_buffer spine_${name}_$stage BUFx12f_ASAP7_75t_L $net \
+                [expr {$px + $fraction * ($sx - $px)}] [expr {$py + $fraction * ($sy - $py)}]]
+        }
+        $iterm connect $net
+        lappend lengths [format "%s %.0f um %d stages" $name $length $stages]
+    }
+    record slice_clock_spine [join $lengths ", "]
+}
+
+# The tree builder set some leaves of the repeaters' gated trees 35 to 95 um
+# from their flops, whose wires then broke the clock slew limit (run 47:
+# 141 ps at TT). Each leaf buffer farther than the limit from the centroid
+# of its flops moves there with its dummy loads.
+proc center_leaf_buffers {{limit 10.0}} {
+    set moved 0
+    set farthest 0.0
+    foreach net [[block] getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set driver ""
+        set flops {}
+        set dummies {}
+        set other 0
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isOutputSignal]} {
+                set driver $inst
+            } elseif {[[$iterm getMTerm] getName] eq "CLK" && [regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
+                lappend flops $inst
+            } elseif {[string match clkload* [$inst getName]]} {
+                lappend dummies $inst
+            } else {
+                incr other
+            }
+        }
+        if {$driver eq "" || $other || [llength $flops] < 2 || ![string match clkbuf_* [$driver getName]]} {
+            continue
+        }
+        set sx 0.0
+        set sy 0.0
+        foreach flop $flops {
+            lassign [$flop getLocation] x y
+            set sx [expr {$sx + $x}]
+            set sy [expr {$sy + $y}]
+        }
+        set cx [expr {round($sx / [llength $flops])}]
+        set cy [expr {round($sy / [llength $flops])}]
+        lassign [$driver getLocation] dx dy
+        set distance [microns [expr {abs($cx - $dx) + abs($cy - $dy)}]]
+        if {$distance <= $limit} {
+            continue
+        }
+        set farthest [expr {max($farthest, $distance)}]
+        foreach inst [concat [list $driver] $dummies] {
+            $inst setLocation $cx $cy
+            $inst setPlacementStatus PLACED
+        }
+        incr moved
+    }
+    record leaf_buffers_centered [format "%d, farthest %.1f um" $moved $farthest]
+}
+
+# A chain of buffers between a net and some of its loads (iterms), set
+# beside the first load
+proc delay_clock_loads {iterms stages tag} {
+    if {!$stages || ![llength $iterms]} {
+        return
+    }
+    set net [[lindex $iterms 0] getNet]
+    set box [[lindex $iterms 0] getBBox]
+    set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+    for {set stage 0} {$stage < $stages} {incr stage} {
+        set index $::clock_delay_index
+        incr ::clock_delay_index
+        set buffer [odb::dbInst_create [block] $master clkdelay_${tag}_$index]
+        set next [odb::dbNet_create [block] clknet_delay_${tag}_$index]
+        $next setSigType CLOCK
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $next
+        $buffer setLocation [expr {[$box xMin] + [dbu [expr {1.0 * $stage}]]}] [expr {[$box yMax] + [dbu 0.54]}]
+        $buffer setPlacementStatus PLACED
+        set net $next
+    }
+    foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $net
+    }
+}
+
+# Mean SS arrival at the slices' registers: pin arrival plus the model's
+# mean register insertion
+proc slice_register_mean_ps {} {
+    set insertion [slice_model_insertion_ps]
+    set sum 0.0
+    set count 0
+    foreach inst [[block] getInsts] {
+        if {[[$inst getMaster] getName] eq "spgemm_slice"} {
+            set sum [expr {$sum + [mean_arrival_ps [list [$inst findITerm clk]]] + $insertion}]
+            incr count
+        }
+    }
+    return [expr {$sum / $count}]
+}
+
+# The band's whole tree is delayed at its root, behind the spine's head,
+# until its free flops meet the slices' registers. The delay is common to
+# every band flop: per-gate chains of 200 ps had doubled the hold buffers,
+# since the derates count each chain against its neighbours' (trial on run
+# 47's placement).
+proc balance_band_to_slices {port} {
+    estimate_parasitics -placement
+    set root [[[block] findBTerm $port] getNet]
+    set loads {}
+    foreach iterm [$root getITerms] {
+        if {[$iterm isInputSignal] && ![string match clkbuf_spine_* [[$iterm getInst] getName]]} {
+            lappend loads $iterm
+        }
+    }
+    set free [lindex [free_flops_and_gates $port] 0]
+    set target [slice_register_mean_ps]
+    set before [mean_arrival_ps $free]
+    set guess 30.0
+    set stages [expr {max([stages_for [expr {$target - $before}] $guess] - 1, 0)}]
+    delay_clock_loads $loads $stages band
+    estimate_parasitics -placement
+    set now [mean_arrival_ps $free]
+    set step [expr {$stages ? [measured_step [expr {$now - $before}] $stages] : $guess}]
+    delay_clock_loads $loads [stages_for [expr {$target - $now}] $step] band
+    estimate_parasitics -placement
+    record balance_band_${port} [format "free flops %.1f before, %.1f after, slices' registers at %.1f" \
+        $before [mean_arrival_ps $free] $target]
+}
+
+# ------------------------------------------------------------------------------
+# Branch report
+# ------------------------------------------------------------------------------
+
+# Mean, least, greatest and count over clock pins (iterms) in one scene
+proc arrival_stats {iterms scene} {
+    set values {}
+    foreach iterm $iterms {
+        set arrival [clock_arrival_ps [sta::find_pin [iterm_name $iterm]] $scene]
+        if {$arrival ne ""} {
+            lappend values $arrival
+        }
+    }
+    if {![llength $values]} {
+        return {}
+    }
+    return [list [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] \
+        [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [llength $values]]
+}
+
+# Each branch of a clock against its free flops' mean, at both corners: the
+# free flops, each gate's flops, each slice's registers (pin plus the model's
+# mean insertion, scaled at FF by the free flops' ratio) and the memory read
+# port registers
+proc report_branch_latencies {port file} {
+    sta::worst_slack_cmd max
+    lassign [free_flops_and_gates $port] free gates
+    set branches [list [list free $free 0]]
+    foreach gate $gates {
+        lappend branches [list gate:[$gate getName] [gate_flops $gate] 0]
+    }
+    set slices 0
+    foreach inst [[block] getInsts] {
+        if {[[$inst getMaster] getName] eq "spgemm_slice"} {
+            lappend branches [list slice:[$inst getName] [list [$inst findITerm clk]] 1]
+            incr slices
+        }
+    }
+    set ports {}
+    foreach iterm $free {
+        if {[string match {u_ports.rd_*} [[$iterm getInst] getName]]} {
+            lappend ports $iterm
+        }
+    }
+    lappend branches [list port_registers $ports 0]
+    set insertion [expr {$slices ? [slice_model_insertion_ps] : 0.0}]
+    set out [open $file w]
+    puts $out [format "%-64s %5s %8s %8s %7s %8s %8s %7s" branch pins ss_mean ss_off ss_span ff_mean ff_off ff_span]
+    set reference {}
+    set worst {slow 0.0 fast 0.0}
+    foreach branch $branches {
+        lassign $branch name pins is_slice
+        set row [format "%-64s" $name]
+        foreach scene {slow fast} {
+            set stats [arrival_stats $pins $scene]
+            if {![llength $stats]} {
+                error "no clock arrival on branch $name"
+            }
+            lassign $stats mean least most count
+            if {$is_slice} {
+                set scale [expr {$scene eq "slow" ? 1.0 : [dict get $reference fast] / [dict get $reference slow]}]
+                set mean [expr {$mean + $insertion * $scale}]
+            }
+            if {$name eq "free"} {
+                dict set reference $scene $mean
+            }
+            set offset [expr {$mean - [dict get $reference $scene]}]
+            if {$name ne "free" && abs($offset) > abs([dict get $worst $scene])} {
+                dict set worst $scene $offset
+            }
+            append row [format " %5d %8.1f %+8.1f %7.1f" $count $mean $offset [expr {$most - $least}]]
+        }
+        puts $out $row
+    }
+    close $out
+    record branch_offsets_${port} [format "worst %+.1f ps at SS, %+.1f ps at FF" [dict get $worst slow] [dict get $worst fast]]
 }

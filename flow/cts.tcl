@@ -15,10 +15,12 @@ load_corners
 
 # The tree builder would put the SRAMs' clock pins on a macro tree of their
 # own and clock them far from the registers, so they are taken off the clock
-# net here and hung on the register tree once it stands. The slices stay on
-# the net, and the tree builder balances them by the insertion delay that
-# their timing model gives.
+# net here and hung on the register tree once it stands. At the top the
+# slices' pins are held too, and get a spine of their own from the port.
 set held [hold_macro_clock_pins fakeram*]
+if {$level eq "spgemm"} {
+    set slices [hold_slice_clock_pins]
+}
 
 # LVT buffers on M5 wires, the lowest resistance that the clock layers give.
 set buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
@@ -29,6 +31,11 @@ estimate_parasitics -placement
 hang_macro_clock_pins $held
 
 set_propagated_clock [all_clocks]
+if {$level eq "spgemm"} {
+    build_slice_clock_spine clk $slices
+    center_leaf_buffers
+    balance_band_to_slices clk
+}
 balance_clock_gates clk
 if {$level eq "spgemm"} {
     balance_clock_gates hclk
@@ -81,6 +88,9 @@ report_checks -path_delay min -scenes fast -group_path_count 10 -digits 1 > $rep
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/cts_electrical.rpt
 report_clock_latencies $reports/cts_latency_repaired.rpt
 report_macro_pin_arrivals $macros $reports/cts_macro_pins_repaired.rpt
+if {$level eq "spgemm"} {
+    report_branch_latencies clk $reports/cts_branches.rpt
+}
 record_slack cts
 record cells [llength [get_cells *]]
 

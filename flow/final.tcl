@@ -61,6 +61,9 @@ report_checks -path_delay min -scenes fast -group_path_count 10 -digits 1 > $rep
 report_checks -path_delay min -scenes slow -group_path_count 10 -digits 1 > $reports/final_hold_slow.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final_electrical.rpt
 report_clock_latencies $reports/final_latency.rpt
+if {$level eq "spgemm"} {
+    report_branch_latencies clk $reports/final_branches.rpt
+}
 report_design_area > $reports/final_area.rpt
 record_slack final
 

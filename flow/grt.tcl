@@ -36,7 +36,12 @@ record_slack grt_first
 
 # Sign-off's extraction read the slice's routed reset paths 7.3 ps slower
 # than the flow's (run 30: -3.8 ps against +3.5 ps), so setup keeps 12 ps.
-repair_design -slew_margin 10 -cap_margin 10
+# At the top, broadcast nets of 250 um from the band's middle to slices 0
+# and 1 read 310 ps of slew here and 382 ps at sign-off (run 47), so slew
+# keeps 25% and no net runs longer than 150 um unbuffered.
+set slew_margin [expr {$level eq "spgemm" ? 25 : 10}]
+set wire_limit  [expr {$level eq "spgemm" ? {-max_wire_length 150} : {}}]
+repair_design -slew_margin $slew_margin -cap_margin 10 {*}$wire_limit
 repair_timing -setup -setup_margin 12 -repair_tns 100 -sequence "unbuffer,sizeup,swap,buffer,vt_swap"
 # The slice's sign-off read hold at its SRAM write data inputs up to 13 ps
 # worse than this stage with a 10 ps margin (run 36: -3.0 ps on 11
@@ -69,7 +74,7 @@ repair_timing -hold -hold_margin $hold_margin
 # The hold buffers load and lengthen nets that the first repair had left
 # within their slew limit: run 33's top kept 61 pins over 320 ps at SS, the
 # worst at 588 ps on a placement buffer in the band.
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin $slew_margin -cap_margin 10 {*}$wire_limit
 
 global_route -start_incremental
 detailed_placement
@@ -88,6 +93,9 @@ report_checks -path_delay max -scenes slow -group_path_count 10 -fields {fanout 
 report_checks -path_delay min -scenes fast -group_path_count 10 -digits 1 > $reports/grt_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/grt_electrical.rpt
 record_slack grt
+if {$level eq "spgemm"} {
+    report_branch_latencies clk $reports/grt_branches.rpt
+}
 record cells [llength [get_cells *]]
 
 save_stage
