@@ -269,26 +269,72 @@ the tree (run 32), so the top keeps 250 ps and the slice takes the rest.
 Slice registers stand behind the top tree and the slice tree in series. The
 slice tree is built from the slice's clock pin with LVT buffers on M5 wires,
 and its SRAM clock pins hang on leaves of their own beside each SRAM, so that
-they are clocked with the registers. The specification sets no insertion
-limit, so insertion is reported and only the spread is judged.
+they are clocked with the registers.
 
-At the top, the slices stay on the clock net while the tree is built, and
-the tree builder balances them by the clock tree paths of their timing
-models. The tree builder balances only coarsely, so the clock tree stage then
-delays early branches by buffers ahead of their pins, with SS arrivals from
-placement parasitics: each clock gate whose flops are early on average, at
-both levels, until their mean meets the free flops' mean; and at the top each
-slice pin, until the pin's arrival plus the mean of the model's shortest and
-longest clock tree path meets the top's free flops. The ``hclk`` tree is
-delayed at its root until its registers are clocked with the ``clk``
-registers, since shift mode runs both clocks in phase. The skew over every
-register and SRAM clock pin of both levels must stay within 100 ps in flat
-timing at SS and FF.
+At the top, the slices' clock pins and the SRAMs' are taken off the clock net
+while the tree builder builds the band's tree. Each slice pin then gets a
+chain of its own from a head buffer beside the ``clk`` port, a BUFx12f every
+65 um or less on the line to the pin: two stages for slices 1 and 2 (123 um)
+and four for slices 0 and 3 (247 um). Leaf buffers set more than 10 um from
+the centroid of their flops are moved there. The band's whole tree is then
+delayed at its root, behind the chains' head, until its free flops meet the
+slices' registers, so that the delay is common to every band flop. Early
+clock gate branches and early slice pins are delayed by buffers ahead of
+their clock inputs until they meet the free flops' mean at SS. The ``hclk``
+tree is delayed at its root until its registers are clocked with the ``clk``
+registers, since shift mode runs both clocks in phase.
 
-The tree builder gave the slice about 330 ps of insertion at SS, against the
-200 ps first planned, because its 12,000 sinks need six levels of buffers
-below the clock gates. The top's tree is therefore balanced by delaying its
-root, and no insertion limit is set for either level.
+The insertion budget of each level at SS is listed below, with the figures of
+the tree stage on placement parasitics (trial run 48 on the placement of run
+47). A slice's registers count from its pin, the top's from the ``clk`` port.
+
+================================================  ==========  ==========
+Path                                              Budget      Run 48
+================================================  ==========  ==========
+Slice pin to slice registers, mean (late)         320 ps      312.5 ps
+``clk`` port to the farthest slice pin            260 ps      225 ps
+``clk`` port to the band's free flops, undelayed  400 ps      374 ps
+``clk`` port to any register, mean                600 ps      562 ps
+================================================  ==========  ==========
+
+The skew over every register and SRAM clock pin of both levels must stay
+within 100 ps in flat timing at SS and FF, with each register at the midpoint
+of its early and late arrival. It is split as follows.
+
+============================================================  ==========
+Share                                                         Budget
+============================================================  ==========
+One slice's own registers, about their mean                   50 ps
+Each slice's mean against the band's free flops' mean         10 ps
+Band registers, gated branches included, about that mean      40 ps
+============================================================  ==========
+
+The slice's own registers spread over 85.0 ps at SS in its final stage (run
+46, late arrivals), so the split is not met at the slice level yet.
+
+5.4 Memory read hold
+--------------------
+
+The memory read inputs count from the register nearest the clock's mean
+arrival with a minimum input delay of 0 ps, and the port register captures
+them. At FF the hold check then needs the following data path delay from the
+pin to the register.
+
+==========================================================  ==============
+Term                                                        FF, run 48
+==========================================================  ==============
+Late derate on the capture clock against the early one      10% of 331 ps
+on the reference (5% each, no common path credit)           = 33 ps
+Port register's offset from the mean, at most               5 ps
+Hold uncertainty                                            8 ps
+Flop hold time (SDFHx1)                                     about 11 ps
+Data delay needed                                           about 57 ps
+==========================================================  ==============
+
+At SS the same path must fit 1,000 - 650 - 30 ps of uncertainty, less the
+setup time and the derates on 562 ps of insertion, so cutting insertion
+widens the window at both corners. With 701 ps of insertion at SS and the port
+registers 26 ps after the mean at FF (run 47), no delay met both.
 
 6 Floorplan
 ===========
@@ -315,6 +361,14 @@ The first synthesis gave 68,627 cells and about 9,000 um2 of standard cells,
 with 54% utilization, in the same 86 to 229 aspect
 ratio. The placed slice of the runs table has a die of 109.5 x 288.4 um and
 a utilization of 52.1% before the clock tree.
+
+The final slice must stand at 54% within one point, so 53.0% to 55.0% over
+cells, taps and macros. The core is sized before the tree and repairs, from a
+content that then moves by about 1% from run to run (17,709 um2 in run 41,
+17,564 um2 in run 46, 53.37% of 33,118 um2). The die area goal of 34,300 um2
+allows 2% of growth over run 46's content, which alone moves the figure by
+1.1 points. One point either side covers both, and a final figure outside
+the band means the core was sized from the wrong content.
 
 Set A stands in a column of four SRAMs against the west edge, mirrored so that
 its pins face east, and set B in a column against the east edge with its pins
