@@ -177,3 +177,69 @@ design as it stood.
        queues.
      - ``spgemm_slice_tb`` ``conflict`` (dense 32 by 32 blocks and same-bank
        pairs) and ``spgemm_tb`` ``keys``
+
+3 Closure Review
+================
+
+The clock and outline amendments of the closure plan were reviewed by
+reading them against the measured runs. The cases are listed below, each
+with the run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - A slice die goal at exactly 54% of run 46's content left 78 um2 of
+       core between the goal and a utilization check read as at most 54%,
+       while the content moves about 1% between runs.
+     - high
+     - The goal allows 2% of growth (34,300 um2 of die), and the
+       specification gives the utilization a tolerance of one point (53% to
+       55%) with its derivation.
+     - Slice ``goals`` and ``scripts/checks/utilization.tcl`` on the
+       release run, which has not run yet. Run 46 read a die of 34,011 um2
+       and 53.37%.
+   * - C2
+     - An insertion budget of 250 ps in the slice and 200 ps of trunk lay
+       below every measured figure (288 to 312 ps in the slice, 256 to 297
+       ps of trunk).
+     - high
+     - The budgets come from the tree stage's figures: 320 ps in the slice,
+       260 ps from the port to the farthest slice pin and 600 ps to any
+       register at SS.
+     - The latency and branch reports of both levels at the tree stage and
+       on global routes (trial run 48, and the top of run 49)
+   * - C3
+     - Cutting insertion alone leaves the skew at about 115 to 119 ps at SS,
+       since wire detours and the 30 ps spread of slice means do not scale
+       with insertion.
+     - high
+     - The skew is split between the levels in the specification, the
+       band's tree is delayed at its root, and the branches are reported on
+       global routes. The slice's own spread (85.0 ps at SS in run 46) and
+       the trunk nets of the gates' tree, which grew by half on global
+       routes (run 48), remain.
+     - ``scripts/checks/skew.sh`` at SS and FF on runs 49 and 46
+   * - C4
+     - The insertion cut relieves the memory inputs' hold at FF by 13 to 15
+       ps, not 25, which leaves about -10 ps unless the port registers stand
+       on the FF mean.
+     - medium
+     - The port registers' offset from the free flops' mean is reported at
+       the tree, global routing and final stages. On the global routes of
+       run 48 it was +9.8 ps at SS and +7.2 ps at FF, against +26 ps at FF
+       after routing in run 47.
+     - Top hold at FF and the final stage's branch report (run 49)
+   * - C5
+     - A top die goal below its own derivation would have failed a run 46
+       slice with 12 um channels.
+     - low
+     - The top goal is 187,200 um2, from four slices at the slice goal,
+       12 um channels, 6 um edges and the 64 um band.
+     - Top ``goals`` (run 49: die of 496.776 x 369.360 um, 183,489 um2)
