@@ -357,18 +357,19 @@ Core outline                                   86 x 229 um
 =============================================  ==================
 
 The first synthesis gave 68,627 cells and about 9,000 um2 of standard cells,
-2.6 times the estimate, so the flow sizes the core from the synthesized area
-with 54% utilization, in the same 86 to 229 aspect
-ratio. The placed slice of the runs table has a die of 109.5 x 288.4 um and
-a utilization of 52.1% before the clock tree.
+2.6 times the estimate. The flow therefore sizes the core at 54% of the last
+routed slice's content (cells, taps and macros, 17,674.0 um2 in run 46), in
+the same 86 to 229 aspect ratio. Sized from synthesis with a growth of 1.27
+for scan, the tree and repair, runs 41 and 46 came to 54.2% and 53.37%.
 
 The final slice must stand at 54% within one point, so 53.0% to 55.0% over
 cells, taps and macros. The core is sized before the tree and repairs, from a
-content that then moves by about 1% from run to run (17,709 um2 in run 41,
-17,564 um2 in run 46, 53.37% of 33,118 um2). The die area goal of 34,300 um2
-allows 2% of growth over run 46's content, which alone moves the figure by
-1.1 points. One point either side covers both, and a final figure outside
-the band means the core was sized from the wrong content.
+content that then moves by about 1% from run to run (17,709 and 17,564 um2
+of placed area in runs 41 and 46, as the runs table counts them). The die
+area goal of 34,300 um2 allows 2% of growth over run 46's content, which
+alone moves the figure by 1.1 points. One point either side covers both, and
+a final figure outside the band means the core was sized from the wrong
+content.
 
 Set A stands in a column of four SRAMs against the west edge, mirrored so that
 its pins face east, and set B in a column against the east edge with its pins

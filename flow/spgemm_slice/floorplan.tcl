@@ -10,14 +10,13 @@ load_stage
 # Core size
 # ------------------------------------------------------------------------------
 
-# The core is sized for the final database at 54% utilization. Scan, the clock
-# tree and repair add about a quarter to the synthesized cell area: run 30
-# grew 9,047 um2 of synthesized cells by 1.23, and run 41 9,544 um2 by 1.25,
-# which came to 54.2% while taps were taken as a share of the cells rather
-# than of the core. The growth taken here leaves the final database near
-# 53.4%.
-set utilization 0.54
-set growth      1.27
+# The core is sized for the final database at 54% utilization from the content
+# of the last routed slice, cells, taps and macros as the utilization check
+# counts them (run 46: 17,674.0 um2). Sized from synthesis with a growth
+# factor of 1.27 for scan, tree and repair, runs 41 and 46 came to 54.2% and
+# 53.37%.
+set utilization    0.54
+set routed_content 17674.0
 set row_height  0.27
 set site_width  0.054
 set margin      1.08
@@ -43,9 +42,7 @@ set sram_master [[lindex [macro_instances fakeram_256x64 *u_ram_a*] 0] getMaster
 set sram_width  [microns [$sram_master getWidth]]
 set sram_height [microns [$sram_master getHeight]]
 
-set tap_master [[ord::get_db] findMaster TAPCELL_ASAP7_75t_R]
-set tap_share  [expr {[microns [$tap_master getWidth]] / 25.0}]
-set core_area  [expr {($cell_area * $growth + $macro_area) / ($utilization - $tap_share)}]
+set core_area  [expr {$routed_content / $utilization}]
 
 # The core keeps the planned 86:229 outline, and is never shorter than the
 # SRAM columns with 30 um below them.
