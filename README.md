@@ -121,6 +121,7 @@ The project needs the following tools, as installed on the build machine.
 | `make final` | Both levels to GDS: clock tree, global and detailed routing, ECO, extraction and streaming; the top is placed on early slice views and takes the routed slice's views from its clock tree on |
 | `make slice-views` | The slice's LEF abstract and Liberty models for the top, from the routed slice |
 | `make -j2 signoff` | `make final`, then `signoff run` on the slice (while the top is built) and on the top, the project's checks and the scan shift check of both levels; it takes about five hours at `NUM_CORES=7` and runs outside CI |
+| `make handoff` | After `make final`, the hand-off views of both levels in `build/handoff` (merged GDS, abstracts, timing models at SS, TT and FF, netlists, SPEF, the SDC of each mode as signed off) and their read-back; `make handoff-views` runs the same scripts on a build whose stages were made at another commit (`doc/integration.rst`) |
 | `python3 tests/gen_cases.py` | Regenerates the test cases from the reference model |
 
 ## Contents
@@ -135,5 +136,5 @@ The project needs the following tools, as installed on the build machine.
 | `constraints/` | SDC by level and mode |
 | `flow/`, `Makefile` | Synthesis settings and the implementation stages |
 | `signoff/`, `designs/` | Sign-off configurations, locked limits and open items |
-| `doc/` | Specification, interface and design review |
+| `doc/` | Specification, interface, design review and integration notes |
 | `runs/` | Table of runs and their records |
