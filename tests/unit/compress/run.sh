@@ -10,7 +10,7 @@ BUILD=${BUILD:-$ROOT/build/rtl_compress/unit_compress}
 RTL=${RTL:-$ROOT/rtl/slice}
 
 mkdir -p "$BUILD"
-verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
+verilator --binary --timing -j "${THREADS:-2}" -Wno-fatal -Wno-lint -Wno-style \
     --top-module compress_tb -Mdir "$BUILD" -o compress_tb \
     "$ROOT/tests/unit/compress/compress_tb.sv" \
     "$RTL/compress.v" "$RTL/compress_input.v" "$RTL/compress_output.v" \
