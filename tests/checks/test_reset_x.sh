@@ -17,15 +17,23 @@ if cmp -s "$irq_file" "$project/rtl/top/host_irq.v"; then
     exit 2
 fi
 
-# Each run compiles the whole top for about two minutes, so both run at once.
-"$project/scripts/checks/reset_x.sh" "$copy" > "$work/missing_reset.log" 2>&1 &
-missing_reset=$!
-"$project/scripts/checks/reset_x.sh" > "$work/design.log" 2>&1 &
-design=$!
-wait $missing_reset
-missing_reset_status=$?
-wait $design
-design_status=$?
+# Each run compiles the whole top, so both run at once unless the step has
+# one thread only (THREADS=1).
+if [ "${THREADS:-2}" -ge 2 ]; then
+    "$project/scripts/checks/reset_x.sh" "$copy" > "$work/missing_reset.log" 2>&1 &
+    missing_reset=$!
+    "$project/scripts/checks/reset_x.sh" > "$work/design.log" 2>&1 &
+    design=$!
+    wait $missing_reset
+    missing_reset_status=$?
+    wait $design
+    design_status=$?
+else
+    "$project/scripts/checks/reset_x.sh" "$copy" > "$work/missing_reset.log" 2>&1
+    missing_reset_status=$?
+    "$project/scripts/checks/reset_x.sh" > "$work/design.log" 2>&1
+    design_status=$?
+fi
 
 replay() {
     cat "$1"
