@@ -123,6 +123,8 @@ The project needs the following tools, as installed on the build machine.
 | `make -j2 signoff` | `make final`, then `signoff run` on the slice (while the top is built) and on the top, the project's checks and the scan shift check of both levels; it takes about five hours at `NUM_CORES=7` and runs outside CI |
 | `python3 tests/gen_cases.py` | Regenerates the test cases from the reference model |
 
+CI runs this suite through `.ci/run` with `JOBS=4`. From a clean clone of commit 84325b2 it passed all 20 steps in 1,536 s (25.6 minutes), on a machine that other runs shared. The top's mutants set that time, on three of the four threads, while the other steps ran in turn on the fourth.
+
 ## Contents
 
 | Folder | Contents |
