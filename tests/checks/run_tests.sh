@@ -3,8 +3,9 @@
 # run_tests.sh
 # Tests of the project checks that need no built database
 # -----------------------------------------------------------------------------
-# test_flat_timing.sh and test_skew.sh need both levels' sign-off outputs and
-# are run by hand after a sign-off run.
+# The sessions of test_flat_timing.sh and all of test_skew.sh need both
+# levels' sign-off outputs and are run by hand after a sign-off run; the flat
+# timing table writer's part needs none.
 set -u
 here=$(cd "$(dirname "$0")" && pwd)
 status=0
@@ -12,5 +13,7 @@ for test in test_utilization test_channels test_slvt_share test_reset_x; do
     echo "=== $test"
     "$here/$test.sh" || status=1
 done
-echo "not run here: test_flat_timing, test_skew (they need build/signoff)"
+echo "=== test_flat_timing --table-only"
+"$here/test_flat_timing.sh" --table-only || status=1
+echo "not run here: the sessions of test_flat_timing, test_skew (they need build/signoff)"
 exit $status
