@@ -80,6 +80,17 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/grt_congestion_repair.rpt
 
+# The slew buffers and the routes made again around them left the top's hold
+# at -63.7 ps at FF, on scan links inside a repeater (trial run 48). Hold is
+# repaired once more on the final global routes, since the routed database's
+# ECO stage cannot route its changes incrementally.
+estimate_parasitics -global_routing
+record_slack grt_before_last_hold
+global_route -start_incremental
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental
+
 repair_antennas -iterations 5 -ratio_margin 20
 check_placement -verbose
 connect_supplies
