@@ -69,6 +69,7 @@ Run  Level, RTL          Stage    WNS ps  TNS ps   Hold ps   Util    Area um2  C
 45   top, e462f6c        grt      -38.0   -124.0   -32.3                       68,165  fourth_pass
 46   slice, e462f6c      final    +12.0   0        +9.7      53.4%   17,564    84,721  fifth_pass
 47   top, e462f6c        final    +2.5    0        -25.5                       64,309  fifth_pass
+48   top, e462f6c        grt      -22.2   -107.2   -63.7                       63,822  sixth_pass
 ===  ==================  =======  ======  =======  ========  ======  ========  ======  ==================
 
 Runs 4 and 8 have ``LANES`` = 2 and 1, and run 10 is the slice of the RTL
@@ -125,5 +126,9 @@ the flow of ef42903, in four make calls with two steps by hand
 (``fifth_pass.rst``): the slice and the top from synthesis to GDS and
 sign-off. Their figures are the final stage's;
 sign-off read the same for run 46 and -24.4 ps hold at FF for run 47.
+
+Run 48 is a set of trials of the top's tree stage on the placement of run 47
+and the slice views of run 46 (``sixth_pass.rst``); its row gives the
+variant taken, through global routing.
 
 The cell counts at first synthesis are in ``slice_lanes.rst``.
