@@ -357,7 +357,16 @@ if {[info exists ::env(FLOW_ECO_EDIT)]} {
 
     # Every other route kept
     record eco_touched_nets [llength $touched]
-    record eco_rerouted_nets [expr {[llength [lost_wires $wired_before $touched]] + $buffers}]
+    set lost [lost_wires $wired_before $touched]
+
+    # Nets that would stop the router's incremental mode, routed again from
+    # their guides at once rather than one round each
+    set edge [edge_nets]
+    foreach name $edge {
+        odb::dbWire_destroy [[[block] findNet $name] getWire]
+    }
+    record eco_edge_nets [llength $edge]
+    record eco_rerouted_nets [expr {[llength $lost] + [llength $edge] + $buffers}]
 
     # A changed net without global routes cannot be routed.
     foreach name $touched {
@@ -379,8 +388,10 @@ if {[info exists ::env(FLOW_ECO_EDIT)]} {
 # wire of the input ends on a tile edge over a pin whose access points lie in
 # the next tile, the router stops with DRT-1231 (run 47: pin SE of
 # u_fetch.u_pointer_fifo.gen_entry[3].entry[0], wire end at x 191.520 um,
-# access point at 190.521 um). The named nets are written to a file and lose
-# their wires in the next round, which routes them from their guides.
+# access point at 190.521 um). The edit session drops the wires of such nets
+# beforehand, as far as it can tell them. Nets named all the same are written
+# to a file and lose their wires in the next round, which routes them from
+# their guides.
 if {[info exists ::env(FLOW_ECO_ROUTE)]} {
     set ::env(FLOW_IN) $::env(FLOW_ECO_ROUTE)
     load_corners 1

@@ -8,7 +8,7 @@
 set -u
 here=$(cd "$(dirname "$0")" && pwd)
 status=0
-for test in test_utilization test_channels test_slvt_share test_reset_x; do
+for test in test_utilization test_channels test_slvt_share test_reset_x test_eco_wires; do
     echo "=== $test"
     "$here/$test.sh" || status=1
 done
