@@ -70,6 +70,7 @@ Run  Level, RTL          Stage    WNS ps  TNS ps   Hold ps   Util    Area um2  C
 46   slice, e462f6c      final    +12.0   0        +9.7      53.4%   17,564    84,721  fifth_pass
 47   top, e462f6c        final    +2.5    0        -25.5                       64,309  fifth_pass
 48   top, e462f6c        grt      -22.2   -107.2   -63.7                       63,822  sixth_pass
+49   top, e462f6c        final    +0.6    0        -2.2                        60,389  sixth_pass
 ===  ==================  =======  ======  =======  ========  ======  ========  ======  ==================
 
 Runs 4 and 8 have ``LANES`` = 2 and 1, and run 10 is the slice of the RTL
@@ -129,6 +130,8 @@ sign-off read the same for run 46 and -24.4 ps hold at FF for run 47.
 
 Run 48 is a set of trials of the top's tree stage on the placement of run 47
 and the slice views of run 46 (``sixth_pass.rst``); its row gives the
-variant taken, through global routing.
+variant taken, through global routing. Run 49 is the top on that tree from
+its tree stage to GDS and sign-off, on the placement of run 47 and the slice
+of run 46, driven by make with steps by hand that the record lists.
 
 The cell counts at first synthesis are in ``slice_lanes.rst``.

@@ -129,3 +129,60 @@ Not done
 - The slice's own spread, 85.0 ps at SS in its final stage (run 46), was not
   worked on, since every slice change means a new slice run.
 - Trials c and d were not run through global routing.
+
+Last hold repair on the global routes
+=====================================
+
+The global routing stage repaired hold before its last slew repair, whose
+buffers and the routes made again around them left hold at -63.7 ps at FF
+(scan links inside ``gen_pair[0].u_repeater``). A trial of the stage on run
+49's tree (4 threads) repaired hold once more on the final global routes:
+182 buffers took hold at FF from -63.7 to +6.4 ps and at SS from -18.1 to
++30.7 ps, while setup at SS went from -22.2 to -29.5 ps (TNS -230 ps). The
+change went into the flow at fce29c6, and make then gave the same figures
+at 7 threads.
+
+Run 49: the top on the new tree, to GDS and sign-off
+====================================================
+
+Run 49 is the top from its tree stage on, on the placement of run 47 and the
+routed slice of run 46, in the build folder of runs 46 and 47. It was driven
+by make in the clone used for those runs, with steps by hand:
+
+- ``make -j2 NUM_CORES=7 signoff`` at 24d6133 ran the slice's tree stage
+  again (the changed scripts; the database came out byte for byte the same)
+  and its global routing stage (the same figures to 0.1 ps, but a database
+  that differed in bytes), and so started the slice's detailed routing
+  again. That call was stopped by hand: the slice's routing beside another
+  12 GB run left 8 GB of memory free, and it would only have repeated run
+  46.
+- Make was started again with ``-o`` on the slice's final database, GDS and
+  views and its early views, so that the slice stayed run 46. It built the
+  top's tree stage (the same figures as trial g) and its global routing,
+  and was stopped by hand in the top's detailed routing once the trial
+  above had shown the last hold repair.
+- At fce29c6 (last hold repair on the final global routes) make ran the
+  top's global routing, detailed routing and ECO stage, and ran the slice's
+  sign-off again (SIGNOFF PASS, 29 checks, twice on the same GDS). The ECO
+  stage was stopped by hand in its first routing pass (451 violations after
+  pass 0, 15 minutes a pass), and its fallback session (the routed input
+  with its 21 Vt swaps) was run by hand with the stage's own command.
+- The final stage and ``signoff run signoff/spgemm.toml --record`` were run
+  by a one-off make target outside the repository, so that the slice's
+  sign-off did not run a third time.
+
+==========================================  ==========  ==========
+Top                                         Run 47      Run 49
+==========================================  ==========  ==========
+Mean clock arrival at SS, tree stage, ps    701.1       562.0
+Mean clock arrival at FF, tree stage, ps    415.9       331.1
+Cells after the tree stage                  60,394      55,763
+Setup at SS, end of global routing, ps      -57.8       -29.5
+Hold at FF, end of global routing, ps       -35.4       +6.4
+Router violations                           0           0
+Setup at SS, routed, before the ECO, ps     -10.4       -26.5
+Hold at FF, routed, before the ECO, ps      -25.5       -2.2
+Hold endpoints within 5 ps, routed          292         16
+Vt swaps of the ECO stage                   3           21
+Setup at SS after the swaps, ps             +2.5        +0.6
+==========================================  ==========  ==========
