@@ -2,19 +2,19 @@ name,figure,value
 spgemm,bench_cycles,33985
 spgemm,bench_products_per_cycle,1.569
 spgemm,bench_products_per_cycle_whole,1.439
-spgemm,cell_area_um2,9462.06
+spgemm,cell_area_um2,9259.51
 spgemm,core_area_um2,179755
 spgemm,die_area_um2,183489
 spgemm,excepted_endpoints,594
 spgemm,exceptions,9
-spgemm,hold_slack_ns,-0.024379
+spgemm,hold_slack_ns,-0.002209
 spgemm,max_delays_ns,1
 spgemm,period_ns,1
-spgemm,power_mw,283.834
-spgemm,setup_slack_ns,0.002469
+spgemm,power_mw,283.03
+spgemm,setup_slack_ns,0.000561
 spgemm,synth_cells,44053
 spgemm,timed_endpoints,51765
-spgemm,wire_length_um,562529
+spgemm,wire_length_um,556419
 spgemm_slice,bench_slice_tile_cycles,2642
 spgemm_slice,cell_area_um2,11946.3
 spgemm_slice,core_area_um2,33118.5

@@ -186,3 +186,43 @@ Hold endpoints within 5 ps, routed          292         16
 Vt swaps of the ECO stage                   3           21
 Setup at SS after the swaps, ps             +2.5        +0.6
 ==========================================  ==========  ==========
+
+Sign-off of run 49
+==================
+
+``signoff run signoff/spgemm.toml --record`` on run 49 (fce29c6, about 70 minutes,
+most of them in the DRC deck) gave::
+
+    SIGNOFF OPEN spgemm (not signed off): 26 passed; open: slack, clocks, electrical
+
+====================================  ===========  ===========
+Sign-off figure                       Run 47       Run 49
+====================================  ===========  ===========
+Setup at SS, ps                       +2.5         +0.6
+Hold at FF, ps (endpoints)            -24.4 (268)  -2.2 (2)
+Hold at TT, ps                        -11.5        +12.8
+Clock slew at TT, ps (pins over 60)   141.1 (40)   115.9 (3)
+Signal slew at SS, pins over 320 ps   44           7
+Port skew at port registers, ps       26.1         42.4
+Mean clock arrival at SS, ps          663.2        546.3
+Skew over both levels, SS and FF, ps  138.7/112.9  148.0/110.6
+Cells                                 64,309       60,389
+Power at TT, slices counted, mW       283.8        283.0
+IR drop                               1.45%        1.45%
+====================================  ===========  ===========
+
+The two hold misses are a scan link and a data input of the pointer FIFO
+(flat timing reads the same two). The three clock slew pins hang on
+``clkbuf_leaf_95_clk_regs``, which drives six flops at x 140 to 148 um and
+two at x 209 to 210 um, so moving the leaf to their centroid could not
+shorten its wire. The slew pins are INVx2 drivers of 75 to 80 um nets
+inside ``gen_pair[0].u_repeater`` and of ``bcast_b_col[6]`` to slices 0 and
+1. The skew grew at SS: on the final parasitics the gate branches lie -64.0
+to +78.2 ps from the free flops' mean, where the tree stage had -15 to +34
+ps, and the slice means stand 8.6 to 28.6 ps before the top's.
+
+The project's checks on runs 49 and 46 (``scripts/checks/run_all.sh`` and
+``scripts/scan_shift/run_levels.sh``, run by hand on the build): utilization
+53.37%, channels 10.008 um, SLVT 0%, four-state reset and scan shift of all
+20 chains pass; flat setup met in both modes at SS and FF, flat hold -2.2
+ps at FF on the same two endpoints; skew 148.0 ps at SS and 110.6 ps at FF.

@@ -10,7 +10,8 @@ SRAM macros.
 
 ![Routed top level](doc/images/top_routed_run47.png)
 
-The picture shows the routed top of run 47 (`runs/fifth_pass.rst`): four
+The picture shows the routed top of run 47 (`runs/fifth_pass.rst`; run 49
+keeps its placement): four
 slices in a row along the north edge (their abstracts, with the top's power
 straps over them), and the band with the staging SRAMs and the top's logic
 under them. The routed slice of the same make run (run 46), with its two
@@ -18,57 +19,49 @@ columns of four SRAMs, is in `doc/images/slice_routed_run46.png`.
 
 ## Status
 
-`make -j2 NUM_CORES=7 signoff` ran from a clean clone with an empty build
-folder (runs 46 and 47, flow of ef42903, `runs/fifth_pass.rst`). It was not
-one uninterrupted call: make was started three times to take new commits;
-the top's ECO stage was stopped by hand in its third incremental routing
-round, its fallback session (the routed input with its Vt swaps) was run by
-hand, and make was started once more; the project's checks at its end were
-ended by hand and run again by hand after the slice's sign-off was repeated.
-The record says where and why.
+The slice is signed off: run 46 (`make -j2 NUM_CORES=7 signoff` from a clean
+clone, flow of ef42903, `runs/fifth_pass.rst`) gave SIGNOFF PASS, and its
+sign-off was repeated twice on the same GDS at fce29c6 with the locked die
+area goal in (SIGNOFF PASS, 29 checks). Setup +12.0 ps, hold +9.7 ps, die
+113.688 x 299.160 um (34,011 um2, goal 34,300), utilization 53.37%.
 
-The slice is signed off: run 46 gave SIGNOFF PASS (28 checks; setup
-+12.0 ps, hold +9.7 ps at the worst corner), and again on the same build
-with `--record`. Die 113.688 x 299.160 um, core 111.510 x 297.000 um,
-utilization 53.37%.
-
-The top is not signed off. Run 47 is routed with no violation and streamed;
-its sign-off run in `make signoff` gave SIGNOFF FAIL with 25 checks passed,
-and the same run repeated alone with `--record` gave SIGNOFF OPEN with 26
-passed and slack, clocks and electrical open, each under its row in
-`signoff/pending`.
-Setup is met at every corner (+2.5 ps at SS); hold misses by 24.4 ps at FF
-(268 endpoints, worst on memory read data port inputs), clock slew at TT by
-81 ps (40 pins), signal slew at SS on 44 pins. In the run inside make two
-more checks failed for reasons outside the design: levels, because the
-slice's run in the same make had lost a tile of its routing rule check to
-the out-of-memory killer (the two runs overlapped; they no longer do), and
-record, because the top's recorded figures were those of run 33. Die 496.776 x 369.360 um, channels
-10.008 um. Figures rest on a typical-only SRAM model, so every timing and
-power figure is an estimate.
+The top is not signed off. Run 49 (`runs/sixth_pass.rst`) rebuilt the top's
+clock tree on the placement of run 47: the slices' clock pins are fed by a
+spine of their own from the port, and the band's tree is delayed at its
+root to the slices' registers, which cut the mean clock arrival from 701 to
+562 ps at SS at the tree stage. Routed with no violation, it signs off at
+SIGNOFF OPEN with 26 checks passed and slack, clocks and electrical open. Hold misses by 2.2 ps at FF on two endpoints (run 47: 24.4 ps
+on 268), the clock slew by 56 ps at TT on 3 pins behind one leaf (run 47: 81
+ps on 40) and the signal slew at SS on 7 pins (run 47: 44). Each stands in
+`signoff/pending` with its cause. Run 49 was not one make call: make was
+stopped and started again with `-o` on the slice's files, and the ECO stage
+was stopped in its first routing pass and its fallback run by hand, as the
+record lists, so it is no release evidence. Figures rest on a typical-only
+SRAM model, so every timing and power figure is an estimate.
 
 | Target | Measured | Run, commit | State |
 |---|---|---|---|
-| Slice sign-off | SIGNOFF PASS, 28 checks; setup +12.0 ps, hold +9.7 ps | `make signoff` and `signoff run --record`, run 46, ef42903 | met |
-| Top sign-off | SIGNOFF OPEN, 26 checks passed; slack, clocks, electrical open (in `make signoff`: FAIL, 25 passed, with levels and record failed as described above) | `signoff run --record`, run 47, ef42903 | missed, listed |
-| Top setup and hold | setup +2.5 ps at SS; hold -24.4 ps at FF (268 endpoints), -11.5 ps at TT (161) | `signoff run`, run 47, ef42903 | setup met, hold missed |
+| Slice sign-off | SIGNOFF PASS, 29 checks; setup +12.0 ps, hold +9.7 ps | `signoff run`, run 46, fce29c6 | met |
+| Top sign-off | SIGNOFF OPEN, 26 checks passed (DRC, LVS, equivalence, levels and goals among them); slack, clocks and electrical open | `signoff run --record`, run 49, fce29c6 | missed, listed |
+| Top setup and hold | setup +0.6 ps at SS; hold -2.2 ps at FF (2 endpoints) | `signoff run`, run 49, fce29c6 | setup met, hold missed |
 | Throughput, at least 1.3 products per cycle | 1.569 (1.353 with both write channels ready half the time) | `signoff run` bench, run 47 (ef42903); top bench, 04419cb | met |
 | Slice size, about 26,000 cells | 72,470 cells at synthesis, 84,721 routed | `signoff run`, run 46, ef42903 | 2.8 times the plan |
-| Top own logic, about 16,000 cells | 44,053 cells at synthesis, 64,309 routed | `signoff run`, run 47, ef42903 | 2.8 times the plan |
-| Slice utilization 54% | 53.37% | `scripts/checks/utilization.tcl`, run 46, ef42903 | met |
-| Channels between slices at most 12 um | 10.008 um, three channels | `scripts/checks/channels.tcl`, run 47, ef42903 | met |
-| Skew over both levels within 100 ps | clk 138.7 ps at SS, 112.9 ps at FF over 62,144 register pins; hclk 3.2 ps; slices within 17 ps of the top's mean | `scripts/checks/skew.sh`, runs 47 and 46, ef42903 | missed |
-| SLVT at most 28% of cells | 0%, SLVT is not among the flow's Vt | `scripts/checks/slvt_share.tcl`, runs 47 and 46, ef42903 | met |
-| Static IR drop 1.0% slice, 2.0% top | slice 0.74%, top 1.45% with the slices' power counted | `signoff run`, runs 46 and 47 (`--record`), ef42903 | met |
-| Flat setup and hold with extracted parasitics | setup met in both modes at SS and FF (+2.5 ps at SS), every slice port group met; hold -15.6 ps at FF (TNS -1,732 ps) in both modes | `scripts/checks/flat_timing.sh`, runs 47 and 46, ef42903 | setup met, hold missed |
-| Scan shift through every chain | all 20 chains pass (slice 4 of 3,121 flops; top 4 of 3,064 to 3,065 and the slices' 16) | `scripts/scan_shift/run_levels.sh`, runs 46 and 47, ef42903 | met |
-| No control output unknown after reset (four-state) | 0 unknowns after each reset | `scripts/checks/reset_x.sh`, ef42903 | met |
-| Equivalence, crossings, constraints, power grid, DRC, LVS, routing | pass at both levels | `signoff run`, runs 46 and 47, ef42903 | met |
-| Port skew at port registers, 50 ps | slice 38.4 ps, top 26.1 ps | `signoff run`, runs 46 and 47, ef42903 | met |
-| Clock slew at register pins, 60 ps at TT | slice 22.1 ps; top 141.1 ps (40 of 12,278 pins) | `signoff run`, runs 46 and 47, ef42903 | slice met, top missed |
-| Benches pass against the model | all runs of both benches pass | `signoff run` bench, runs 46 and 47, ef42903 | met |
-| Coverage, 90% of lines and branches | slice 98.6% and 97.9%; top passes | `signoff run`, runs 46 and 47, ef42903; CI | met |
-| Mutants caught | both levels pass the check | `signoff run`, runs 46 and 47, ef42903 | met |
+| Top own logic, about 16,000 cells | 44,053 cells at synthesis, 60,389 routed | `signoff run`, run 49, fce29c6 | 2.7 times the plan |
+| Slice utilization 54% (within one point) | 53.37% | `scripts/checks/utilization.tcl`, run 46, checked at fce29c6 | met |
+| Die area goals, slice 34,300 um2 and top 187,200 um2 | slice 34,011 um2; top 183,489 um2 | `signoff run` goals, runs 46 and 49, fce29c6 | met |
+| Channels between slices at most 12 um | 10.008 um, three channels | `scripts/checks/channels.tcl`, run 49, fce29c6 | met |
+| Skew over both levels within 100 ps | clk 148.0 ps at SS, 110.6 ps at FF over 62,144 register pins; hclk 2.8 ps; slice means 8.6 to 28.6 ps before the top's at SS | `scripts/checks/skew.sh`, runs 49 and 46, fce29c6 | missed |
+| SLVT at most 28% of cells | 0%, SLVT is not among the flow's Vt | `scripts/checks/slvt_share.tcl`, runs 49 and 46, fce29c6 | met |
+| Static IR drop 1.0% slice, 2.0% top | slice 0.74%, top 1.45% with the slices' power counted | `signoff run`, runs 46 and 49, fce29c6 | met |
+| Flat setup and hold with extracted parasitics | setup met in both modes at SS and FF (+0.6 ps at SS), every slice port group met; hold -2.2 ps at FF (TNS -3.6 ps) in both modes | `scripts/checks/flat_timing.sh`, runs 49 and 46, fce29c6 | setup met, hold missed |
+| Scan shift through every chain | all 20 chains pass (slice 4 of 3,121 flops; top 20 chains of 62,195 scan flops with one lockup latch) | `scripts/scan_shift/run_levels.sh`, runs 46 and 49, fce29c6 | met |
+| No control output unknown after reset (four-state) | 0 unknowns after each reset | `scripts/checks/reset_x.sh`, fce29c6 | met |
+| Equivalence, crossings, constraints, power grid, DRC, LVS, routing | pass at both levels | `signoff run`, runs 46 and 49, fce29c6 | met |
+| Port skew at port registers, 50 ps | slice 38.4 ps, top 42.4 ps | `signoff run`, runs 46 and 49, fce29c6 | met |
+| Clock slew at register pins, 60 ps at TT | slice 22.1 ps; top 115.9 ps (3 of 12,278 pins) | `signoff run`, runs 46 and 49, fce29c6 | slice met, top missed |
+| Benches pass against the model | all runs of both benches pass | `signoff run` bench, runs 46 and 49, fce29c6 | met |
+| Coverage, 90% of lines and branches | slice 98.6% and 97.9%; top passes | `signoff run`, runs 46 and 49; CI | met |
+| Mutants caught | both levels pass the check | `signoff run`, runs 46 and 49, fce29c6 | met |
 
 `LANES` sets the products formed per cycle in a slice. It is 2, as the
 specification's slice forms two FP32 products per cycle; with one lane the
