@@ -8,10 +8,10 @@ keys, and the top writes the C entries back. It is built in ASAP7 at 1.0 GHz,
 as the slice `spgemm_slice` (four instances) and the top `spgemm`, with 38
 SRAM macros.
 
-![Routed top level](doc/images/top_routed_run47.png)
+![Routed top level](doc/images/top_routed_run49.png)
 
-The picture shows the routed top of run 47 (`runs/fifth_pass.rst`; run 49
-keeps its placement): four
+The picture shows the routed top of run 49 (`runs/sixth_pass.rst`, made by
+`scripts/layout_picture.py` from its final DEF): four
 slices in a row along the north edge (their abstracts, with the top's power
 straps over them), and the band with the staging SRAMs and the top's logic
 under them. The routed slice of the same make run (run 46), with its two
