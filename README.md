@@ -14,7 +14,7 @@ The picture shows the routed top of run 49 (`runs/sixth_pass.rst`, made by
 `scripts/layout_picture.py` from its final DEF): four
 slices in a row along the north edge (their abstracts, with the top's power
 straps over them), and the band with the staging SRAMs and the top's logic
-under them. The routed slice of the same make run (run 46), with its two
+under them. The routed slice of run 46, which run 49 instances four times, with its two
 columns of four SRAMs, is in `doc/images/slice_routed_run46.png`.
 
 ## Status
