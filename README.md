@@ -90,8 +90,8 @@ across both levels, four-state reset) and `scripts/scan_shift/` (scan shift
 through every chain). Each has been seen to fail on a bad input, by the tests
 in `tests/checks/` and `tests/scan_shift/`. Flat timing and skew read both
 levels' final netlists with the parasitics of their sign-off runs; their
-figures above come from runs 47 and 46, on the outputs of the top's sign-off
-run within `make signoff` and the slice's run after it.
+figures above come from runs 49 and 46, run by hand on the outputs of both
+levels' sign-off runs at fce29c6.
 
 ## Tools
 
