@@ -117,7 +117,7 @@ The project needs the following tools, as installed on the build machine.
 | `make handoff` | After `make final`, the hand-off views of both levels in `build/handoff` (merged GDS, abstracts, timing models at SS, TT and FF, netlists, SPEF, the SDC of each mode as signed off) and their read-back; `make handoff-views` runs the same scripts on a build whose stages were made at another commit (`doc/integration.rst`) |
 | `python3 tests/gen_cases.py` | Regenerates the test cases from the reference model |
 
-CI runs this suite through `.ci/run` with `JOBS=4`. From a clean clone of commit 84325b2 it passed all 20 steps in 1,536 s (25.6 minutes), on a machine that other runs shared. The top's mutants set that time, on three of the four threads, while the other steps ran in turn on the fourth.
+CI runs this suite through `.ci/run`, at the default of `JOBS=8` threads. Measured at `JOBS=4` from a clean clone of commit 84325b2, it passed all 20 steps in 1,536 s (25.6 minutes), on a machine that other runs shared. The top's mutants set that time, on three of the four threads, while the other steps ran in turn on the fourth.
 
 ## Contents
 
