@@ -233,8 +233,10 @@ with the run that covers it.
      - medium
      - The port registers' offset from the free flops' mean is reported at
        the tree, global routing and final stages. On the global routes of
-       run 48 it was +9.8 ps at SS and +7.2 ps at FF, against +26 ps at FF
-       after routing in run 47.
+       run 48 it was +9.8 ps at SS and +7.2 ps at FF, and on the extracted
+       parasitics of run 49 +14.4 and +9.6 ps, against +26 ps at FF in run
+       47. The lower insertion met the memory inputs' hold in run 49 even so,
+       while the 5 ps of the specification's budget is not met.
      - Top hold at FF and the final stage's branch report (run 49)
    * - C5
      - A top die goal below its own derivation would have failed a run 46
