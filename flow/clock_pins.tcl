@@ -49,11 +49,9 @@ proc hold_macro_clock_pins {pattern} {
 # models' clock tree path, which put the band's flops at 694 ps (run 47).
 proc hold_slice_clock_pins {} {
     set held {}
-    foreach inst [[block] getInsts] {
-        if {[[$inst getMaster] getName] eq "spgemm_slice"} {
-            [$inst findITerm clk] disconnect
-            lappend held [$inst getName]
-        }
+    foreach inst [macro_instances spgemm_slice u_slice*] {
+        [$inst findITerm clk] disconnect
+        lappend held [$inst getName]
     }
     return $held
 }
@@ -374,16 +372,7 @@ proc net_clock_gates {net} {
 # Mean late arrival in the slow scene over a list of clock pins (iterms)
 proc mean_arrival_ps {iterms} {
     sta::worst_slack_cmd max
-    set sum 0.0
-    set count 0
-    foreach iterm $iterms {
-        set arrival [clock_arrival_ps [sta::find_pin [iterm_name $iterm]] slow]
-        if {$arrival ne ""} {
-            set sum [expr {$sum + $arrival}]
-            incr count
-        }
-    }
-    return [expr {$count ? $sum / $count : ""}]
+    return [lindex [arrival_stats $iterms slow] 0]
 }
 
 # The free flops of a clock port (those on its tree ahead of any clock gate)
@@ -682,15 +671,12 @@ proc delay_clock_loads {iterms stages tag} {
 # mean register insertion
 proc slice_register_mean_ps {} {
     set insertion [slice_model_insertion_ps]
+    set slices [macro_instances spgemm_slice u_slice*]
     set sum 0.0
-    set count 0
-    foreach inst [[block] getInsts] {
-        if {[[$inst getMaster] getName] eq "spgemm_slice"} {
-            set sum [expr {$sum + [mean_arrival_ps [list [$inst findITerm clk]]] + $insertion}]
-            incr count
-        }
+    foreach inst $slices {
+        set sum [expr {$sum + [mean_arrival_ps [list [$inst findITerm clk]]] + $insertion}]
     }
-    return [expr {$sum / $count}]
+    return [expr {$sum / [llength $slices]}]
 }
 
 # The band's whole tree is delayed at its root, behind the spine's head,
@@ -753,12 +739,9 @@ proc report_branch_latencies {port file} {
     foreach gate $gates {
         lappend branches [list gate:[$gate getName] [gate_flops $gate] 0]
     }
-    set slices 0
-    foreach inst [[block] getInsts] {
-        if {[[$inst getMaster] getName] eq "spgemm_slice"} {
-            lappend branches [list slice:[$inst getName] [list [$inst findITerm clk]] 1]
-            incr slices
-        }
+    set slices [llength [macro_instances spgemm_slice u_slice*]]
+    foreach inst [macro_instances spgemm_slice u_slice*] {
+        lappend branches [list slice:[$inst getName] [list [$inst findITerm clk]] 1]
     }
     set ports {}
     foreach iterm $free {

@@ -11,13 +11,13 @@ The flat timing check links the routed netlist of slice run 46 into top run 47
 as ``u_slice0`` to ``u_slice3`` and times the whole design in OpenSTA with the
 SPEF of both levels. It was run at commit 87ff30b on the sign-off outputs of
 both runs, four sessions one after the other (func and shift at SS and FF),
-with its reports written into a scratch folder outside the build folder
-(``build_ref`` links to the build folder of runs 46 and 47):
+with its reports written into a scratch folder ``OUT`` outside the build
+folder (``build_ref`` links to the build folder of runs 46 and 47):
 
 .. code-block:: text
 
     scripts/checks/flat_timing.sh --signoff build_ref/signoff --jobs 1 \
-        --out /var/cache/flat_h/run47 --run "top run 47 on slice run 46"
+        --out OUT --run "top run 47 on slice run 46"
 
 The check took 18 minutes, and a session takes about 5 GB. It exited
 with 1 on the same judged figures as the check in ``make signoff``: setup met
