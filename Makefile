@@ -328,11 +328,16 @@ final:     slice-final top-final
 # make -j2 it runs while the top is built, and the top's run follows it.
 SIGNOFF_OUT := $(BUILD)/signoff
 
+# Extra options of both sign-off runs: the release run passes --release
+# --record, so that its verdicts are the release bars' and its figures go to
+# runs/signoff.csv.
+SIGNOFF_ARGS ?=
+
 .PHONY: signoff-slice signoff-top
 
 signoff-slice: slice-final slice-views
 	@mkdir -p $(SIGNOFF_OUT)
-	@status=0; $(SIGNOFF) run signoff/spgemm_slice.toml -j $(NUM_CORES) || status=1; \
+	@status=0; $(SIGNOFF) run signoff/spgemm_slice.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
 	echo $$status > $(SIGNOFF_OUT)/spgemm_slice.status
 
 # The two runs do not overlap: together they ran out of memory, and the
@@ -341,7 +346,7 @@ signoff-slice: slice-final slice-views
 # the top's levels check needs that run to have passed on the same GDS.
 signoff-top: top-final slice-views | signoff-slice
 	@mkdir -p $(SIGNOFF_OUT)
-	@status=0; $(SIGNOFF) run signoff/spgemm.toml -j $(NUM_CORES) || status=1; \
+	@status=0; $(SIGNOFF) run signoff/spgemm.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
 	echo $$status > $(SIGNOFF_OUT)/spgemm.status
 
 signoff: signoff-slice signoff-top

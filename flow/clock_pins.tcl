@@ -586,6 +586,93 @@ proc build_slice_clock_spine {port held {spacing 65.0}} {
     record slice_clock_spine [join $lengths ", "]
 }
 
+# The tree builder clusters a leaf's flops within its diameter, but some of
+# the top's leaves came out with their flops in two groups far apart: in run
+# 49, clkbuf_leaf_95_clk_regs drove six flops at x 140 to 148 um and two at
+# 209 to 210 um, and its pins read 115.9 ps of clock slew at TT against 60.
+# A leaf whose flops span more than the limit along their longer axis, with
+# a gap of at least min_gap there, is split at its widest gap: the flops
+# beyond it get a buffer of the leaf's own master on the leaf's input net, at
+# their centroid. The leaf buffers are centred on their flops afterwards and
+# the branches balanced after that.
+proc split_wide_leaves {{limit 40.0} {min_gap 30.0}} {
+    set split {}
+    foreach net [[block] getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set driver ""
+        set flops {}
+        set other 0
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isOutputSignal]} {
+                set driver $inst
+            } elseif {[[$iterm getMTerm] getName] eq "CLK" && [regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
+                lassign [$inst getLocation] x y
+                lappend flops [list $iterm $x $y]
+            } elseif {![string match clkload* [$inst getName]]} {
+                incr other
+            }
+        }
+        if {$driver eq "" || $other || [llength $flops] < 2 || ![string match clkbuf_* [$driver getName]]} {
+            continue
+        }
+        set input [[$driver findITerm A] getNet]
+        if {$input eq "NULL"} {
+            continue
+        }
+        set xs [lsort -integer [lmap flop $flops {lindex $flop 1}]]
+        set ys [lsort -integer [lmap flop $flops {lindex $flop 2}]]
+        set width  [expr {[lindex $xs end] - [lindex $xs 0]}]
+        set height [expr {[lindex $ys end] - [lindex $ys 0]}]
+        set index [expr {$width >= $height ? 1 : 2}]
+        if {[microns [expr {max($width, $height)}]] <= $limit} {
+            continue
+        }
+        set sorted [lsort -integer -index $index $flops]
+        set gap 0
+        set cut 0
+        for {set k 1} {$k < [llength $sorted]} {incr k} {
+            set step [expr {[lindex $sorted $k $index] - [lindex $sorted [expr {$k - 1}] $index]}]
+            if {$step > $gap} {
+                set gap $step
+                set cut $k
+            }
+        }
+        if {[microns $gap] < $min_gap} {
+            continue
+        }
+        # The smaller group moves to the new buffer
+        set near [lrange $sorted 0 [expr {$cut - 1}]]
+        set far  [lrange $sorted $cut end]
+        if {[llength $far] > [llength $near]} {
+            set far $near
+        }
+        set sx 0.0
+        set sy 0.0
+        foreach flop $far {
+            set sx [expr {$sx + [lindex $flop 1]}]
+            set sy [expr {$sy + [lindex $flop 2]}]
+        }
+        set name [$driver getName]_split
+        set buffer [odb::dbInst_create [block] [$driver getMaster] $name]
+        set out [odb::dbNet_create [block] [$net getName]_split]
+        $out setSigType CLOCK
+        [$buffer findITerm A] connect $input
+        [$buffer findITerm Y] connect $out
+        foreach flop $far {
+            set iterm [lindex $flop 0]
+            $iterm disconnect
+            $iterm connect $out
+        }
+        $buffer setLocation [expr {round($sx / [llength $far])}] [expr {round($sy / [llength $far])}]
+        $buffer setPlacementStatus PLACED
+        lappend split [format "%s %d of %d flops, gap %.1f um" [$driver getName] [llength $far] [llength $flops] [microns $gap]]
+    }
+    record leaf_buffers_split "[llength $split]: [join $split {; }]"
+}
+
 # The tree builder set some leaves of the repeaters' gated trees 35 to 95 um
 # from their flops, whose wires then broke the clock slew limit (run 47:
 # 141 ps at TT). Each leaf buffer farther than the limit from the centroid

@@ -33,6 +33,7 @@ hang_macro_clock_pins $held
 set_propagated_clock [all_clocks]
 if {$level eq "spgemm"} {
     build_slice_clock_spine clk $slices
+    split_wide_leaves
     center_leaf_buffers
     balance_band_to_slices clk
 }

@@ -84,10 +84,24 @@ global_route -end_incremental -congestion_report_file $reports/grt_congestion_re
 # at -63.7 ps at FF, on scan links inside a repeater (trial run 48). Hold is
 # repaired once more on the final global routes, since the routed database's
 # ECO stage cannot route its changes incrementally.
+# Run 49's top went from +6.4 ps of hold at FF here to -2.2 ps once routed,
+# on two pointer-FIFO endpoints behind the broadcaster, so the top's last
+# repair keeps 16 ps: 6 ps beyond what routing took from it.
 estimate_parasitics -global_routing
 record_slack grt_before_last_hold
+set last_hold_margin [expr {$level eq "spgemm" ? 16 : $hold_margin}]
 global_route -start_incremental
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $last_hold_margin
+detailed_placement
+global_route -end_incremental
+
+# The last hold buffers load nets again: run 49's top left this stage with 9
+# pins over the slew limit at SS (a scan link from a repeater's flop at 383
+# ps, clock gate inputs of a repeater), and sign-off read 7 pins over it,
+# the worst at 358.7 ps. Slew is repaired once more on the final routes.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design -slew_margin $slew_margin -cap_margin 10 {*}$wire_limit
 detailed_placement
 global_route -end_incremental
 
