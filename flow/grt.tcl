@@ -45,8 +45,14 @@ repair_design -slew_margin $slew_margin -cap_margin 10 {*}$wire_limit
 repair_timing -setup -setup_margin 12 -repair_tns 100 -sequence "unbuffer,sizeup,swap,buffer,vt_swap"
 # The slice's sign-off read hold at its SRAM write data inputs up to 13 ps
 # worse than this stage with a 10 ps margin (run 36: -3.0 ps on 11
-# endpoints), so the slice keeps 20 ps; the top keeps 10.
-set hold_margin [expr {$level eq "spgemm" ? 10 : 20}]
+# endpoints), so the slice keeps 20 ps. Run 49's top went from +6.4 ps of
+# hold at FF at the end of this stage, with 10 ps kept, to -2.2 ps once
+# routed (two pointer-FIFO endpoints behind the broadcaster), so the top
+# keeps 16 ps: 6 ps beyond what routing took. The margin holds from the
+# first pass on, since the last pass runs in the router's incremental mode,
+# where each move is routed again: with 16 ps there alone, run 50 found 3,760
+# endpoints in it and had not finished its first iteration after 15 minutes.
+set hold_margin [expr {$level eq "spgemm" ? 16 : 20}]
 
 # Hold is first repaired on the routes' parasitics read back as SPEF, with
 # placement estimates for the nets that the repair changes. On the router's
@@ -84,14 +90,10 @@ global_route -end_incremental -congestion_report_file $reports/grt_congestion_re
 # at -63.7 ps at FF, on scan links inside a repeater (trial run 48). Hold is
 # repaired once more on the final global routes, since the routed database's
 # ECO stage cannot route its changes incrementally.
-# Run 49's top went from +6.4 ps of hold at FF here to -2.2 ps once routed,
-# on two pointer-FIFO endpoints behind the broadcaster, so the top's last
-# repair keeps 16 ps: 6 ps beyond what routing took from it.
 estimate_parasitics -global_routing
 record_slack grt_before_last_hold
-set last_hold_margin [expr {$level eq "spgemm" ? 16 : $hold_margin}]
 global_route -start_incremental
-repair_timing -hold -hold_margin $last_hold_margin
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental
 
