@@ -118,8 +118,12 @@ if {[info exists ::env(FLOW_ECO_EDIT)]} {
     }
 
     # Hold counts at both scenes, since the slow scene's longer clock tree can
-    # read worse hold than the fast one.
-    set hold_margin 5.0
+    # read worse hold than the fast one. The margin is 1 ps because sign-off
+    # read the same hold as this stage's extraction (runs 46 and 49), while
+    # each routing round costs the router's first passes over the whole die:
+    # run 51's slice spent 36 minutes of its critical path routing one hold
+    # buffer for an endpoint at +4.9 ps under the former 5 ps.
+    set hold_margin 1.0
     set hold_scenes {fast slow}
 
     # Worst hold of both scenes

@@ -71,6 +71,7 @@ Run  Level, RTL          Stage    WNS ps  TNS ps   Hold ps   Util    Area um2  C
 47   top, e462f6c        final    +2.5    0        -25.5                       64,309  fifth_pass
 48   top, e462f6c        grt      -22.2   -107.2   -63.7                       63,822  sixth_pass
 49   top, e462f6c        final    +0.6    0        -2.2                        60,389  sixth_pass
+50   top, e462f6c        grt      -80.4   -574.5   +2.8                        67,778  seventh_pass
 ===  ==================  =======  ======  =======  ========  ======  ========  ======  ==================
 
 Runs 4 and 8 have ``LANES`` = 2 and 1, and run 10 is the slice of the RTL
@@ -135,3 +136,7 @@ its tree stage to GDS and sign-off, on the placement of run 47 and the slice
 of run 46, driven by make with steps by hand that the record lists.
 
 The cell counts at first synthesis are in ``slice_lanes.rst``.
+
+Run 50 is a set of trials of the top's tree and global routing stages on the
+placement of run 47 and the slice views of run 46 (``seventh_pass.rst``); its
+row gives the global routing variant with 16 ps of hold margin in every pass.
