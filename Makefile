@@ -328,9 +328,10 @@ final:     slice-final top-final
 # make -j2 it runs while the top is built, and the top's run follows it.
 SIGNOFF_OUT := $(BUILD)/signoff
 
-# Extra options of both sign-off runs: the release run passes --release
-# --record, so that its verdicts are the release bars' and its figures go to
-# runs/signoff.csv.
+# Extra options of both sign-off runs, such as --record or --release. The
+# sign-off command refuses the two together (a release compares its figures
+# with the record, so the record is written by a run of its own first), which
+# stopped both sign-off runs of run 51 at once.
 SIGNOFF_ARGS ?=
 
 .PHONY: signoff-slice signoff-top
