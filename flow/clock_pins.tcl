@@ -586,31 +586,43 @@ proc build_slice_clock_spine {port held {spacing 65.0}} {
     record slice_clock_spine [join $lengths ", "]
 }
 
-# The tree builder clusters a leaf's flops within its diameter, but some of
-# the top's leaves came out with their flops in two groups far apart: in run
-# 49, clkbuf_leaf_95_clk_regs drove six flops at x 140 to 148 um and two at
-# 209 to 210 um, and its pins read 115.9 ps of clock slew at TT against 60.
-# A leaf whose flops span more than the limit along their longer axis, with
-# a gap of at least min_gap there, is split at its widest gap: the flops
-# beyond it get a buffer of the leaf's own master on the leaf's input net, at
-# their centroid. The leaf buffers are centred on their flops afterwards and
-# the branches balanced after that.
-proc split_wide_leaves {{limit 40.0} {min_gap 30.0}} {
+# The tree builder clusters a leaf's flops within its diameter, but some
+# nets of the tree came out with their loads far apart or far from their
+# driver. In run 49, clkbuf_leaf_95_clk_regs drove six flops at x 140 to 148
+# um and two at 209 to 210 um (115.9 ps of clock slew at TT against 60). In
+# run 51's slice, clkbuf_6_47__f_clk_regs stood 27 to 72 um below its 16
+# loads, its net spanned 132 um and its far leaves were clocked about 90 ps
+# after the mean (port skew 63.0 ps at SS).
+# A leaf whose flops span more than leaf_limit along their longer axis, with
+# a gap of at least min_gap there, is split at its widest gap, and a net of
+# tree buffers that spans more than net_limit is split at its widest gap, or
+# in the middle. The smaller group gets a buffer of the driver's master on
+# the driver's input net, at the group's centroid. A tree buffer farther
+# than center_limit from the centroid of its loads moves there. Leaf buffers
+# are centred on their flops afterwards and the branches balanced after that.
+proc split_wide_leaves {{leaf_limit 40.0} {min_gap 30.0} {net_limit 1e9} {center_limit 1e9}} {
     set split {}
+    set centred {}
     foreach net [[block] getNets] {
         if {[$net getSigType] ne "CLOCK"} {
             continue
         }
         set driver ""
         set flops {}
+        set buffers 0
         set other 0
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
             if {[$iterm isOutputSignal]} {
                 set driver $inst
-            } elseif {[[$iterm getMTerm] getName] eq "CLK" && [regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
+            } elseif {[[$iterm getMTerm] getName] eq "CLK" && [regexp {^(DFF|SDF)} $master]} {
                 lassign [$inst getLocation] x y
                 lappend flops [list $iterm $x $y]
+            } elseif {[string match clkbuf_* [$inst getName]] && [string match BUF* $master]} {
+                lassign [$inst getLocation] x y
+                lappend flops [list $iterm $x $y]
+                incr buffers
             } elseif {![string match clkload* [$inst getName]]} {
                 incr other
             }
@@ -627,7 +639,11 @@ proc split_wide_leaves {{limit 40.0} {min_gap 30.0}} {
         set width  [expr {[lindex $xs end] - [lindex $xs 0]}]
         set height [expr {[lindex $ys end] - [lindex $ys 0]}]
         set index [expr {$width >= $height ? 1 : 2}]
+        set limit [expr {$buffers ? $net_limit : $leaf_limit}]
         if {[microns [expr {max($width, $height)}]] <= $limit} {
+            if {$buffers && [center_driver $driver $flops $center_limit]} {
+                lappend centred [$driver getName]
+            }
             continue
         }
         set sorted [lsort -integer -index $index $flops]
@@ -640,8 +656,11 @@ proc split_wide_leaves {{limit 40.0} {min_gap 30.0}} {
                 set cut $k
             }
         }
-        if {[microns $gap] < $min_gap} {
+        if {!$buffers && [microns $gap] < $min_gap} {
             continue
+        }
+        if {$buffers && [microns $gap] < $min_gap} {
+            set cut [expr {[llength $sorted] / 2}]
         }
         # The smaller group moves to the new buffer
         set near [lrange $sorted 0 [expr {$cut - 1}]]
@@ -668,9 +687,43 @@ proc split_wide_leaves {{limit 40.0} {min_gap 30.0}} {
         }
         $buffer setLocation [expr {round($sx / [llength $far])}] [expr {round($sy / [llength $far])}]
         $buffer setPlacementStatus PLACED
-        lappend split [format "%s %d of %d flops, gap %.1f um" [$driver getName] [llength $far] [llength $flops] [microns $gap]]
+        if {$buffers} {
+            set kept [expr {$far eq $near ? [lrange $sorted $cut end] : $near}]
+            set sx 0.0
+            set sy 0.0
+            foreach load $kept {
+                set sx [expr {$sx + [lindex $load 1]}]
+                set sy [expr {$sy + [lindex $load 2]}]
+            }
+            $driver setLocation [expr {round($sx / [llength $kept])}] [expr {round($sy / [llength $kept])}]
+            $driver setPlacementStatus PLACED
+        }
+        lappend split [format "%s %d of %d loads, gap %.1f um" [$driver getName] [llength $far] [llength $flops] [microns $gap]]
     }
     record leaf_buffers_split "[llength $split]: [join $split {; }]"
+    if {[llength $centred]} {
+        record tree_buffers_centred "[llength $centred]: [join $centred {, }]"
+    }
+}
+
+# Moves a tree buffer to the centroid of its loads (list of {iterm x y})
+# when it stands farther than the limit from it, in um
+proc center_driver {driver loads limit} {
+    set sx 0.0
+    set sy 0.0
+    foreach load $loads {
+        set sx [expr {$sx + [lindex $load 1]}]
+        set sy [expr {$sy + [lindex $load 2]}]
+    }
+    set cx [expr {round($sx / [llength $loads])}]
+    set cy [expr {round($sy / [llength $loads])}]
+    lassign [$driver getLocation] dx dy
+    if {[microns [expr {abs($cx - $dx) + abs($cy - $dy)}]] <= $limit} {
+        return 0
+    }
+    $driver setLocation $cx $cy
+    $driver setPlacementStatus PLACED
+    return 1
 }
 
 # The tree builder set some leaves of the repeaters' gated trees 35 to 95 um

@@ -100,10 +100,20 @@ global_route -end_incremental
 # The last hold buffers load nets again: run 49's top left this stage with 9
 # pins over the slew limit at SS (a scan link from a repeater's flop at 383
 # ps, clock gate inputs of a repeater), and sign-off read 7 pins over it,
-# the worst at 358.7 ps. Slew is repaired once more on the final routes.
+# the worst at 358.7 ps. Slew is repaired once more on the final routes,
+# which took run 51's top from 30 pins over the limit to 3, but its buffers
+# on the staging SRAMs' address nets took hold at FF from -1.9 to -20.1 ps.
+# Hold is therefore repaired once more after it.
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin 10 {*}$wire_limit
+detailed_placement
+global_route -end_incremental
+
+estimate_parasitics -global_routing
+record_slack grt_before_final_hold
+global_route -start_incremental
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental
 
