@@ -72,6 +72,7 @@ Run  Level, RTL          Stage    WNS ps  TNS ps   Hold ps   Util    Area um2  C
 48   top, e462f6c        grt      -22.2   -107.2   -63.7                       63,822  sixth_pass
 49   top, e462f6c        final    +0.6    0        -2.2                        60,389  sixth_pass
 50   top, e462f6c        grt      -80.4   -574.5   +2.8                        67,778  seventh_pass
+51   slice, e462f6c      final    +3.7    0        +5.1      53.8%   17,719    85,384  seventh_pass
 ===  ==================  =======  ======  =======  ========  ======  ========  ======  ==================
 
 Runs 4 and 8 have ``LANES`` = 2 and 1, and run 10 is the slice of the RTL
@@ -140,3 +141,7 @@ The cell counts at first synthesis are in ``slice_lanes.rst``.
 Run 50 is a set of trials of the top's tree and global routing stages on the
 placement of run 47 and the slice views of run 46 (``seventh_pass.rst``); its
 row gives the global routing variant with 16 ps of hold margin in every pass.
+Run 51 is ``make -j2 NUM_CORES=7 signoff`` from a clean clone of 4498ade
+with an empty build folder, both levels from synthesis, uninterrupted; its
+sign-off runs stopped at once on the options given, and the slice's
+sign-off was run by hand afterwards (``seventh_pass.rst``).

@@ -39,15 +39,27 @@ was stopped in its first routing pass and its fallback run by hand, as the
 record lists, so it is no release evidence. Figures rest on a typical-only
 SRAM model, so every timing and power figure is an estimate.
 
+Run 51 (`runs/seventh_pass.rst`) is `make -j2 NUM_CORES=7 signoff` from a
+clean clone of 4498ade with an empty build folder, with the top's leaves
+split where their flops lie far apart, 16 ps of hold margin at the top's
+global routing and the slice's floorplan sized from run 46's content. It
+gave no sign-off verdict: the make call passed `--release` and `--record`
+together, which the sign-off command refuses, so both sign-off runs ended at
+once. The slice of run 51, signed off by hand with `--record`, reads SIGNOFF
+FAIL on port skew (63.0 ps at SS against 50), since one tree buffer stood
+27 to 72 um from its loads; the slice's tree stage now moves such buffers.
+Run 46 therefore stays the signed-off slice, and no release has been made.
+
 | Target | Measured | Run, commit | State |
 |---|---|---|---|
 | Slice sign-off | SIGNOFF PASS, 29 checks; setup +12.0 ps, hold +9.7 ps | `signoff run`, run 46, fce29c6 | met |
+| Slice sign-off, rebuilt on the 54% floorplan | SIGNOFF FAIL, 27 checks passed; port skew 63.0 ps at SS against 50 (9 of 2,271 port registers); setup +3.7 ps, hold +5.1 ps, die 33,839 um2 | `signoff run --record` by hand, run 51, 4498ade | missed, listed |
 | Top sign-off | SIGNOFF OPEN, 26 checks passed (DRC, LVS, equivalence, levels and goals among them); slack, clocks and electrical open | `signoff run --record`, run 49, fce29c6 | missed, listed |
 | Top setup and hold | setup +0.6 ps at SS; hold -2.2 ps at FF (2 endpoints) | `signoff run`, run 49, fce29c6 | setup met, hold missed |
 | Throughput, at least 1.3 products per cycle | 1.569 (1.353 with both write channels ready half the time) | `signoff run` bench, run 47 (ef42903); top bench, 04419cb | met |
 | Slice size, about 26,000 cells | 72,470 cells at synthesis, 84,721 routed | `signoff run`, run 46, ef42903 | 2.8 times the plan |
 | Top own logic, about 16,000 cells | 44,053 cells at synthesis, 60,389 routed | `signoff run`, run 49, fce29c6 | 2.7 times the plan |
-| Slice utilization 54% (within one point) | 53.37% | `scripts/checks/utilization.tcl`, run 46, checked at fce29c6 | met |
+| Slice utilization 54% (within one point) | 53.37% (run 46); 53.79% (run 51) | `scripts/checks/utilization.tcl`, run 46 at fce29c6, run 51 by hand at 501d115 | met |
 | Die area goals, slice 34,300 um2 and top 187,200 um2 | slice 34,011 um2; top 183,489 um2 | `signoff run` goals, runs 46 and 49, fce29c6 | met |
 | Channels between slices at most 12 um | 10.008 um, three channels | `scripts/checks/channels.tcl`, run 49, fce29c6 | met |
 | Skew over both levels within 100 ps | clk 148.0 ps at SS, 110.6 ps at FF over 62,144 register pins; hclk 2.8 ps; slice means 8.6 to 28.6 ps before the top's at SS | `scripts/checks/skew.sh`, runs 49 and 46, fce29c6 | missed |
@@ -113,11 +125,11 @@ The project needs the following tools, as installed on the build machine.
 | `make place` | Synthesis, floorplan, pins, power grid, scan and placement of both levels |
 | `make final` | Both levels to GDS: clock tree, global and detailed routing, ECO, extraction and streaming; the top is placed on early slice views and takes the routed slice's views from its clock tree on |
 | `make slice-views` | The slice's LEF abstract and Liberty models for the top, from the routed slice |
-| `make -j2 signoff` | `make final`, then `signoff run` on the slice (while the top is built) and on the top, the project's checks and the scan shift check of both levels; it takes about five hours at `NUM_CORES=7` and runs outside CI |
+| `make -j2 signoff` | `make final`, then `signoff run` on the slice (while the top is built) and on the top, the project's checks and the scan shift check of both levels; in run 51 at `NUM_CORES=7` the slice reached its views in 2 hours 17 minutes and the top its ECO stage in 3 hours 50 minutes; the top's ECO routing, final stage and sign-off (about 70 minutes) come on top, so a run takes well over six hours; it runs outside CI |
 | `make handoff` | After `make final`, the hand-off views of both levels in `build/handoff` (merged GDS, abstracts, timing models at SS, TT and FF, netlists, SPEF, the SDC of each mode as signed off) and their read-back; `make handoff-views` runs the same scripts on a build whose stages were made at another commit (`doc/integration.rst`) |
 | `python3 tests/gen_cases.py` | Regenerates the test cases from the reference model |
 
-CI runs this suite through `.ci/run`, at the default of `JOBS=8` threads. Measured at `JOBS=4` from a clean clone of commit 84325b2, it passed all 20 steps in 1,536 s (25.6 minutes), on a machine that other runs shared. The top's mutants set that time, on three of the four threads, while the other steps ran in turn on the fourth.
+CI runs this suite through `.ci/run`, at the default of `JOBS=8` threads. Measured at `JOBS=6` from a clean clone of commit 4037474, it passed all 20 steps in 1,343 s (22.4 minutes), beside the first minutes of a make run; at `JOBS=4` (commit 84325b2) it took 1,536 s. The top's mutants set that time.
 
 ## Contents
 
