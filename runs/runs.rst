@@ -73,6 +73,7 @@ Run  Level, RTL          Stage    WNS ps  TNS ps   Hold ps   Util    Area um2  C
 49   top, e462f6c        final    +0.6    0        -2.2                        60,389  sixth_pass
 50   top, e462f6c        grt      -80.4   -574.5   +2.8                        67,778  seventh_pass
 51   slice, e462f6c      final    +3.7    0        +5.1      53.8%   17,719    85,384  seventh_pass
+51   top, e462f6c        final    +3.6    0        -2.1                        65,632  seventh_pass
 ===  ==================  =======  ======  =======  ========  ======  ========  ======  ==================
 
 Runs 4 and 8 have ``LANES`` = 2 and 1, and run 10 is the slice of the RTL

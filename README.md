@@ -8,14 +8,15 @@ keys, and the top writes the C entries back. It is built in ASAP7 at 1.0 GHz,
 as the slice `spgemm_slice` (four instances) and the top `spgemm`, with 38
 SRAM macros.
 
-![Routed top level](doc/images/top_routed_run49.png)
+![Routed top level](doc/images/top_routed_run51.png)
 
-The picture shows the routed top of run 49 (`runs/sixth_pass.rst`, made by
+The picture shows the routed top of run 51 (`runs/seventh_pass.rst`, made by
 `scripts/layout_picture.py` from its final DEF): four
 slices in a row along the north edge (their abstracts, with the top's power
 straps over them), and the band with the staging SRAMs and the top's logic
-under them. The routed slice of run 46, which run 49 instances four times, with its two
-columns of four SRAMs, is in `doc/images/slice_routed_run46.png`.
+under them. The routed slice of run 46, the signed-off one, with its two columns of four
+SRAMs, is in `doc/images/slice_routed_run46.png`; run 51 instances its own
+rebuild of the slice.
 
 ## Status
 
@@ -45,7 +46,7 @@ split where their flops lie far apart, 16 ps of hold margin at the top's
 global routing and the slice's floorplan sized from run 46's content. It
 gave no sign-off verdict: the make call passed `--release` and `--record`
 together, which the sign-off command refuses, so both sign-off runs ended at
-once. The slice of run 51, signed off by hand with `--record`, reads SIGNOFF
+once. The slice of run 51, whose sign-off was run by hand with `--record`, reads SIGNOFF
 FAIL on port skew (63.0 ps at SS against 50), since one tree buffer stood
 27 to 72 um from its loads; the slice's tree stage now moves such buffers.
 Run 46 therefore stays the signed-off slice, and no release has been made.
@@ -125,7 +126,7 @@ The project needs the following tools, as installed on the build machine.
 | `make place` | Synthesis, floorplan, pins, power grid, scan and placement of both levels |
 | `make final` | Both levels to GDS: clock tree, global and detailed routing, ECO, extraction and streaming; the top is placed on early slice views and takes the routed slice's views from its clock tree on |
 | `make slice-views` | The slice's LEF abstract and Liberty models for the top, from the routed slice |
-| `make -j2 signoff` | `make final`, then `signoff run` on the slice (while the top is built) and on the top, the project's checks and the scan shift check of both levels; in run 51 at `NUM_CORES=7` the slice reached its views in 2 hours 17 minutes and the top its ECO stage in 3 hours 50 minutes; the top's ECO routing, final stage and sign-off (about 70 minutes) come on top, so a run takes well over six hours; it runs outside CI |
+| `make -j2 signoff` | `make final`, then `signoff run` on the slice (while the top is built) and on the top, the project's checks and the scan shift check of both levels; in run 51 at `NUM_CORES=7` the slice reached its views in 2 hours 17 minutes and the top its final stage in 4 hours 50 minutes (51 minutes of it the ECO stage's routing); the top's sign-off (about 70 minutes) and the project's checks come after that, so a run takes over six hours; it runs outside CI |
 | `make handoff` | After `make final`, the hand-off views of both levels in `build/handoff` (merged GDS, abstracts, timing models at SS, TT and FF, netlists, SPEF, the SDC of each mode as signed off) and their read-back; `make handoff-views` runs the same scripts on a build whose stages were made at another commit (`doc/integration.rst`) |
 | `python3 tests/gen_cases.py` | Regenerates the test cases from the reference model |
 
