@@ -50,6 +50,14 @@ once. The slice of run 51, whose sign-off was run by hand with `--record`, reads
 FAIL on port skew (63.0 ps at SS against 50), since one tree buffer stood
 27 to 72 um from its loads; the slice's tree stage now moves such buffers.
 Run 46 therefore stays the signed-off slice, and no release has been made.
+The top of run 51 routed with no violation, and its ECO stage routed 95
+hold cells in one round (51.5 minutes), which took hold at FF from -28.9 to
+-2.1 ps. Its sign-off by hand with `--record` reads SIGNOFF FAIL with 25
+checks passed: clock slew now passes (59.5 ps at TT, from 115.9), setup is
++5.3 ps, and hold (-2.1 ps at FF on three staging SRAM inputs) and signal
+slew (one pin at 341.8 ps) stay open; the failed checks are the levels
+check, which needs a slice that signs off, and the clocks check's note that
+the clock slew row of run 49 no longer applies (the row is removed).
 
 | Target | Measured | Run, commit | State |
 |---|---|---|---|
@@ -57,16 +65,17 @@ Run 46 therefore stays the signed-off slice, and no release has been made.
 | Slice sign-off, rebuilt on the 54% floorplan | SIGNOFF FAIL, 27 checks passed; port skew 63.0 ps at SS against 50 (9 of 2,271 port registers); setup +3.7 ps, hold +5.1 ps, die 33,839 um2 | `signoff run --record` by hand, run 51, 4498ade | missed, listed |
 | Top sign-off | SIGNOFF OPEN, 26 checks passed (DRC, LVS, equivalence, levels and goals among them); slack, clocks and electrical open | `signoff run --record`, run 49, fce29c6 | missed, listed |
 | Top setup and hold | setup +0.6 ps at SS; hold -2.2 ps at FF (2 endpoints) | `signoff run`, run 49, fce29c6 | setup met, hold missed |
+| Top sign-off, run 51 | SIGNOFF FAIL, 25 checks passed; setup +5.3 ps at SS, hold -2.1 ps at FF (3 endpoints), clock slew 59.5 ps at TT, one signal slew pin at 341.8 ps; levels failed on the slice of run 51 | `signoff run --record` by hand, run 51, 4498ade | missed, listed |
 | Throughput, at least 1.3 products per cycle | 1.569 (1.353 with both write channels ready half the time) | `signoff run` bench, run 47 (ef42903); top bench, 04419cb | met |
 | Slice size, about 26,000 cells | 72,470 cells at synthesis, 84,721 routed | `signoff run`, run 46, ef42903 | 2.8 times the plan |
 | Top own logic, about 16,000 cells | 44,053 cells at synthesis, 60,389 routed | `signoff run`, run 49, fce29c6 | 2.7 times the plan |
 | Slice utilization 54% (within one point) | 53.37% (run 46); 53.79% (run 51) | `scripts/checks/utilization.tcl`, run 46 at fce29c6, run 51 by hand at 501d115 | met |
 | Die area goals, slice 34,300 um2 and top 187,200 um2 | slice 34,011 um2; top 183,489 um2 | `signoff run` goals, runs 46 and 49, fce29c6 | met |
 | Channels between slices at most 12 um | 10.008 um, three channels | `scripts/checks/channels.tcl`, run 49, fce29c6 | met |
-| Skew over both levels within 100 ps | clk 148.0 ps at SS, 110.6 ps at FF over 62,144 register pins; hclk 2.8 ps; slice means 8.6 to 28.6 ps before the top's at SS | `scripts/checks/skew.sh`, runs 49 and 46, fce29c6 | missed |
+| Skew over both levels within 100 ps | run 51: clk 141.3 ps at SS, 107.9 ps at FF; run 49: clk 148.0 ps at SS, 110.6 ps at FF over 62,144 register pins; hclk 2.8 ps; slice means 8.6 to 28.6 ps before the top's at SS | `scripts/checks/skew.sh`, runs 49 and 46 at fce29c6; run 51 through make at 4498ade | missed |
 | SLVT at most 28% of cells | 0%, SLVT is not among the flow's Vt | `scripts/checks/slvt_share.tcl`, runs 49 and 46, fce29c6 | met |
 | Static IR drop 1.0% slice, 2.0% top | slice 0.74%, top 1.45% with the slices' power counted | `signoff run`, runs 46 and 49, fce29c6 | met |
-| Flat setup and hold with extracted parasitics | setup met in both modes at SS and FF (+0.6 ps at SS), every slice port group met; hold -2.2 ps at FF (TNS -3.6 ps) in both modes | `scripts/checks/flat_timing.sh`, runs 49 and 46, fce29c6 | setup met, hold missed |
+| Flat setup and hold with extracted parasitics | runs 49 and 46: setup met in both modes at SS and FF (+0.6 ps at SS), every slice port group met; hold -2.2 ps at FF (TNS -3.6 ps) in both modes. Run 51: setup -9.9 ps at SS in func mode (one slice scan_out path), hold -2.1 ps at FF in both modes | `scripts/checks/flat_timing.sh`, runs 49 and 46 at fce29c6; run 51 through make at 4498ade | missed |
 | Scan shift through every chain | all 20 chains pass (slice 4 of 3,121 flops; top 20 chains of 62,195 scan flops with one lockup latch) | `scripts/scan_shift/run_levels.sh`, runs 46 and 49, fce29c6 | met |
 | No control output unknown after reset (four-state) | 0 unknowns after each reset | `scripts/checks/reset_x.sh`, fce29c6 | met |
 | Equivalence, crossings, constraints, power grid, DRC, LVS, routing | pass at both levels | `signoff run`, runs 46 and 49, fce29c6 | met |
