@@ -1,11 +1,11 @@
 .. ----------------------------------------------------------------------------
 .. seventh_pass.rst
-.. Run record: leaf split, slew and hold at global routing, release run
+.. Run record: leaf split, repairs at global routing, clean make run
 .. ----------------------------------------------------------------------------
 
-==============================================================
-Runs 50 and 51: Leaf Split, Repairs at Global Routing, Release
-==============================================================
+======================================================================
+Runs 50 and 51: Leaf Split, Repairs at Global Routing, Clean Make Run
+======================================================================
 
 Run 49 left the top at SIGNOFF OPEN with three items: clock slew at TT on
 three pins behind one leaf, signal slew at SS on seven pins, and hold at FF
@@ -29,8 +29,7 @@ SRAMs have a typical view only, so every timing figure is an estimate.
   sign-off).
 - Global routing stage, both levels: slew is repaired once more after the
   last hold repair, with the same margin and wire limit. Run 49 left the
-  stage with 9 pins over the slew limit at SS, all made or lengthened after
-  the earlier slew repair.
+  stage with 9 pins over the slew limit at SS after its last hold repair.
 - Global routing stage, top: 16 ps of hold margin in every hold pass
   (10 ps before). Run 49 read +6.4 ps at FF at the end of this stage and
   -2.2 ps once routed.
@@ -38,9 +37,9 @@ SRAMs have a typical view only, so every timing figure is an estimate.
   run gave ``--release --record``, which the sign-off command refuses
   (section 3).
 
-Changes made from run 51's results, after it had started, are in sections 3
-and 4: the ECO stage's hold margin, a last hold pass in the global routing
-stage, and the slice's far tree buffers.
+Changes made from run 51's results, after it had started, are in section 3:
+the ECO stage's hold margin, a last hold pass in the global routing stage,
+and the slice's far tree buffers.
 
 2. Run 50: Trials on Run 49's Placement
 =======================================
@@ -106,11 +105,8 @@ two-pin net from an INVx2 (``_51856_``, gen_pair[0].u_repeater), and two
 others are two-pin nets of 105 and 121 um. These nets are under the 150 um
 wire limit, and the repair did not buffer them.
 
-The trial's result reached the record after run 51 had started at 4498ade
-with the 16 ps margin; run 51 was not stopped, since a run started again
-from a clean clone would not have ended within the session with the ECO
-stage's routing passes (about 15 minutes each at 7 threads, three of them
-over the whole die).
+This trial ended after run 51 had started at 4498ade with the 16 ps
+margin. Run 51 was not stopped for it, so it carries the 16 ps margin.
 
 3. Run 51: One make signoff from a Clean Clone
 ==============================================
@@ -127,8 +123,8 @@ The sign-off command refuses ``--release`` and ``--record`` together::
 
     SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
 
-so the slice's sign-off run ended at once, and the top's ends the same way
-when its turn comes. The stages of both levels ran on uninterrupted under
+so the slice's sign-off run ended at once, and the top's did the same when
+its turn came. The stages of both levels ran on uninterrupted under
 make. The slice's sign-off was then run by hand on run 51's slice, with
 ``--record`` alone, in the clone. Run 51 is therefore no release evidence:
 no make call gave a sign-off verdict. ``SIGNOFF_ARGS`` now takes one of the
@@ -138,8 +134,8 @@ Slice
 -----
 
 The slice ran from synthesis to its views in 2 hours 17 minutes, of which
-detailed routing took 50 minutes and the ECO stage 43. The floorplan of 815d940 sized the
-die at 113.112 x 299.160 um.
+detailed routing took 50 minutes and the ECO stage 43. The floorplan of
+815d940 sized the die at 113.112 x 299.160 um.
 
 ==========================================  ==========  ==========
 Slice                                       Run 46      Run 51
@@ -181,8 +177,8 @@ Top
 
 The top had its placement 47 minutes after the start and waited 90 minutes
 for the slice's views. Its tree stage took 6 minutes and its global routing
-stage 18. The tree stage split 8 leaves (gaps of 32.1 to 91.2 um) and moved 49 leaf
-buffers to their flops (the farthest 35.7 um).
+stage 18. The tree stage split 8 leaves (gaps of 32.1 to 91.2 um) and moved
+49 leaf buffers to their flops (the farthest 35.7 um).
 
 ==========================================  ==========  ==========
 Top, stage's own figures                    Run 49      Run 51
