@@ -113,7 +113,8 @@ through every chain). Each has been seen to fail on a bad input, by the tests
 in `tests/checks/` and `tests/scan_shift/`. Flat timing and skew read both
 levels' final netlists with the parasitics of their sign-off runs; their
 figures above come from runs 49 and 46, run by hand on the outputs of both
-levels' sign-off runs at fce29c6.
+levels' sign-off runs at fce29c6, and from run 51, where `make signoff` ran
+them on the parasitics of the sign-off runs by hand.
 
 ## Tools
 
