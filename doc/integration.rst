@@ -75,24 +75,25 @@ All signal pins of a slice lie on its south edge on M5, with ``clk`` at the
 slice's vertical center line and the other pins at 0.192 um steps on either
 side. Each slot and its mirror image fall on an M5 track of the top, so the
 one plan serves R0 and MY instances. The table below gives the plan as seen
-in an R0 instance. In an MY instance, west and east change places.
+in an R0 instance, from the slice's abstract of run 51. In an MY instance,
+west and east change places.
 
 ===============  =====  ===================  ==================================  ===================================
 Slice pins       Pins   Slice x (um, R0)     Order, from ``clk`` outward          Top side that meets it
 ===============  =====  ===================  ==================================  ===================================
-``clk``          1      56.844                                                    clock tree leaf, BUFx4 (LVT)
-``rst_n``        1      57.036               first slot east                      ``slice_rst_n`` register of that
+``clk``          1      56.556                                                    clock tree leaf, BUFx4 (LVT)
+``rst_n``        1      56.748               first slot east                      ``slice_rst_n`` register of that
                                                                                   slice, set under the pin
-Broadcast word   143    57.228 to 84.492     east: ``bcast_valid``, ``last``,     repeater registers
+Broadcast word   143    56.940 to 84.204     east: ``bcast_valid``, ``last``,     repeater registers
                                              ``b_valid``, ``tile``, ``row``,      ``gen_pair[p].u_repeater``
                                              ``a_value``, ``b_col``,
                                              ``b_value``
-Credit           2      56.460 to 56.652     west: ``bcast_credit``,              ``gen_pair[p].u_repeater``
+Credit           2      56.172 to 56.364     west: ``bcast_credit``,              ``gen_pair[p].u_repeater``
                                              ``bcast_release``
-``cout_ready``   1      56.268               third slot west                      ``u_gather``
-C word           122    32.844 to 56.076     west: ``cout_done``, ``valid``,      ``gen_pair[p].u_repeater`` word
+``cout_ready``   1      55.980               third slot west                      ``u_gather``
+C word           122    32.556 to 55.788     west: ``cout_done``, ``valid``,      ``gen_pair[p].u_repeater`` word
                                              ``tile``, ``key``, ``value``         registers and their clock gates
-Scan             10     30.924 to 32.652     west: ``scan_out``, ``scan_in``,     ports ``scan_in``, ``scan_out``
+Scan             10     30.636 to 32.364     west: ``scan_out``, ``scan_in``,     ports ``scan_in``, ``scan_out``
                                              ``scan_en``, ``test_mode``           (chains 4 + 4s to 7 + 4s),
                                                                                   ``scan_en``, ``test_mode``
 Supplies         2 x    M6 straps across     ``VDD`` and ``VSS`` pairs,           M7 straps of the same net
@@ -233,9 +234,9 @@ shift    1                      held at 1               both 10 ns, in phase
 ---------------
 
 The block has 20 scan chains, each from a ``scan_in`` port to the
-``scan_out`` port of the same index, with the lengths below (top run 47,
-slice run 46). The slices' chains run from the top's
-ports to the slice pins with no top register between them.
+``scan_out`` port of the same index, with the lengths below as the chain
+stages of run 51 stitched them at both levels. The slices' chains run from
+the top's ports to the slice pins with no top register between them.
 
 ========  ======================  ==============  ===============================
 Chains    Owner                   Flops a chain   Note
