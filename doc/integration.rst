@@ -7,7 +7,7 @@
 Riom-SpGEMM Integration Notes
 ===============================
 
-The engine is delivered as one hard block, ``spgemm``, of 496.776 by 369.360
+The engine is delivered as one hard block, ``spgemm``, of 494.472 by 369.360
 um in ASAP7. It holds four hardened slices (``u_slice0`` to ``u_slice3``,
 each an instance of ``spgemm_slice``) in a row along its north edge, and a
 band of 64 um under them with the top's own logic and six staging SRAMs. The
@@ -19,23 +19,25 @@ ef42903. The slice is signed off. The top is not (section 8.2).
 1 Outline
 =========
 
-The outline and the slice placements are the following. Coordinates are in
-um from the block's lower left corner.
+The outline and the slice placements below are those of the top's final
+layout and abstract of run 51. Coordinates are in um from the block's lower
+left corner.
 
 =============================  ================================================
-Item                           Value (run 47)
+Item                           Value (run 51)
 =============================  ================================================
-Block outline                  496.776 x 369.360 um (183,489 um2)
-Core                           492.426 x 365.040 um, 2.16 um in from each edge
-Slice outline                  113.688 x 299.160 um
-Slice lower left corners       x = 6.000, 129.696, 253.392 and 377.088, y = 63.990
+Block outline                  494.472 x 369.360 um (182,638 um2)
+Core                           490.104 x 365.040 um, 2.16 um in from the west,
+                               south and north edges, 2.208 um from the east
+Slice outline                  113.112 x 299.160 um
+Slice lower left corners       x = 6.000, 129.120, 252.240 and 375.360, y = 63.990
 Slice orientation              ``u_slice0`` and ``u_slice1`` R0, ``u_slice2``
                                and ``u_slice3`` MY
 Channels between slices        10.008 um, three
 Routing layers                 M1 to M7 for signals, M8 and M9 for the grid
 =============================  ================================================
 
-The top's abstract obstructs M1 to M9 from the block's origin to 494.586 by
+The top's abstract obstructs M1 to M9 from the block's origin to 492.264 by
 367.223 um, the extent of its own shapes, so no chip route crosses the
 block.
 
@@ -46,17 +48,17 @@ block.
 ------------
 
 Every signal pin is on the south or the west edge, as listed below from the
-top's abstract of run 47. Pin positions are the centers of the pin shapes,
+top's abstract of run 51. Pin positions are the centers of the pin shapes,
 in um along the edge.
 
 =====================  ======  =====  ====================  ========  ====  =====================================
 Group                  Edge    Layer  Position (um)         Pitch um  Pins  Order
 =====================  ======  =====  ====================  ========  ====  =====================================
-Read channel           south   M5     44.124 to 247.644     0.768     266   ``mem_rd_data[255]`` west to
+Read channel           south   M5     42.972 to 246.492     0.768     266   ``mem_rd_data[255]`` west to
                                                                             ``mem_rd_ready`` east
-``clk``                south   M5     248.412                         1
-``rst_n``              south   M5     249.180                         1
-Request, write         south   M5     249.948 to 480.348    0.768     301   ``mem_req_ready`` west to
+``clk``                south   M5     247.260                         1
+``rst_n``              south   M5     248.028                         1
+Request, write         south   M5     248.796 to 479.196    0.768     301   ``mem_req_ready`` west to
                                                                             ``mem_wr_data[255]`` east
 Host                   west    M4     1.932 to 46.092       0.384     116   ``hclk``, ``hresetn``, ``irq``, then
                                                                             the AHB-Lite slave, south to north
@@ -125,7 +127,7 @@ M6 supply pins crossed by M7        110 of 110    110 of 110    110 of 110    11
 3.1 Supply pins
 ---------------
 
-The block's supply pins are its M9 straps (run 47), which the chip's grid
+The block's supply pins are its M9 straps (run 51), which the chip's grid
 must reach from above. The M9 straps are the top layer of an M8 and M9 mesh that feeds
 M7 straps across the whole die, and these land on the slices' M6 supply
 pins and on the band's own M5 and M6 grid.
