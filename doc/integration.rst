@@ -144,12 +144,14 @@ Pin            Layer  Count  Width um  Pitch um  First strap center, x   y exten
 
 The specification allows 3% static IR drop on each rail, shared as 1.0% in
 the slice and 2.0% in the top, since the drops of the two levels add. Both
-levels are within their shares, as the sign-off runs read them.
+levels are within their shares, as the sign-off runs read them. The slice's
+row is the sign-off command's run on slice run 51 with ``--record``, made
+apart from the release run (section 8.2).
 
 =======  ========  ======================  =====================================
 Level    Share     Worst drop              Run and conditions
 =======  ========  ======================  =====================================
-Slice    1.0%      0.74% (5.18 mV, VSS)    run 46, 59.9 mW at TT
+Slice    1.0%      0.59% (4.11 mV, VDD)    run 51, 59.8 mW at TT
 Top      2.0%      1.45% (10.2 mV, VSS)    run 47, 283.8 mW at TT with the
                                            slices' power counted, worst in
                                            ``u_slice0``
