@@ -103,23 +103,29 @@ Supplies         2 x    M6 straps across     ``VDD`` and ``VSS`` pairs,         
 ===============  =====  ===================  ==================================  ===================================
 
 Slices 0 and 1 meet the repeater pair ``gen_pair[0]``, and slices 2 and 3
-``gen_pair[1]``. The plan was checked on the routed top of run 47 by
+``gen_pair[1]``. The plan was checked on the routed top of run 51 by
 ``flow/handoff/pin_plan.tcl``, which reads the top's final database and
 prints, for every instance, each group's edge, layer, span, pitch, its pins
 on M5 tracks and the distance from each pin to the nearest route of its top
-net. Its result is summarized below.
+net, as part of the hand-off views. Its result is summarized below.
 
 ==================================  ============  ============  ============  ============
-Figure (run 47)                     u_slice0 R0   u_slice1 R0   u_slice2 MY   u_slice3 MY
+Figure (run 51)                     u_slice0 R0   u_slice1 R0   u_slice2 MY   u_slice3 MY
 ==================================  ============  ============  ============  ============
 Signal pins, south edge, M5         280           280           280           280
 Pins on an M5 track                 280           280           280           280
 Largest pin to route distance, um   0.000         0.000         0.000         0.000
-``clk`` at x, um                    62.844        186.540       310.236       433.932
-Broadcast word span, um             63.228 to     186.924 to    282.588 to    406.284 to
-                                    90.492        214.188       309.852       433.548
+``clk`` at x, um                    62.556        185.676       308.796       431.916
+Broadcast word span, um             62.940 to     186.060 to    281.148 to    404.268 to
+                                    90.204        213.324       308.412       431.532
 M6 supply pins crossed by M7        110 of 110    110 of 110    110 of 110    110 of 110
 ==================================  ============  ============  ============  ============
+
+The script names the top's side of each pin by tracing at most four cells
+from it. On run 51 it found no port or register within four cells of the
+scan pins of ``u_slice3``, and only three of the ports of ``u_slice2``,
+where run 47 found them all. The connections themselves were not traced
+further.
 
 3 Power
 =======
