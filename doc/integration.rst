@@ -122,10 +122,9 @@ M6 supply pins crossed by M7        110 of 110    110 of 110    110 of 110    11
 ==================================  ============  ============  ============  ============
 
 The script names the top's side of each pin by tracing at most four cells
-from it. On run 51 it found no port or register within four cells of the
-scan pins of ``u_slice3``, and only three of the ports of ``u_slice2``,
-where run 47 found them all. The connections themselves were not traced
-further.
+from it. For the scan group it found 9, 8, 3 and 0 ports on slices 0 to 3
+in run 51, against 10, 8, 7 and 4 in run 47, so the scan nets to the east
+slices pass more repeaters than four. Those nets were not traced further.
 
 3 Power
 =======
