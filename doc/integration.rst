@@ -187,21 +187,35 @@ hclk       2.000 ns  west    634.4 ps               468.3 ps               369.2
 
 The ``hclk`` tree is delayed at its root to match ``clk``, because shift
 mode runs both clocks in phase. The timing models carry the shortest and
-longest clock tree path of each clock for the chip's tree builder (``clk``
-555.6 and 722.8 ps at SS, rising edge).
+longest clock tree path of each clock for the chip's tree builder. The
+values of the models of run 51 (rising edge) are listed below.
+
+=========  =====================  =====================  =====================
+Clock      SS, ps                 TT, ps                 FF, ps
+=========  =====================  =====================  =====================
+clk        201.8 to 627.4         154.2 to 178.3         287.5 to 149.8
+hclk       499.8 to 516.7         370.1 to 382.6         292.8 to 303.3
+=========  =====================  =====================  =====================
+
+The ``clk`` values at TT and FF cannot both be right: the longest path at TT
+is shorter than the mean arrival at TT, and at FF the shortest path is longer
+than the longest. The chip's tree builder must therefore not use the ``clk``
+clock tree paths of these models at TT and FF (section 8.2). Run 47's
+models gave 555.6 to 722.8 ps at SS, 418.3 to 559.8 ps at TT and 341.2 to
+468.3 ps at FF.
 
 The block's port budgets count from a reference register, the register whose
 clock arrival is nearest the mean arrival of its clock at the corner in
 hand. Every input and output delay of the hand-off constraints therefore
 names the clock pin of that register with ``-reference_pin``. At SS in
-functional mode these are
-``u_fetch.u_reorder.gen_beat[2].elements[34]$_DFF_P_/CLK`` for ``clk`` and
-``u_host_if.u_ahb_slave.state[4]$_DFF_P_/CLK`` for ``hclk`` (the same
-registers that sign-off chose). The port registers of each clock stand
+functional mode these are ``u_broadcaster.p0_value[30]$_DFFE_PP_/CLK`` for
+``clk`` and ``u_host_if.u_ahb_slave.read_data[19]$_SDFFCE_PP0P_/CLK`` for
+``hclk`` in the hand-off constraints of run 51, the same registers that
+sign-off chose on run 51. The port registers of each clock stand
 within 26.1 ps of that mean (port skew at FF, run 47). Seen from the pin,
-without the reference, an input must be held up to 514 ps after the clock
-edge at the pin at SS and 350 ps at FF (section 6.3, without derate or
-uncertainty), so the chip's tree must balance the block's clock pins by
+without the reference, an input must be held up to 428 ps after the clock
+edge at the pin at SS and 272 ps at FF (run 51, section 6.3, without derate
+or uncertainty), so the chip's tree must balance the block's clock pins by
 their insertion.
 
 4.2 Resets
