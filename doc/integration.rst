@@ -332,7 +332,7 @@ the slice port groups.
 
 The top's timing models were read back in OpenROAD with its abstract, in a
 wrapper netlist that places the block alone, and compared with the routed
-netlist of run 47 with its extracted parasitics. Both sides used the same
+netlist of run 51 with its extracted parasitics. Both sides used the same
 constraints: both clocks propagated from their pins, no derate, no
 uncertainty, no driving cell, a 4 fF load on every output, and zero input
 and output delays, so that a group's slack is the time that the block itself
@@ -342,21 +342,25 @@ The model's input checks are the netlist's own margins, so they must agree
 to the rounding of the Liberty values, and the tolerance is 0.1 ps. The
 clock-to-output tables are indexed by the load outside the block and leave
 out the port net's own capacitance, so an output reads early by that
-capacitance times the driver's delay slope. On run 47 the largest port net
-is 0.28 fF (``mem_req_len[1]``) and the drivers' slope 3.4 ps/fF at SS,
-about 0.95 ps, so the tolerance for outputs is 1.0 ps. The model keeps only
-the latest clock-to-output delay of each port, so output hold is listed and
-not compared.
+capacitance times the driver's delay slope. On run 51 the output port nets
+are at most 0.25 fF (``mem_req_write``, a BUFx2 with a slope of about 3.4
+ps/fF at SS), about 0.85 ps, so the tolerance for outputs is 1.0 ps. Two
+nets are exceptions: ``scan_out[2]`` and ``scan_out[3]`` are driven by
+BUFx16f cells across 18.1 and 19.0 fF, so their model delays read about 9
+to 10 ps early at SS by the same reckoning (0.5 ps/fF). The comparison does
+not show this, because neither port is the worst of its group. The model
+keeps only the latest clock-to-output delay of each port, so output hold is
+listed and not compared.
 
 The differences below are the model's figure less the netlist's, over the
-groups of each kind, in ps.
+groups of each kind, in ps, from the hand-off views of run 51.
 
 ========  ==============  ==============  ==============  ===========================
 Corner    Inputs, setup   Inputs, hold    Outputs, setup  Outputs, hold (not compared)
 ========  ==============  ==============  ==============  ===========================
-SS        0.00            0.00            +0.24 to +0.26  +22.5 to +31.2
-TT        0.00            0.00            +0.19 to +0.23  +14.6 to +21.6
-FF        0.00            0.00            +0.20 to +0.25  +10.0 to +15.5
+SS        0.00            0.00            +0.21 to +0.24  +21.2 to +23.2
+TT        0.00            0.00            +0.22           +13.7 to +16.3
+FF        0.00            0.00            +0.21 to +0.24  +9.5 to +11.6
 ========  ==============  ==============  ==============  ===========================
 
 The groups compared are the memory channel inputs and outputs, the AHB-Lite
@@ -422,17 +426,18 @@ repository.
 
 The kit has one set of extraction rules, so the three SPEF files of a level
 are the same extraction. The sign-off runs extract each corner again, with the
-same result apart from the date line (runs 46 and 47). The SDC is written at
+same result apart from the date line (run 51, both levels). The SDC is written at
 each corner because the reference register of the port budgets is chosen there
-(section 4.1). Its times are in ps, the unit of the libraries. The func files
-name the same reference registers as the sign-off runs did at every corner of
-both levels. The shift files name other registers: sign-off's shift sessions
-named those of func mode, while these sessions, with shift's case analysis in,
-take another register nearest the mean (at SS in the top
-``u_fetch.stage_data[179]$_DFFE_PP_/CLK``, 0.01 ps from its mean of 664.6 ps).
-Why the two differ was not traced. On runs 46 and 47 the netlists read back
-with the func TT constraints and SPEF gave the sign-off figures at TT: setup
-+175.4 ps and hold +17.2 ps in the slice, +126.1 ps and -11.5 ps in the top.
+(section 4.1). Its times are in ps, the unit of the libraries. On run 51 the func
+files name the same reference registers as the sign-off runs did at every
+corner of both levels. The shift files name other registers for ``clk``:
+sign-off's shift sessions named those of func mode, while these sessions,
+with shift's case analysis in, take another register nearest the mean (at SS
+in the top ``u_gather.slot[1][41]$_SDFFE_PP0P_/CLK``). For ``hclk`` the
+shift files keep the func register. Why the two differ was not traced. On
+run 51 the netlists read back with the func TT constraints and SPEF gave
+setup +195.8 ps and hold +14.3 ps in the slice, the sign-off figures at TT,
+and +111.2 ps and +19.9 ps in the top.
 
 ``tests/handoff/test_readback.sh`` runs the read-back on views as made and
 on broken copies (a model cut off halfway, a model with every setup check 5
