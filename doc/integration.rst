@@ -308,24 +308,30 @@ top keeps the rest. The table below gives each budget with the worst slack
 of the group in flat timing across both levels, functional mode, setup at
 SS and hold at FF. The table comes from ``scripts/checks/flat_timing.sh``,
 which writes it between the two markers, and it stands here as that script
-read runs 47 and 46.
+read run 51 in ``make signoff``, on the netlists and SPEF of both levels'
+sign-off runs.
 
 .. flat-timing-table-begin (written by scripts/checks/flat_timing.sh)
 
 ====================================  =========  ============  ================  ==============
 Slice port group                      Direction  Slice budget  Flat setup, SS    Flat hold, FF
 ====================================  =========  ============  ================  ==============
-Broadcast word and ``cout_ready``     in         400 ps        +18.7 ps          +35.9 ps
-``rst_n``                             in         250 ps        +72.2 ps          +51.3 ps
-Credit, C word and ``cout_done``      out        600 ps        +208.8 ps         +19.6 ps
-``scan_in``                           in         40%           +49.2 ps          +37.1 ps
-``scan_out``                          out        40%           +14.2 ps          +102.2 ps
+Broadcast word and ``cout_ready``     in         400 ps        +88.9 ps          +63.2 ps
+``rst_n``                             in         250 ps        +20.4 ps          +64.4 ps
+Credit, C word and ``cout_done``      out        600 ps        +244.8 ps         +7.5 ps
+``scan_in``                           in         40%           +76.8 ps          +23.4 ps
+``scan_out``                          out        40%           -9.9 ps           +120.3 ps
 ====================================  =========  ============  ================  ==============
 
 .. flat-timing-table-end
 
-Flat hold over the whole design is -15.6 ps at FF (TNS -1,732 ps), outside
-the slice port groups.
+The ``scan_out`` group misses by 9.9 ps at SS in func mode, on the path from
+``u_slice3`` pin ``scan_out[2]`` to the top's port ``scan_out[18]``. That
+path crosses the band to the west edge through six buffers, which take 474
+ps of it. It is the worst setup path of the whole design. Flat hold over the
+whole design is -2.1 ps at FF (TNS -4.1 ps, three endpoints), outside the
+slice port groups, on write data inputs of the staging SRAMs (an estimate,
+section 8.1).
 
 6.3 Timing model read-back
 --------------------------
