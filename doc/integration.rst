@@ -486,17 +486,56 @@ models. The flat timing and skew figures read both levels' netlists instead.
 8.2 Open items
 --------------
 
-The following stays open at hand-off.
+Neither level of run 51 is signed off. In the release run both sign-off
+runs stopped at once with ``SIGNOFF ERROR: CI and releases compare figures
+with the record; write it in a run of your own``, because ``--release`` and
+``--record`` cannot be given to one run, so run 51 has no verdict under the
+release bars. The sign-off command was then run with ``--record`` alone on
+each level of the same build. Its verdicts are listed below.
 
-* The top is not signed off: hold misses by 24.4 ps at FF (268 endpoints)
-  and 11.5 ps at TT, clock slew at TT reaches 141.1 ps against 60 ps (40
-  pins), and 44 pins exceed the signal slew limit at SS (run 47).
-* Skew over both levels is 138.7 ps at SS and 112.9 ps at FF against 100 ps,
-  and flat hold misses by 15.6 ps at FF (runs 47 and 46).
-* The models' output hold is optimistic by up to 31.2 ps (section 6.3).
+=====  ======================  =================================================
+Level  Verdict (run 51)        Checks that failed or stayed open
+=====  ======================  =================================================
+Slice  SIGNOFF FAIL, 27        clocks: port skew at SS 63.0 ps against 50 ps
+       passed                  (9 of 2,271 port registers, worst
+                               ``u_engine.g_queue[0].u_queue.write_a``), also
+                               57.7 ps at TT and 54.4 ps at FF
+Top    not finished when this  so far: slack open, hold -2.1 ps at FF (3
+       was written             endpoints on SRAM write data inputs); electrical
+                               open, one pin at 341.8 ps against 320 ps slew at
+                               SS; clocks failed, since clock slew now meets
+                               60 ps and the pending row for it must go. Levels
+                               will fail while the slice's run fails.
+=====  ======================  =================================================
+
+The project checks of the release run (``make signoff``) gave the figures
+below on run 51.
+
+=============  ========  =====================================================
+Check          Result    Figure
+=============  ========  =====================================================
+utilization    pass      53.79% in the slice (53% to 55%)
+channels       pass      10.008 um three times, slices 0 and 1 R0, 2 and 3 MY
+slvt_share     pass      0% at both levels
+reset_x        pass      no unknown control output after either reset
+flat_timing    fail      setup -9.9 ps at SS, func, slice 3 scan output
+                         (section 6.2), hold -2.1 ps at FF (3 endpoints)
+skew           fail      ``clk`` spread 141.3 ps at SS and 107.9 ps at FF
+                         against 100 ps, ``hclk`` 4.7 and 4.9 ps
+scan shift     pass      the slice's 4 chains and the top's 20
+=============  ========  =====================================================
+
+The following also stays open at hand-off.
+
+* The ``clk`` clock tree paths of the models are not consistent at TT and FF
+  (section 4.1).
+* The models of ``scan_out[2]`` and ``scan_out[3]`` read an estimated 9 to
+  10 ps early at SS, and their output hold is optimistic by up to 23.2 ps
+  (section 6.3).
 * The views have been read back by the tools above, and have not been used
   in a chip's floorplan, routing or sign-off. Of the SDC files only func at
   TT was read back, and the shift files differ from sign-off's in their
   reference registers (section 7.1).
-* ``make handoff`` was run as ``make handoff-views`` on copies of the final
-  databases of runs 46 and 47, not through the stages of one make run.
+* The views of run 51 were made by ``make handoff-views`` on the final
+  databases of the release build, linked into a build folder of their own,
+  not through ``make handoff`` in the release run.
