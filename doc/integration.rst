@@ -13,8 +13,10 @@ each an instance of ``spgemm_slice``) in a row along its north edge, and a
 band of 64 um under them with the top's own logic and six staging SRAMs. The
 block is clocked at 1.0 GHz (``clk``) and 500 MHz (``hclk``), is supplied
 through M9 straps, and is routed on M1 to M7. Every figure below names its
-run: the slice is run 46 and the top run 47, both of the flow of commit
-ef42903. The slice is signed off. The top is not (section 8.2).
+run. Run 51 is the release run of both levels, made by the flow of commit
+4498ade from an empty build folder. Figures that only the top's sign-off
+gives are still those of run 47 (flow of commit ef42903) where so marked.
+Neither level of run 51 is signed off (section 8.2).
 
 1 Outline
 =========
@@ -185,6 +187,12 @@ clk        1.000 ns  south   663.1 ps               495.1 ps               401.3
 hclk       2.000 ns  west    634.4 ps               468.3 ps               369.2 ps
 =========  ========  ======  =====================  =====================  =====================
 
+The table is that of run 47, whose tree was built differently. On run 51
+the skew check, which reads both levels' netlists, put the mean ``clk``
+arrival at the top's registers at 560.2 ps at SS and 337.6 ps at FF, and at
+the slices' registers at 526.1 to 547.8 ps at SS and 326.9 to 346.7 ps at
+FF, of which 297.3 and 185.3 ps lie inside the slice.
+
 The ``hclk`` tree is delayed at its root to match ``clk``, because shift
 mode runs both clocks in phase. The timing models carry the shortest and
 longest clock tree path of each clock for the chip's tree builder. The
@@ -277,7 +285,7 @@ Chains    Owner                   Flops a chain   Note
 ========  ======================  ==============  ===============================
 
 The longest chain is 1.9% longer than the shortest. Scan shift through all
-20 chains passed on the final netlists of runs 46 and 47
+20 chains passed on the sign-off netlists of run 51 in ``make signoff``
 (``scripts/scan_shift/run_levels.sh``).
 
 6 Timing
