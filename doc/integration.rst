@@ -207,11 +207,11 @@ hclk       499.8 to 516.7         370.1 to 382.6         292.8 to 303.3
 
 The ``clk`` values at TT and FF are not consistent. At FF the shortest path
 is longer than the longest, and the longest paths at TT and FF both fall
-below the mean ``clk`` arrival of 360.4 ps at FF that the final stage of run
-51 reported for the top's registers. The chip's tree builder must therefore not use the ``clk``
-clock tree paths of these models at TT and FF (section 8.2). Run 47's
-models gave 555.6 to 722.8 ps at SS, 418.3 to 559.8 ps at TT and 341.2 to
-468.3 ps at FF.
+below the mean arrival of 337.6 ps at the top's registers at FF given
+above. The chip's tree builder must therefore not use the ``clk`` clock tree
+paths of these models at TT and FF (section 8.2). Run 47's models gave
+555.6 to 722.8 ps at SS, 418.3 to 559.8 ps at TT and 341.2 to 468.3 ps at
+FF.
 
 The block's port budgets count from a reference register, the register whose
 clock arrival is nearest the mean arrival of its clock at the corner in
