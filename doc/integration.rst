@@ -294,9 +294,13 @@ The longest chain is 1.9% longer than the shortest. Scan shift through all
 6.1 Top ports
 -------------
 
-The top's port budgets are those of the specification, section 5.1, and
-are met at every corner in setup. Hold is not met at the memory read data
-inputs (section 8.2).
+The top's port budgets are those of the specification, section 5.1. The
+table below is the top's sign-off of run 47, which met them at every corner
+in setup and missed hold at the memory read data inputs. The sign-off of run
+51 had not finished when this was written (section 8.2). On run 51 the flat
+timing check (section 6.2) reads every top port group within its budget in
+hold at FF, the memory read inputs by 1.1 ps, and in setup at SS all but the
+scan outputs, which miss by 9.9 ps.
 
 ========================  ==========  ===================  =====================
 Figure (run 47)           Corner      Functional mode      Note
