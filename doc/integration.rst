@@ -512,12 +512,13 @@ Slice  SIGNOFF FAIL, 27        clocks: port skew at SS 63.0 ps against 50 ps
        passed                  (9 of 2,271 port registers, worst
                                ``u_engine.g_queue[0].u_queue.write_a``), also
                                57.7 ps at TT and 54.4 ps at FF
-Top    not finished when this  so far: slack open, hold -2.1 ps at FF (3
-       was written             endpoints on SRAM write data inputs); electrical
-                               open, one pin at 341.8 ps against 320 ps slew at
-                               SS; clocks failed, since clock slew now meets
-                               60 ps and the pending row for it must go. Levels
-                               will fail while the slice's run fails.
+Top    not finished when this  In the checks done so far, slack is open with
+       was written             hold at -2.1 ps at FF (3 endpoints on SRAM write
+                               data inputs). Electrical is open with one pin at
+                               341.8 ps against the 320 ps slew limit at SS.
+                               Clocks failed because clock slew now meets 60 ps
+                               and its pending row must go. Levels will fail
+                               while the slice's run fails.
 =====  ======================  =================================================
 
 The project checks of the release run (``make signoff``) gave the figures
