@@ -14,9 +14,9 @@ band of 64 um under them with the top's own logic and six staging SRAMs. The
 block is clocked at 1.0 GHz (``clk``) and 500 MHz (``hclk``), is supplied
 through M9 straps, and is routed on M1 to M7. Every figure below names its
 run. Run 51 is the release run of both levels, made by the flow of commit
-4498ade from an empty build folder. Figures that only the top's sign-off
-gives are still those of run 47 (flow of commit ef42903) where so marked.
-Neither level of run 51 is signed off (section 8.2).
+4498ade from an empty build folder, and its sign-off figures come from runs
+of the sign-off command with ``--record`` on the same build (section 8.2).
+Neither level of run 51 is signed off.
 
 1 Outline
 =========
@@ -151,17 +151,16 @@ Pin            Layer  Count  Width um  Pitch um  First strap center, x   y exten
 
 The specification allows 3% static IR drop on each rail, shared as 1.0% in
 the slice and 2.0% in the top, since the drops of the two levels add. Both
-levels are within their shares, as the sign-off runs read them. The slice's
-row is the sign-off command's run on slice run 51 with ``--record``, made
-apart from the release run (section 8.2).
+levels are within their shares, as the sign-off runs of run 51 with
+``--record`` read them (section 8.2).
 
 =======  ========  ======================  =====================================
 Level    Share     Worst drop              Run and conditions
 =======  ========  ======================  =====================================
 Slice    1.0%      0.59% (4.11 mV, VDD)    run 51, 59.8 mW at TT
-Top      2.0%      1.45% (10.2 mV, VSS)    run 47, 283.8 mW at TT with the
+Top      2.0%      1.47% (10.3 mV, VDD)    run 51, 282.6 mW at TT with the
                                            slices' power counted, worst in
-                                           ``u_slice0``
+                                           ``u_slice3``
 =======  ========  ======================  =====================================
 
 Both drops are counted from the M9 straps held at the supply, so the 3% is
@@ -178,20 +177,19 @@ The block has two clocks, each with its own tree inside. The tree of
 ``clk`` reaches the top's registers and, through a delay buffer ahead of each
 slice pin, the slice's own tree. The insertion below is the mean clock
 arrival at the registers, from the clock pin, as the top's sign-off read it
-on run 47.
+on run 51.
 
 =========  ========  ======  =====================  =====================  =====================
 Clock      Period    Pin     Insertion at SS        Insertion at TT        Insertion at FF
 =========  ========  ======  =====================  =====================  =====================
-clk        1.000 ns  south   663.1 ps               495.1 ps               401.3 ps
-hclk       2.000 ns  west    634.4 ps               468.3 ps               369.2 ps
+clk        1.000 ns  south   560.2 ps               418.9 ps               337.6 ps
+hclk       2.000 ns  west    516.0 ps               381.4 ps               301.5 ps
 =========  ========  ======  =====================  =====================  =====================
 
-The table is that of run 47, whose tree was built differently. On run 51
-the skew check, which reads both levels' netlists, put the mean ``clk``
-arrival at the top's registers at 560.2 ps at SS and 337.6 ps at FF, and at
-the slices' registers at 526.1 to 547.8 ps at SS and 326.9 to 346.7 ps at
-FF, of which 297.3 and 185.3 ps lie inside the slice.
+The skew check, which reads both levels' netlists, gives the same means for
+the top's registers on run 51, and puts the slices' registers at 526.1 to
+547.8 ps at SS and 326.9 to 346.7 ps at FF, of which 297.3 and 185.3 ps lie
+inside the slice. Run 47's sign-off had read 663.1 ps for ``clk`` at SS.
 
 The ``hclk`` tree is delayed at its root to match ``clk``, because shift
 mode runs both clocks in phase. The timing models carry the shortest and
@@ -207,8 +205,7 @@ hclk       499.8 to 516.7         370.1 to 382.6         292.8 to 303.3
 
 The ``clk`` values at TT and FF are not consistent. At FF the shortest path
 is longer than the longest, and the longest paths at TT and FF both fall
-below the mean arrival of 337.6 ps at the top's registers at FF given
-above. The chip's tree builder must therefore not use the ``clk`` clock tree
+below the mean arrival of 337.6 ps at FF in the table above. The chip's tree builder must therefore not use the ``clk`` clock tree
 paths of these models at TT and FF (section 8.2). Run 47's models gave
 555.6 to 722.8 ps at SS, 418.3 to 559.8 ps at TT and 341.2 to 468.3 ps at
 FF.
@@ -220,8 +217,8 @@ names the clock pin of that register with ``-reference_pin``. At SS in
 functional mode these are ``u_broadcaster.p0_value[30]$_DFFE_PP_/CLK`` for
 ``clk`` and ``u_host_if.u_ahb_slave.read_data[19]$_SDFFCE_PP0P_/CLK`` for
 ``hclk`` in the hand-off constraints of run 51, the same registers that
-sign-off chose on run 51. The port registers of each clock stand
-within 26.1 ps of that mean (port skew at FF, run 47). Seen from the pin,
+sign-off chose on run 51. The port registers of each clock stand within
+34.0 ps of that mean (port skew of ``clk`` at SS, run 51). Seen from the pin,
 without the reference, an input must be held up to 428 ps after the clock
 edge at the pin at SS and 272 ps at FF (run 51, section 6.3, without derate
 or uncertainty), so the chip's tree must balance the block's clock pins by
@@ -295,21 +292,21 @@ The longest chain is 1.9% longer than the shortest. Scan shift through all
 -------------
 
 The top's port budgets are those of the specification, section 5.1. The
-table below is the top's sign-off of run 47, which met them at every corner
-in setup and missed hold at the memory read data inputs. The sign-off of run
-51 had not finished when this was written (section 8.2). On run 51 the flat
+top's sign-off of run 51 read them with the slices as their timing models,
+as listed below. Setup is met at every corner, and hold misses at FF on
+three write data inputs of the staging SRAMs, inside the band. The flat
 timing check (section 6.2) reads every top port group within its budget in
 hold at FF, the memory read inputs by 1.1 ps, and in setup at SS all but the
 scan outputs, which miss by 9.9 ps.
 
 ========================  ==========  ===================  =====================
-Figure (run 47)           Corner      Functional mode      Note
+Figure (run 51)           Corner      Functional mode      Note
 ========================  ==========  ===================  =====================
-Setup, worst              SS          +2.5 ps
-Setup, worst              TT          +126.1 ps
-Hold, worst               TT          -11.5 ps             161 endpoints
-Hold, worst               FF          -24.4 ps             268 endpoints, on
-                                                           ``mem_rd_data`` inputs
+Setup, worst              SS          +5.3 ps              ``mem_rd_data[29]``
+Setup, worst              TT          +111.2 ps
+Hold, worst               TT          +19.9 ps
+Hold, worst               FF          -2.1 ps              3 endpoints, SRAM
+                                                           ``wd_in`` pins
 ========================  ==========  ===================  =====================
 
 6.2 Slice port budgets in flat timing
@@ -454,8 +451,8 @@ with shift's case analysis in, take another register nearest the mean (at SS
 in the top ``u_gather.slot[1][41]$_SDFFE_PP0P_/CLK``). For ``hclk`` the
 shift files keep the func register. Why the two differ was not traced. On
 run 51 the netlists read back with the func TT constraints and SPEF gave
-setup +195.8 ps and hold +14.3 ps in the slice, the sign-off figures at TT,
-and +111.2 ps and +19.9 ps in the top.
+the sign-off figures at TT: setup +195.8 ps and hold +14.3 ps in the slice,
++111.2 ps and +19.9 ps in the top.
 
 ``tests/handoff/test_readback.sh`` runs the read-back on views as made and
 on broken copies (a model cut off halfway, a model with every setup check 5
