@@ -509,13 +509,13 @@ Slice  SIGNOFF FAIL, 27        clocks: port skew at SS 63.0 ps against 50 ps
        passed                  (9 of 2,271 port registers, worst
                                ``u_engine.g_queue[0].u_queue.write_a``), also
                                57.7 ps at TT and 54.4 ps at FF
-Top    not finished when this  In the checks done so far, slack is open with
-       was written             hold at -2.1 ps at FF (3 endpoints on SRAM write
-                               data inputs). Electrical is open with one pin at
-                               341.8 ps against the 320 ps slew limit at SS.
-                               Clocks failed because clock slew now meets 60 ps
-                               and its pending row must go. Levels will fail
-                               while the slice's run fails.
+Top    SIGNOFF FAIL, 25        slack open, hold -2.1 ps at FF (3 endpoints on
+       passed                  SRAM write data inputs, an estimate). Electrical
+                               open, one pin (``place20814/A``) at 341.8 ps
+                               against the 320 ps slew limit at SS. Clocks
+                               failed only because clock slew now meets 60 ps
+                               (59.5 ps at TT) and its pending row must go.
+                               Levels failed, since the slice's run failed.
 =====  ======================  =================================================
 
 The project checks of the release run (``make signoff``) gave the figures
