@@ -540,12 +540,13 @@ The following also stays open at hand-off.
 * The ``clk`` clock tree paths of the models are not consistent at TT and FF
   (section 4.1).
 * The models of ``scan_out[2]`` and ``scan_out[3]`` read an estimated 9 to
-  10 ps early at SS, and their output hold is optimistic by up to 23.2 ps
-  (section 6.3).
+  10 ps early at SS (section 6.3).
+* The models' output hold is optimistic by up to 23.2 ps (section 6.3).
 * The views have been read back by the tools above, and have not been used
   in a chip's floorplan, routing or sign-off. Of the SDC files only func at
   TT was read back, and the shift files differ from sign-off's in their
   reference registers (section 7.1).
 * The views of run 51 were made by ``make handoff-views`` on the final
-  databases of the release build, linked into a build folder of their own,
-  not through ``make handoff`` in the release run.
+  databases of the release build, linked into a build folder of their own.
+  The ``make handoff`` that followed the release run in its own build
+  folder was not read.
