@@ -7,35 +7,39 @@
 Riom-SpGEMM Integration Notes
 ===============================
 
-The engine is delivered as one hard block, ``spgemm``, of 496.776 by 369.360
+The engine is delivered as one hard block, ``spgemm``, of 494.472 by 369.360
 um in ASAP7. It holds four hardened slices (``u_slice0`` to ``u_slice3``,
 each an instance of ``spgemm_slice``) in a row along its north edge, and a
 band of 64 um under them with the top's own logic and six staging SRAMs. The
 block is clocked at 1.0 GHz (``clk``) and 500 MHz (``hclk``), is supplied
 through M9 straps, and is routed on M1 to M7. Every figure below names its
-run: the slice is run 46 and the top run 47, both of the flow of commit
-ef42903. The slice is signed off. The top is not (section 8.2).
+run. Run 51 is the release run of both levels, made by the flow of commit
+4498ade from an empty build folder, and its sign-off figures come from runs
+of the sign-off command with ``--record`` on the same build (section 8.2).
+Neither level of run 51 is signed off.
 
 1 Outline
 =========
 
-The outline and the slice placements are the following. Coordinates are in
-um from the block's lower left corner.
+The outline and the slice placements below are those of the top's final
+layout and abstract of run 51. Coordinates are in um from the block's lower
+left corner.
 
 =============================  ================================================
-Item                           Value (run 47)
+Item                           Value (run 51)
 =============================  ================================================
-Block outline                  496.776 x 369.360 um (183,489 um2)
-Core                           492.426 x 365.040 um, 2.16 um in from each edge
-Slice outline                  113.688 x 299.160 um
-Slice lower left corners       x = 6.000, 129.696, 253.392 and 377.088, y = 63.990
+Block outline                  494.472 x 369.360 um (182,638 um2)
+Core                           490.104 x 365.040 um, 2.16 um in from the west,
+                               south and north edges, 2.208 um from the east
+Slice outline                  113.112 x 299.160 um
+Slice lower left corners       x = 6.000, 129.120, 252.240 and 375.360, y = 63.990
 Slice orientation              ``u_slice0`` and ``u_slice1`` R0, ``u_slice2``
                                and ``u_slice3`` MY
 Channels between slices        10.008 um, three
 Routing layers                 M1 to M7 for signals, M8 and M9 for the grid
 =============================  ================================================
 
-The top's abstract obstructs M1 to M9 from the block's origin to 494.586 by
+The top's abstract obstructs M1 to M9 from the block's origin to 492.264 by
 367.223 um, the extent of its own shapes, so no chip route crosses the
 block.
 
@@ -46,17 +50,17 @@ block.
 ------------
 
 Every signal pin is on the south or the west edge, as listed below from the
-top's abstract of run 47. Pin positions are the centers of the pin shapes,
+top's abstract of run 51. Pin positions are the centers of the pin shapes,
 in um along the edge.
 
 =====================  ======  =====  ====================  ========  ====  =====================================
 Group                  Edge    Layer  Position (um)         Pitch um  Pins  Order
 =====================  ======  =====  ====================  ========  ====  =====================================
-Read channel           south   M5     44.124 to 247.644     0.768     266   ``mem_rd_data[255]`` west to
+Read channel           south   M5     42.972 to 246.492     0.768     266   ``mem_rd_data[255]`` west to
                                                                             ``mem_rd_ready`` east
-``clk``                south   M5     248.412                         1
-``rst_n``              south   M5     249.180                         1
-Request, write         south   M5     249.948 to 480.348    0.768     301   ``mem_req_ready`` west to
+``clk``                south   M5     247.260                         1
+``rst_n``              south   M5     248.028                         1
+Request, write         south   M5     248.796 to 479.196    0.768     301   ``mem_req_ready`` west to
                                                                             ``mem_wr_data[255]`` east
 Host                   west    M4     1.932 to 46.092       0.384     116   ``hclk``, ``hresetn``, ``irq``, then
                                                                             the AHB-Lite slave, south to north
@@ -75,24 +79,25 @@ All signal pins of a slice lie on its south edge on M5, with ``clk`` at the
 slice's vertical center line and the other pins at 0.192 um steps on either
 side. Each slot and its mirror image fall on an M5 track of the top, so the
 one plan serves R0 and MY instances. The table below gives the plan as seen
-in an R0 instance. In an MY instance, west and east change places.
+in an R0 instance, from the slice's abstract of run 51. In an MY instance,
+west and east change places.
 
 ===============  =====  ===================  ==================================  ===================================
 Slice pins       Pins   Slice x (um, R0)     Order, from ``clk`` outward          Top side that meets it
 ===============  =====  ===================  ==================================  ===================================
-``clk``          1      56.844                                                    clock tree leaf, BUFx4 (LVT)
-``rst_n``        1      57.036               first slot east                      ``slice_rst_n`` register of that
+``clk``          1      56.556                                                    clock tree leaf, BUFx4 (LVT)
+``rst_n``        1      56.748               first slot east                      ``slice_rst_n`` register of that
                                                                                   slice, set under the pin
-Broadcast word   143    57.228 to 84.492     east: ``bcast_valid``, ``last``,     repeater registers
+Broadcast word   143    56.940 to 84.204     east: ``bcast_valid``, ``last``,     repeater registers
                                              ``b_valid``, ``tile``, ``row``,      ``gen_pair[p].u_repeater``
                                              ``a_value``, ``b_col``,
                                              ``b_value``
-Credit           2      56.460 to 56.652     west: ``bcast_credit``,              ``gen_pair[p].u_repeater``
+Credit           2      56.172 to 56.364     west: ``bcast_credit``,              ``gen_pair[p].u_repeater``
                                              ``bcast_release``
-``cout_ready``   1      56.268               third slot west                      ``u_gather``
-C word           122    32.844 to 56.076     west: ``cout_done``, ``valid``,      ``gen_pair[p].u_repeater`` word
+``cout_ready``   1      55.980               third slot west                      ``u_gather``
+C word           122    32.556 to 55.788     west: ``cout_done``, ``valid``,      ``gen_pair[p].u_repeater`` word
                                              ``tile``, ``key``, ``value``         registers and their clock gates
-Scan             10     30.924 to 32.652     west: ``scan_out``, ``scan_in``,     ports ``scan_in``, ``scan_out``
+Scan             10     30.636 to 32.364     west: ``scan_out``, ``scan_in``,     ports ``scan_in``, ``scan_out``
                                              ``scan_en``, ``test_mode``           (chains 4 + 4s to 7 + 4s),
                                                                                   ``scan_en``, ``test_mode``
 Supplies         2 x    M6 straps across     ``VDD`` and ``VSS`` pairs,           M7 straps of the same net
@@ -100,23 +105,28 @@ Supplies         2 x    M6 straps across     ``VDD`` and ``VSS`` pairs,         
 ===============  =====  ===================  ==================================  ===================================
 
 Slices 0 and 1 meet the repeater pair ``gen_pair[0]``, and slices 2 and 3
-``gen_pair[1]``. The plan was checked on the routed top of run 47 by
+``gen_pair[1]``. The plan was checked on the routed top of run 51 by
 ``flow/handoff/pin_plan.tcl``, which reads the top's final database and
 prints, for every instance, each group's edge, layer, span, pitch, its pins
 on M5 tracks and the distance from each pin to the nearest route of its top
-net. Its result is summarized below.
+net, as part of the hand-off views. Its result is summarized below.
 
 ==================================  ============  ============  ============  ============
-Figure (run 47)                     u_slice0 R0   u_slice1 R0   u_slice2 MY   u_slice3 MY
+Figure (run 51)                     u_slice0 R0   u_slice1 R0   u_slice2 MY   u_slice3 MY
 ==================================  ============  ============  ============  ============
 Signal pins, south edge, M5         280           280           280           280
 Pins on an M5 track                 280           280           280           280
 Largest pin to route distance, um   0.000         0.000         0.000         0.000
-``clk`` at x, um                    62.844        186.540       310.236       433.932
-Broadcast word span, um             63.228 to     186.924 to    282.588 to    406.284 to
-                                    90.492        214.188       309.852       433.548
+``clk`` at x, um                    62.556        185.676       308.796       431.916
+Broadcast word span, um             62.940 to     186.060 to    281.148 to    404.268 to
+                                    90.204        213.324       308.412       431.532
 M6 supply pins crossed by M7        110 of 110    110 of 110    110 of 110    110 of 110
 ==================================  ============  ============  ============  ============
+
+The script names the top's side of each pin by tracing at most four cells
+from it. For the scan group it found 9, 8, 3 and 0 ports on slices 0 to 3
+in run 51, against 10, 8, 7 and 4 in run 47, so the scan nets to the east
+slices pass more repeaters than four. Those nets were not traced further.
 
 3 Power
 =======
@@ -124,7 +134,7 @@ M6 supply pins crossed by M7        110 of 110    110 of 110    110 of 110    11
 3.1 Supply pins
 ---------------
 
-The block's supply pins are its M9 straps (run 47), which the chip's grid
+The block's supply pins are its M9 straps (run 51), which the chip's grid
 must reach from above. The M9 straps are the top layer of an M8 and M9 mesh that feeds
 M7 straps across the whole die, and these land on the slices' M6 supply
 pins and on the band's own M5 and M6 grid.
@@ -141,15 +151,16 @@ Pin            Layer  Count  Width um  Pitch um  First strap center, x   y exten
 
 The specification allows 3% static IR drop on each rail, shared as 1.0% in
 the slice and 2.0% in the top, since the drops of the two levels add. Both
-levels are within their shares, as the sign-off runs read them.
+levels are within their shares, as the sign-off runs of run 51 with
+``--record`` read them (section 8.2).
 
 =======  ========  ======================  =====================================
 Level    Share     Worst drop              Run and conditions
 =======  ========  ======================  =====================================
-Slice    1.0%      0.74% (5.18 mV, VSS)    run 46, 59.9 mW at TT
-Top      2.0%      1.45% (10.2 mV, VSS)    run 47, 283.8 mW at TT with the
+Slice    1.0%      0.59% (4.11 mV, VDD)    run 51, 59.8 mW at TT
+Top      2.0%      1.47% (10.3 mV, VDD)    run 51, 282.6 mW at TT with the
                                            slices' power counted, worst in
-                                           ``u_slice0``
+                                           ``u_slice3``
 =======  ========  ======================  =====================================
 
 Both drops are counted from the M9 straps held at the supply, so the 3% is
@@ -166,32 +177,51 @@ The block has two clocks, each with its own tree inside. The tree of
 ``clk`` reaches the top's registers and, through a delay buffer ahead of each
 slice pin, the slice's own tree. The insertion below is the mean clock
 arrival at the registers, from the clock pin, as the top's sign-off read it
-on run 47.
+on run 51.
 
 =========  ========  ======  =====================  =====================  =====================
 Clock      Period    Pin     Insertion at SS        Insertion at TT        Insertion at FF
 =========  ========  ======  =====================  =====================  =====================
-clk        1.000 ns  south   663.1 ps               495.1 ps               401.3 ps
-hclk       2.000 ns  west    634.4 ps               468.3 ps               369.2 ps
+clk        1.000 ns  south   560.2 ps               418.9 ps               337.6 ps
+hclk       2.000 ns  west    516.0 ps               381.4 ps               301.5 ps
 =========  ========  ======  =====================  =====================  =====================
+
+The skew check, which reads both levels' netlists, gives the same means for
+the top's registers on run 51, and puts the slices' registers at 526.1 to
+547.8 ps at SS and 326.9 to 346.7 ps at FF, of which 297.3 and 185.3 ps lie
+inside the slice. Run 47's sign-off had read 663.1 ps for ``clk`` at SS.
 
 The ``hclk`` tree is delayed at its root to match ``clk``, because shift
 mode runs both clocks in phase. The timing models carry the shortest and
-longest clock tree path of each clock for the chip's tree builder (``clk``
-555.6 and 722.8 ps at SS, rising edge).
+longest clock tree path of each clock for the chip's tree builder. The
+values of the models of run 51 (rising edge) are listed below.
+
+=========  =====================  =====================  =====================
+Clock      SS, ps                 TT, ps                 FF, ps
+=========  =====================  =====================  =====================
+clk        201.8 to 627.4         154.2 to 178.3         287.5 to 149.8
+hclk       499.8 to 516.7         370.1 to 382.6         292.8 to 303.3
+=========  =====================  =====================  =====================
+
+The ``clk`` values at TT and FF are not consistent. At FF the shortest path
+is longer than the longest, and the longest paths at TT and FF both fall
+below the mean arrival of 337.6 ps at FF in the table above. The chip's tree builder must therefore not use the ``clk`` clock tree
+paths of these models at TT and FF (section 8.2). Run 47's models gave
+555.6 to 722.8 ps at SS, 418.3 to 559.8 ps at TT and 341.2 to 468.3 ps at
+FF.
 
 The block's port budgets count from a reference register, the register whose
 clock arrival is nearest the mean arrival of its clock at the corner in
 hand. Every input and output delay of the hand-off constraints therefore
 names the clock pin of that register with ``-reference_pin``. At SS in
-functional mode these are
-``u_fetch.u_reorder.gen_beat[2].elements[34]$_DFF_P_/CLK`` for ``clk`` and
-``u_host_if.u_ahb_slave.state[4]$_DFF_P_/CLK`` for ``hclk`` (the same
-registers that sign-off chose). The port registers of each clock stand
-within 26.1 ps of that mean (port skew at FF, run 47). Seen from the pin,
-without the reference, an input must be held up to 514 ps after the clock
-edge at the pin at SS and 350 ps at FF (section 6.3, without derate or
-uncertainty), so the chip's tree must balance the block's clock pins by
+functional mode these are ``u_broadcaster.p0_value[30]$_DFFE_PP_/CLK`` for
+``clk`` and ``u_host_if.u_ahb_slave.read_data[19]$_SDFFCE_PP0P_/CLK`` for
+``hclk`` in the hand-off constraints of run 51, the same registers that
+sign-off chose on run 51. The port registers of each clock stand within
+34.0 ps of that mean (port skew of ``clk`` at SS, run 51). Seen from the pin,
+without the reference, an input must be held up to 428 ps after the clock
+edge at the pin at SS and 272 ps at FF (run 51, section 6.3, without derate
+or uncertainty), so the chip's tree must balance the block's clock pins by
 their insertion.
 
 4.2 Resets
@@ -233,9 +263,9 @@ shift    1                      held at 1               both 10 ns, in phase
 ---------------
 
 The block has 20 scan chains, each from a ``scan_in`` port to the
-``scan_out`` port of the same index, with the lengths below (top run 47,
-slice run 46). The slices' chains run from the top's
-ports to the slice pins with no top register between them.
+``scan_out`` port of the same index, with the lengths below as the chain
+stages of run 51 stitched them at both levels. The slices' chains run from
+the top's ports to the slice pins with no top register between them.
 
 ========  ======================  ==============  ===============================
 Chains    Owner                   Flops a chain   Note
@@ -252,7 +282,7 @@ Chains    Owner                   Flops a chain   Note
 ========  ======================  ==============  ===============================
 
 The longest chain is 1.9% longer than the shortest. Scan shift through all
-20 chains passed on the final netlists of runs 46 and 47
+20 chains passed on the sign-off netlists of run 51 in ``make signoff``
 (``scripts/scan_shift/run_levels.sh``).
 
 6 Timing
@@ -261,18 +291,22 @@ The longest chain is 1.9% longer than the shortest. Scan shift through all
 6.1 Top ports
 -------------
 
-The top's port budgets are those of the specification, section 5.1, and
-are met at every corner in setup. Hold is not met at the memory read data
-inputs (section 8.2).
+The top's port budgets are those of the specification, section 5.1. The
+top's sign-off of run 51 read them with the slices as their timing models,
+as listed below. Setup is met at every corner, and hold misses at FF on
+three write data inputs of the staging SRAMs, inside the band. The flat
+timing check (section 6.2) reads every top port group within its budget in
+hold at FF, the memory read inputs by 1.1 ps, and in setup at SS all but the
+scan outputs, which miss by 9.9 ps.
 
 ========================  ==========  ===================  =====================
-Figure (run 47)           Corner      Functional mode      Note
+Figure (run 51)           Corner      Functional mode      Note
 ========================  ==========  ===================  =====================
-Setup, worst              SS          +2.5 ps
-Setup, worst              TT          +126.1 ps
-Hold, worst               TT          -11.5 ps             161 endpoints
-Hold, worst               FF          -24.4 ps             268 endpoints, on
-                                                           ``mem_rd_data`` inputs
+Setup, worst              SS          +5.3 ps              ``mem_rd_data[29]``
+Setup, worst              TT          +111.2 ps
+Hold, worst               TT          +19.9 ps
+Hold, worst               FF          -2.1 ps              3 endpoints, SRAM
+                                                           ``wd_in`` pins
 ========================  ==========  ===================  =====================
 
 6.2 Slice port budgets in flat timing
@@ -283,31 +317,37 @@ top keeps the rest. The table below gives each budget with the worst slack
 of the group in flat timing across both levels, functional mode, setup at
 SS and hold at FF. The table comes from ``scripts/checks/flat_timing.sh``,
 which writes it between the two markers, and it stands here as that script
-read runs 47 and 46.
+read run 51 in ``make signoff``, on the netlists and SPEF of both levels'
+sign-off runs.
 
 .. flat-timing-table-begin (written by scripts/checks/flat_timing.sh)
 
 ====================================  =========  ============  ================  ==============
 Slice port group                      Direction  Slice budget  Flat setup, SS    Flat hold, FF
 ====================================  =========  ============  ================  ==============
-Broadcast word and ``cout_ready``     in         400 ps        +18.7 ps          +35.9 ps
-``rst_n``                             in         250 ps        +72.2 ps          +51.3 ps
-Credit, C word and ``cout_done``      out        600 ps        +208.8 ps         +19.6 ps
-``scan_in``                           in         40%           +49.2 ps          +37.1 ps
-``scan_out``                          out        40%           +14.2 ps          +102.2 ps
+Broadcast word and ``cout_ready``     in         400 ps        +88.9 ps          +63.2 ps
+``rst_n``                             in         250 ps        +20.4 ps          +64.4 ps
+Credit, C word and ``cout_done``      out        600 ps        +244.8 ps         +7.5 ps
+``scan_in``                           in         40%           +76.8 ps          +23.4 ps
+``scan_out``                          out        40%           -9.9 ps           +120.3 ps
 ====================================  =========  ============  ================  ==============
 
 .. flat-timing-table-end
 
-Flat hold over the whole design is -15.6 ps at FF (TNS -1,732 ps), outside
-the slice port groups.
+The ``scan_out`` group misses by 9.9 ps at SS in func mode, on the path from
+``u_slice3`` pin ``scan_out[2]`` to the top's port ``scan_out[18]``. That
+path crosses the band to the west edge through six buffers, which take 474
+ps of it. It is the worst setup path of the whole design. Flat hold over the
+whole design is -2.1 ps at FF (TNS -4.1 ps, three endpoints), outside the
+slice port groups, on write data inputs of the staging SRAMs (an estimate,
+section 8.1).
 
 6.3 Timing model read-back
 --------------------------
 
 The top's timing models were read back in OpenROAD with its abstract, in a
 wrapper netlist that places the block alone, and compared with the routed
-netlist of run 47 with its extracted parasitics. Both sides used the same
+netlist of run 51 with its extracted parasitics. Both sides used the same
 constraints: both clocks propagated from their pins, no derate, no
 uncertainty, no driving cell, a 4 fF load on every output, and zero input
 and output delays, so that a group's slack is the time that the block itself
@@ -317,21 +357,25 @@ The model's input checks are the netlist's own margins, so they must agree
 to the rounding of the Liberty values, and the tolerance is 0.1 ps. The
 clock-to-output tables are indexed by the load outside the block and leave
 out the port net's own capacitance, so an output reads early by that
-capacitance times the driver's delay slope. On run 47 the largest port net
-is 0.28 fF (``mem_req_len[1]``) and the drivers' slope 3.4 ps/fF at SS,
-about 0.95 ps, so the tolerance for outputs is 1.0 ps. The model keeps only
-the latest clock-to-output delay of each port, so output hold is listed and
-not compared.
+capacitance times the driver's delay slope. On run 51 the output port nets
+are at most 0.25 fF (``mem_req_write``, a BUFx2 with a slope of about 3.4
+ps/fF at SS), about 0.85 ps, so the tolerance for outputs is 1.0 ps. Two
+nets are exceptions: ``scan_out[2]`` and ``scan_out[3]`` are driven by
+BUFx16f cells across 18.1 and 19.0 fF, so their model delays read about 9
+to 10 ps early at SS by the same reckoning (0.5 ps/fF). The comparison does
+not show this, because neither port is the worst of its group. The model
+keeps only the latest clock-to-output delay of each port, so output hold is
+listed and not compared.
 
 The differences below are the model's figure less the netlist's, over the
-groups of each kind, in ps.
+groups of each kind, in ps, from the hand-off views of run 51.
 
 ========  ==============  ==============  ==============  ===========================
 Corner    Inputs, setup   Inputs, hold    Outputs, setup  Outputs, hold (not compared)
 ========  ==============  ==============  ==============  ===========================
-SS        0.00            0.00            +0.24 to +0.26  +22.5 to +31.2
-TT        0.00            0.00            +0.19 to +0.23  +14.6 to +21.6
-FF        0.00            0.00            +0.20 to +0.25  +10.0 to +15.5
+SS        0.00            0.00            +0.21 to +0.24  +21.2 to +23.2
+TT        0.00            0.00            +0.22           +13.7 to +16.3
+FF        0.00            0.00            +0.21 to +0.24  +9.5 to +11.6
 ========  ==============  ==============  ==============  ===========================
 
 The groups compared are the memory channel inputs and outputs, the AHB-Lite
@@ -397,17 +441,18 @@ repository.
 
 The kit has one set of extraction rules, so the three SPEF files of a level
 are the same extraction. The sign-off runs extract each corner again, with the
-same result apart from the date line (runs 46 and 47). The SDC is written at
+same result apart from the date line (run 51, both levels). The SDC is written at
 each corner because the reference register of the port budgets is chosen there
-(section 4.1). Its times are in ps, the unit of the libraries. The func files
-name the same reference registers as the sign-off runs did at every corner of
-both levels. The shift files name other registers: sign-off's shift sessions
-named those of func mode, while these sessions, with shift's case analysis in,
-take another register nearest the mean (at SS in the top
-``u_fetch.stage_data[179]$_DFFE_PP_/CLK``, 0.01 ps from its mean of 664.6 ps).
-Why the two differ was not traced. On runs 46 and 47 the netlists read back
-with the func TT constraints and SPEF gave the sign-off figures at TT: setup
-+175.4 ps and hold +17.2 ps in the slice, +126.1 ps and -11.5 ps in the top.
+(section 4.1). Its times are in ps, the unit of the libraries. On run 51 the func
+files name the same reference registers as the sign-off runs did at every
+corner of both levels. The shift files name other registers for ``clk``:
+sign-off's shift sessions named those of func mode, while these sessions,
+with shift's case analysis in, take another register nearest the mean (at SS
+in the top ``u_gather.slot[1][41]$_SDFFE_PP0P_/CLK``). For ``hclk`` the
+shift files keep the func register. Why the two differ was not traced. On
+run 51 the netlists read back with the func TT constraints and SPEF gave
+the sign-off figures at TT: setup +195.8 ps and hold +14.3 ps in the slice,
++111.2 ps and +19.9 ps in the top.
 
 ``tests/handoff/test_readback.sh`` runs the read-back on views as made and
 on broken copies (a model cut off halfway, a model with every setup check 5
@@ -450,17 +495,58 @@ models. The flat timing and skew figures read both levels' netlists instead.
 8.2 Open items
 --------------
 
-The following stays open at hand-off.
+Neither level of run 51 is signed off. In the release run both sign-off
+runs stopped at once with ``SIGNOFF ERROR: CI and releases compare figures
+with the record; write it in a run of your own``, because ``--release`` and
+``--record`` cannot be given to one run, so run 51 has no verdict under the
+release bars. The sign-off command was then run with ``--record`` alone on
+each level of the same build. Its verdicts are listed below.
 
-* The top is not signed off: hold misses by 24.4 ps at FF (268 endpoints)
-  and 11.5 ps at TT, clock slew at TT reaches 141.1 ps against 60 ps (40
-  pins), and 44 pins exceed the signal slew limit at SS (run 47).
-* Skew over both levels is 138.7 ps at SS and 112.9 ps at FF against 100 ps,
-  and flat hold misses by 15.6 ps at FF (runs 47 and 46).
-* The models' output hold is optimistic by up to 31.2 ps (section 6.3).
+=====  ======================  =================================================
+Level  Verdict (run 51)        Checks that failed or stayed open
+=====  ======================  =================================================
+Slice  SIGNOFF FAIL, 27        clocks: port skew at SS 63.0 ps against 50 ps
+       passed                  (9 of 2,271 port registers, worst
+                               ``u_engine.g_queue[0].u_queue.write_a``), also
+                               57.7 ps at TT and 54.4 ps at FF
+Top    SIGNOFF FAIL, 25        slack open, hold -2.1 ps at FF (3 endpoints on
+       passed                  SRAM write data inputs, an estimate). Electrical
+                               open, one pin (``place20814/A``) at 341.8 ps
+                               against the 320 ps slew limit at SS. Clocks
+                               failed only because clock slew now meets 60 ps
+                               (59.5 ps at TT) and its pending row must go.
+                               Levels failed, since the slice's run failed.
+=====  ======================  =================================================
+
+The project checks of the release run (``make signoff``) gave the figures
+below on run 51.
+
+=============  ========  =====================================================
+Check          Result    Figure
+=============  ========  =====================================================
+utilization    pass      53.79% in the slice (53% to 55%)
+channels       pass      10.008 um three times, slices 0 and 1 R0, 2 and 3 MY
+slvt_share     pass      0% at both levels
+reset_x        pass      no unknown control output after either reset
+flat_timing    fail      setup -9.9 ps at SS, func, slice 3 scan output
+                         (section 6.2), hold -2.1 ps at FF (3 endpoints)
+skew           fail      ``clk`` spread 141.3 ps at SS and 107.9 ps at FF
+                         against 100 ps, ``hclk`` 4.7 and 4.9 ps
+scan shift     pass      the slice's 4 chains and the top's 20
+=============  ========  =====================================================
+
+The following also stays open at hand-off.
+
+* The ``clk`` clock tree paths of the models are not consistent at TT and FF
+  (section 4.1).
+* The models of ``scan_out[2]`` and ``scan_out[3]`` read an estimated 9 to
+  10 ps early at SS (section 6.3).
+* The models' output hold is optimistic by up to 23.2 ps (section 6.3).
 * The views have been read back by the tools above, and have not been used
   in a chip's floorplan, routing or sign-off. Of the SDC files only func at
   TT was read back, and the shift files differ from sign-off's in their
   reference registers (section 7.1).
-* ``make handoff`` was run as ``make handoff-views`` on copies of the final
-  databases of runs 46 and 47, not through the stages of one make run.
+* The views of run 51 were made by ``make handoff-views`` on the final
+  databases of the release build, linked into a build folder of their own.
+  The ``make handoff`` that followed the release run in its own build
+  folder was not read.
