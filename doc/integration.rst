@@ -13,9 +13,10 @@ each an instance of ``spgemm_slice``) in a row along its north edge, and a
 band of 64 um under them with the top's own logic and six staging SRAMs. The
 block is clocked at 1.0 GHz (``clk``) and 500 MHz (``hclk``), is supplied
 through M9 straps, and is routed on M1 to M7. Every figure below names its
-run. Run 51 is the release run of both levels, made by the flow of commit
-4498ade from an empty build folder, and its sign-off figures come from runs
-of the sign-off command with ``--record`` on the same build (section 8.2).
+run. Run 51 is one ``make signoff`` of both levels, made by the flow of
+commit 4498ade from an empty build folder. It is no release: its sign-off
+figures come from runs of the sign-off command with ``--record`` on the same
+build (section 8.2).
 Neither level of run 51 is signed off.
 
 1 Outline
@@ -495,7 +496,7 @@ models. The flat timing and skew figures read both levels' netlists instead.
 8.2 Open items
 --------------
 
-Neither level of run 51 is signed off. In the release run both sign-off
+Neither level of run 51 is signed off. In run 51's make call both sign-off
 runs stopped at once with ``SIGNOFF ERROR: CI and releases compare figures
 with the record; write it in a run of your own``, because ``--release`` and
 ``--record`` cannot be given to one run, so run 51 has no verdict under the
@@ -518,7 +519,7 @@ Top    SIGNOFF FAIL, 25        slack open, hold -2.1 ps at FF (3 endpoints on
                                Levels failed, since the slice's run failed.
 =====  ======================  =================================================
 
-The project checks of the release run (``make signoff``) gave the figures
+The project checks of run 51's ``make signoff`` gave the figures
 below on run 51.
 
 =============  ========  =====================================================
@@ -547,6 +548,6 @@ The following also stays open at hand-off.
   TT was read back, and the shift files differ from sign-off's in their
   reference registers (section 7.1).
 * The views of run 51 were made by ``make handoff-views`` on the final
-  databases of the release build, linked into a build folder of their own.
-  The ``make handoff`` that followed the release run in its own build
-  folder was not read.
+  databases of run 51, linked into a build folder of their own. The
+  ``make handoff`` that followed run 51's ``make signoff`` in its own build
+  folder passed its read-back, and its views were not compared with these.

@@ -1,11 +1,11 @@
 .. ----------------------------------------------------------------------------
 .. flat_timing_run51.rst
-.. Run record: flat timing of release run 51
+.. Run record: flat timing of run 51
 .. ----------------------------------------------------------------------------
 
-==========================================
-Run 51: Flat Timing of the Release Run
-==========================================
+==========================
+Run 51: Flat Timing
+==========================
 
 The flat timing check links the routed netlist of slice run 51 into top run
 51 as ``u_slice0`` to ``u_slice3`` and times the whole design in OpenSTA
@@ -23,7 +23,7 @@ build folder's path as its run label:
 The four sessions took 18 minutes. The check exited with 1: setup misses by
 9.9 ps at SS in func mode and hold by 2.1 ps at FF in both modes.
 
-Note that the release run's own sign-off runs stopped at once on both levels
+Note that run 51's own sign-off runs stopped at once on both levels
 with ``SIGNOFF ERROR: CI and releases compare figures with the record; write
 it in a run of your own``, so they wrote no netlist or SPEF. The check read
 those of two sign-off runs with ``--record`` alone on the same build: the
@@ -159,6 +159,6 @@ Exit status                      1                       1
 
 The TT corner was not run, as the check times SS and FF only. The three hold
 misses end on SRAM pins, whose typical-only view makes them estimates. The
-release run's own sign-off produced no outputs, so the check's inputs come
+make call's own sign-off produced no outputs, so the check's inputs come
 from the separate runs with ``--record`` named above. The skew check and the
 scan shift check of the same ``make signoff`` are not part of this record.
