@@ -594,13 +594,12 @@ proc build_slice_clock_spine {port held {spacing 65.0}} {
 # loads, its net spanned 132 um and its far leaves were clocked about 90 ps
 # after the mean (port skew 63.0 ps at SS).
 # A leaf whose flops span more than leaf_limit along their longer axis, with
-# a gap of at least min_gap there, is split at its widest gap, and a net of
-# tree buffers that spans more than net_limit is split at its widest gap, or
-# in the middle. The smaller group gets a buffer of the driver's master on
-# the driver's input net, at the group's centroid. A tree buffer farther
-# than center_limit from the centroid of its loads moves there. Leaf buffers
-# are centred on their flops afterwards and the branches balanced after that.
-proc split_wide_leaves {{leaf_limit 40.0} {min_gap 30.0} {net_limit 1e9} {center_limit 1e9}} {
+# a gap of at least min_gap there, is split at its widest gap: the smaller
+# group gets a buffer of the leaf's master on the leaf's input net, at the
+# group's centroid. A buffer driving tree buffers that stands farther than
+# center_limit from their centroid moves there. Leaf buffers are centred on
+# their flops afterwards and the branches balanced after that.
+proc split_wide_leaves {{leaf_limit 40.0} {min_gap 30.0} {center_limit 1e9}} {
     set split {}
     set centred {}
     foreach net [[block] getNets] {
@@ -608,7 +607,7 @@ proc split_wide_leaves {{leaf_limit 40.0} {min_gap 30.0} {net_limit 1e9} {center
             continue
         }
         set driver ""
-        set flops {}
+        set loads {}
         set buffers 0
         set other 0
         foreach iterm [$net getITerms] {
@@ -618,35 +617,41 @@ proc split_wide_leaves {{leaf_limit 40.0} {min_gap 30.0} {net_limit 1e9} {center
                 set driver $inst
             } elseif {[[$iterm getMTerm] getName] eq "CLK" && [regexp {^(DFF|SDF)} $master]} {
                 lassign [$inst getLocation] x y
-                lappend flops [list $iterm $x $y]
+                lappend loads [list $iterm $x $y]
             } elseif {[string match clkbuf_* [$inst getName]] && [string match BUF* $master]} {
                 lassign [$inst getLocation] x y
-                lappend flops [list $iterm $x $y]
+                lappend loads [list $iterm $x $y]
                 incr buffers
             } elseif {![string match clkload* [$inst getName]]} {
                 incr other
             }
         }
-        if {$driver eq "" || $other || [llength $flops] < 2 || ![string match clkbuf_* [$driver getName]]} {
+        if {$driver eq "" || $other || [llength $loads] < 2 || ![string match clkbuf_* [$driver getName]]} {
             continue
         }
         set input [[$driver findITerm A] getNet]
         if {$input eq "NULL"} {
             continue
         }
-        set xs [lsort -integer [lmap flop $flops {lindex $flop 1}]]
-        set ys [lsort -integer [lmap flop $flops {lindex $flop 2}]]
-        set width  [expr {[lindex $xs end] - [lindex $xs 0]}]
-        set height [expr {[lindex $ys end] - [lindex $ys 0]}]
-        set index [expr {$width >= $height ? 1 : 2}]
-        set limit [expr {$buffers ? $net_limit : $leaf_limit}]
-        if {[microns [expr {max($width, $height)}]] <= $limit} {
-            if {$buffers && [center_driver $driver $flops $center_limit]} {
+
+        # Nets of tree buffers
+        if {$buffers} {
+            if {[center_driver $driver $loads $center_limit]} {
                 lappend centred [$driver getName]
             }
             continue
         }
-        set sorted [lsort -integer -index $index $flops]
+
+        # Leaves
+        set xs [lsort -integer [lmap load $loads {lindex $load 1}]]
+        set ys [lsort -integer [lmap load $loads {lindex $load 2}]]
+        set width  [expr {[lindex $xs end] - [lindex $xs 0]}]
+        set height [expr {[lindex $ys end] - [lindex $ys 0]}]
+        set index [expr {$width >= $height ? 1 : 2}]
+        if {[microns [expr {max($width, $height)}]] <= $leaf_limit} {
+            continue
+        }
+        set sorted [lsort -integer -index $index $loads]
         set gap 0
         set cut 0
         for {set k 1} {$k < [llength $sorted]} {incr k} {
@@ -656,11 +661,8 @@ proc split_wide_leaves {{leaf_limit 40.0} {min_gap 30.0} {net_limit 1e9} {center
                 set cut $k
             }
         }
-        if {!$buffers && [microns $gap] < $min_gap} {
+        if {[microns $gap] < $min_gap} {
             continue
-        }
-        if {$buffers && [microns $gap] < $min_gap} {
-            set cut [expr {[llength $sorted] / 2}]
         }
         # The smaller group moves to the new buffer
         set near [lrange $sorted 0 [expr {$cut - 1}]]
@@ -668,37 +670,20 @@ proc split_wide_leaves {{leaf_limit 40.0} {min_gap 30.0} {net_limit 1e9} {center
         if {[llength $far] > [llength $near]} {
             set far $near
         }
-        set sx 0.0
-        set sy 0.0
-        foreach flop $far {
-            set sx [expr {$sx + [lindex $flop 1]}]
-            set sy [expr {$sy + [lindex $flop 2]}]
-        }
         set name [$driver getName]_split
         set buffer [odb::dbInst_create [block] [$driver getMaster] $name]
         set out [odb::dbNet_create [block] [$net getName]_split]
         $out setSigType CLOCK
         [$buffer findITerm A] connect $input
         [$buffer findITerm Y] connect $out
-        foreach flop $far {
-            set iterm [lindex $flop 0]
+        foreach load $far {
+            set iterm [lindex $load 0]
             $iterm disconnect
             $iterm connect $out
         }
-        $buffer setLocation [expr {round($sx / [llength $far])}] [expr {round($sy / [llength $far])}]
+        $buffer setLocation {*}[load_centroid $far]
         $buffer setPlacementStatus PLACED
-        if {$buffers} {
-            set kept [expr {$far eq $near ? [lrange $sorted $cut end] : $near}]
-            set sx 0.0
-            set sy 0.0
-            foreach load $kept {
-                set sx [expr {$sx + [lindex $load 1]}]
-                set sy [expr {$sy + [lindex $load 2]}]
-            }
-            $driver setLocation [expr {round($sx / [llength $kept])}] [expr {round($sy / [llength $kept])}]
-            $driver setPlacementStatus PLACED
-        }
-        lappend split [format "%s %d of %d loads, gap %.1f um" [$driver getName] [llength $far] [llength $flops] [microns $gap]]
+        lappend split [format "%s %d of %d flops, gap %.1f um" [$driver getName] [llength $far] [llength $loads] [microns $gap]]
     }
     record leaf_buffers_split "[llength $split]: [join $split {; }]"
     if {[llength $centred]} {
@@ -706,17 +691,21 @@ proc split_wide_leaves {{leaf_limit 40.0} {min_gap 30.0} {net_limit 1e9} {center
     }
 }
 
-# Moves a tree buffer to the centroid of its loads (list of {iterm x y})
-# when it stands farther than the limit from it, in um
-proc center_driver {driver loads limit} {
+# Centroid of loads given as {iterm x y}, in database units
+proc load_centroid {loads} {
     set sx 0.0
     set sy 0.0
     foreach load $loads {
         set sx [expr {$sx + [lindex $load 1]}]
         set sy [expr {$sy + [lindex $load 2]}]
     }
-    set cx [expr {round($sx / [llength $loads])}]
-    set cy [expr {round($sy / [llength $loads])}]
+    return [list [expr {round($sx / [llength $loads])}] [expr {round($sy / [llength $loads])}]]
+}
+
+# Moves a tree buffer to the centroid of its loads when it stands farther
+# than the limit, in um, from it
+proc center_driver {driver loads limit} {
+    lassign [load_centroid $loads] cx cy
     lassign [$driver getLocation] dx dy
     if {[microns [expr {abs($cx - $dx) + abs($cy - $dy)}]] <= $limit} {
         return 0

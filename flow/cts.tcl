@@ -37,11 +37,11 @@ if {$level eq "spgemm"} {
     center_leaf_buffers
     balance_band_to_slices clk
 } else {
-    # Splitting the slice's wide tree nets too (at 40 um) raised its mean
-    # insertion by 41 ps at the tree stage of run 51's placement, where
-    # moving the far tree buffers alone raised it by 18 ps and cut the
-    # latest register's lead over the mean from 83 to 59 ps.
-    split_wide_leaves 40.0 30.0 1e9 20.0
+    # Splitting the slice's wide tree nets too (at 40 um, a trial not kept)
+    # raised its mean insertion by 41 ps at the tree stage of run 51's
+    # placement, where moving the far tree buffers alone raised it by 18 ps
+    # and cut the latest register's lead over the mean from 83 to 59 ps.
+    split_wide_leaves 40.0 30.0 20.0
 }
 balance_clock_gates clk
 if {$level eq "spgemm"} {
