@@ -308,8 +308,9 @@ Slice tree trials
 -----------------
 
 The slice's tree stage was run again on run 51's placement at 5 threads,
-with the two ways of shortening such nets that ``split_wide_leaves`` now
-has. Figures are the stage's own at SS.
+with two ways of shortening such nets in ``split_wide_leaves``: splitting
+tree nets as leaves are split (a variant that was not kept) and moving far
+tree buffers. Figures are the stage's own at SS.
 
 =====================================  ==========  ==========  ==========
 Slice tree stage, run 51's placement   As run      Split 40    Centre 20

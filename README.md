@@ -79,8 +79,8 @@ the clock slew row of run 49 no longer applies (the row is removed).
 | Scan shift through every chain | all 20 chains pass (slice 4 of 3,121 flops; top 20 chains of 62,195 scan flops with one lockup latch) | `scripts/scan_shift/run_levels.sh`, runs 46 and 49, fce29c6 | met |
 | No control output unknown after reset (four-state) | 0 unknowns after each reset | `scripts/checks/reset_x.sh`, fce29c6 | met |
 | Equivalence, crossings, constraints, power grid, DRC, LVS, routing | pass at both levels | `signoff run`, runs 46 and 49, fce29c6 | met |
-| Port skew at port registers, 50 ps | slice 38.4 ps, top 42.4 ps | `signoff run`, runs 46 and 49, fce29c6 | met |
-| Clock slew at register pins, 60 ps at TT | slice 22.1 ps; top 115.9 ps (3 of 12,278 pins) | `signoff run`, runs 46 and 49, fce29c6 | slice met, top missed |
+| Port skew at port registers, 50 ps | slice 38.4 ps (run 46), 63.0 ps (run 51); top 42.4 ps (run 49), 34.0 ps (run 51) | `signoff run`, runs 46 and 49 at fce29c6; run 51 by hand at 4498ade | met by runs 46, 49 and the top of 51; missed by the slice of run 51, listed |
+| Clock slew at register pins, 60 ps at TT | slice 22.1 ps (run 46); top 115.9 ps (run 49, 3 of 12,278 pins), 59.5 ps (run 51) | `signoff run`, runs 46 and 49 at fce29c6; run 51 by hand at 4498ade | slice met; top missed in run 49, met in run 51 |
 | Benches pass against the model | all runs of both benches pass | `signoff run` bench, runs 46 and 49, fce29c6 | met |
 | Coverage, 90% of lines and branches | slice 98.6% and 97.9%; top passes | `signoff run`, runs 46 and 49; CI | met |
 | Mutants caught | both levels pass the check | `signoff run`, runs 46 and 49, fce29c6 | met |
