@@ -141,7 +141,7 @@ proc hang_macro_clock_pins {held} {
         if {$best eq ""} {
             error "no tree net found for the clock pin of $inst_name"
         }
-        set leaf [sram_leaf $best $inst_name $px $py]
+        set leaf [sram_leaf $best $inst_name]
         $iterm connect $leaf
         puts $report [format "%-40s on %s" $inst_name [$leaf getName]]
     }
@@ -153,10 +153,14 @@ proc iterm_name {iterm} {
 }
 
 # A leaf of its own for an SRAM: a copy of the leaf buffer that drives the
-# nearest leaf net, fed from the same parent net and set beside the SRAM's
-# clock pin, so that the pin's large load and long wire do not slow the
-# registers' leaf.
-proc sram_leaf {leaf inst_name px py} {
+# nearest leaf net, fed from the same parent net and set beside that leaf
+# buffer, so that the pin's load does not slow the registers' leaf and the
+# parent net reaches no farther than before. Set beside the SRAM's clock pin
+# (run 51), the copy stretched its parent net by up to 126 um: the slice's
+# SRAMs were clocked up to 81 ps after the registers' median, the top's
+# staging SRAMs 96 ps, and the slice registers on that parent net missed
+# the port skew limit.
+proc sram_leaf {leaf inst_name} {
     foreach iterm [$leaf getITerms] {
         if {[$iterm isOutputSignal]} {
             set driver [$iterm getInst]
@@ -182,13 +186,8 @@ proc sram_leaf {leaf inst_name px py} {
             $iterm connect $net
         }
     }
-    set body [[[block] findInst $inst_name] getBBox]
-    if {$px > ([$body xMin] + [$body xMax]) / 2} {
-        set x [expr {$px + [dbu 1.0]}]
-    } else {
-        set x [expr {$px - [dbu 1.0] - [[$buffer getMaster] getWidth]}]
-    }
-    $buffer setLocation $x $py
+    lassign [$driver getLocation] dx dy
+    $buffer setLocation [expr {$dx + [[$driver getMaster] getWidth]}] $dy
     $buffer setPlacementStatus PLACED
     return $net
 }
@@ -484,6 +483,78 @@ proc balance_clock_gates {port} {
     record balance_gates_${port} [format "%d gates, early by %.1f to %.1f ps before, %.1f to %.1f after, free flops at %.1f" \
         [llength $first] [tcl::mathfunc::min {*}$before] [tcl::mathfunc::max {*}$before] \
         [tcl::mathfunc::min {*}$after] [tcl::mathfunc::max {*}$after] $target]
+}
+
+# An SRAM's leaf buffer fed from a net further up the tree and set beside
+# the buffer that it passes, which that net already reaches. Left at their
+# places, seven SRAM leaves raised onto one level-3 net of the slice loaded
+# it with stubs across the die, and its registers read 63 ps after the mean
+# on global routes; set beside the passed buffers, 37 ps (trials on run 51's
+# slice placement).
+proc move_sram_leaf {buffer net beside} {
+    set input [$buffer findITerm A]
+    $input disconnect
+    $input connect $net
+    lassign [$beside getLocation] x y
+    $buffer setLocation [expr {$x + [[$beside getMaster] getWidth]}] $y
+}
+
+# The SRAMs' clock pins lie at the core's edge, 20 to 40 um beyond the
+# nearest leaf buffer, and their leaves still take them 6 to 78 ps after the
+# free flops at the slice's tree stage (run 51's placement). Each SRAM
+# clocked more than the limit after the free flops has its leaf fed from the
+# tree net one level up, as long as that brings it nearer to them. On global
+# routes the slice's SRAMs then read -9.5 to +34.9 ps from the registers'
+# mean, against +2.7 to +59.9 ps in run 52, and the top's staging SRAMs
+# -29.2 to +32.0 ps (trials on run 51's placements; run 51's routed top had
+# them 96 ps after the registers' median).
+proc balance_sram_pins {port held {limit 10.0}} {
+    estimate_parasitics -placement
+    set target [mean_arrival_ps [lindex [free_flops_and_gates $port] 0]]
+    set moved {}
+    foreach entry $held {
+        set inst_name [lindex $entry 0]
+        set pin [[[block] findInst $inst_name] findITerm clk]
+        set buffer [[block] findInst clkbuf_sram_[string map {. _ / _} $inst_name]]
+        if {$buffer eq "NULL"} {
+            continue
+        }
+        set input [$buffer findITerm A]
+        set before [mean_arrival_ps [list $pin]]
+        set now $before
+        set levels 0
+        while {$now - $target > $limit} {
+            set net [$input getNet]
+            set driver ""
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driver [$iterm getInst]
+                }
+            }
+            if {$driver eq "" || ![string match clkbuf_* [$driver getName]]} {
+                break
+            }
+            set up [[$driver findITerm A] getNet]
+            if {$up eq "NULL"} {
+                break
+            }
+            set location [$buffer getLocation]
+            move_sram_leaf $buffer $up $driver
+            estimate_parasitics -placement
+            set after [mean_arrival_ps [list $pin]]
+            if {abs($after - $target) >= abs($now - $target)} {
+                $input disconnect
+                $input connect $net
+                $buffer setLocation {*}$location
+                estimate_parasitics -placement
+                break
+            }
+            set now $after
+            incr levels
+        }
+        lappend moved [format "%s %+.1f to %+.1f ps (%d up)" $inst_name [expr {$before - $target}] [expr {$now - $target}] $levels]
+    }
+    record balance_srams_$port "free flops at [format %.1f $target]; [join $moved {; }]"
 }
 
 # Mean clock arrival at SS at the slice's registers behind its clock pin,

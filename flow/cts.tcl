@@ -44,6 +44,7 @@ if {$level eq "spgemm"} {
     split_wide_leaves 40.0 30.0 20.0
 }
 balance_clock_gates clk
+balance_sram_pins clk $held
 if {$level eq "spgemm"} {
     balance_clock_gates hclk
     balance_slice_pins clk
