@@ -13,6 +13,8 @@ source flow/common.tcl
 source flow/corners.tcl
 source flow/fill.tcl
 source flow/eco_wires.tcl
+source flow/clock_pins.tcl
+source flow/clock_vt.tcl
 
 # The routed input passed on unchanged. A copy keeps the input's date, which
 # is older than the stage's hash, so make ran the stage again at each call
@@ -44,16 +46,25 @@ if {[info exists ::env(FLOW_ECO_SPEF)]} {
 # database (signal 11 without it), so the swaps are chosen in a session whose
 # routes are thrown away. The edit session applies them before its own
 # incremental mode starts: made inside it, they cost the swapped cells' nets
-# their wires, which fits the 15 opens of run 41's swaps.
+# their wires, which fits the 15 opens of run 41's swaps. The clock tree's
+# cells are trimmed first (flow/clock_vt.tcl), and setup is repaired on the
+# trimmed tree.
 if {[info exists ::env(FLOW_ECO_SWAPS)]} {
     load_corners 1
-    read_spef_after_tree $::env(FLOW_ECO_ROUTED)
     set masters {}
     foreach inst [[block] getInsts] {
         dict set masters [$inst getName] [[$inst getMaster] getName]
     }
+    read_spef -corner slow $::env(FLOW_ECO_ROUTED)
+    read_spef -corner fast $::env(FLOW_ECO_ROUTED)
+    trim_clock_vt clk
+    read_sdc_after_tree
+    read_spef -corner slow $::env(FLOW_ECO_ROUTED)
+    read_spef -corner fast $::env(FLOW_ECO_ROUTED)
+    record_slack eco_trimmed
     global_route -start_incremental
     repair_timing -setup -setup_margin 0 -sequence "vt_swap"
+    record_slack eco_setup_sized
     set file [open $::env(FLOW_ECO_SWAPS) w]
     foreach inst [[block] getInsts] {
         if {[dict get $masters [$inst getName]] ne [[$inst getMaster] getName]} {
@@ -101,9 +112,30 @@ if {[info exists ::env(FLOW_ECO_APPLY)]} {
 
 if {[info exists ::env(FLOW_ECO_EDIT)]} {
     load_corners 1
+
+    # --------------------------------------------------------------------------
+    # Clock trim and setup sizing
+    # --------------------------------------------------------------------------
+
+    # The clock tree's cells are trimmed and setup is sized by Vt swaps only,
+    # which keep every route, in a session of their own. They are applied
+    # before the constraints are read on the routes, which choose the port
+    # references by clock arrival, and hold is judged after them. With larger
+    # cells too, run 41's slice routed the 14 changed nets again over the
+    # whole slice, with 631 and then 938 violations in the router's first
+    # passes and DRT-1231 in its third. A failed choice of swaps is recorded
+    # and the round goes on.
+    set swaps $reports/eco_swaps.txt
+    set ::env(FLOW_ECO_SWAPS) $swaps
+    if {[catch {exec $::env(FLOW_OPENROAD) -no_init -exit -threads [ord::thread_count] [info script] >@ stdout 2>@ stderr} message]} {
+        record eco_setup_sizing "failed: $message"
+    }
+    unset ::env(FLOW_ECO_SWAPS)
+    set swapped [apply_swaps $swaps]
+    record eco_vt_swaps $swapped
     read_spef_after_tree $::env(FLOW_ECO_ROUTED)
 
-    # Figures before repair
+    # Figures before the hold cells, with the swaps
     record_slack eco_before
     report_checks -path_delay min -scenes fast -group_path_count 10 -digits 1 > $reports/eco_hold_before.rpt
     report_checks -path_delay max -scenes slow -group_path_count 10 -digits 1 > $reports/eco_setup_before.rpt
@@ -126,6 +158,18 @@ if {[info exists ::env(FLOW_ECO_EDIT)]} {
     set hold_margin 1.0
     set hold_scenes {fast slow}
 
+    # SRAM inputs keep 12 ps: the routing of the stage's cells took run 51's
+    # staging SRAM write data from at least +1 to -2.1 ps at FF, and a trial's
+    # address input from at least +1 to -10.2 ps (runs/eighth_pass.rst).
+    set macro_hold_margin 12.0
+    proc pin_hold_margin {pin} {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm ne "NULL" && [string match fakeram* [[[$iterm getInst] getMaster] getName]]} {
+            return $::macro_hold_margin
+        }
+        return $::hold_margin
+    }
+
     # Worst hold of both scenes
     proc hold_slack {pin} {
         set worst ""
@@ -147,8 +191,11 @@ if {[info exists ::env(FLOW_ECO_EDIT)]} {
     # Path ends are freed by the next timing query, so only their pins are kept.
     set endpoints {}
     foreach scene $hold_scenes {
-        foreach end [find_timing_paths -path_delay min -scenes $scene -group_path_count 1000000 -slack_max $hold_margin] {
-            dict set endpoints [get_full_name [$end pin]] [$end pin]
+        foreach end [find_timing_paths -path_delay min -scenes $scene -group_path_count 1000000 \
+                -slack_max [expr {max($hold_margin, $macro_hold_margin)}]] {
+            if {1e12 * [$end slack] < [pin_hold_margin [$end pin]]} {
+                dict set endpoints [get_full_name [$end pin]] [$end pin]
+            }
         }
     }
 
@@ -156,10 +203,14 @@ if {[info exists ::env(FLOW_ECO_EDIT)]} {
     record eco_hold_endpoints [dict size $endpoints]
     record eco_setup_misses $setup_misses
 
-    # Nothing to repair
-    if {![dict size $endpoints] && !$setup_misses} {
+    # Nothing to route: the swaps alone, or the input as it came
+    if {![dict size $endpoints]} {
         record eco_repaired 0
-        pass_input_on
+        if {$swapped} {
+            save_stage
+        } else {
+            pass_input_on
+        }
         exit
     }
 
@@ -191,27 +242,6 @@ if {[info exists ::env(FLOW_ECO_EDIT)]} {
     }
 
     # --------------------------------------------------------------------------
-    # Setup sizing
-    # --------------------------------------------------------------------------
-
-    # Setup takes Vt swaps only, which keep every route. With larger cells too,
-    # run 41's slice routed the 14 changed nets again over the whole slice, with
-    # 631 and then 938 violations in the router's first passes and DRT-1231 in
-    # its third. A failed choice of swaps is recorded and the round goes on.
-    set swaps $reports/eco_swaps.txt
-    set swapped 0
-    if {$setup_misses} {
-        set ::env(FLOW_ECO_SWAPS) $swaps
-        if {[catch {exec $::env(FLOW_OPENROAD) -no_init -exit -threads [ord::thread_count] [info script] >@ stdout 2>@ stderr} message]} {
-            record eco_setup_sizing "failed: $message"
-        }
-        unset ::env(FLOW_ECO_SWAPS)
-        set swapped [apply_swaps $swaps]
-        record eco_vt_swaps $swapped
-        record_slack eco_sized
-    }
-
-    # --------------------------------------------------------------------------
     # Hold cells
     # --------------------------------------------------------------------------
 
@@ -240,7 +270,7 @@ if {[info exists ::env(FLOW_ECO_EDIT)]} {
         set pin [dict get $endpoints $name]
         set hold_start [hold_slack $pin]
         set chain {}
-        while {[llength $chain] < $max_chain && [hold_slack $pin] < $hold_margin
+        while {[llength $chain] < $max_chain && [hold_slack $pin] < [pin_hold_margin $pin]
                && [setup_slack $pin] >= $setup_margin} {
             if {[catch {insert_buffer -buffer_cell [lindex $hold_cells 0] -load_pins $pin \
                     -buffer_name eco_trial -net_name eco_trial_net} buffer]} {
@@ -255,7 +285,7 @@ if {[info exists ::env(FLOW_ECO_EDIT)]} {
                     break
                 }
                 set kept $cell
-                if {[hold_slack $pin] >= $hold_margin} {
+                if {[hold_slack $pin] >= [pin_hold_margin $pin]} {
                     break
                 }
             }
