@@ -74,6 +74,10 @@ Run  Level, RTL          Stage    WNS ps  TNS ps   Hold ps   Util    Area um2  C
 50   top, e462f6c        grt      -80.4   -574.5   +2.8                        67,778  seventh_pass
 51   slice, e462f6c      final    +3.7    0        +5.1      53.8%   17,719    85,384  seventh_pass
 51   top, e462f6c        final    +3.6    0        -2.1                        65,632  seventh_pass
+52   slice, e462f6c      final    +5.1    0        +12.2     53.7%   17,695    85,038  eighth_pass
+52   top, e462f6c        final    +0.3    0        -1.7                        65,629  eighth_pass
+53   slice, e462f6c      grt      +0.7    0        +20.1                       88,713  eighth_pass
+53   top, e462f6c        grt      -16.4   -16.4    -3.3                        68,759  eighth_pass
 ===  ==================  =======  ======  =======  ========  ======  ========  ======  ==================
 
 Runs 4 and 8 have ``LANES`` = 2 and 1, and run 10 is the slice of the RTL
@@ -146,3 +150,11 @@ Run 51 is ``make -j2 NUM_CORES=7 signoff`` from a clean clone of 4498ade
 with an empty build folder, both levels from synthesis, uninterrupted; its
 sign-off runs stopped at once on the options given, and the slice's
 sign-off was run by hand afterwards (``seventh_pass.rst``).
+
+Run 52 is ``make -j2 NUM_CORES=7 SIGNOFF_ARGS=--record signoff`` from a
+clean clone of e81cda5 with an empty build folder; make was started a second
+time after the top's detailed routing was killed for memory, and the
+slice's pending list was brought to its commit in the clone
+(``eighth_pass.rst``). Run 53 is a set of trials of the tree, global
+routing and ECO stages on run 51's placements and databases; its rows give
+the committed SRAM-leaf variant through global routing.

@@ -20,70 +20,63 @@ rebuild of the slice.
 
 ## Status
 
-The slice is signed off: run 46 (`make -j2 NUM_CORES=7 signoff` from a clean
-clone, flow of ef42903, `runs/fifth_pass.rst`) gave SIGNOFF PASS, and its
-sign-off was repeated twice on the same GDS at fce29c6 with the locked die
-area goal in (SIGNOFF PASS, 29 checks). Setup +12.0 ps, hold +9.7 ps, die
-113.688 x 299.160 um (34,011 um2, goal 34,300), utilization 53.37%.
+The slice is signed off by run 52 (`runs/eighth_pass.rst`): `make -j2
+NUM_CORES=7 SIGNOFF_ARGS=--record signoff` from a clean clone of e81cda5
+gave SIGNOFF PASS with 28 checks on the slice, in its second start (the
+first start's slice run failed only on a pending row that the slice no
+longer needed; the row was removed, 68e3d3d, and copied into the clone).
+Setup +5.1 ps, hold +12.2 ps, port skew 30.6 ps at SS (run 51: 63.0, since
+the tree stage now moves far tree buffers to their loads), die 113.112 x
+299.160 um (33,839 um2). Run 46 was the signed-off slice before it.
 
-The top is not signed off. Run 49 (`runs/sixth_pass.rst`) rebuilt the top's
-clock tree on the placement of run 47: the slices' clock pins are fed by a
-spine of their own from the port, and the band's tree is delayed at its
-root to the slices' registers, which cut the mean clock arrival from 701 to
-562 ps at SS at the tree stage. Routed with no violation, it signs off at
-SIGNOFF OPEN with 26 checks passed and slack, clocks and electrical open. Hold misses by 2.2 ps at FF on two endpoints (run 47: 24.4 ps
-on 268), the clock slew by 56 ps at TT on 3 pins behind one leaf (run 47: 81
-ps on 40) and the signal slew at SS on 7 pins (run 47: 44). Each stands in
-`signoff/pending` with its cause. Run 49 was not one make call: make was
-stopped and started again with `-o` on the slice's files, and the ECO stage
-was stopped in its first routing pass and its fallback run by hand, as the
-record lists, so it is no release evidence. Figures rest on a typical-only
-SRAM model, so every timing and power figure is an estimate.
+The top is not signed off. Run 52's top, on run 52's slice, routed with no
+violation; its ECO stage routed 122 hold cells in one round and left 26
+memory read port registers without one, since the shortest hold cell would
+have taken their setup (38 to 40 ps) under the stage's 10 ps margin.
+Its sign-off inside make gave SIGNOFF OPEN with 27 checks passed (levels,
+clocks, DRC, LVS, goals and IR drop among them): hold misses by 2.2 ps at
+FF on those 26 registers, and signal slew at SS on 5 pins (worst 392.8 ps
+against 320), each under its row in `signoff/pending`; setup +0.3 ps at SS,
+clock slew 47.8 ps at TT, port skew 32.7 ps.
+Run 52 is no release evidence: the top's detailed routing was killed for
+memory while scratch trials ran beside it, and make was started a second
+time. Figures rest on a typical-only SRAM model, so every timing and power
+figure is an estimate.
 
-Run 51 (`runs/seventh_pass.rst`) is `make -j2 NUM_CORES=7 signoff` from a
-clean clone of 4498ade with an empty build folder, with the top's leaves
-split where their flops lie far apart, 16 ps of hold margin at the top's
-global routing and the slice's floorplan sized from run 46's content. It
-gave no sign-off verdict: the make call passed `--release` and `--record`
-together, which the sign-off command refuses, so both sign-off runs ended at
-once. The slice of run 51, whose sign-off was run by hand with `--record`, reads SIGNOFF
-FAIL on port skew (63.0 ps at SS against 50), since one tree buffer stood
-27 to 72 um from its loads; the slice's tree stage now moves such buffers.
-Run 46 therefore stays the signed-off slice, and no release has been made.
-The top of run 51 routed with no violation, and its ECO stage routed 95
-hold cells in one round (51.5 minutes), which took hold at FF from -28.9 to
--2.1 ps. Its sign-off by hand with `--record` reads SIGNOFF FAIL with 25
-checks passed: clock slew now passes (59.5 ps at TT, from 115.9), setup is
-+5.3 ps, and hold (-2.1 ps at FF on three staging SRAM inputs) and signal
-slew (one pin at 341.8 ps) stay open; the failed checks are the levels
-check, which needs a slice that signs off, and the clocks check's note that
-the clock slew row of run 49 no longer applies (the row is removed).
+Two changes came after run 52 and have been judged on trials only
+(`runs/eighth_pass.rst`, run 53): the SRAMs' clock leaves stand beside the
+leaf buffers they copy and are fed from higher tree levels until clocked
+with the free flops (4d75974), and the ECO stage trims the clock tree by
+swapping its cells' Vt flavours and keeps 12 ps of hold at SRAM inputs
+(9445534). In run 51 the skew of 141.3 ps ran from slice 2's earliest
+registers (503.7 ps) to the top's staging SRAMs (645.1 ps), with a reorder
+register next (638.2 ps); the latest SRAMs of both levels were clocked 72 to
+96 ps after their level's median.
 
 | Target | Measured | Run, commit | State |
 |---|---|---|---|
-| Slice sign-off | SIGNOFF PASS, 29 checks; setup +12.0 ps, hold +9.7 ps | `signoff run`, run 46, fce29c6 | met |
-| Slice sign-off, rebuilt on the 54% floorplan | SIGNOFF FAIL, 27 checks passed; port skew 63.0 ps at SS against 50 (9 of 2,271 port registers); setup +3.7 ps, hold +5.1 ps, die 33,839 um2 | `signoff run --record` by hand, run 51, 4498ade | missed, listed |
-| Top sign-off | SIGNOFF OPEN, 26 checks passed (DRC, LVS, equivalence, levels and goals among them); slack, clocks and electrical open | `signoff run --record`, run 49, fce29c6 | missed, listed |
-| Top setup and hold | setup +0.6 ps at SS; hold -2.2 ps at FF (2 endpoints) | `signoff run`, run 49, fce29c6 | setup met, hold missed |
-| Top sign-off, run 51 | SIGNOFF FAIL, 25 checks passed; setup +5.3 ps at SS, hold -2.1 ps at FF (3 endpoints), clock slew 59.5 ps at TT, one signal slew pin at 341.8 ps; levels failed on the slice of run 51 | `signoff run --record` by hand, run 51, 4498ade | missed, listed |
+| Slice sign-off | SIGNOFF PASS, 28 checks; setup +5.1 ps, hold +12.2 ps, die 33,839 um2 | `make signoff` (`signoff run --record`), run 52, e81cda5 with the pending list of 68e3d3d | met |
+| Top sign-off | SIGNOFF OPEN, 27 checks passed (DRC, LVS, equivalence, clocks, levels and goals among them); slack and electrical open | `make signoff` (`signoff run --record`), run 52, e81cda5 | missed, listed |
+| Top setup and hold | setup +0.3 ps at SS; hold -2.2 ps at FF (26 memory read port registers, TNS -28.5 ps) | `make signoff`, run 52, e81cda5 | setup met, hold missed |
+| Top signal slew, 320 ps | 5 pins over at SS, worst 392.8 ps; 1 at TT | `make signoff`, run 52, e81cda5 | missed, listed |
 | Throughput, at least 1.3 products per cycle | 1.569 (1.353 with both write channels ready half the time) | `signoff run` bench, run 47 (ef42903); top bench, 04419cb | met |
-| Slice size, about 26,000 cells | 72,470 cells at synthesis, 84,721 routed | `signoff run`, run 46, ef42903 | 2.8 times the plan |
-| Top own logic, about 16,000 cells | 44,053 cells at synthesis, 60,389 routed | `signoff run`, run 49, fce29c6 | 2.7 times the plan |
-| Slice utilization 54% (within one point) | 53.37% (run 46); 53.79% (run 51) | `scripts/checks/utilization.tcl`, run 46 at fce29c6, run 51 by hand at 501d115 | met |
-| Die area goals, slice 34,300 um2 and top 187,200 um2 | slice 34,011 um2; top 183,489 um2 | `signoff run` goals, runs 46 and 49, fce29c6 | met |
-| Channels between slices at most 12 um | 10.008 um, three channels | `scripts/checks/channels.tcl`, run 49, fce29c6 | met |
-| Skew over both levels within 100 ps | run 51: clk 141.3 ps at SS, 107.9 ps at FF; run 49: clk 148.0 ps at SS, 110.6 ps at FF over 62,144 register pins; hclk 2.8 ps; slice means 8.6 to 28.6 ps before the top's at SS | `scripts/checks/skew.sh`, runs 49 and 46 at fce29c6; run 51 through make at 4498ade | missed |
-| SLVT at most 28% of cells | 0%, SLVT is not among the flow's Vt | `scripts/checks/slvt_share.tcl`, runs 49 and 46, fce29c6 | met |
-| Static IR drop 1.0% slice, 2.0% top | slice 0.74%, top 1.45% with the slices' power counted | `signoff run`, runs 46 and 49, fce29c6 | met |
-| Flat setup and hold with extracted parasitics | runs 49 and 46: setup met in both modes at SS and FF (+0.6 ps at SS), every slice port group met; hold -2.2 ps at FF (TNS -3.6 ps) in both modes. Run 51: setup -9.9 ps at SS in func mode (one slice scan_out path), hold -2.1 ps at FF in both modes | `scripts/checks/flat_timing.sh`, runs 49 and 46 at fce29c6; run 51 through make at 4498ade | missed |
+| Slice size, about 26,000 cells | 72,470 cells at synthesis, 85,038 routed | `signoff run`, run 52, e81cda5 | 2.8 times the plan |
+| Top own logic, about 16,000 cells | 44,053 cells at synthesis, 65,629 routed | `signoff run`, run 52, e81cda5 | 2.8 times the plan |
+| Slice utilization 54% (within one point) | 53.72% | `scripts/checks/utilization.tcl`, run 52 through make at e81cda5 | met |
+| Die area goals, slice 34,300 um2 and top 187,200 um2 | slice 33,839 um2; top 182,638 um2 | `signoff run` goals, run 52, e81cda5 | met |
+| Channels between slices at most 12 um | 10.008 um, three channels | `scripts/checks/channels.tcl`, run 52 through make, e81cda5 | met |
+| Skew over both levels within 100 ps | clk 177.5 ps at SS, 109.3 ps at FF over 62,144 register and SRAM pins (run 51: 141.3 and 107.9 ps); hclk 3.8 ps; slice means 499.1 to 561.5 ps at SS, the top's 555.5 ps | `scripts/checks/skew.sh`, run 52 through make, e81cda5 | missed |
+| SLVT at most 28% of cells | 0%, SLVT is not among the flow's Vt | `scripts/checks/slvt_share.tcl`, run 52 through make, e81cda5 | met |
+| Static IR drop 1.0% slice, 2.0% top | slice 0.57%, top 1.54% with the slices' power counted | `signoff run`, run 52, e81cda5 | met |
+| Flat setup and hold with extracted parasitics | setup met in both modes at SS and FF (+0.3 ps at SS), every slice port group met; hold -4.7 ps at FF in both modes on 73 memory read port registers (TNS -146.2 ps) | `scripts/checks/flat_timing.sh`, run 52 through make, e81cda5 | setup met, hold missed |
 | Scan shift through every chain | all 20 chains pass (slice 4 of 3,121 flops; top 20 chains of 62,195 scan flops with one lockup latch) | `scripts/scan_shift/run_levels.sh`, runs 46 and 49, fce29c6 | met |
-| No control output unknown after reset (four-state) | 0 unknowns after each reset | `scripts/checks/reset_x.sh`, fce29c6 | met |
-| Equivalence, crossings, constraints, power grid, DRC, LVS, routing | pass at both levels | `signoff run`, runs 46 and 49, fce29c6 | met |
-| Port skew at port registers, 50 ps | slice 38.4 ps (run 46), 63.0 ps (run 51); top 42.4 ps (run 49), 34.0 ps (run 51) | `signoff run`, runs 46 and 49 at fce29c6; run 51 by hand at 4498ade | met by runs 46, 49 and the top of 51; missed by the slice of run 51, listed |
-| Clock slew at register pins, 60 ps at TT | slice 22.1 ps (run 46); top 115.9 ps (run 49, 3 of 12,278 pins), 59.5 ps (run 51) | `signoff run`, runs 46 and 49 at fce29c6; run 51 by hand at 4498ade | slice met; top missed in run 49, met in run 51 |
-| Benches pass against the model | all runs of both benches pass | `signoff run` bench, runs 46 and 49, fce29c6 | met |
-| Coverage, 90% of lines and branches | slice 98.6% and 97.9%; top passes | `signoff run`, runs 46 and 49; CI | met |
-| Mutants caught | both levels pass the check | `signoff run`, runs 46 and 49, fce29c6 | met |
+| No control output unknown after reset (four-state) | 0 unknowns after each reset | `scripts/checks/reset_x.sh`, run 52 through make, e81cda5 | met |
+| Equivalence, crossings, constraints, power grid, DRC, LVS, routing | pass at both levels | `signoff run`, run 52, e81cda5 | met |
+| Port skew at port registers, 50 ps | slice 30.6 ps, top 32.7 ps at SS (run 51's slice: 63.0 ps) | `signoff run`, run 52, e81cda5 | met |
+| Clock slew at register pins, 60 ps at TT | slice 21.3 ps, top 47.8 ps (run 49's top: 115.9 ps) | `signoff run`, run 52, e81cda5 | met |
+| Benches pass against the model | all runs of both benches pass | `signoff run` bench, run 52, e81cda5 | met |
+| Coverage, 90% of lines and branches | slice 98.6% and 97.9%; top 99.4% and 98.6% | `signoff run`, run 52; CI | met |
+| Mutants caught | both levels pass the check | `signoff run`, run 52, e81cda5 | met |
 
 `LANES` sets the products formed per cycle in a slice. It is 2, as the
 specification's slice forms two FP32 products per cycle; with one lane the
@@ -112,9 +105,8 @@ across both levels, four-state reset) and `scripts/scan_shift/` (scan shift
 through every chain). Each has been seen to fail on a bad input, by the tests
 in `tests/checks/` and `tests/scan_shift/`. Flat timing and skew read both
 levels' final netlists with the parasitics of their sign-off runs; their
-figures above come from runs 49 and 46, run by hand on the outputs of both
-levels' sign-off runs at fce29c6, and from run 51, where `make signoff` ran
-them on the parasitics of the sign-off runs by hand.
+figures above come from run 52, where `make signoff` ran them on the
+outputs of both levels' sign-off runs.
 
 ## Tools
 
@@ -136,11 +128,11 @@ The project needs the following tools, as installed on the build machine.
 | `make place` | Synthesis, floorplan, pins, power grid, scan and placement of both levels |
 | `make final` | Both levels to GDS: clock tree, global and detailed routing, ECO, extraction and streaming; the top is placed on early slice views and takes the routed slice's views from its clock tree on |
 | `make slice-views` | The slice's LEF abstract and Liberty models for the top, from the routed slice |
-| `make -j2 signoff` | `make final`, then `signoff run` on the slice (while the top is built) and on the top, the project's checks and the scan shift check of both levels; in run 51 at `NUM_CORES=7` the slice reached its views in 2 hours 17 minutes and the top its final stage in 4 hours 50 minutes (51 minutes of it the ECO stage's routing); the top's sign-off (about 70 minutes) and the project's checks come after that, so a run takes over six hours; it runs outside CI |
+| `make -j2 signoff` | `make final`, then `signoff run` on the slice (while the top is built) and on the top, the project's checks and the scan shift check of both levels; in run 51 at `NUM_CORES=7` the slice reached its views in 2 hours 17 minutes and the top its final stage in 4 hours 50 minutes (51 minutes of it the ECO stage's routing), in run 52 in 1 hour 25 minutes and about 4 hours 45 minutes of running (its top's routing ran twice); the top's sign-off (about 70 minutes) and the project's checks come after that, so a run takes about six hours; it needs about 15 GB beside it and runs outside CI |
 | `make handoff` | After `make final`, the hand-off views of both levels in `build/handoff` (merged GDS, abstracts, timing models at SS, TT and FF, netlists, SPEF, the SDC of each mode as signed off) and their read-back; `make handoff-views` runs the same scripts on a build whose stages were made at another commit (`doc/integration.rst`) |
 | `python3 tests/gen_cases.py` | Regenerates the test cases from the reference model |
 
-CI runs this suite through `.ci/run`, at the default of `JOBS=8` threads. Measured at `JOBS=6` from a clean clone of commit 4037474, it passed all 20 steps in 1,343 s (22.4 minutes), beside the first minutes of a make run; at `JOBS=4` (commit 84325b2) it took 1,536 s. The top's mutants set that time.
+CI runs this suite through `.ci/run`, at the default of `JOBS=8` threads. Measured at `JOBS=6` from a clean clone of commit 9445534, it passed all 20 steps in 1,330 s (22.2 minutes), beside a top sign-off run; at `JOBS=4` (commit 84325b2) it took 1,536 s. The top's mutants set that time.
 
 ## Contents
 
