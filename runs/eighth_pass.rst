@@ -139,6 +139,7 @@ Slice utilization                           53.79%      53.72%
 Channels                                    10.008 um   10.008 um
 SLVT share                                  0%          0%
 Four-state reset                            pass        pass
+Scan shift, 4 slice and 20 top chains       pass        pass
 Flat setup, func SS, ps                     -9.9        +0.3
 Flat hold, FF (both modes), ps              -2.1        -4.7
 Flat hold endpoints missing, FF             3           73

@@ -69,7 +69,7 @@ register next (638.2 ps); the latest SRAMs of both levels were clocked 72 to
 | SLVT at most 28% of cells | 0%, SLVT is not among the flow's Vt | `scripts/checks/slvt_share.tcl`, run 52 through make, e81cda5 | met |
 | Static IR drop 1.0% slice, 2.0% top | slice 0.57%, top 1.54% with the slices' power counted | `signoff run`, run 52, e81cda5 | met |
 | Flat setup and hold with extracted parasitics | setup met in both modes at SS and FF (+0.3 ps at SS), every slice port group met; hold -4.7 ps at FF in both modes on 73 memory read port registers (TNS -146.2 ps) | `scripts/checks/flat_timing.sh`, run 52 through make, e81cda5 | setup met, hold missed |
-| Scan shift through every chain | all 20 chains pass (slice 4 of 3,121 flops; top 20 chains of 62,195 scan flops with one lockup latch) | `scripts/scan_shift/run_levels.sh`, runs 46 and 49, fce29c6 | met |
+| Scan shift through every chain | all 20 chains pass (slice 4 of 3,121 flops; top 20 chains of 62,195 scan flops with one lockup latch) | `scripts/scan_shift/run_levels.sh`, run 52 through make, e81cda5 | met |
 | No control output unknown after reset (four-state) | 0 unknowns after each reset | `scripts/checks/reset_x.sh`, run 52 through make, e81cda5 | met |
 | Equivalence, crossings, constraints, power grid, DRC, LVS, routing | pass at both levels | `signoff run`, run 52, e81cda5 | met |
 | Port skew at port registers, 50 ps | slice 30.6 ps, top 32.7 ps at SS (run 51's slice: 63.0 ps) | `signoff run`, run 52, e81cda5 | met |
