@@ -193,10 +193,7 @@ proc trim_clock_vt {port {tolerance 3.0}} {
                 incr undone
             }
         }
-        if {$undone} {
-            set arrivals [clock_vt_arrivals $all $insertion]
-        }
-        if {[clock_vt_setup_guard $cells $original $sinks $setup_floor]} {
+        if {[clock_vt_setup_guard $cells $original $sinks $setup_floor] || $undone} {
             set arrivals [clock_vt_arrivals $all $insertion]
         }
     }
