@@ -8,15 +8,15 @@ keys, and the top writes the C entries back. It is built in ASAP7 at 1.0 GHz,
 as the slice `spgemm_slice` (four instances) and the top `spgemm`, with 38
 SRAM macros.
 
-![Routed top level](doc/images/top_routed_run51.png)
+![Routed top level](doc/images/top_routed_run52.png)
 
-The picture shows the routed top of run 51 (`runs/seventh_pass.rst`, made by
+The picture shows the routed top of run 52 (`runs/eighth_pass.rst`, made by
 `scripts/layout_picture.py` from its final DEF): four
 slices in a row along the north edge (their abstracts, with the top's power
 straps over them), and the band with the staging SRAMs and the top's logic
-under them. The routed slice of run 46, the signed-off one, with its two columns of four
-SRAMs, is in `doc/images/slice_routed_run46.png`; run 51 instances its own
-rebuild of the slice.
+under them. A routed slice with its two columns of four SRAMs is in
+`doc/images/slice_routed_run46.png` (run 46); run 52's slice has the same
+floorplan as run 51's and is not pictured.
 
 ## Status
 
