@@ -65,17 +65,17 @@ register next (638.2 ps); the latest SRAMs of both levels were clocked 72 to
 | Slice utilization 54% (within one point) | 53.72% | `scripts/checks/utilization.tcl`, run 52 through make at e81cda5 | met |
 | Die area goals, slice 34,300 um2 and top 187,200 um2 | slice 33,839 um2; top 182,638 um2 | `signoff run` goals, run 52, e81cda5 | met |
 | Channels between slices at most 12 um | 10.008 um, three channels | `scripts/checks/channels.tcl`, run 52 through make, e81cda5 | met |
-| Skew over both levels within 100 ps | clk 177.5 ps at SS, 109.3 ps at FF over 62,144 register and SRAM pins (run 51: 141.3 and 107.9 ps); hclk 3.8 ps; slice means 499.1 to 561.5 ps at SS, the top's 555.5 ps | `scripts/checks/skew.sh`, run 52 through make, e81cda5 | missed |
+| Skew over both levels within 100 ps | clk 177.5 ps at SS, 109.3 ps at FF over 62,144 register and SRAM pins (run 51: 141.3 and 107.9 ps); hclk 3.8 ps; slice means 499.1 to 561.5 ps at SS, the top's 555.5 ps | `scripts/checks/skew.sh`, run 52 through make, e81cda5 | missed, listed |
 | SLVT at most 28% of cells | 0%, SLVT is not among the flow's Vt | `scripts/checks/slvt_share.tcl`, run 52 through make, e81cda5 | met |
 | Static IR drop 1.0% slice, 2.0% top | slice 0.57%, top 1.54% with the slices' power counted | `signoff run`, run 52, e81cda5 | met |
-| Flat setup and hold with extracted parasitics | setup met in both modes at SS and FF (+0.3 ps at SS), every slice port group met; hold -4.7 ps at FF in both modes on 73 memory read port registers (TNS -146.2 ps) | `scripts/checks/flat_timing.sh`, run 52 through make, e81cda5 | setup met, hold missed |
+| Flat setup and hold with extracted parasitics | setup met in both modes at SS and FF (+0.3 ps at SS), every slice port group met; hold -4.7 ps at FF in both modes on 73 memory read port registers (TNS -146.2 ps) | `scripts/checks/flat_timing.sh`, run 52 through make, e81cda5 | setup met, hold missed, listed |
 | Scan shift through every chain | all 20 chains pass (slice 4 of 3,121 flops; top 20 chains of 62,195 scan flops with one lockup latch) | `scripts/scan_shift/run_levels.sh`, run 52 through make, e81cda5 | met |
 | No control output unknown after reset (four-state) | 0 unknowns after each reset | `scripts/checks/reset_x.sh`, run 52 through make, e81cda5 | met |
 | Equivalence, crossings, constraints, power grid, DRC, LVS, routing | pass at both levels | `signoff run`, run 52, e81cda5 | met |
 | Port skew at port registers, 50 ps | slice 30.6 ps, top 32.7 ps at SS (run 51's slice: 63.0 ps) | `signoff run`, run 52, e81cda5 | met |
 | Clock slew at register pins, 60 ps at TT | slice 21.3 ps, top 47.8 ps (run 49's top: 115.9 ps) | `signoff run`, run 52, e81cda5 | met |
 | Benches pass against the model | all runs of both benches pass | `signoff run` bench, run 52, e81cda5 | met |
-| Coverage, 90% of lines and branches | slice 98.6% and 97.9%; top 99.4% and 98.6% | `signoff run`, run 52; CI | met |
+| Coverage, 90% of lines and branches | slice 98.6% and 97.9%; top 99.4% and 98.6% | `signoff run`, run 52, e81cda5; CI | met |
 | Mutants caught | both levels pass the check | `signoff run`, run 52, e81cda5 | met |
 
 `LANES` sets the products formed per cycle in a slice. It is 2, as the
