@@ -85,13 +85,16 @@ proc tree_nets {root} {
     return $found
 }
 
+# A register's clock pin
+proc is_flop_clock_pin {iterm} {
+    return [expr {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"
+                  && [regexp {^(DFF|SDF)} [[[$iterm getInst] getMaster] getName]]}]
+}
+
 # Whether a net drives register clock pins
 proc drives_registers {net} {
     foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK"} {
-            continue
-        }
-        if {[regexp {^(DFF|SDF)} [[[$iterm getInst] getMaster] getName]]} {
+        if {[is_flop_clock_pin $iterm]} {
             return 1
         }
     }
@@ -348,8 +351,7 @@ proc balance_clock_root {port reference} {
 proc net_flop_clock_pins {net} {
     set pins {}
     foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"
-            && [regexp {^(DFF|SDF)} [[[$iterm getInst] getMaster] getName]]} {
+        if {[is_flop_clock_pin $iterm]} {
             lappend pins $iterm
         }
     }

@@ -14,11 +14,10 @@
 
 # A register or macro clock pin, where the tree ends
 proc clock_vt_is_sink {iterm} {
-    set master [[$iterm getInst] getMaster]
-    if {[$master isBlock]} {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
         return 1
     }
-    return [expr {[[$iterm getMTerm] getName] eq "CLK" && [regexp {^(DFF|SDF)} [$master getName]]}]
+    return [is_flop_clock_pin $iterm]
 }
 
 proc clock_vt_output_net {inst} {
@@ -30,17 +29,26 @@ proc clock_vt_output_net {inst} {
     return ""
 }
 
+# Flavours from slow to fast, and a cell's place among them (-1 for none)
+set clock_vt_order {R L SL}
+proc clock_vt_rank {master} {
+    if {![regexp {_ASAP7_75t_(R|L|SL)$} $master -> vt]} {
+        return -1
+    }
+    return [lsearch $::clock_vt_order $vt]
+}
+
 # The flavour one step faster (+1) or slower (-1), if the library has it
 proc clock_vt_flavour {master step} {
-    if {![regexp {^(.*)_ASAP7_75t_(R|L|SL)$} $master -> base vt]} {
+    set rank [clock_vt_rank $master]
+    if {$rank < 0} {
         return ""
     }
-    set order {R L SL}
-    set index [expr {[lsearch $order $vt] + $step}]
-    if {$index < 0 || $index > 2} {
+    set index [expr {$rank + $step}]
+    if {$index < 0 || $index >= [llength $::clock_vt_order]} {
         return ""
     }
-    set name ${base}_ASAP7_75t_[lindex $order $index]
+    set name [regsub {_ASAP7_75t_(R|L|SL)$} $master ""]_ASAP7_75t_[lindex $::clock_vt_order $index]
     return [expr {[[ord::get_db] findMaster $name] eq "NULL" ? "" : $name}]
 }
 
@@ -233,7 +241,6 @@ proc clock_vt_setup_guard {cells original sinks floor} {
     if {[clock_vt_wns] >= $floor} {
         return 0
     }
-    set order {R L SL}
     set owners [dict create]
     foreach cell $cells {
         lassign $cell name depth
@@ -242,7 +249,7 @@ proc clock_vt_setup_guard {cells original sinks floor} {
         if {$master eq $before} {
             continue
         }
-        set role [expr {[lsearch $order [regsub {.*_} $master ""]] > [lsearch $order [regsub {.*_} $before ""]] ? "faster" : "slower"}]
+        set role [expr {[clock_vt_rank $master] > [clock_vt_rank $before] ? "faster" : "slower"}]
         foreach sink [dict get $sinks $name] {
             dict lappend owners [clock_vt_plain $sink] [list $depth $name $role]
         }

@@ -37,11 +37,16 @@ proc read_sdc_after_tree {} {
     read_sdc [flow_sdc]
 }
 
+# One extraction for both scenes
+proc read_spef_corners {spef} {
+    read_spef -corner slow $spef
+    read_spef -corner fast $spef
+}
+
 # Extracted parasitics for both scenes, with the constraints read on them
 proc read_spef_after_tree {spef} {
     foreach pass {1 2} {
-        read_spef -corner slow $spef
-        read_spef -corner fast $spef
+        read_spef_corners $spef
         if {$pass == 1} {
             read_sdc_after_tree
         }
