@@ -156,7 +156,7 @@ $(SLICE)/5_2_route.hash: $(SLICE)/5_1_grt.odb flow/route.tcl flow/fill.tcl flow/
 $(SLICE)/5_2_route.odb: $(SLICE)/5_2_route.hash
 	$(call stage,spgemm_slice,flow/route.tcl,$(SLICE)/5_1_grt.odb,$@)
 
-$(SLICE)/5_3_eco.hash: $(SLICE)/5_2_route.odb flow/eco.tcl flow/eco_wires.tcl flow/clock_pins.tcl flow/clock_vt.tcl flow/corners.tcl flow/fill.tcl $(COMMON_TCL) $(SLICE_SDC) FORCE
+$(SLICE)/5_3_eco.hash: $(SLICE)/5_2_route.odb flow/eco.tcl flow/eco_wires.tcl flow/eco_slew.tcl flow/clock_pins.tcl flow/clock_vt.tcl flow/corners.tcl flow/fill.tcl $(COMMON_TCL) $(SLICE_SDC) FORCE
 	$(call hash,$(filter-out FORCE,$^),$(FLOW_VT))
 $(SLICE)/5_3_eco.odb: $(SLICE)/5_3_eco.hash
 	$(call stage,spgemm_slice,flow/eco.tcl,$(SLICE)/5_2_route.odb,$@,FLOW_OPENROAD=$(OPENROAD))
@@ -292,7 +292,7 @@ $(TOP)/5_2_route.hash: $(TOP)/5_1_grt.odb flow/route.tcl flow/fill.tcl flow/corn
 $(TOP)/5_2_route.odb: $(TOP)/5_2_route.hash
 	$(call stage,spgemm,flow/route.tcl,$(TOP)/5_1_grt.odb,$@)
 
-$(TOP)/5_3_eco.hash: $(TOP)/5_2_route.odb $(SLICE_VIEWS) flow/eco.tcl flow/eco_wires.tcl flow/clock_pins.tcl flow/clock_vt.tcl flow/corners.tcl flow/fill.tcl $(COMMON_TCL) $(TOP_SDC) FORCE
+$(TOP)/5_3_eco.hash: $(TOP)/5_2_route.odb $(SLICE_VIEWS) flow/eco.tcl flow/eco_wires.tcl flow/eco_slew.tcl flow/clock_pins.tcl flow/clock_vt.tcl flow/corners.tcl flow/fill.tcl $(COMMON_TCL) $(TOP_SDC) FORCE
 	$(call hash,$(filter-out FORCE,$^),$(FLOW_VT))
 $(TOP)/5_3_eco.odb: $(TOP)/5_3_eco.hash
 	$(call stage,spgemm,flow/eco.tcl,$(TOP)/5_2_route.odb,$@,FLOW_OPENROAD=$(OPENROAD))

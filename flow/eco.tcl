@@ -15,6 +15,7 @@ source flow/fill.tcl
 source flow/eco_wires.tcl
 source flow/clock_pins.tcl
 source flow/clock_vt.tcl
+source flow/eco_slew.tcl
 
 # The routed input passed on unchanged. A copy keeps the input's date, which
 # is older than the stage's hash, so make ran the stage again at each call
@@ -55,12 +56,10 @@ if {[info exists ::env(FLOW_ECO_SWAPS)]} {
     foreach inst [[block] getInsts] {
         dict set masters [$inst getName] [[$inst getMaster] getName]
     }
-    read_spef -corner slow $::env(FLOW_ECO_ROUTED)
-    read_spef -corner fast $::env(FLOW_ECO_ROUTED)
+    read_spef_corners $::env(FLOW_ECO_ROUTED)
     trim_clock_vt clk
     read_sdc_after_tree
-    read_spef -corner slow $::env(FLOW_ECO_ROUTED)
-    read_spef -corner fast $::env(FLOW_ECO_ROUTED)
+    read_spef_corners $::env(FLOW_ECO_ROUTED)
     record_slack eco_trimmed
     global_route -start_incremental
     repair_timing -setup -setup_margin 0 -sequence "vt_swap"
@@ -162,10 +161,30 @@ if {[info exists ::env(FLOW_ECO_EDIT)]} {
     # staging SRAM write data from at least +1 to -2.1 ps at FF, and a trial's
     # address input from at least +1 to -10.2 ps (runs/eighth_pass.rst).
     set macro_hold_margin 12.0
+
+    # Registers launched from the block's input ports keep 6 ps: flat timing
+    # over both levels read the top's memory read port registers 2.5 ps
+    # worse at FF than the top's sign-off (run 52: -4.7 ps on 73 registers
+    # against -2.2 ps on 26): the flat session counts the ports' budgets from
+    # the mean clock arrival over both levels' registers, sign-off from the
+    # top's own.
+    set port_hold_margin 6.0
+    set port_ends {}
+    foreach scene $hold_scenes {
+        foreach end [find_timing_paths -from [all_inputs] -path_delay min -scenes $scene \
+                -group_path_count 1000000 -slack_max $port_hold_margin] {
+            dict set port_ends [get_full_name [$end pin]] 1
+        }
+    }
+    record eco_port_hold_ends [dict size $port_ends]
+
     proc pin_hold_margin {pin} {
         set iterm [sta::sta_to_db_pin $pin]
         if {$iterm ne "NULL" && [string match fakeram* [[[$iterm getInst] getMaster] getName]]} {
             return $::macro_hold_margin
+        }
+        if {[dict exists $::port_ends [get_full_name $pin]]} {
+            return $::port_hold_margin
         }
         return $::hold_margin
     }
@@ -203,8 +222,12 @@ if {[info exists ::env(FLOW_ECO_EDIT)]} {
     record eco_hold_endpoints [dict size $endpoints]
     record eco_setup_misses $setup_misses
 
+    # Pins over the slew limit, found before any edit (flow/eco_slew.tcl)
+    set slew_pins [slew_violators $reports/eco_slew_before.rpt]
+    record eco_slew_pins [llength $slew_pins]
+
     # Nothing to route: the swaps alone, or the input as it came
-    if {![dict size $endpoints]} {
+    if {![dict size $endpoints] && ![llength $slew_pins]} {
         record eco_repaired 0
         if {$swapped} {
             save_stage
@@ -255,6 +278,15 @@ if {[info exists ::env(FLOW_ECO_EDIT)]} {
     }
     set max_chain 4
 
+    # Where even the first hold cell takes the setup margin, a shorter cell of
+    # the flow's last Vt, longest first: at SS, with 40 ps at the input and
+    # 1.5 fF of load, HB1xp67 reads 47.2 ps in RVT, 36.6 in LVT and BUFx2 31.1
+    # in LVT (21.1 and 18.6 ps at FF). Run 52's top left 26 memory read port
+    # registers at up to -2.2 ps of hold at FF with 38 to 40 ps of setup,
+    # which the RVT hold cell took below the margin.
+    set fast_tag [string map {VT ""} [lindex $::env(FLOW_VT) end]]
+    set short_cells [list HB1xp67_ASAP7_75t_$fast_tag BUFx2_ASAP7_75t_$fast_tag]
+
     # The new nets have no parasitics until they are routed, so setup at the
     # endpoint keeps 10 ps.
     set setup_margin 10.0
@@ -287,6 +319,15 @@ if {[info exists ::env(FLOW_ECO_EDIT)]} {
                 set kept $cell
                 if {[hold_slack $pin] >= [pin_hold_margin $pin]} {
                     break
+                }
+            }
+            if {$kept eq ""} {
+                foreach cell $short_cells {
+                    replace_cell $buffer $cell
+                    if {[setup_slack $pin] >= $setup_margin} {
+                        set kept $cell
+                        break
+                    }
                 }
             }
             if {$kept eq ""} {
@@ -339,11 +380,15 @@ if {[info exists ::env(FLOW_ECO_EDIT)]} {
     }
     record eco_buffers $buffers
 
+    # Slew edits after the hold cells; their cells move with the new ones.
+    set resized [repair_slew $slew_pins]
+
     # Every cell of the input locked, the swapped ones too, so that only the
     # new cells move.
     set locked {}
     foreach inst [[block] getInsts] {
-        if {[dict exists $masters [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        if {[dict exists $masters [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"
+            && $inst ni $resized} {
             $inst setPlacementStatus LOCKED
             lappend locked $inst
         }
