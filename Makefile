@@ -43,6 +43,11 @@ TOP_SDC   := $(filter-out constraints/spgemm_slice%,$(wildcard constraints/spgem
 # RVT comes first, so flops and clock buffers are RVT. DFFHQx4 has no scan
 # twin, so it is barred and flops map to DFFHQN.
 FLOW_VT         ?= RVT LVT
+# Flavours that only the ECO stage's clock trim takes, from the routed
+# database on (flow/clock_vt.tcl): loaded by that stage and every stage and
+# view after it, and barred from the repairs.
+FLOW_CLOCK_VT   ?= SLVT
+CLOCK_VT_ENV    = FLOW_CLOCK_VT="$(FLOW_CLOCK_VT)"
 FLOW_SYNTH_ARGS ?=
 DONT_USE        := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 VERILOG_PARAMS  ?=
@@ -157,15 +162,15 @@ $(SLICE)/5_2_route.odb: $(SLICE)/5_2_route.hash
 	$(call stage,spgemm_slice,flow/route.tcl,$(SLICE)/5_1_grt.odb,$@)
 
 $(SLICE)/5_3_eco.hash: $(SLICE)/5_2_route.odb flow/eco.tcl flow/eco_wires.tcl flow/eco_slew.tcl flow/clock_pins.tcl flow/clock_vt.tcl flow/corners.tcl flow/fill.tcl $(COMMON_TCL) $(SLICE_SDC) FORCE
-	$(call hash,$(filter-out FORCE,$^),$(FLOW_VT))
+	$(call hash,$(filter-out FORCE,$^),$(FLOW_VT) $(FLOW_CLOCK_VT))
 $(SLICE)/5_3_eco.odb: $(SLICE)/5_3_eco.hash
-	$(call stage,spgemm_slice,flow/eco.tcl,$(SLICE)/5_2_route.odb,$@,FLOW_OPENROAD=$(OPENROAD))
+	$(call stage,spgemm_slice,flow/eco.tcl,$(SLICE)/5_2_route.odb,$@,FLOW_OPENROAD=$(OPENROAD) $(CLOCK_VT_ENV))
 
 $(SLICE)/6_final.hash: $(SLICE)/5_3_eco.odb flow/final.tcl flow/corners.tcl flow/clock_pins.tcl scripts/stream_gds.sh $(COMMON_TCL) $(SLICE_SDC) FORCE
-	$(call hash,$(filter-out FORCE,$^),$(FLOW_VT))
+	$(call hash,$(filter-out FORCE,$^),$(FLOW_VT) $(FLOW_CLOCK_VT))
 $(SLICE)/6_final.odb: $(SLICE)/6_final.hash
-	$(call stage,spgemm_slice,flow/final.tcl,$(SLICE)/5_3_eco.odb,$@)
-	FLOW_VT="$(FLOW_VT)" scripts/stream_gds.sh spgemm_slice $(SLICE)/6_final.def $(SLICE)/6_final.gds \
+	$(call stage,spgemm_slice,flow/final.tcl,$(SLICE)/5_3_eco.odb,$@,$(CLOCK_VT_ENV))
+	FLOW_VT="$(FLOW_VT)" $(CLOCK_VT_ENV) scripts/stream_gds.sh spgemm_slice $(SLICE)/6_final.def $(SLICE)/6_final.gds \
 	    > $(SLICE)/logs/6_gds.log 2>&1 || { tail -20 $(SLICE)/logs/6_gds.log; exit 1; }
 
 $(SLICE)/6_final.gds: $(SLICE)/6_final.odb ;
@@ -191,15 +196,15 @@ $(SLICE_EARLY)/spgemm_slice_ff.lib: $(SLICE_EARLY)/views.hash
 $(SLICE_EARLY)/spgemm_slice_insertion_ss.txt: $(SLICE_EARLY)/spgemm_slice_ss.lib ;
 
 $(SLICE)/views.hash: $(VIEW_DB) flow/views.tcl $(COMMON_TCL) $(SLICE_SDC) FORCE
-	$(call hash,$(filter-out FORCE,$^),$(FLOW_VT))
+	$(call hash,$(filter-out FORCE,$^),$(FLOW_VT) $(FLOW_CLOCK_VT))
 $(SLICE)/spgemm_slice.lef: $(SLICE)/views.hash
-	$(call stage,spgemm_slice,flow/views.tcl,$(VIEW_DB),$@)
+	$(call stage,spgemm_slice,flow/views.tcl,$(VIEW_DB),$@,$(CLOCK_VT_ENV))
 $(SLICE)/spgemm_slice_ss.lib: $(SLICE)/views.hash
-	$(call stage,spgemm_slice,flow/views.tcl,$(VIEW_DB),$@,FLOW_CORNER=WC)
+	$(call stage,spgemm_slice,flow/views.tcl,$(VIEW_DB),$@,FLOW_CORNER=WC $(CLOCK_VT_ENV))
 $(SLICE)/spgemm_slice_tt.lib: $(SLICE)/views.hash
-	$(call stage,spgemm_slice,flow/views.tcl,$(VIEW_DB),$@,FLOW_CORNER=TC)
+	$(call stage,spgemm_slice,flow/views.tcl,$(VIEW_DB),$@,FLOW_CORNER=TC $(CLOCK_VT_ENV))
 $(SLICE)/spgemm_slice_ff.lib: $(SLICE)/views.hash
-	$(call stage,spgemm_slice,flow/views.tcl,$(VIEW_DB),$@,FLOW_CORNER=BC)
+	$(call stage,spgemm_slice,flow/views.tcl,$(VIEW_DB),$@,FLOW_CORNER=BC $(CLOCK_VT_ENV))
 $(SLICE)/spgemm_slice_insertion_ss.txt: $(SLICE)/spgemm_slice_ss.lib ;
 
 clean-slice:
@@ -293,15 +298,15 @@ $(TOP)/5_2_route.odb: $(TOP)/5_2_route.hash
 	$(call stage,spgemm,flow/route.tcl,$(TOP)/5_1_grt.odb,$@)
 
 $(TOP)/5_3_eco.hash: $(TOP)/5_2_route.odb $(SLICE_VIEWS) flow/eco.tcl flow/eco_wires.tcl flow/eco_slew.tcl flow/clock_pins.tcl flow/clock_vt.tcl flow/corners.tcl flow/fill.tcl $(COMMON_TCL) $(TOP_SDC) FORCE
-	$(call hash,$(filter-out FORCE,$^),$(FLOW_VT))
+	$(call hash,$(filter-out FORCE,$^),$(FLOW_VT) $(FLOW_CLOCK_VT))
 $(TOP)/5_3_eco.odb: $(TOP)/5_3_eco.hash
-	$(call stage,spgemm,flow/eco.tcl,$(TOP)/5_2_route.odb,$@,FLOW_OPENROAD=$(OPENROAD))
+	$(call stage,spgemm,flow/eco.tcl,$(TOP)/5_2_route.odb,$@,FLOW_OPENROAD=$(OPENROAD) $(CLOCK_VT_ENV))
 
 $(TOP)/6_final.hash: $(TOP)/5_3_eco.odb $(SLICE)/6_final.gds flow/final.tcl flow/corners.tcl flow/clock_pins.tcl scripts/stream_gds.sh $(COMMON_TCL) $(TOP_SDC) FORCE
-	$(call hash,$(filter-out FORCE,$^),$(FLOW_VT))
+	$(call hash,$(filter-out FORCE,$^),$(FLOW_VT) $(FLOW_CLOCK_VT))
 $(TOP)/6_final.odb: $(TOP)/6_final.hash
-	$(call stage,spgemm,flow/final.tcl,$(TOP)/5_3_eco.odb,$@)
-	FLOW_VT="$(FLOW_VT)" scripts/stream_gds.sh spgemm $(TOP)/6_final.def $(TOP)/6_final.gds \
+	$(call stage,spgemm,flow/final.tcl,$(TOP)/5_3_eco.odb,$@,$(CLOCK_VT_ENV))
+	FLOW_VT="$(FLOW_VT)" $(CLOCK_VT_ENV) scripts/stream_gds.sh spgemm $(TOP)/6_final.def $(TOP)/6_final.gds \
 	    $(SLICE)/spgemm_slice.lef $(SLICE)/6_final.gds \
 	    > $(TOP)/logs/6_gds.log 2>&1 || { tail -20 $(TOP)/logs/6_gds.log; exit 1; }
 
@@ -375,8 +380,8 @@ HANDOFF := $(BUILD)/handoff
 .PHONY: handoff handoff-views
 
 define handoff_views
-	OPENROAD=$(OPENROAD) FLOW_VT="$(FLOW_VT)" flow/handoff/views.sh $(BUILD)
-	OPENROAD=$(OPENROAD) FLOW_VT="$(FLOW_VT)" flow/handoff/readback.sh $(HANDOFF) $(TOP)/6_final.def \
+	OPENROAD=$(OPENROAD) FLOW_VT="$(FLOW_VT)" $(CLOCK_VT_ENV) flow/handoff/views.sh $(BUILD)
+	OPENROAD=$(OPENROAD) FLOW_VT="$(FLOW_VT)" $(CLOCK_VT_ENV) flow/handoff/readback.sh $(HANDOFF) $(TOP)/6_final.def \
 	    > $(HANDOFF)/readback.log 2>&1; status=$$?; cat $(HANDOFF)/readback.log; exit $$status
 endef
 

@@ -31,13 +31,39 @@ proc setting {name} {
 # Libraries
 # ------------------------------------------------------------------------------
 
+# Flavours that only the ECO stage's clock trim takes (flow/clock_vt.tcl).
+# The Makefile names them for that stage and the stages and views after it,
+# which load their libraries; the repairs there may not use them.
+proc clock_vts {} {
+    return [expr {[info exists ::env(FLOW_CLOCK_VT)] ? $::env(FLOW_CLOCK_VT) : ""}]
+}
+
+proc clock_vt_dont_use {} {
+    set patterns {}
+    foreach vt [clock_vts] {
+        lappend patterns *_ASAP7_75t_[string map {VT ""} $vt]
+    }
+    return $patterns
+}
+
+# Their cells' LEF, into a database that was made without them
+proc read_clock_vt_lefs {} {
+    global platform
+    foreach vt [clock_vts] {
+        set name asap7sc7p5t_28_[string map {VT ""} $vt]_1x_220121a
+        if {[[ord::get_db] findLib $name] eq "NULL"} {
+            read_lef $platform/lef/$name.lef
+        }
+    }
+}
+
 # Standard cells of every Vt in use, the SRAMs and, at the top, the slice view.
 # WC is SS at 0.63 V and 100 C, TC is TT and BC is FF.
 proc library_files {corner} {
     global platform level
     set process [dict get {WC SS TC TT BC FF} $corner]
     set files {}
-    foreach vt $::env(FLOW_VT) {
+    foreach vt [concat $::env(FLOW_VT) [clock_vts]] {
         set tag [string map {VT ""} $vt]
         # The platform holds the FF RVT SIMPLE library twice, as 211120 and
         # 250407, with the same content; reading both loads it twice. Each
@@ -104,9 +130,10 @@ proc load_stage {{corner WC}} {
         read_netlist $::env(FLOW_IN)
     } else {
         read_db $::env(FLOW_IN)
+        read_clock_vt_lefs
     }
     read_sdc [flow_sdc]
-    set_dont_use $::env(FLOW_DONT_USE)
+    set_dont_use [concat $::env(FLOW_DONT_USE) [clock_vt_dont_use]]
     if {[[block] getRows] ne ""} {
         set_parasitic_estimates
     }

@@ -16,8 +16,9 @@ proc load_corners {{tree_built 0}} {
         read_liberty -corner fast $file
     }
     read_db $::env(FLOW_IN)
+    read_clock_vt_lefs
     read_sdc [flow_sdc]
-    set_dont_use $::env(FLOW_DONT_USE)
+    set_dont_use [concat $::env(FLOW_DONT_USE) [clock_vt_dont_use]]
     set_parasitic_estimates
     if {$tree_built} {
         set_propagated_clock [all_clocks]

@@ -100,6 +100,7 @@ proc apply_swaps {name} {
 # which change no route.
 if {[info exists ::env(FLOW_ECO_APPLY)]} {
     read_db $::env(FLOW_IN)
+    read_clock_vt_lefs
     record eco_fallback_vt_swaps [apply_swaps $::env(FLOW_ECO_APPLY)]
     save_stage
     exit

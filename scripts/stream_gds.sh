@@ -12,7 +12,8 @@ out=$3
 shift 3
 
 platform=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7
-vts=${FLOW_VT:-RVT LVT}
+# The clock trim's flavours (FLOW_CLOCK_VT) stream with the rest
+vts="${FLOW_VT:-RVT LVT} ${FLOW_CLOCK_VT-SLVT}"
 
 lefs=("$platform/lef/asap7_tech_1x_201209.lef")
 gds=()

@@ -14,6 +14,7 @@ parts=("$@")
 openroad=${OPENROAD:-openroad}
 python=${PYTHON_EXE:-python3}
 export FLOW_VT=${FLOW_VT:-RVT LVT}
+export FLOW_CLOCK_VT=${FLOW_CLOCK_VT-SLVT}
 export FLOW_REPORTS=$handoff/logs
 export HANDOFF=$handoff
 mkdir -p "$handoff/logs"

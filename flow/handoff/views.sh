@@ -12,6 +12,7 @@ slice=$build/spgemm_slice
 out=$build/handoff
 openroad=${OPENROAD:-openroad}
 export FLOW_VT=${FLOW_VT:-RVT LVT}
+export FLOW_CLOCK_VT=${FLOW_CLOCK_VT-SLVT}
 export FLOW_REPORTS=$out/logs
 
 for file in "$top/6_final.odb" "$top/6_final.v" "$top/6_final.spef" "$top/6_final.gds" \
