@@ -78,6 +78,9 @@ Run  Level, RTL          Stage    WNS ps  TNS ps   Hold ps   Util    Area um2  C
 52   top, e462f6c        final    +0.3    0        -1.7                        65,629  eighth_pass
 53   slice, e462f6c      grt      +0.7    0        +20.1                       88,713  eighth_pass
 53   top, e462f6c        grt      -16.4   -16.4    -3.3                        68,759  eighth_pass
+54   slice, e462f6c      final    +7.1    0        +7.2      53.7%   17,688    84,941  ninth_pass
+54   top, e462f6c        eco      -7.4    n/a      +2.6                        n/a     ninth_pass
+55   top, e462f6c        eco      +0.8    0        +4.7                        65,581  ninth_pass
 ===  ==================  =======  ======  =======  ========  ======  ========  ======  ==================
 
 Runs 4 and 8 have ``LANES`` = 2 and 1, and run 10 is the slice of the RTL
@@ -158,3 +161,12 @@ slice's pending list was brought to its commit in the clone
 (``eighth_pass.rst``). Run 53 is a set of trials of the tree, global
 routing and ECO stages on run 51's placements and databases; its rows give
 the committed SRAM-leaf variant through global routing.
+
+Run 54 is ``make -j2 NUM_CORES=7 SIGNOFF_ARGS=--record signoff`` from a
+clean clone of dd2097f with an empty build folder; the slice signed off
+inside make, and the machine was replaced while the top's sign-off ran, so
+its top row gives the ECO stage's own figures after routing and the run is
+not release evidence (``ninth_pass.rst``). Run 55 is a set of trials of the
+top's ECO stage on run 52's routed database; its row gives trial e5, the
+form committed in 0728f90, with its routing session run a second time
+after the filler fix.
