@@ -6,6 +6,15 @@
 PROJECT   := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 4
+# Threads of the stages that run while the other level waits for them: the
+# slice from detailed routing to its views, which the top's tree stage
+# needs, and the top from its ECO stage to its sign-off and the project's
+# checks. With make -j2, the top was placed 16 minutes into the slice's
+# routing of run 56 and then waited, and the slice's sign-off ends before
+# the top's ECO stage, so each of these stages has the machine to itself.
+# Detailed routing differs with the thread count, so the stages that route
+# hash it.
+CRITICAL_CORES ?= $(NUM_CORES)
 OPENROAD  ?= openroad
 YOSYS     ?= yosys
 SIGNOFF   ?= signoff
@@ -77,12 +86,13 @@ define hash
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-# openroad stage: level, script, input, output, extra settings
+# openroad stage: level, script, input, output, extra settings, threads
+# (NUM_CORES when not given)
 define stage
 	@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
 	FLOW_LEVEL=$(1) FLOW_IN=$(3) FLOW_OUT=$(4) FLOW_VT="$(FLOW_VT)" FLOW_SLICE=$(SLICE) $(5) \
 	FLOW_REPORTS=$(BUILD)/$(1)/reports FLOW_DONT_USE="$(DONT_USE)" \
-	$(OPENROAD) -no_init -exit -threads $(NUM_CORES) $(2) \
+	$(OPENROAD) -no_init -exit -threads $(or $(6),$(NUM_CORES)) $(2) \
 	    > $(BUILD)/$(1)/logs/$(notdir $(basename $(4))).log 2>&1 \
 	    || { tail -30 $(BUILD)/$(1)/logs/$(notdir $(basename $(4))).log; exit 1; }
 	@grep -h "^flow:" $(BUILD)/$(1)/logs/$(notdir $(basename $(4))).log || true
@@ -157,19 +167,19 @@ $(SLICE)/5_1_grt.odb: $(SLICE)/5_1_grt.hash
 	$(call stage,spgemm_slice,flow/grt.tcl,$(SLICE)/4_cts.odb,$@)
 
 $(SLICE)/5_2_route.hash: $(SLICE)/5_1_grt.odb flow/route.tcl flow/fill.tcl flow/corners.tcl $(COMMON_TCL) $(SLICE_SDC) FORCE
-	$(call hash,$(filter-out FORCE,$^),$(FLOW_VT))
+	$(call hash,$(filter-out FORCE,$^),$(FLOW_VT) threads $(CRITICAL_CORES))
 $(SLICE)/5_2_route.odb: $(SLICE)/5_2_route.hash
-	$(call stage,spgemm_slice,flow/route.tcl,$(SLICE)/5_1_grt.odb,$@)
+	$(call stage,spgemm_slice,flow/route.tcl,$(SLICE)/5_1_grt.odb,$@,,$(CRITICAL_CORES))
 
 $(SLICE)/5_3_eco.hash: $(SLICE)/5_2_route.odb flow/eco.tcl flow/eco_wires.tcl flow/eco_slew.tcl flow/clock_pins.tcl flow/clock_vt.tcl flow/corners.tcl flow/fill.tcl $(COMMON_TCL) $(SLICE_SDC) FORCE
-	$(call hash,$(filter-out FORCE,$^),$(FLOW_VT) $(FLOW_CLOCK_VT))
+	$(call hash,$(filter-out FORCE,$^),$(FLOW_VT) $(FLOW_CLOCK_VT) threads $(CRITICAL_CORES))
 $(SLICE)/5_3_eco.odb: $(SLICE)/5_3_eco.hash
-	$(call stage,spgemm_slice,flow/eco.tcl,$(SLICE)/5_2_route.odb,$@,FLOW_OPENROAD=$(OPENROAD) $(CLOCK_VT_ENV))
+	$(call stage,spgemm_slice,flow/eco.tcl,$(SLICE)/5_2_route.odb,$@,FLOW_OPENROAD=$(OPENROAD) $(CLOCK_VT_ENV),$(CRITICAL_CORES))
 
 $(SLICE)/6_final.hash: $(SLICE)/5_3_eco.odb flow/final.tcl flow/corners.tcl flow/clock_pins.tcl scripts/stream_gds.sh $(COMMON_TCL) $(SLICE_SDC) FORCE
 	$(call hash,$(filter-out FORCE,$^),$(FLOW_VT) $(FLOW_CLOCK_VT))
 $(SLICE)/6_final.odb: $(SLICE)/6_final.hash
-	$(call stage,spgemm_slice,flow/final.tcl,$(SLICE)/5_3_eco.odb,$@,$(CLOCK_VT_ENV))
+	$(call stage,spgemm_slice,flow/final.tcl,$(SLICE)/5_3_eco.odb,$@,$(CLOCK_VT_ENV),$(CRITICAL_CORES))
 	FLOW_VT="$(FLOW_VT)" $(CLOCK_VT_ENV) scripts/stream_gds.sh spgemm_slice $(SLICE)/6_final.def $(SLICE)/6_final.gds \
 	    > $(SLICE)/logs/6_gds.log 2>&1 || { tail -20 $(SLICE)/logs/6_gds.log; exit 1; }
 
@@ -298,14 +308,14 @@ $(TOP)/5_2_route.odb: $(TOP)/5_2_route.hash
 	$(call stage,spgemm,flow/route.tcl,$(TOP)/5_1_grt.odb,$@)
 
 $(TOP)/5_3_eco.hash: $(TOP)/5_2_route.odb $(SLICE_VIEWS) flow/eco.tcl flow/eco_wires.tcl flow/eco_slew.tcl flow/clock_pins.tcl flow/clock_vt.tcl flow/corners.tcl flow/fill.tcl $(COMMON_TCL) $(TOP_SDC) FORCE
-	$(call hash,$(filter-out FORCE,$^),$(FLOW_VT) $(FLOW_CLOCK_VT))
+	$(call hash,$(filter-out FORCE,$^),$(FLOW_VT) $(FLOW_CLOCK_VT) threads $(CRITICAL_CORES))
 $(TOP)/5_3_eco.odb: $(TOP)/5_3_eco.hash
-	$(call stage,spgemm,flow/eco.tcl,$(TOP)/5_2_route.odb,$@,FLOW_OPENROAD=$(OPENROAD) $(CLOCK_VT_ENV))
+	$(call stage,spgemm,flow/eco.tcl,$(TOP)/5_2_route.odb,$@,FLOW_OPENROAD=$(OPENROAD) $(CLOCK_VT_ENV),$(CRITICAL_CORES))
 
 $(TOP)/6_final.hash: $(TOP)/5_3_eco.odb $(SLICE)/6_final.gds flow/final.tcl flow/corners.tcl flow/clock_pins.tcl scripts/stream_gds.sh $(COMMON_TCL) $(TOP_SDC) FORCE
 	$(call hash,$(filter-out FORCE,$^),$(FLOW_VT) $(FLOW_CLOCK_VT))
 $(TOP)/6_final.odb: $(TOP)/6_final.hash
-	$(call stage,spgemm,flow/final.tcl,$(TOP)/5_3_eco.odb,$@,$(CLOCK_VT_ENV))
+	$(call stage,spgemm,flow/final.tcl,$(TOP)/5_3_eco.odb,$@,$(CLOCK_VT_ENV),$(CRITICAL_CORES))
 	FLOW_VT="$(FLOW_VT)" $(CLOCK_VT_ENV) scripts/stream_gds.sh spgemm $(TOP)/6_final.def $(TOP)/6_final.gds \
 	    $(SLICE)/spgemm_slice.lef $(SLICE)/6_final.gds \
 	    > $(TOP)/logs/6_gds.log 2>&1 || { tail -20 $(TOP)/logs/6_gds.log; exit 1; }
@@ -352,7 +362,7 @@ signoff-slice: slice-final slice-views
 # the top's levels check needs that run to have passed on the same GDS.
 signoff-top: top-final slice-views | signoff-slice
 	@mkdir -p $(SIGNOFF_OUT)
-	@status=0; $(SIGNOFF) run signoff/spgemm.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
+	@status=0; $(SIGNOFF) run signoff/spgemm.toml -j $(CRITICAL_CORES) $(SIGNOFF_ARGS) || status=1; \
 	echo $$status > $(SIGNOFF_OUT)/spgemm.status
 
 signoff: signoff-slice signoff-top
@@ -360,7 +370,7 @@ signoff: signoff-slice signoff-top
 	for level in spgemm_slice spgemm; do \
 	    test "$$(cat $(SIGNOFF_OUT)/$$level.status 2>/dev/null)" = 0 || { echo "signoff: $$level not signed off"; status=1; }; \
 	done; \
-	scripts/checks/run_all.sh $(BUILD) || status=1; \
+	scripts/checks/run_all.sh --jobs $(CRITICAL_CORES) $(BUILD) || status=1; \
 	scripts/scan_shift/run_levels.sh $(BUILD) || status=1; \
 	exit $$status
 
