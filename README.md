@@ -132,7 +132,7 @@ The project needs the following tools, as installed on the build machine.
 | `make handoff` | After `make final`, the hand-off views of both levels in `build/handoff` (merged GDS, abstracts, timing models at SS, TT and FF, netlists, SPEF, the SDC of each mode as signed off) and their read-back; `make handoff-views` runs the same scripts on a build whose stages were made at another commit (`doc/integration.rst`) |
 | `python3 tests/gen_cases.py` | Regenerates the test cases from the reference model |
 
-CI runs this suite through `.ci/run`, at the default of `JOBS=8` threads. Measured at `JOBS=6` from a clean clone of commit 9445534, it passed all 20 steps in 1,330 s (22.2 minutes), beside a top sign-off run; at `JOBS=4` (commit 84325b2) it took 1,536 s. The top's mutants set that time.
+CI runs this suite through `.ci/run`, at the default of `JOBS=8` threads. Measured at `JOBS=8` from a clean clone of commit 73fd7e6 with an empty `HOME`, on a 15-core machine at 2.0 GHz beside the slice's detailed routing of run 56 (7 threads), it passed all 20 steps in 1,599 s (26.7 minutes); at `JOBS=4` and the lowest CPU priority, beside run 56's slice stages (commit 550c090), in 2,030 s. On the machine of the earlier runs it took 1,330 s at `JOBS=6` (commit 9445534). The top's mutants set that time.
 
 ## Contents
 
