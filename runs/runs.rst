@@ -81,6 +81,7 @@ Run  Level, RTL          Stage    WNS ps  TNS ps   Hold ps   Util    Area um2  C
 54   slice, e462f6c      final    +7.1    0        +7.2      53.7%   17,688    84,941  ninth_pass
 54   top, e462f6c        eco      -7.4    n/a      +2.6                        n/a     ninth_pass
 55   top, e462f6c        eco      +0.8    0        +4.7                        65,581  ninth_pass
+56   slice, e462f6c      final    +19.7   0        +9.0      53.7%   17,689    84,945  tenth_pass
 ===  ==================  =======  ======  =======  ========  ======  ========  ======  ==================
 
 Runs 4 and 8 have ``LANES`` = 2 and 1, and run 10 is the slice of the RTL
@@ -170,3 +171,9 @@ not release evidence (``ninth_pass.rst``). Run 55 is a set of trials of the
 top's ECO stage on run 52's routed database; its row gives trial e5, the
 form committed in 0728f90, with its routing session run a second time
 after the filler fix.
+
+Run 56 is ``make -j2 NUM_CORES=7 SIGNOFF_ARGS=--record signoff`` from a
+clean clone of 74c2e94 with an empty build folder, on a machine with 15
+cores at 2.0 GHz, where the slice took twice as long as on the machine of
+the runs before; the slice signed off inside make, and the session ended
+while the top was in its global routing stage (``tenth_pass.rst``).
