@@ -175,5 +175,5 @@ after the filler fix.
 Run 56 is ``make -j2 NUM_CORES=7 SIGNOFF_ARGS=--record signoff`` from a
 clean clone of 74c2e94 with an empty build folder, on a machine with 15
 cores at 2.0 GHz, where the slice took twice as long as on the machine of
-the runs before; the slice signed off inside make, and the session ended
-while the top was in its global routing stage (``tenth_pass.rst``).
+the runs before; the slice signed off inside make, and the run was
+stopped with the top in its detailed routing stage (``tenth_pass.rst``).

@@ -20,14 +20,22 @@ floorplan as run 51's and is not pictured.
 
 ## Status
 
-The slice is signed off by run 52 (`runs/eighth_pass.rst`): `make -j2
-NUM_CORES=7 SIGNOFF_ARGS=--record signoff` from a clean clone of e81cda5
-gave SIGNOFF PASS with 28 checks on the slice, in its second start (the
-first start's slice run failed only on a pending row that the slice no
-longer needed; the row was removed, 68e3d3d, and copied into the clone).
-Setup +5.1 ps, hold +12.2 ps, port skew 30.6 ps at SS (run 51: 63.0, since
-the tree stage now moves far tree buffers to their loads), die 113.112 x
-299.160 um (33,839 um2). Run 46 was the signed-off slice before it.
+The slice is signed off by run 56 (`runs/tenth_pass.rst`): `make -j2
+NUM_CORES=7 SIGNOFF_ARGS=--record signoff` from a clean clone of 74c2e94
+with an empty build folder gave SIGNOFF PASS with 28 checks on the slice
+inside make. Setup +19.3 ps at SS, hold +9.0 ps at FF, clock skew 23.6 ps
+and port skew 11.2 ps at SS (run 52: 30.6 ps), since the ECO stage's clock
+trim may now take SLVT cells (159 of them), die 113.112 x 299.160 um
+(33,839 um2). A run of the sign-off command with `--release` on the same
+build then gave SIGNOFF PASS with 29 checks, the record check among them.
+Runs 54 (dd2097f) and 52 (e81cda5) signed off the slice before it.
+
+Run 56 did not reach the top's sign-off: on this machine (15 cores at
+2.0 GHz) the slice took 2 hours 55 minutes to its views, twice as long as
+in run 52, and the run was stopped with the top in its detailed routing
+stage, so the top has no sign-off and the project's checks did not run at
+74c2e94. Run 54's top sign-off was lost when the machine of the earlier
+runs was replaced.
 
 The top is not signed off. Run 52's top, on run 52's slice, routed with no
 violation; its ECO stage routed 122 hold cells in one round and left 26
@@ -43,19 +51,23 @@ memory while scratch trials ran beside it, and make was started a second
 time. Figures rest on a typical-only SRAM model, so every timing and power
 figure is an estimate.
 
-Two changes came after run 52 and have been judged on trials only
-(`runs/eighth_pass.rst`, run 53): the SRAMs' clock leaves stand beside the
-leaf buffers they copy and are fed from higher tree levels until clocked
-with the free flops (4d75974), and the ECO stage trims the clock tree by
-swapping its cells' Vt flavours and keeps 12 ps of hold at SRAM inputs
-(9445534). In run 51 the skew of 141.3 ps ran from slice 2's earliest
+The changes after run 52 have reached a routed top only in scratch
+trials on run 52's databases (`runs/ninth_pass.rst`, run 55): the SRAMs'
+clock leaves fed from higher tree levels (4d75974), the ECO stage's clock
+trim by Vt flavours with 12 ps of hold kept at SRAM inputs (9445534), its
+slew repair on the routed extraction and 6 ps of hold at port registers
+(3f766f6), and SLVT for the trim (0728f90). Trial e5, the ECO stage of
+0728f90 on run 52's routed top, read setup +0.8 ps and hold +5.2 ps in a
+sign-off run of some checks, no pin over the slew limit, and 92.5 ps of
+skew at SS and 85.5 ps at FF over both levels (run 52's slice); DRC and the
+other checks were not run on it. In run 51 the skew of 141.3 ps ran from slice 2's earliest
 registers (503.7 ps) to the top's staging SRAMs (645.1 ps), with a reorder
 register next (638.2 ps); the latest SRAMs of both levels were clocked 72 to
 96 ps after their level's median.
 
 | Target | Measured | Run, commit | State |
 |---|---|---|---|
-| Slice sign-off | SIGNOFF PASS, 28 checks; setup +5.1 ps, hold +12.2 ps, die 33,839 um2 | `make signoff` (`signoff run --record`), run 52, e81cda5 with the pending list of 68e3d3d | met |
+| Slice sign-off | SIGNOFF PASS, 28 checks; setup +19.3 ps, hold +9.0 ps, die 33,839 um2; then `--release` on the same build: SIGNOFF PASS, 29 checks | `make signoff` (`signoff run --record`), run 56, 74c2e94; `signoff run --release` after it | met |
 | Top sign-off | SIGNOFF OPEN, 27 checks passed (DRC, LVS, equivalence, clocks, levels and goals among them); slack and electrical open | `make signoff` (`signoff run --record`), run 52, e81cda5 | missed, listed |
 | Top setup and hold | setup +0.3 ps at SS; hold -2.2 ps at FF (26 memory read port registers, TNS -28.5 ps) | `make signoff`, run 52, e81cda5 | setup met, hold missed |
 | Top signal slew, 320 ps | 5 pins over at SS, worst 392.8 ps; 1 at TT | `make signoff`, run 52, e81cda5 | missed, listed |
@@ -66,14 +78,14 @@ register next (638.2 ps); the latest SRAMs of both levels were clocked 72 to
 | Die area goals, slice 34,300 um2 and top 187,200 um2 | slice 33,839 um2; top 182,638 um2 | `signoff run` goals, run 52, e81cda5 | met |
 | Channels between slices at most 12 um | 10.008 um, three channels | `scripts/checks/channels.tcl`, run 52 through make, e81cda5 | met |
 | Skew over both levels within 100 ps | clk 177.5 ps at SS, 109.3 ps at FF over 62,144 register and SRAM pins (run 51: 141.3 and 107.9 ps); hclk 3.8 ps; slice means 499.1 to 561.5 ps at SS, the top's 555.5 ps | `scripts/checks/skew.sh`, run 52 through make, e81cda5 | missed, listed |
-| SLVT at most 28% of cells | 0%, SLVT is not among the flow's Vt | `scripts/checks/slvt_share.tcl`, run 52 through make, e81cda5 | met |
-| Static IR drop 1.0% slice, 2.0% top | slice 0.57%, top 1.54% with the slices' power counted | `signoff run`, run 52, e81cda5 | met |
+| SLVT at most 28% of cells | 0% in run 52, when SLVT was not among the flow's Vt; since 0728f90 the clock trim takes SLVT: 159 of the slice's 84,945 cells in run 56 (0.19%, from the ECO stage's swap list; the check did not run) | `scripts/checks/slvt_share.tcl`, run 52 through make, e81cda5; run 56 | met in run 52 |
+| Static IR drop 1.0% slice, 2.0% top | slice 0.58% (run 56); top 1.54% with the slices' power counted (run 52) | `signoff run`, run 56, 74c2e94; run 52, e81cda5 | met |
 | Flat setup and hold with extracted parasitics | setup met in both modes at SS and FF (+0.3 ps at SS), every slice port group met; hold -4.7 ps at FF in both modes on 73 memory read port registers (TNS -146.2 ps) | `scripts/checks/flat_timing.sh`, run 52 through make, e81cda5 | setup met, hold missed, listed |
 | Scan shift through every chain | all 20 chains pass (slice 4 of 3,121 flops; top 20 chains of 62,195 scan flops with one lockup latch) | `scripts/scan_shift/run_levels.sh`, run 52 through make, e81cda5 | met |
 | No control output unknown after reset (four-state) | 0 unknowns after each reset | `scripts/checks/reset_x.sh`, run 52 through make, e81cda5 | met |
 | Equivalence, crossings, constraints, power grid, DRC, LVS, routing | pass at both levels | `signoff run`, run 52, e81cda5 | met |
-| Port skew at port registers, 50 ps | slice 30.6 ps, top 32.7 ps at SS (run 51's slice: 63.0 ps) | `signoff run`, run 52, e81cda5 | met |
-| Clock slew at register pins, 60 ps at TT | slice 21.3 ps, top 47.8 ps (run 49's top: 115.9 ps) | `signoff run`, run 52, e81cda5 | met |
+| Port skew at port registers, 50 ps | slice 11.2 ps (run 56), top 32.7 ps (run 52) at SS | `signoff run`, run 56, 74c2e94; run 52, e81cda5 | met |
+| Clock slew at register pins, 60 ps at TT | slice 19.2 ps (run 56), top 47.8 ps (run 52) | `signoff run`, run 56, 74c2e94; run 52, e81cda5 | met |
 | Benches pass against the model | all runs of both benches pass | `signoff run` bench, run 52, e81cda5 | met |
 | Coverage, 90% of lines and branches | slice 98.6% and 97.9%; top 99.4% and 98.6% | `signoff run`, run 52, e81cda5; CI | met |
 | Mutants caught | both levels pass the check | `signoff run`, run 52, e81cda5 | met |
@@ -128,7 +140,7 @@ The project needs the following tools, as installed on the build machine.
 | `make place` | Synthesis, floorplan, pins, power grid, scan and placement of both levels |
 | `make final` | Both levels to GDS: clock tree, global and detailed routing, ECO, extraction and streaming; the top is placed on early slice views and takes the routed slice's views from its clock tree on |
 | `make slice-views` | The slice's LEF abstract and Liberty models for the top, from the routed slice |
-| `make -j2 signoff` | `make final`, then `signoff run` on the slice (while the top is built) and on the top, the project's checks and the scan shift check of both levels; in run 51 at `NUM_CORES=7` the slice reached its views in 2 hours 17 minutes and the top its final stage in 4 hours 50 minutes (51 minutes of it the ECO stage's routing), in run 52 in 1 hour 25 minutes and about 4 hours 45 minutes of running (its top's routing ran twice); the top's sign-off (about 70 minutes) and the project's checks come after that, so a run takes about six hours; its detailed routing stages take up to 28 GB (run 52's slice), and run 52's top routing was killed for memory with trials beside it; it runs outside CI |
+| `make -j2 signoff` | `make final`, then `signoff run` on the slice (while the top is built) and on the top, the project's checks and the scan shift check of both levels; in run 51 at `NUM_CORES=7` the slice reached its views in 2 hours 17 minutes and the top its final stage in 4 hours 50 minutes (51 minutes of it the ECO stage's routing), in run 52 in 1 hour 25 minutes and about 4 hours 45 minutes of running (its top's routing ran twice); the top's sign-off (about 70 minutes) and the project's checks come after that, so a run took about six hours there; on the machine of run 56 (15 cores at 2.0 GHz) the slice took 2 hours 55 minutes to its views and its sign-off 37 minutes, and `CRITICAL_CORES` (73fd7e6) gives more threads to the stages that run while the other level waits (`make -j2 NUM_CORES=7 CRITICAL_CORES=14`; its gain is not measured); its detailed routing stages take up to 28 GB (run 52's slice), and run 52's top routing was killed for memory with trials beside it; it runs outside CI |
 | `make handoff` | After `make final`, the hand-off views of both levels in `build/handoff` (merged GDS, abstracts, timing models at SS, TT and FF, netlists, SPEF, the SDC of each mode as signed off) and their read-back; `make handoff-views` runs the same scripts on a build whose stages were made at another commit (`doc/integration.rst`) |
 | `python3 tests/gen_cases.py` | Regenerates the test cases from the reference model |
 
