@@ -12,13 +12,14 @@ clean clone of 74c2e94 with an empty build folder, started at 18:21: the
 first make run with the ECO stage's slew repair, port margin and clock trim
 into SLVT (3f766f6, 0728f90), and without the top's slew and hold rows in
 the pending list. The machine of runs 46 to 55 had been replaced before it
-started; this one has 15 cores at 2.0 GHz. Nothing else ran beside it but
-two CI runs (section 4). Every timing figure is the stage's own unless a
+started; this one has 15 cores at 2.0 GHz. Beside it ran only two CI runs
+(section 4) and, after the slice's sign-off, the slice's run with
+``--release`` (section 2). Every timing figure is the stage's own unless a
 sign-off run is named; the SRAMs have a typical view only, so every timing
 figure is an estimate.
 
 The slice signed off inside make and passed a run of the sign-off command
-with ``--release`` afterwards (section 2). The run was stopped at about
+with ``--release`` afterwards (section 2). The run was stopped after
 00:50, with the top in the first pass of its detailed routing, so the top
 has no figures after global routing, none of the project's checks ran, and
 the run is not release evidence for the top.

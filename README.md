@@ -140,7 +140,7 @@ The project needs the following tools, as installed on the build machine.
 | `make place` | Synthesis, floorplan, pins, power grid, scan and placement of both levels |
 | `make final` | Both levels to GDS: clock tree, global and detailed routing, ECO, extraction and streaming; the top is placed on early slice views and takes the routed slice's views from its clock tree on |
 | `make slice-views` | The slice's LEF abstract and Liberty models for the top, from the routed slice |
-| `make -j2 signoff` | `make final`, then `signoff run` on the slice (while the top is built) and on the top, the project's checks and the scan shift check of both levels; in run 51 at `NUM_CORES=7` the slice reached its views in 2 hours 17 minutes and the top its final stage in 4 hours 50 minutes (51 minutes of it the ECO stage's routing), in run 52 in 1 hour 25 minutes and about 4 hours 45 minutes of running (its top's routing ran twice); the top's sign-off (about 70 minutes) and the project's checks come after that, so a run took about six hours there; on the machine of run 56 (15 cores at 2.0 GHz) the slice took 2 hours 55 minutes to its views and its sign-off 37 minutes, and `CRITICAL_CORES` (73fd7e6) gives more threads to the stages that run while the other level waits (`make -j2 NUM_CORES=7 CRITICAL_CORES=14`; its gain is not measured); its detailed routing stages take up to 28 GB (run 52's slice), and run 52's top routing was killed for memory with trials beside it; it runs outside CI |
+| `make -j2 signoff` | `make final`, then `signoff run` on the slice (while the top is built) and on the top, the project's checks and the scan shift check of both levels; in run 51 at `NUM_CORES=7` the slice reached its views in 2 hours 17 minutes and the top its final stage in 4 hours 50 minutes (51 minutes of it the ECO stage's routing), in run 52 in 1 hour 25 minutes and about 4 hours 45 minutes of running (its top's routing ran twice); the top's sign-off (about 70 minutes) and the project's checks come after that, so a run took about six hours there; on the machine of run 56 (15 cores at 2.0 GHz) the slice took 2 hours 55 minutes to its views and its sign-off 37 minutes, and `CRITICAL_CORES` (73fd7e6) gives more threads to the stages that run while the other level waits (`make -j2 NUM_CORES=7 CRITICAL_CORES=14`; its gain is not measured), and the project's checks run up to that many flat sessions at once (about 5 GB each; four for flat timing); its detailed routing stages take up to 28 GB (run 52's slice), and run 52's top routing was killed for memory with trials beside it; it runs outside CI |
 | `make handoff` | After `make final`, the hand-off views of both levels in `build/handoff` (merged GDS, abstracts, timing models at SS, TT and FF, netlists, SPEF, the SDC of each mode as signed off) and their read-back; `make handoff-views` runs the same scripts on a build whose stages were made at another commit (`doc/integration.rst`) |
 | `python3 tests/gen_cases.py` | Regenerates the test cases from the reference model |
 
