@@ -19,8 +19,8 @@ sign-off run is named; the SRAMs have a typical view only, so every timing
 figure is an estimate.
 
 The slice signed off inside make and passed a run of the sign-off command
-with ``--release`` afterwards (section 2). The run was stopped after
-00:50, with the top in the first pass of its detailed routing, so the top
+with ``--release`` afterwards (section 2). The run was stopped after the
+slice's release run, with the top in the first pass of its detailed routing, so the top
 has no figures after global routing, none of the project's checks ran, and
 the run is not release evidence for the top.
 
