@@ -133,6 +133,45 @@ check among them (the figures within 2% of the rows that the make run's
 The mutants check passed (90% of all mutants and 85% of control mutants
 caught) with six survivors listed, the same as in the make run's sign-off.
 
+Excerpt of the slice's run with ``--release`` (check lines and verdict,
+times left out)::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed
+    PASS  size         2 of 2 items passed
+    PASS  structure    6 of 6 items passed
+    PASS  design       14 of 14 items passed
+    PASS  grid         7 of 7 items passed
+    PASS  macros       7 of 7 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  crossings    2 of 2 items passed
+    PASS  parasitics   3 of 3 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  corners      11 of 11 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  bench        15 of 15 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  power        3 of 3 items passed
+    PASS  exceptions   3 of 3 items passed
+    PASS  constrained  19 of 19 items passed
+    PASS  clocks       10 of 10 items passed
+    PASS  sdc          22 of 22 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  rtl          6 of 6 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  mutants      2 of 2 items passed
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        1 of 1 items passed
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       15 of 15 items passed
+    SIGNOFF PASS spgemm_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 3. Top
 ======
 

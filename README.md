@@ -15,8 +15,8 @@ The picture shows the routed top of run 52 (`runs/eighth_pass.rst`, made by
 slices in a row along the north edge (their abstracts, with the top's power
 straps over them), and the band with the staging SRAMs and the top's logic
 under them. A routed slice with its two columns of four SRAMs is in
-`doc/images/slice_routed_run46.png` (run 46); run 52's slice has the same
-floorplan as run 51's and is not pictured.
+`doc/images/slice_routed_run56.png` (run 56's final DEF, by the same
+script).
 
 ## Status
 
