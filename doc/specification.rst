@@ -435,3 +435,75 @@ document. A generator with fixed seeds writes the test cases into
 specification and the Interface document and compare every C entry with the
 model's. The sustained workload prints ``FIGURE products_per_cycle``, and
 sign-off requires at least 1.3 on it.
+
+8.1 Slice mutants with no effect at the ports
+---------------------------------------------
+
+The mutants check of the sign-off command alters one operator, condition or
+register of the slice RTL at a time, and a slice testbench run must then
+fail. The mutants below change nothing that the Interface document defines at
+the slice ports, so no test written from it can catch them. Three of them
+appear at the ports only when a rule of the Interface document is broken (a
+tile sent before ``bcast_release``, or a reset of one clock edge), and the
+slice testbench keeps those rules. Each is named by its line and change as
+the check reports it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Mutant
+     - Reason
+   * - ``slice_broadcast_queue.v:50``, ``to_back`` held at 1 in the clock
+       enable of back entry 2
+     - Formation takes the head word in each cycle of its formation state,
+       because at most five steps are then in flight and a bank queue holds
+       at most two records, against a room limit of nine. Words reach the
+       slice only in that state, since a tile starts after ``bcast_release``
+       (Interface, section 6.1). The back entries are therefore never written
+       and the write pointer stays at 0. A tile sent before the release shows
+       the change.
+   * - ``compress_input.v:64``, bit 51 (bit 19 of the second value) held at 1
+       where entry 10 shifts into entry 9
+     - The queue reports room while it will hold at most three words, and the
+       words that the flag admits arrive six cycles after the count that set
+       it (two flag registers, address, memory access, memory output and pair
+       stage). The queue therefore holds at most nine words for any
+       ``cout_ready`` pattern, and entries 9 to 11 are never read as words.
+   * - ``compress.v:147``, the slot comparison of ``forward`` held at 1
+     - The change matters only when an accumulating add returns, three cycles
+       after its issue, while a later group of the same run adds into another
+       partial sum. That needs a gap of one or two cycles without a taken word
+       after the fourth group of a run of equal keys. Within a run no C word
+       is allocated, so the output buffer cannot hold compress back, and only
+       an empty input queue can. With the six-cycle loop of the row above,
+       once three words have been taken after an output stall, the input
+       queue either keeps up or leaves a gap of four cycles.
+   * - ``slice_sequencer.v:55``, ``form_enable`` held at 1
+     - The enable holds formation back only while a word waits outside the
+       formation state, which the release rule of the first row excludes. A
+       tile sent before ``bcast_release`` shows the change.
+   * - ``compress_output.v:131``, ``pop`` inverted in the load of
+       ``cout_tile``
+     - The register then loads the next place's tile in cycles without a pop
+       and holds in cycles with one. In the cycle before the first pop of a
+       series it has loaded the tile of the word about to leave, because a
+       place can leave only 13 cycles after it is allocated. A series never
+       spans two tiles, because the word that closes a tile is followed by a
+       cycle without a pop. So each C word keeps its own tile number, and only
+       ``cout_tile`` in cycles with ``cout_valid`` at 00 changes, where the
+       Interface document does not define it.
+   * - ``slice_histogram.v:67``, ``count_valid != 2'b00`` held at 1 in the
+       counter clock enable
+     - With no digit to count, the increment is zero and the counters load
+       their own value. The bucket flags and ``count_valid`` are taken from
+       one input and differ only at the first edge of a reset, so the change
+       needs a reset of a single edge right after a formation step, against
+       the minimum of 16 cycles (section 4.2).
+
+The mutated netlists of the check were also simulated beside the RTL in each
+run of the slice testbench, with three to five seeds and registers started at
+zeros, ones and random values. No port value that the Interface document
+defines differed. The broadcast queue and sequencer mutants differed once a
+tile was sent before its release, and the histogram mutant once a reset
+lasted one edge.
