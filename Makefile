@@ -86,16 +86,51 @@ define hash
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-# openroad stage: level, script, input, output, extra settings, threads
-# (NUM_CORES when not given)
-define stage
-	@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
-	FLOW_LEVEL=$(1) FLOW_IN=$(3) FLOW_OUT=$(4) FLOW_VT="$(FLOW_VT)" FLOW_SLICE=$(SLICE) $(5) \
-	FLOW_REPORTS=$(BUILD)/$(1)/reports FLOW_DONT_USE="$(DONT_USE)" \
+# A stage writes into a staging folder beside its target and moves its
+# outputs into place once they are all complete, the target last
+# (scripts/commit_stage.sh). A stage stopped at any moment, even by SIGKILL,
+# leaves its target older than its hash, so the same make command runs it
+# again. Each run starts from an empty staging folder.
+staging   = $(basename $(1)).staging
+stage_log = $(notdir $(basename $(1))).log
+
+# While the stage runs, and after it fails, its log in the level's logs
+# folder is a link to the staged one, which replaces the link on commit. A
+# failed stage's reports stay in its staging folder.
+define stage_start
+	@rm -rf $(call staging,$(2))
+	@mkdir -p $(call staging,$(2))/reports $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
+	@ln -sfr $(call staging,$(2))/$(call stage_log,$(2)) $(BUILD)/$(1)/logs/$(call stage_log,$(2))
+endef
+
+define stage_commit
+	@scripts/commit_stage.sh $(call staging,$(2)) $(2) $(BUILD)/$(1)
+endef
+
+# openroad session of a stage: level, script, input, output, extra
+# settings, threads (NUM_CORES when not given)
+define stage_run
+	$(call stage_start,$(1),$(4))
+	FLOW_LEVEL=$(1) FLOW_IN=$(3) FLOW_OUT=$(call staging,$(4))/$(notdir $(4)) FLOW_VT="$(FLOW_VT)" FLOW_SLICE=$(SLICE) $(5) \
+	FLOW_REPORTS=$(call staging,$(4))/reports FLOW_DONT_USE="$(DONT_USE)" \
 	$(OPENROAD) -no_init -exit -threads $(or $(6),$(NUM_CORES)) $(2) \
-	    > $(BUILD)/$(1)/logs/$(notdir $(basename $(4))).log 2>&1 \
-	    || { tail -30 $(BUILD)/$(1)/logs/$(notdir $(basename $(4))).log; exit 1; }
-	@grep -h "^flow:" $(BUILD)/$(1)/logs/$(notdir $(basename $(4))).log || true
+	    > $(call staging,$(4))/$(call stage_log,$(4)) 2>&1 \
+	    || { tail -30 $(call staging,$(4))/$(call stage_log,$(4)); exit 1; }
+	@grep -h "^flow:" $(call staging,$(4))/$(call stage_log,$(4)) || true
+endef
+
+# openroad stage, same arguments
+define stage
+	$(call stage_run,$(1),$(2),$(3),$(4),$(5),$(6))
+	$(call stage_commit,$(1),$(4))
+endef
+
+# GDS of the final stage from its staged DEF, into the same staging folder:
+# level, final database, macro views
+define final_gds
+	@ln -sfr $(call staging,$(2))/6_gds.log $(BUILD)/$(1)/logs/6_gds.log
+	FLOW_VT="$(FLOW_VT)" $(CLOCK_VT_ENV) scripts/stream_gds.sh $(1) $(call staging,$(2))/6_final.def $(call staging,$(2))/6_final.gds $(3) \
+	    > $(call staging,$(2))/6_gds.log 2>&1 || { tail -20 $(call staging,$(2))/6_gds.log; exit 1; }
 endef
 
 COMMON_TCL := flow/common.tcl
@@ -119,12 +154,14 @@ $(SLICE)/1_synth.hash: $(SLICE_VERILOG) flow/spgemm_slice/config.mk $(SLICE_SDC)
 	$(call hash,$(filter-out FORCE,$^),$(FLOW_VT) $(FLOW_SYNTH_ARGS) $(DONT_USE) $(VERILOG_PARAMS))
 
 $(SLICE)/1_synth.odb: $(SLICE)/1_synth.hash
-	rm -rf $(SLICE)/orfs
+	rm -rf $(SLICE)/orfs $(call staging,$@)
 	$(ORFS) DESIGN_CONFIG=$(PROJECT)/flow/spgemm_slice/config.mk WORK_HOME=$(PROJECT)/$(SLICE)/orfs \
 	    "SLICE_VERILOG=$(SLICE_VERILOG)" synth > $(SLICE)/synth.log 2>&1 || { tail -30 $(SLICE)/synth.log; exit 1; }
-	cp $(SLICE)/orfs/results/asap7/spgemm_slice/base/1_2_yosys.v $(SLICE)/1_synth.v
-	cp $(SLICE)/orfs/results/asap7/spgemm_slice/base/1_synth.odb $@
-	cp $(SLICE)/orfs/reports/asap7/spgemm_slice/base/synth_stat.txt $(SLICE)/synth_stat.txt
+	mkdir -p $(call staging,$@)
+	cp $(SLICE)/orfs/results/asap7/spgemm_slice/base/1_2_yosys.v $(call staging,$@)/1_synth.v
+	cp $(SLICE)/orfs/results/asap7/spgemm_slice/base/1_synth.odb $(call staging,$@)/1_synth.odb
+	cp $(SLICE)/orfs/reports/asap7/spgemm_slice/base/synth_stat.txt $(call staging,$@)/synth_stat.txt
+	$(call stage_commit,spgemm_slice,$@)
 
 $(SLICE)/2_1_floorplan.hash: $(SLICE)/1_synth.odb flow/spgemm_slice/floorplan.tcl $(COMMON_TCL) $(SLICE_SDC) FORCE
 	$(call hash,$(filter-out FORCE,$^),$(FLOW_VT))
@@ -179,9 +216,9 @@ $(SLICE)/5_3_eco.odb: $(SLICE)/5_3_eco.hash
 $(SLICE)/6_final.hash: $(SLICE)/5_3_eco.odb flow/final.tcl flow/corners.tcl flow/clock_pins.tcl scripts/stream_gds.sh $(COMMON_TCL) $(SLICE_SDC) FORCE
 	$(call hash,$(filter-out FORCE,$^),$(FLOW_VT) $(FLOW_CLOCK_VT))
 $(SLICE)/6_final.odb: $(SLICE)/6_final.hash
-	$(call stage,spgemm_slice,flow/final.tcl,$(SLICE)/5_3_eco.odb,$@,$(CLOCK_VT_ENV),$(CRITICAL_CORES))
-	FLOW_VT="$(FLOW_VT)" $(CLOCK_VT_ENV) scripts/stream_gds.sh spgemm_slice $(SLICE)/6_final.def $(SLICE)/6_final.gds \
-	    > $(SLICE)/logs/6_gds.log 2>&1 || { tail -20 $(SLICE)/logs/6_gds.log; exit 1; }
+	$(call stage_run,spgemm_slice,flow/final.tcl,$(SLICE)/5_3_eco.odb,$@,$(CLOCK_VT_ENV),$(CRITICAL_CORES))
+	$(call final_gds,spgemm_slice,$@)
+	$(call stage_commit,spgemm_slice,$@)
 
 $(SLICE)/6_final.gds: $(SLICE)/6_final.odb ;
 
@@ -242,12 +279,14 @@ $(TOP)/1_synth.hash: $(TOP_SYNTH_VERILOG) flow/spgemm/config.mk $(TOP_SDC) FORCE
 
 # Synthesis stops at the netlist, since the slice has no LEF yet
 $(TOP)/1_synth.v: $(TOP)/1_synth.hash
-	rm -rf $(TOP)/orfs
+	rm -rf $(TOP)/orfs $(call staging,$@)
 	$(ORFS) DESIGN_CONFIG=$(PROJECT)/flow/spgemm/config.mk WORK_HOME=$(PROJECT)/$(TOP)/orfs \
 	    "TOP_VERILOG=$(TOP_SYNTH_VERILOG)" \
 	    $(PROJECT)/$(TOP)/orfs/results/asap7/spgemm/base/1_2_yosys.v > $(TOP)/synth.log 2>&1 || { tail -30 $(TOP)/synth.log; exit 1; }
-	cp $(TOP)/orfs/results/asap7/spgemm/base/1_2_yosys.v $@
-	cp $(TOP)/orfs/reports/asap7/spgemm/base/synth_stat.txt $(TOP)/synth_stat.txt
+	mkdir -p $(call staging,$@)
+	cp $(TOP)/orfs/results/asap7/spgemm/base/1_2_yosys.v $(call staging,$@)/1_synth.v
+	cp $(TOP)/orfs/reports/asap7/spgemm/base/synth_stat.txt $(call staging,$@)/synth_stat.txt
+	$(call stage_commit,spgemm,$@)
 
 $(TOP)/2_1_floorplan.hash: $(TOP)/1_synth.v $(SLICE_EARLY_VIEWS) flow/spgemm/floorplan.tcl $(COMMON_TCL) $(TOP_SDC) FORCE
 	$(call hash,$(filter-out FORCE,$^),$(FLOW_VT))
@@ -315,10 +354,9 @@ $(TOP)/5_3_eco.odb: $(TOP)/5_3_eco.hash
 $(TOP)/6_final.hash: $(TOP)/5_3_eco.odb $(SLICE)/6_final.gds flow/final.tcl flow/corners.tcl flow/clock_pins.tcl scripts/stream_gds.sh $(COMMON_TCL) $(TOP_SDC) FORCE
 	$(call hash,$(filter-out FORCE,$^),$(FLOW_VT) $(FLOW_CLOCK_VT))
 $(TOP)/6_final.odb: $(TOP)/6_final.hash
-	$(call stage,spgemm,flow/final.tcl,$(TOP)/5_3_eco.odb,$@,$(CLOCK_VT_ENV),$(CRITICAL_CORES))
-	FLOW_VT="$(FLOW_VT)" $(CLOCK_VT_ENV) scripts/stream_gds.sh spgemm $(TOP)/6_final.def $(TOP)/6_final.gds \
-	    $(SLICE)/spgemm_slice.lef $(SLICE)/6_final.gds \
-	    > $(TOP)/logs/6_gds.log 2>&1 || { tail -20 $(TOP)/logs/6_gds.log; exit 1; }
+	$(call stage_run,spgemm,flow/final.tcl,$(TOP)/5_3_eco.odb,$@,$(CLOCK_VT_ENV),$(CRITICAL_CORES))
+	$(call final_gds,spgemm,$@,$(SLICE)/spgemm_slice.lef $(SLICE)/6_final.gds)
+	$(call stage_commit,spgemm,$@)
 
 clean-top:
 	rm -rf $(TOP)

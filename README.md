@@ -146,6 +146,8 @@ The project needs the following tools, as installed on the build machine.
 
 CI runs this suite through `.ci/run`, at the default of `JOBS=8` threads. Measured at `JOBS=8` from a clean clone of commit 73fd7e6 with an empty `HOME`, on a 15-core machine at 2.0 GHz beside the slice's detailed routing of run 56 (7 threads), it passed all 20 steps in 1,599 s (26.7 minutes); at `JOBS=4` and the lowest CPU priority, beside run 56's slice stages (commit 550c090), in 2,030 s. On the machine of the earlier runs it took 1,330 s at `JOBS=6` (commit 9445534). The top's mutants set that time.
 
+A stage runs again when the hash of its inputs is newer than its target. Each stage writes its database, views, reports and log into a staging folder beside its target (`build/spgemm_slice/6_final.staging`, for instance) and moves them into place once they are complete, the target last; synthesis stages its netlist, database and statistics the same way. A make command that is stopped at any point, even by SIGKILL, therefore resumes when it is run again: the stopped stage runs from the start, and its staging folder is emptied first. While a stage runs, its log in the level's `logs` folder is a link to the staged one.
+
 ## Contents
 
 | Folder | Contents |
