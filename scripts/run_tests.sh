@@ -162,6 +162,7 @@ add top_mutants "$MUTANT_JOBS" "" signoff_step signoff/spgemm.toml --only mutant
 
 add slice_flow  "$FLOW_JOBS" ""         slice_flow
 add slice_early "$FLOW_JOBS" slice_flow slice_early
+add stage_kill  "$FLOW_JOBS" slice_flow bash tests/checks/test_stage_kill.sh
 add top_early   "$FLOW_JOBS" ""         top_early
 
 # Coverage of both benches and function sign-off

@@ -5,7 +5,8 @@
 # -----------------------------------------------------------------------------
 # The sessions of test_flat_timing.sh and all of test_skew.sh need both
 # levels' sign-off outputs and are run by hand after a sign-off run; the flat
-# timing table writer's part needs none.
+# timing table writer's part needs none. test_stage_kill.sh needs the slice's
+# synthesis and runs as a step of its own in scripts/run_tests.sh.
 set -u
 here=$(cd "$(dirname "$0")" && pwd)
 status=0
@@ -15,5 +16,5 @@ for test in test_utilization test_channels test_slvt_share test_reset_x test_eco
 done
 echo "=== test_flat_timing --table-only"
 "$here/test_flat_timing.sh" --table-only || status=1
-echo "not run here: the sessions of test_flat_timing, test_skew (they need build/signoff)"
+echo "not run here: the sessions of test_flat_timing, test_skew (they need build/signoff), test_stage_kill (it needs the slice's synthesis)"
 exit $status

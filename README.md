@@ -136,7 +136,7 @@ The project needs the following tools, as installed on the build machine.
 
 | Command | What it does |
 |---|---|
-| `bash scripts/run_tests.sh` | The test suite that CI runs: model, unit tests, the project checks' tests, both benches through `signoff run --only lock,design,bench`, top mutants, coverage of both benches, the slice flow through global placement with its checks, and the early sign-off of both levels |
+| `bash scripts/run_tests.sh` | The test suite that CI runs: model, unit tests, the project checks' tests, both benches through `signoff run --only lock,design,bench`, top mutants, coverage of both benches, the slice flow through global placement with its checks, the slice's floorplan and slow timing view killed and run again, and the early sign-off of both levels |
 | `make place` | Synthesis, floorplan, pins, power grid, scan and placement of both levels |
 | `make final` | Both levels to GDS: clock tree, global and detailed routing, ECO, extraction and streaming; the top is placed on early slice views and takes the routed slice's views from its clock tree on |
 | `make slice-views` | The slice's LEF abstract and Liberty models for the top, from the routed slice |
