@@ -427,6 +427,22 @@ proc delay_clock_pin {iterm stages tag} {
 }
 set ::clock_delay_index 0
 
+# Parasitics that the branch balancing measures on: placement estimates at
+# the tree stage, and global routes at the global routing stage, which calls
+# it inside the router's incremental mode so that each new delay buffer is
+# placed and routed before it is measured.
+set ::clock_estimate placement
+proc estimate_clock_parasitics {} {
+    if {$::clock_estimate eq "placement"} {
+        estimate_parasitics -placement
+        return
+    }
+    detailed_placement
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    global_route -start_incremental
+}
+
 # Number of stages for each gap, from a first pass of a step's guess and a
 # second one from the step measured in it
 proc stages_for {gap step} {
@@ -448,7 +464,7 @@ proc measured_step {moved stages} {
 # meets the free flops' at SS: a first pass at a guessed step short of the
 # gap, then the rest at the step measured.
 proc balance_clock_gates {port} {
-    estimate_parasitics -placement
+    estimate_clock_parasitics
     lassign [free_flops_and_gates $port] free gates
     if {![llength $gates] || ![llength $free]} {
         return
@@ -468,7 +484,7 @@ proc balance_clock_gates {port} {
         lappend first [list $gate $flops $mean $stages]
         delay_clock_pin [$gate findITerm CLK] $stages gate
     }
-    estimate_parasitics -placement
+    estimate_clock_parasitics
     set target [mean_arrival_ps $free]
     set after {}
     foreach entry $first {
@@ -477,7 +493,7 @@ proc balance_clock_gates {port} {
         set step [expr {$stages ? [measured_step [expr {$now - $mean}] $stages] : $guess}]
         delay_clock_pin [$gate findITerm CLK] [stages_for [expr {$target - $now}] $step] gate
     }
-    estimate_parasitics -placement
+    estimate_clock_parasitics
     set target [mean_arrival_ps $free]
     foreach entry $first {
         lappend after [expr {$target - [mean_arrival_ps [lindex $entry 1]]}]
@@ -577,7 +593,7 @@ proc slice_model_insertion_ps {} {
 # early. Each slice pin gets buffers ahead of it until the pin's arrival plus
 # the mean register insertion behind the pin meets the top's free flops.
 proc balance_slice_pins {port} {
-    estimate_parasitics -placement
+    estimate_clock_parasitics
     set insertion [slice_model_insertion_ps]
     set free [lindex [free_flops_and_gates $port] 0]
     set target [mean_arrival_ps $free]
@@ -595,7 +611,7 @@ proc balance_slice_pins {port} {
         lappend first [list $iterm $mean $stages]
         delay_clock_pin $iterm $stages slice
     }
-    estimate_parasitics -placement
+    estimate_clock_parasitics
     set target [mean_arrival_ps $free]
     foreach entry $first {
         lassign $entry iterm mean stages
@@ -603,7 +619,7 @@ proc balance_slice_pins {port} {
         set step [expr {$stages ? [measured_step [expr {$now - $mean}] $stages] : $guess}]
         delay_clock_pin $iterm [stages_for [expr {$target - $now}] $step] slice
     }
-    estimate_parasitics -placement
+    estimate_clock_parasitics
     set target [mean_arrival_ps $free]
     set after {}
     foreach entry $first {

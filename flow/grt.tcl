@@ -22,10 +22,6 @@ global_route -congestion_iterations 30 -congestion_report_file $reports/grt_cong
 estimate_parasitics -global_routing
 report_clock_latencies $reports/grt_latency_first.rpt
 
-# The branches are not balanced again on the routes here. After a
-# re-balancing on the routes (flow/clock_routes.tcl up to commit 2b6c2e2) had
-# moved the top's branches from -64 to +42 ps early to -62 to +11 ps, the
-# first repair stopped with EST-0104, inconsistent parasitics state (run 44).
 read_sdc_after_tree
 estimate_parasitics -global_routing
 record_slack grt_first
@@ -53,6 +49,48 @@ repair_timing -setup -setup_margin 12 -repair_tns 100 -sequence "unbuffer,sizeup
 # where each move is routed again: with 16 ps there alone, run 50 found 3,760
 # endpoints in it and had not finished its first iteration after 15 minutes.
 set hold_margin [expr {$level eq "spgemm" ? 16 : 20}]
+
+# SRAM inputs and the top's memory read port registers lose more hold from
+# these routes to the extracted routes with the ECO stage's clock trim than
+# other endpoints, and the ECO stage keeps 12 ps at SRAM inputs and 6 ps at
+# registers launched from input ports. A cell it inserts costs a full pass
+# of the router. The slice's SRAM inputs lost up to 21.9 ps in run 56, the
+# top's endpoints up to 24.6 ps in run 52 (runs/eleventh_pass.rst), so these
+# endpoints keep the ECO stage's margin plus that loss. The extra margin is
+# a hold uncertainty on their clock pins, which replaces the clock's own
+# (8 ps hold, 30 ps setup, as the constraints set it) for paths captured
+# there.
+set class_margins [dict get {
+    spgemm_slice {sram 34.0}
+    spgemm       {sram 37.0 port 31.0}
+} $level]
+
+proc class_clock_pins {class} {
+    set pins {}
+    foreach inst [[block] getInsts] {
+        set master [[$inst getMaster] getName]
+        if {$class eq "sram" && [string match fakeram* $master]} {
+            lappend pins [$inst findITerm clk]
+        } elseif {$class eq "port" && [string match {u_ports.rd_*} [$inst getName]]
+                  && [regexp {^(DFF|SDF)} $master]} {
+            lappend pins [$inst findITerm CLK]
+        }
+    }
+    return $pins
+}
+
+proc set_class_hold_margins {} {
+    foreach {class margin} $::class_margins {
+        set pins {}
+        foreach iterm [class_clock_pins $class] {
+            lappend pins [sta::find_pin [iterm_name $iterm]]
+        }
+        set_clock_uncertainty -setup 30 $pins
+        set_clock_uncertainty -hold [expr {8.0 + $margin - $::hold_margin}] $pins
+        record grt_hold_margin_$class "$margin ps at [llength $pins] clock pins"
+    }
+}
+set_class_hold_margins
 
 # Hold is first repaired on the routes' parasitics read back as SPEF, with
 # placement estimates for the nets that the repair changes. On the router's
@@ -109,6 +147,36 @@ global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin 10 {*}$wire_limit
 detailed_placement
 global_route -end_incremental
+
+# At the top, the band's free flops sit some twenty stages below the clock
+# port, behind the delay chain that matches them to the slices' insertion,
+# and the slices' pins and most gated branches sit on far fewer stages. The
+# global routes read each stage about 1.5 ps slower than the placement
+# estimate (every net reaches the clock layers through via stacks and runs
+# at least a routing cell), so the free flops came 47 ps later on these
+# routes than at the tree stage of run 56, and the slices and early gates
+# stood up to 66 ps early. The gates and slice pins are therefore balanced
+# again on the global routes, after the repairs: balanced before them (trial
+# t6b), the gates moved 40 to 70 ps earlier by the stage's end. The port
+# references chosen when the constraints were read stay, and the last hold
+# pass below repairs what the delay buffers cost.
+if {$level eq "spgemm"} {
+    estimate_parasitics -global_routing
+    report_branch_latencies clk $reports/grt_branches_before.rpt
+    set ::clock_estimate global_routing
+    global_route -start_incremental
+    balance_clock_gates clk
+    balance_slice_pins clk
+    detailed_placement
+    global_route -end_incremental
+    set ::clock_estimate placement
+
+    # The new buffers' nets stay marked as changed for the estimate of the
+    # global routes, and the next repair then stops with EST-0104, as after
+    # a first form of this balancing (run 44). Placement estimates clear
+    # the mark.
+    estimate_parasitics -placement
+}
 
 estimate_parasitics -global_routing
 record_slack grt_before_final_hold
