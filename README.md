@@ -20,6 +20,19 @@ script).
 
 ## Status
 
+Run 57 is the release candidate: `make -j2 NUM_CORES=7 CRITICAL_CORES=14
+SIGNOFF_ARGS=--record signoff` from a clean clone of c3659b0 with an empty
+build folder. It is not finished; on this machine a whole run takes longer
+than one working session, and since every stage now writes its outputs into
+place only when it has finished, the same command on the same build folder
+resumes it (`runs/eleventh_pass.rst`). Its verdicts will replace the figures
+below. c3659b0 keeps the ECO stage's hold margin plus the measured routing
+loss at SRAM inputs and the top's memory read port registers from global
+routing on, and balances the top's gated branches and slice pins again on
+global routes; on run 56's databases these took the slice's SRAM inputs to
+34.98 ps of hold at the end of global routing and the top's setup there
+from -105.7 to -36.2 ps (trials t5s and t6c).
+
 The slice is signed off by run 56 (`runs/tenth_pass.rst`): `make -j2
 NUM_CORES=7 SIGNOFF_ARGS=--record signoff` from a clean clone of 74c2e94
 with an empty build folder gave SIGNOFF PASS with 28 checks on the slice
@@ -144,7 +157,7 @@ The project needs the following tools, as installed on the build machine.
 | `make handoff` | After `make final`, the hand-off views of both levels in `build/handoff` (merged GDS, abstracts, timing models at SS, TT and FF, netlists, SPEF, the SDC of each mode as signed off) and their read-back; `make handoff-views` runs the same scripts on a build whose stages were made at another commit (`doc/integration.rst`) |
 | `python3 tests/gen_cases.py` | Regenerates the test cases from the reference model |
 
-CI runs this suite through `.ci/run`, at the default of `JOBS=8` threads. Measured at `JOBS=8` from a clean clone of commit 73fd7e6 with an empty `HOME`, on a 15-core machine at 2.0 GHz beside the slice's detailed routing of run 56 (7 threads), it passed all 20 steps in 1,599 s (26.7 minutes); at `JOBS=4` and the lowest CPU priority, beside run 56's slice stages (commit 550c090), in 2,030 s. On the machine of the earlier runs it took 1,330 s at `JOBS=6` (commit 9445534). The top's mutants set that time.
+CI runs this suite through `.ci/run`, at the default of `JOBS=8` threads. From a clean clone of c3659b0 with an empty `HOME`, at `JOBS=4` and the lowest CPU priority beside run 57's slice stages, it passed all 21 steps in 2,486 s (41 minutes); the step that kills two stages was added at 27ef763. Measured at `JOBS=8` from a clean clone of commit 73fd7e6 with an empty `HOME`, on a 15-core machine at 2.0 GHz beside the slice's detailed routing of run 56 (7 threads), it passed all 20 steps in 1,599 s (26.7 minutes); at `JOBS=4` and the lowest CPU priority, beside run 56's slice stages (commit 550c090), in 2,030 s. On the machine of the earlier runs it took 1,330 s at `JOBS=6` (commit 9445534). The top's mutants set that time.
 
 A stage runs again when the hash of its inputs is newer than its target. Each stage writes its database, views, reports and log into a staging folder beside its target (`build/spgemm_slice/6_final.staging`, for instance) and moves them into place once they are complete, the target last; synthesis stages its netlist, database and statistics the same way. A make command that is stopped at any point, even by SIGKILL, therefore resumes when it is run again: the stopped stage runs from the start, and its staging folder is emptied first. While a stage runs, its log in the level's `logs` folder is a link to the staged one.
 
