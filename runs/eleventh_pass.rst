@@ -200,3 +200,47 @@ insertion of 380.9 ps at SS and the final views 333.4 ps, 47.5 ps apart,
 because the ECO stage's clock trim moved the slice's mean arrival from
 about 493 to 406 ps. A top balanced to the early views would clock its
 slices about 47 ps early.
+
+6. Run 57
+=========
+
+Run 57 started at 03:15 from a clean clone of c3659b0 with an empty build
+folder, and nothing else ran beside it but CI (``.ci/run`` at ``JOBS=4``,
+lowest priority, until 04:29) and trial t6c (4 threads, until 04:23). Its
+slice stages took the following times, against run 56 on the same machine:
+
+==========================================  ===============  ===============
+Slice stage                                 Run 56 (7)       Run 57 (7, 14)
+==========================================  ===============  ===============
+Synthesis to placement                      17 min           19 min
+Tree stage                                  25 min           29 min
+Global routing                              27 min           28 min
+Detailed routing (14 threads in run 57)     111 min          58 min
+ECO stage (14 threads in run 57)            99 min           13 min
+Final stage, GDS and views                  13 min           7 min
+Synthesis to views                          2 h 55 min       2 h 35 min
+==========================================  ===============  ===============
+
+Detailed routing at 14 threads took about half the time of run 56's at 7,
+and peaked at 29.0 GB of memory (run 52's slice at 7 threads: 28 GB). The
+ECO stage found no hold endpoint under its margins and inserted no cell,
+so it ran no routing round: its clock trim swapped 314 cells and took the
+spread over the slice's 12,492 sinks at SS from 61.7 to 26.4 ps, and the
+setup sizing found nothing to do. The slice's figures after each stage, at
+SS for setup and FF for hold, with the least, mean and greatest clock
+arrival at SS:
+
+==========================  =========  =========  ==========================
+Slice stage, run 57         Setup, ps  Hold, ps   Clock arrival at SS, ps
+==========================  =========  =========  ==========================
+Tree stage                  +9.1       +7.4       459.4 / 483.5 / 527.8
+Global routing              +0.7       +20.1      467.3 / 493.2 / 530.6
+ECO stage, after the trim   +20.1      +8.0
+Final stage                 +20.1      +8.0       388.9 / 405.4 / 415.3
+==========================  =========  =========  ==========================
+
+The final stage read 85,260 cells and 53.8% utilization; the slow view's
+mean register insertion is 333.2 ps (run 56: 333.4 ps), and the early
+view's 381.0 ps. The top was placed at 04:53 on the early views, 20
+minutes into the slice's detailed routing, and waited 57 minutes for the
+final views (run 56: 3 hours 27 minutes).
