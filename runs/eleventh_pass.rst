@@ -244,3 +244,31 @@ mean register insertion is 333.2 ps (run 56: 333.4 ps), and the early
 view's 381.0 ps. The top was placed at 04:53 on the early views, 20
 minutes into the slice's detailed routing, and waited 57 minutes for the
 final views (run 56: 3 hours 27 minutes).
+
+The slice's sign-off inside make (``--record``) gave::
+
+    PASS  slack        36 of 36 items passed, 462 s
+    PASS  clocks       10 of 10 items passed, 1006 s
+    PASS  drc          3 of 3 items passed, 1998 s
+    PASS  mutants      2 of 2 items passed, 2044 s
+    SIGNOFF PASS spgemm_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+=============================================  ==============  ==============
+Slice sign-off                                 Run 56          Run 57
+=============================================  ==============  ==============
+Setup, SS, ps                                  +19.3           +21.0
+Hold, FF, ps                                   +9.0            +8.0
+Clock skew, SS, ps                             23.6            22.9
+Port skew, SS, ps                              11.2            10.5
+Clock slew, TT, ps                             19.2            19.2
+IR drop                                        0.58%           0.58%
+Power, mW                                      59.9            60.0
+Utilization                                    53.7%           53.77%
+Cell area, um2                                 11,961          11,984
+DRC violations                                 0               0
+Mutants caught, all and control                90%, 85%        90%, 85%
+=============================================  ==============  ==============
+
+The slice rows of ``runs/signoff.csv`` are this run's. A run of the
+sign-off command with ``--release`` on the same build, with an output
+folder of its own, was started after it.

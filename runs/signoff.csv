@@ -16,15 +16,15 @@ spgemm,synth_cells,44053
 spgemm,timed_endpoints,51765
 spgemm,wire_length_um,560297
 spgemm_slice,bench_slice_tile_cycles,2642
-spgemm_slice,cell_area_um2,11960.9
+spgemm_slice,cell_area_um2,11984
 spgemm_slice,core_area_um2,32942.1
 spgemm_slice,die_area_um2,33838.6
 spgemm_slice,excepted_endpoints,0
 spgemm_slice,exceptions,3
-spgemm_slice,hold_slack_ns,0.009021
+spgemm_slice,hold_slack_ns,0.007952
 spgemm_slice,period_ns,1
-spgemm_slice,power_mw,59.9274
-spgemm_slice,setup_slack_ns,0.01927
+spgemm_slice,power_mw,59.9955
+spgemm_slice,setup_slack_ns,0.021045
 spgemm_slice,synth_cells,72470
 spgemm_slice,timed_endpoints,51348
-spgemm_slice,wire_length_um,515157
+spgemm_slice,wire_length_um,515779
