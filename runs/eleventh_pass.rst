@@ -272,3 +272,36 @@ Mutants caught, all and control                90%, 85%        90%, 85%
 The slice rows of ``runs/signoff.csv`` are this run's. A run of the
 sign-off command with ``--release`` on the same build, with an output
 folder of its own, was started after it.
+
+The slice's run with ``--release`` on the same build, in an output folder
+of its own, ended with ``SIGNOFF PASS spgemm_slice: 29 passed`` (the record
+check among them) after 2,378 s.
+
+The top's tree stage read the final views at 05:50 and balanced the slice
+pins to 333.2 ps: setup +10.1 ps, hold +2.5 ps, worst branch -27.0 ps at
+SS, free flops at 573.7 ps. Its global routing stage, with the balancing on
+global routes, ended at 07:10:
+
+=========================================  ============  ============
+Top global routing stage                   Run 56        Run 57
+=========================================  ============  ============
+Setup at the stage's end, SS, ps           -105.7        -78.0
+Setup TNS, ps                              -540.9        -11,089.2
+Hold at FF (class uncertainties in), ps    +12.4         +7.6
+Slices off the free flops, SS, ps          -66.4/-44.8   -12.7/+0.7
+Gates off the free flops, SS, ps           -40.4/+28.5   up to +39.2
+Free flops' mean and span, SS, ps          619.9, 69.9   613.2, 234.8
+Cells                                      69,368        70,427
+=========================================  ============  ============
+
+The balancing took the slices from 25.5 to 55.2 ps early to within 12.7 ps,
+and the early gates to within 14.6 ps; the reorder buffer's beat gates
+stayed 16 to 39 ps late. The worst path runs from
+``u_fetch.u_reorder.position[3]`` (launched at 633.0 ps, a late beat gate)
+to ``u_fetch.u_reorder.element_data[40]`` (captured at 517.3 ps), and the
+next ones are memory read inputs into port registers clocked at 551.8 to
+561.1 ps against an input reference at 658.0 ps. The free flops spread over
+234.8 ps at SS here (trial t6c on run 56's placement: 89.3 ps), and the
+stage's TNS is twenty times run 56's; the cause was not examined before
+this record was written. Detailed routing started at 07:10 at 7 threads.
+The ECO stage's clock trim is the next step that acts on these branches.
