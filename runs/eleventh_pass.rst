@@ -280,7 +280,7 @@ check among them) after 2,378 s.
 The top's tree stage read the final views at 05:50 and balanced the slice
 pins to 333.2 ps: setup +10.1 ps, hold +2.5 ps, worst branch -27.0 ps at
 SS, free flops at 573.7 ps. Its global routing stage, with the balancing on
-global routes, ended at 07:10:
+global routes, ended at about 07:08:
 
 =========================================  ============  ============
 Top global routing stage                   Run 56        Run 57
@@ -303,5 +303,5 @@ next ones are memory read inputs into port registers clocked at 551.8 to
 561.1 ps against an input reference at 658.0 ps. The free flops spread over
 234.8 ps at SS here (trial t6c on run 56's placement: 89.3 ps), and the
 stage's TNS is twenty times run 56's; the cause was not examined before
-this record was written. Detailed routing started at 07:10 at 7 threads.
+this record was written. Detailed routing then started at 7 threads.
 The ECO stage's clock trim is the next step that acts on these branches.

@@ -28,8 +28,9 @@ place only when it has finished, the same command on the same build folder
 resumes it (`runs/eleventh_pass.rst`). Its slice signed off inside make
 (SIGNOFF PASS, 28 checks; setup +21.0 ps at SS, hold +8.0 ps at FF, clock
 skew 22.9 ps, port skew 10.5 ps), its ECO stage with no hold cell and no
-routing round; its top was in the stages after its tree when this was
-written. Its verdicts will replace the figures below. c3659b0 keeps the ECO stage's hold margin plus the measured routing
+routing round; a run of the sign-off command with `--release` on the same build gave
+SIGNOFF PASS with 29 checks. Its top's global routing stage ended at -78.0
+ps of setup, and the top was in detailed routing when this was written. Its verdicts will replace the figures below. c3659b0 keeps the ECO stage's hold margin plus the measured routing
 loss at SRAM inputs and the top's memory read port registers from global
 routing on, and balances the top's gated branches and slice pins again on
 global routes; on run 56's databases these took the slice's SRAM inputs to
@@ -84,7 +85,7 @@ register next (638.2 ps); the latest SRAMs of both levels were clocked 72 to
 | Target | Measured | Run, commit | State |
 |---|---|---|---|
 | Slice sign-off | SIGNOFF PASS, 28 checks; setup +21.0 ps, hold +8.0 ps, die 33,839 um2 | `make signoff` (`signoff run --record`), run 57, c3659b0 | met |
-| Slice sign-off, release | SIGNOFF PASS, 28 checks; setup +19.3 ps, hold +9.0 ps, die 33,839 um2; then `--release` on the same build: SIGNOFF PASS, 29 checks | `make signoff` (`signoff run --record`), run 56, 74c2e94; `signoff run --release` after it | met |
+| Slice sign-off, release | `--release` on run 57's build: SIGNOFF PASS, 29 checks (run 56 at 74c2e94: the same) | `signoff run --release`, run 57, c3659b0 | met |
 | Top sign-off | SIGNOFF OPEN, 27 checks passed (DRC, LVS, equivalence, clocks, levels and goals among them); slack and electrical open | `make signoff` (`signoff run --record`), run 52, e81cda5 | missed, listed |
 | Top setup and hold | setup +0.3 ps at SS; hold -2.2 ps at FF (26 memory read port registers, TNS -28.5 ps) | `make signoff`, run 52, e81cda5 | setup met, hold missed |
 | Top signal slew, 320 ps | 5 pins over at SS, worst 392.8 ps; 1 at TT | `make signoff`, run 52, e81cda5 | missed, listed |
