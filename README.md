@@ -15,7 +15,7 @@ The picture shows the routed top of run 52 (`runs/eighth_pass.rst`, made by
 slices in a row along the north edge (their abstracts, with the top's power
 straps over them), and the band with the staging SRAMs and the top's logic
 under them. A routed slice with its two columns of four SRAMs is in
-`doc/images/slice_routed_run56.png` (run 56's final DEF, by the same
+`doc/images/slice_routed_run57.png` (run 57's final DEF, by the same
 script).
 
 ## Status
@@ -28,14 +28,16 @@ place only when it has finished, the same command on the same build folder
 resumes it (`runs/eleventh_pass.rst`). Its slice signed off inside make
 (SIGNOFF PASS, 28 checks; setup +21.0 ps at SS, hold +8.0 ps at FF, clock
 skew 22.9 ps, port skew 10.5 ps), its ECO stage with no hold cell and no
-routing round; a run of the sign-off command with `--release` on the same build gave
-SIGNOFF PASS with 29 checks. Its top's global routing stage ended at -78.0
-ps of setup, and the top was in detailed routing when this was written. Its verdicts will replace the figures below. c3659b0 keeps the ECO stage's hold margin plus the measured routing
-loss at SRAM inputs and the top's memory read port registers from global
-routing on, and balances the top's gated branches and slice pins again on
-global routes; on run 56's databases these took the slice's SRAM inputs to
-34.98 ps of hold at the end of global routing and the top's setup there
-from -105.7 to -36.2 ps (trials t5s and t6c).
+routing round; a run of the sign-off command with `--release` on the same
+build gave SIGNOFF PASS with 29 checks. Its top's global routing stage ended
+at -78.0 ps of setup, and the top was in detailed routing when this was
+written. Its verdicts will replace the figures below. c3659b0 keeps the ECO
+stage's hold margin plus the measured routing loss at SRAM inputs and the
+top's memory read port registers from global routing on, and balances the
+top's gated branches and slice pins again on global routes; on run 56's
+databases these took the slice's SRAM inputs to 34.98 ps of hold at the end
+of global routing and the top's setup there from -105.7 to -36.2 ps (trials
+t5s and t6c).
 
 The slice is signed off by run 56 (`runs/tenth_pass.rst`): `make -j2
 NUM_CORES=7 SIGNOFF_ARGS=--record signoff` from a clean clone of 74c2e94
