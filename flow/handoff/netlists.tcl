@@ -9,6 +9,10 @@ source flow/common.tcl
 # the hand-off abstract and model.
 set handoff $::env(HANDOFF)
 read_libraries TC
+
+# The ECO stage's clock trim leaves cells of the clock Vt in the netlist, whose
+# LEF the stages read from their databases.
+set ::env(FLOW_VT) [concat $::env(FLOW_VT) [clock_vts]]
 read_netlist $handoff/$level.v
 
 # ------------------------------------------------------------------------------
