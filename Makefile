@@ -351,10 +351,17 @@ $(TOP)/5_3_eco.hash: $(TOP)/5_2_route.odb $(SLICE_VIEWS) flow/eco.tcl flow/eco_w
 $(TOP)/5_3_eco.odb: $(TOP)/5_3_eco.hash
 	$(call stage,spgemm,flow/eco.tcl,$(TOP)/5_2_route.odb,$@,FLOW_OPENROAD=$(OPENROAD) $(CLOCK_VT_ENV),$(CRITICAL_CORES))
 
-$(TOP)/6_final.hash: $(TOP)/5_3_eco.odb $(SLICE)/6_final.gds flow/final.tcl flow/corners.tcl flow/clock_pins.tcl scripts/stream_gds.sh $(COMMON_TCL) $(TOP_SDC) FORCE
+# The top's database keeps the slice master of the early abstract it was
+# placed on, which lacks the final abstract's SLVT implant obstructions.
+$(TOP)/5_4_master.hash: $(TOP)/5_3_eco.odb $(SLICE)/spgemm_slice.lef flow/spgemm/slice_master.tcl $(COMMON_TCL) FORCE
+	$(call hash,$(filter-out FORCE,$^),$(FLOW_VT))
+$(TOP)/5_4_master.odb: $(TOP)/5_4_master.hash
+	$(call stage,spgemm,flow/spgemm/slice_master.tcl,$(TOP)/5_3_eco.odb,$@)
+
+$(TOP)/6_final.hash: $(TOP)/5_4_master.odb $(SLICE)/6_final.gds flow/final.tcl flow/corners.tcl flow/clock_pins.tcl scripts/stream_gds.sh $(COMMON_TCL) $(TOP_SDC) FORCE
 	$(call hash,$(filter-out FORCE,$^),$(FLOW_VT) $(FLOW_CLOCK_VT))
 $(TOP)/6_final.odb: $(TOP)/6_final.hash
-	$(call stage_run,spgemm,flow/final.tcl,$(TOP)/5_3_eco.odb,$@,$(CLOCK_VT_ENV),$(CRITICAL_CORES))
+	$(call stage_run,spgemm,flow/final.tcl,$(TOP)/5_4_master.odb,$@,$(CLOCK_VT_ENV),$(CRITICAL_CORES))
 	$(call final_gds,spgemm,$@,$(SLICE)/spgemm_slice.lef $(SLICE)/6_final.gds)
 	$(call stage_commit,spgemm,$@)
 
