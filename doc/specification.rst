@@ -284,18 +284,50 @@ their clock inputs until they meet the free flops' mean at SS. The ``hclk``
 tree is delayed at its root until its registers are clocked with the ``clk``
 registers, since shift mode runs both clocks in phase.
 
-The insertion budget of each level at SS is listed below, with the figures of
-the tree stage on placement parasitics (trial run 48 on the placement of run
-47). A slice's registers count from its pin, the top's from the ``clk`` port.
+The insertion budget of each level at SS is listed below with the figures of
+run 57, the release candidate, after each level's own stages. A slice's
+registers count from its pin, as the mean late arrival that its slow view
+gives, and the top's from the ``clk`` port. The top's tree and global routing
+stages read the slice's final views.
 
-================================================  ==========  ==========
-Path                                              Budget      Run 48
-================================================  ==========  ==========
-Slice pin to slice registers, mean (late)         320 ps      312.5 ps
-``clk`` port to the farthest slice pin            260 ps      225 ps
-``clk`` port to the band's free flops, undelayed  400 ps      374 ps
-``clk`` port to any register, mean                600 ps      562 ps
-================================================  ==========  ==========
+================================================  ======  ========  ========  ===========================
+Path                                              Budget  Tree      Global    Final
+                                                          stage     routing
+================================================  ======  ========  ========  ===========================
+Slice pin to slice registers, mean (late)         320 ps  n/a       381.0 ps  333.2 ps
+``clk`` port to the farthest slice pin            260 ps  220.4 ps  280.5 ps  @@TOP57: slice 0 pin@@
+``clk`` port to the band's free flops, undelayed  400 ps  355.9 ps  n/a       n/a
+``clk`` port to any register, mean                600 ps  573.0 ps  611.4 ps  @@TOP57: all registers@@
+================================================  ======  ========  ========  ===========================
+
+The slice's figures come from its views, which are written only after global
+routing (the early views) and after the final stage. The band's free flops are
+undelayed only at the tree stage, before its root delay is added. At the
+top's tree stage slices 0 and 3, the farthest, stand at 220.4 and 218.4 ps,
+and slice 2 at 240.8 ps behind its balancing delay. The top's figure for any
+register at global routing is that of the first global route.
+
+Run 57's slice exceeds its budget by 13.2 ps. The budget was set from the
+figures measured before it, 288 to 312 ps in the slice (312.5 ps in run 46's
+routed slice). The slice's tree stage has since moved each tree buffer that
+stands more than 20 um from its loads to their centroid, to shorten the tail
+of late registers, and that added 18 ps of mean insertion at the tree stage on
+run 51's placement. Run 57's slice leaves global routing at 381.0 ps. The ECO
+stage's clock trim then swaps tree cells between Vt flavours to narrow the
+spread, and the mean clock arrival at SS fell from 493.2 ps on the first
+global route to 405.4 ps in the final stage, so the final views read 47.8 ps
+less than the early ones. The budget is kept at 320 ps. The miss fits within
+the top's budgets, since a slice pin at its 260 ps with 333.2 ps behind it
+gives 593.2 ps, inside the 600 ps for any register's mean.
+
+On the top's global routes the free flops came 36.4 ps later than at the tree
+stage (613.2 against 576.8 ps at SS). Run 56's top read each clock stage about
+1.5 ps slower on global routes, and a free flop's clock passes about twenty
+stages. The balancing there delayed the slice pins after the free flops, to
+267.3 to 280.7 ps (each slice's mean less 333.2 ps). At that stage the
+farthest slice pin therefore exceeds its budget by 20.5 ps, and the mean of
+all registers exceeds 600 ps by 11.4 ps. The ECO stage's clock trim is the
+next step that acts on the top's tree.
 
 The skew over every register and SRAM clock pin of both levels must stay
 within 100 ps in flat timing at SS and FF, with each register at the midpoint
