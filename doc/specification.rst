@@ -290,15 +290,15 @@ registers count from its pin, as the mean late arrival that its slow view
 gives, and the top's from the ``clk`` port. The top's tree and global routing
 stages read the slice's final views.
 
-================================================  ======  ========  ========  ===========================
+================================================  ======  ========  ========  =======================================
 Path                                              Budget  Tree      Global    Final
                                                           stage     routing
-================================================  ======  ========  ========  ===========================
+================================================  ======  ========  ========  =======================================
 Slice pin to slice registers, mean (late)         320 ps  n/a       381.0 ps  333.2 ps
-``clk`` port to the farthest slice pin            260 ps  220.4 ps  280.5 ps  @@TOP57: slice 0 pin@@
+``clk`` port to the farthest slice pin            260 ps  220.4 ps  280.5 ps  @@TOP57: slices 0 and 3 pins, final@@
 ``clk`` port to the band's free flops, undelayed  400 ps  355.9 ps  n/a       n/a
-``clk`` port to any register, mean                600 ps  573.0 ps  611.4 ps  @@TOP57: all registers@@
-================================================  ======  ========  ========  ===========================
+``clk`` port to any register, mean                600 ps  573.0 ps  611.4 ps  @@TOP57: mean of all registers, final@@
+================================================  ======  ========  ========  =======================================
 
 The slice's figures come from its views, which are written only after global
 routing (the early views) and after the final stage. The band's free flops are
@@ -341,8 +341,20 @@ Each slice's mean against the band's free flops' mean         10 ps
 Band registers, gated branches included, about that mean      40 ps
 ============================================================  ==========
 
-The slice's own registers spread over 85.0 ps at SS in its final stage (run
-46, late arrivals), so the split is not met at the slice level yet.
+The slice meets its share in run 57. The ECO stage's clock trim took the
+spread of its 12,492 clock pins at SS (late arrivals) from 61.7 to 26.4 ps,
+and the slice's sign-off read a clock skew of 22.9 ps.
+
+The top's shares come with its final stage and the project checks, which
+give each slice's mean against the free flops' mean
+@@TOP57: slice means against the free flops' mean at SS and FF, top final stage@@,
+the band registers' spread about that mean
+@@TOP57: band registers' spread, gated branches included, top final stage@@,
+and the flat skew over both levels
+@@TOP57: skew.sh spread at SS and FF over both levels@@.
+On the top's global routes the slices stood -12.7 to +0.7 ps off the free
+flops' mean and the free flops alone spread over 234.8 ps at SS, so neither
+top share was met at that stage.
 
 5.4 Memory read hold
 --------------------
