@@ -362,23 +362,47 @@ top share was met at that stage.
 The memory read inputs count from the register nearest the clock's mean
 arrival with a minimum input delay of 0 ps, and the port register captures
 them. At FF the hold check then needs the following data path delay from the
-pin to the register.
+pin to the register. The terms are given for run 57's top at its global
+routing stage and at sign-off.
 
-==========================================================  ==============
-Term                                                        FF, run 48
-==========================================================  ==============
-Late derate on the capture clock against the early one      10% of 331 ps
-on the reference (5% each, no common path credit)           = 33 ps
-Port register's offset from the mean, at most               5 ps
-Hold uncertainty                                            8 ps
-Flop hold time (SDFHx1)                                     about 11 ps
-Data delay needed                                           about 57 ps
-==========================================================  ==============
+======================================================  ======================  ==============================================================
+Term                                                    FF, run 57, global      FF, run 57, final stage and sign-off
+                                                        routing
+======================================================  ======================  ==============================================================
+Late derate on the capture clock against the early one  10% of 366.1 ps         @@TOP57: mean clock arrival at FF, top sign-off@@
+on the reference (5% each, no common path credit)       = 36.6 ps
+Port registers' offset from the mean (5 ps at most)     +16.4 ps, span 21.4 ps  @@TOP57: port registers' offset at FF, top final branch report@@
+Hold uncertainty                                        23 ps                   8 ps
+Flop hold time (SDFHx1)                                 4.3 to 5.5 ps           @@TOP57: SDFHx1 hold time, top sign-off at FF@@
+Data delay needed                                       about 82 ps             @@TOP57: data delay needed, top sign-off at FF@@
+======================================================  ======================  ==============================================================
+
+The global routing stage holds these registers to a wider margin than
+sign-off. It sets 23 ps of hold uncertainty on their clock pins in place of
+the clock's 8 ps, and repairs with its own 16 ps on top, so that they leave
+the stage with 31 ps beyond the clock's 8 ps. That is the ECO stage's 6 ps at
+registers launched from input ports plus 24.6 ps, by which the top's least
+hold fell from global routing to the ECO stage's extraction in run 52.
+Sign-off applies the clock's 8 ps only.
+
+The ten worst hold paths at FF of run 57's global routing stage are all memory
+read inputs, at +7.6 to +10.1 ps under the 23 ps, that is 22.6 ps and more
+beyond the clock's 8 ps, short of the 31 ps. The worst, from ``mem_rd_tag[0]``
+to ``u_ports.rd_tag[0]``, needs 88.6 ps of data delay and has 96.2 ps. Its
+register is clocked at 394.6 ps (late), 12.1 ps after the port registers'
+mean, against 334.5 ps (early) at the reference, so it needs more than the
+terms above.
 
 At SS the same path must fit 1,000 - 650 - 30 ps of uncertainty, less the
-setup time and the derates on 562 ps of insertion, so cutting insertion
-widens the window at both corners. With 701 ps of insertion at SS and the port
-registers 26 ps after the mean at FF (run 47), no delay met both.
+setup time and the derates on the insertion (613.2 ps for the free flops on
+run 57's global routes), so cutting insertion widens the window at both
+corners. With 701 ps of insertion at SS and the port registers 26 ps after the
+mean at FF (run 47), no delay met both. On run 57's global routes the delay
+added for hold at FF put memory read inputs among the worst setup paths at SS.
+The input of ``u_ports.rd_data[20]`` passes eight buffers, seven of them hold
+buffers, and takes 273.7 ps against the 202.4 ps that its clocks leave (the
+reference at 658.0 ps late, the register at 561.1 ps early), so setup misses
+by 71.3 ps.
 
 6 Floorplan
 ===========
