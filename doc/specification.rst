@@ -432,12 +432,14 @@ for scan, the tree and repair, runs 41 and 46 came to 54.2% and 53.37%.
 
 The final slice must stand at 54% within one point, so 53.0% to 55.0% over
 cells, taps and macros. The core is sized before the tree and repairs, from a
-content that then moves by about 1% from run to run (17,709 and 17,564 um2
-of placed area in runs 41 and 46, as the runs table counts them). The die
-area goal of 34,300 um2 allows 2% of growth over run 46's content, which
-alone moves the figure by 1.1 points. One point either side covers both, and
-a final figure outside the band means the core was sized from the wrong
-content.
+content that then moves by about 1% from run to run (17,709 and 17,564 um2 of
+placed area in runs 41 and 46, as the runs table counts them). The die area
+goal of 34,300 um2 allows 2% of growth over run 46's content, which alone
+moves the figure by 1.1 points. One point either side covers both, and a final
+figure outside the band means the core was sized from the wrong content. Run
+57's slice came to 53.77% at its sign-off, with 17,712 um2 of cells, taps and
+macros on a core of 32,942 um2 and a die of 113.112 x 299.160 um (33,839 um2),
+within the band and the die goal.
 
 Set A stands in a column of four SRAMs against the west edge, mirrored so that
 its pins face east, and set B in a column against the east edge with its pins
