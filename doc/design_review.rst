@@ -166,8 +166,11 @@ design as it stood.
      - Already handled by R12, because the budget counts from the mean clock
        arrival at the port registers. The specification also sets insertion
        limits for both trees.
-     - Sign-off ``clocks`` at the top, which needs the clock tree and has not
-       run yet
+     - Sign-off ``clocks`` at the top on run 57,
+       @@TOP57: top sign-off clocks check (port skew at the port registers)@@.
+       The insertion limits of section 5.3 of the specification are read in
+       the flow's reports of run 57, where the slice stands 13.2 ps over its
+       320 ps.
    * - S5
      - Dense 32 by 32 blocks put every bucket start in bank 0 in two of the
        four passes, so the engine fell to about 1.2 products per cycle.
@@ -202,9 +205,11 @@ with the run that covers it.
      - The goal allows 2% of growth (34,300 um2 of die), and the
        specification gives the utilization a tolerance of one point (53% to
        55%) with its derivation.
-     - Slice ``goals`` and ``scripts/checks/utilization.tcl`` on the
-       release run, which has not run yet. Run 46 read a die of 34,011 um2
-       and 53.37%.
+     - Slice ``goals`` on run 57, a die of 33,839 um2 against 34,300 um2,
+       and the slice sign-off's utilization of 53.77%.
+       ``scripts/checks/utilization.tcl`` runs with the project checks at the
+       end of ``make signoff``,
+       @@TOP57: utilization.tcl on run 57's slice database, project checks@@.
    * - C2
      - An insertion budget of 250 ps in the slice and 200 ps of trunk lay
        below every measured figure (288 to 312 ps in the slice, 256 to 297
@@ -213,8 +218,12 @@ with the run that covers it.
      - The budgets come from the tree stage's figures: 320 ps in the slice,
        260 ps from the port to the farthest slice pin and 600 ps to any
        register at SS.
-     - The latency and branch reports of both levels at the tree stage and
-       on global routes (trial run 48, and the top of run 49)
+     - The slice's views of run 57 (333.2 ps, 13.2 ps over its budget) and
+       the top's latency and branch reports of run 57 at the tree stage,
+       within the top's budgets, and on global routes, where the farthest
+       slice pin and the mean of all registers exceed theirs. The final
+       figures come with the top's final stage,
+       @@TOP57: top final stage latency and branch reports@@.
    * - C3
      - Cutting insertion alone leaves the skew at about 115 to 119 ps at SS,
        since wire detours and the 30 ps spread of slice means do not scale
@@ -225,7 +234,10 @@ with the run that covers it.
        global routes. The slice's own spread (85.0 ps at SS in run 46) and
        the trunk nets of the gates' tree, which grew by half on global
        routes (run 48), remain.
-     - ``scripts/checks/skew.sh`` at SS and FF on runs 49 and 46
+     - ``scripts/checks/skew.sh`` at SS and FF on run 57,
+       @@TOP57: skew.sh spread at SS and FF over both levels@@.
+       The slice's own spread was 26.4 ps at SS in run 57's final stage
+       (clock skew 22.9 ps at its sign-off).
    * - C4
      - The insertion cut relieves the memory inputs' hold at FF by 13 to 15
        ps, not 25, which leaves about -10 ps unless the port registers stand
@@ -237,11 +249,17 @@ with the run that covers it.
        parasitics of run 49 +14.4 and +9.6 ps, against +26 ps at FF in run
        47. The lower insertion met the memory inputs' hold in run 49 even so,
        while the 5 ps of the specification's budget is not met.
-     - Top hold at FF and the final stage's branch report (run 49)
+     - Top hold at FF and the final stage's branch report of run 57,
+       @@TOP57: top hold at FF at sign-off, port registers' offset in the final branch report@@.
+       On run 57's global routes the port registers stood +19.9 ps at SS and
+       +16.4 ps at FF from the free flops' mean, and the memory read inputs
+       met hold at FF by 7.6 ps under the stage's 23 ps of uncertainty.
    * - C5
      - A top die goal below its own derivation would have failed a run 46
        slice with 12 um channels.
      - low
      - The top goal is 187,200 um2, from four slices at the slice goal,
        12 um channels, 6 um edges and the 64 um band.
-     - Top ``goals`` (run 49: die of 496.776 x 369.360 um, 183,489 um2)
+     - Top ``goals`` on run 57, @@TOP57: top goals check, die against 187,200 um2@@.
+       Run 57's top floorplan has a die of 494.472 x 369.360 um
+       (182,638 um2).
