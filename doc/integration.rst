@@ -12,37 +12,44 @@ um in ASAP7. It holds four hardened slices (``u_slice0`` to ``u_slice3``,
 each an instance of ``spgemm_slice``) in a row along its north edge, and a
 band of 64 um under them with the top's own logic and six staging SRAMs. The
 block is clocked at 1.0 GHz (``clk``) and 500 MHz (``hclk``), is supplied
-through M9 straps, and is routed on M1 to M7. Every figure below names its
-run. Run 51 is one ``make signoff`` of both levels, made by the flow of
-commit 4498ade from an empty build folder. It is no release: its sign-off
-figures come from runs of the sign-off command with ``--record`` on the same
-build (section 8.2).
-Neither level of run 51 is signed off.
+through M9 straps, and routes its signals on M2 to M7.
+
+Every figure below names its run. Run 57 is the release candidate, one
+``make -j2 NUM_CORES=7 CRITICAL_CORES=14 SIGNOFF_ARGS=--record signoff`` at
+commit c3659b0 from an empty build folder. Its slice is complete and signed
+off, with ``SIGNOFF PASS`` from 28 checks inside make and from 29 in a run
+of the sign-off command with ``--release`` on the same build. Its top had
+been placed, clocked and globally routed when these notes were written, so
+every figure that needs the routed or signed-off top is left open in place
+and marked with the figure it needs.
 
 1 Outline
 =========
 
-The outline and the slice placements below are those of the top's final
-layout and abstract of run 51. Coordinates are in um from the block's lower
-left corner.
+The outline and the slice placements below are read from the top's global
+routing database of run 57, as its floorplan stage set them. Coordinates are
+in um from the block's lower left corner.
 
 =============================  ================================================
-Item                           Value (run 51)
+Item                           Value (run 57)
 =============================  ================================================
 Block outline                  494.472 x 369.360 um (182,638 um2)
-Core                           490.104 x 365.040 um, 2.16 um in from the west,
+Core                           490.104 x 365.040 um, 2.160 um in from the west,
                                south and north edges, 2.208 um from the east
 Slice outline                  113.112 x 299.160 um
 Slice lower left corners       x = 6.000, 129.120, 252.240 and 375.360, y = 63.990
 Slice orientation              ``u_slice0`` and ``u_slice1`` R0, ``u_slice2``
                                and ``u_slice3`` MY
 Channels between slices        10.008 um, three
-Routing layers                 M1 to M7 for signals, M8 and M9 for the grid
+Routing layers                 M2 to M7 for signals, M4 to M7 for the clock
+                               trees, M8 and M9 for the grid
 =============================  ================================================
 
-The top's abstract obstructs M1 to M9 from the block's origin to 492.264 by
-367.223 um, the extent of its own shapes, so no chip route crosses the
-block.
+The top's abstract is written by ``write_abstract_lef -bloat_occupied_layers``
+on the top's final database (section 7.1). It obstructs every layer that the
+block uses over the extent of its shapes, so no chip route crosses the block
+on those layers. The extent for run 57 is
+@@TOP57: obstruction layers and extent of spgemm.lef from make handoff@@.
 
 2 Pins
 ======
@@ -51,8 +58,10 @@ block.
 ------------
 
 Every signal pin is on the south or the west edge, as listed below from the
-top's abstract of run 51. Pin positions are the centers of the pin shapes,
-in um along the edge.
+top's global routing database of run 57, where its pin stage placed them.
+South pins are M5 shapes of 0.024 x 0.480 um and west pins M4 shapes of 0.480
+x 0.024 um, each standing on the die edge. Positions are the centers of the
+pin shapes, in um along the edge.
 
 =====================  ======  =====  ====================  ========  ====  =====================================
 Group                  Edge    Layer  Position (um)         Pitch um  Pins  Order
@@ -76,58 +85,97 @@ Interface, section 1.1, in bit order.
 2.2 Slice pins and their top connections
 ----------------------------------------
 
-All signal pins of a slice lie on its south edge on M5, with ``clk`` at the
+Every signal pin of a slice lies on its south edge on M5, with ``clk`` on the
 slice's vertical center line and the other pins at 0.192 um steps on either
 side. Each slot and its mirror image fall on an M5 track of the top, so the
-one plan serves R0 and MY instances. The table below gives the plan as seen
-in an R0 instance, from the slice's abstract of run 51. In an MY instance,
-west and east change places.
+one plan serves R0 and MY instances. The plan is listed below as seen in an
+R0 instance, from the slice's abstract of run 57. The top's side of each
+group is the one that ``flow/handoff/pin_plan.tcl`` traced on the top's
+global routing database of run 57. In an MY instance, west and east change
+places.
 
-===============  =====  ===================  ==================================  ===================================
-Slice pins       Pins   Slice x (um, R0)     Order, from ``clk`` outward          Top side that meets it
-===============  =====  ===================  ==================================  ===================================
-``clk``          1      56.556                                                    clock tree leaf, BUFx4 (LVT)
-``rst_n``        1      56.748               first slot east                      ``slice_rst_n`` register of that
-                                                                                  slice, set under the pin
-Broadcast word   143    56.940 to 84.204     east: ``bcast_valid``, ``last``,     repeater registers
-                                             ``b_valid``, ``tile``, ``row``,      ``gen_pair[p].u_repeater``
-                                             ``a_value``, ``b_col``,
-                                             ``b_value``
-Credit           2      56.172 to 56.364     west: ``bcast_credit``,              ``gen_pair[p].u_repeater``
-                                             ``bcast_release``
-``cout_ready``   1      55.980               third slot west                      ``u_gather``
-C word           122    32.556 to 55.788     west: ``cout_done``, ``valid``,      ``gen_pair[p].u_repeater`` word
-                                             ``tile``, ``key``, ``value``         registers and their clock gates
-Scan             10     30.636 to 32.364     west: ``scan_out``, ``scan_in``,     ports ``scan_in``, ``scan_out``
-                                             ``scan_en``, ``test_mode``           (chains 4 + 4s to 7 + 4s),
-                                                                                  ``scan_en``, ``test_mode``
-Supplies         2 x    M6 straps across     ``VDD`` and ``VSS`` pairs,           M7 straps of the same net
-                 55     the slice            symmetric about the core's middle
-===============  =====  ===================  ==================================  ===================================
+==============  ======  ===========  =================  =====  ==============================  ===================================
+Slice pins      Pins    Edge, layer  Slice x (um, R0)   Pitch  Order, from ``clk`` outward      Top side that meets it
+==============  ======  ===========  =================  =====  ==============================  ===================================
+``clk``         1       south, M5    56.556                                                    BUFx4 (LVT) of the ``clk`` tree
+                                                                                               that drives the pin
+``rst_n``       1       south, M5    56.748                    first slot east                 ``slice_rst_n`` register of that
+                                                                                               slice, under the pin
+Broadcast word  143     south, M5    56.940 to 84.204   0.192  east: ``bcast_valid``,          repeater registers
+                                                               ``last``, ``b_valid``,          ``gen_pair[p].u_repeater``
+                                                               ``tile``, ``row``,
+                                                               ``a_value``, ``b_col``,
+                                                               ``b_value``
+Credit          2       south, M5    56.172 to 56.364   0.192  west: ``bcast_credit``,         ``gen_pair[p].u_repeater``
+                                                               ``bcast_release``
+``cout_ready``  1       south, M5    55.980                    third slot west                 ``u_gather``
+C word          122     south, M5    32.556 to 55.788   0.192  west: ``cout_done``,            word registers
+                                                               ``valid``, ``tile``, ``key``,   ``gen_pair[p].u_repeater.gen_word[w]``
+                                                               ``value``                       and their clock gates ``u_word_gate``
+Scan            10      south, M5    30.636 to 32.364   0.192  west: ``scan_out``,             ports ``scan_in``, ``scan_out``
+                                                               ``scan_in``, ``scan_en``,       (chains 4 + 4s to 7 + 4s),
+                                                               ``test_mode``                   ``scan_en``, ``test_mode``
+Supplies        2 x 55  M6           straps across the  5.4    ``VSS`` and ``VDD`` in turn,    M7 straps of the same net
+                                     slice (2.3)               from the south
+==============  ======  ===========  =================  =====  ==============================  ===================================
 
 Slices 0 and 1 meet the repeater pair ``gen_pair[0]``, and slices 2 and 3
-``gen_pair[1]``. The plan was checked on the routed top of run 51 by
-``flow/handoff/pin_plan.tcl``, which reads the top's final database and
-prints, for every instance, each group's edge, layer, span, pitch, its pins
-on M5 tracks and the distance from each pin to the nearest route of its top
-net, as part of the hand-off views. Its result is summarized below.
+``gen_pair[1]``, where slice ``s`` of a pair takes word ``w`` = ``s`` mod 2.
+The script prints, for every instance, each group's edge, layer, span and
+pitch, its pins on M5 tracks and the distance from each pin to the nearest
+route of its top net. Its figures on the same database are listed below.
 
 ==================================  ============  ============  ============  ============
-Figure (run 51)                     u_slice0 R0   u_slice1 R0   u_slice2 MY   u_slice3 MY
+Figure (run 57, global routing)     u_slice0 R0   u_slice1 R0   u_slice2 MY   u_slice3 MY
 ==================================  ============  ============  ============  ============
 Signal pins, south edge, M5         280           280           280           280
 Pins on an M5 track                 280           280           280           280
-Largest pin to route distance, um   0.000         0.000         0.000         0.000
 ``clk`` at x, um                    62.556        185.676       308.796       431.916
 Broadcast word span, um             62.940 to     186.060 to    281.148 to    404.268 to
                                     90.204        213.324       308.412       431.532
 M6 supply pins crossed by M7        110 of 110    110 of 110    110 of 110    110 of 110
 ==================================  ============  ============  ============  ============
 
+A global routing database holds no detailed routes, so the distance from
+each pin to its route waits for the routed top. For run 57 it is
+@@TOP57: largest pin to route distance per slice, pin_plan.txt of make handoff@@.
+
 The script names the top's side of each pin by tracing at most four cells
-from it. For the scan group it found 9, 8, 3 and 0 ports on slices 0 to 3
-in run 51, against 10, 8, 7 and 4 in run 47, so the scan nets to the east
-slices pass more repeaters than four. Those nets were not traced further.
+from it. For the scan groups of slices 0 to 3 it named 9, 8, 5 and 0 top
+objects in run 57, so the scan nets to the east slices pass more than four
+buffers. Those nets were not traced further.
+
+2.3 Slice abstract
+------------------
+
+The slice's abstract is written by the slice's views stage with
+``write_abstract_lef -bloat_occupied_layers`` on its final database. The
+abstract of run 57 (``build/spgemm_slice/spgemm_slice.lef``) holds the
+following.
+
+=====================  =========================================================
+Item                   Value (run 57)
+=====================  =========================================================
+Size                   113.112 x 299.160 um, class BLOCK, origin at 0, 0
+Signal pins            280, each one M5 rectangle of 0.024 x 0.480 um on the
+                       south edge (y = 0 to 0.480), centers 30.636 to 84.204
+                       um at 0.192 um
+Supply pins            ``VDD`` and ``VSS``, 55 M6 rectangles each, x = 1.080
+                       to 111.996 um, 0.288 um high, 5.4 um pitch, the first
+                       ``VSS`` at y = 3.300 um and the first ``VDD`` at 3.684
+                       um
+Obstructions           one rectangle, x = 1.080 to 111.996 um and y = 0 to
+                       298.103 um, on M1 to M6 and on the LVT, RVT and SLVT
+                       implant layers (N and P each)
+=====================  =========================================================
+
+The M5 obstruction reaches the south edge, so it covers the signal pin
+shapes as well. M7 and above stay free over the slice, where the top's M7
+straps cross the M6 supply pins. The top's global routing database of run
+57 holds the slice abstract of the slice's global routing stage
+(``build/spgemm_slice/early``), with which the top was placed. It has the
+same size, pins and obstructions but for the SLVT implant layers, which only
+the final abstract obstructs.
 
 3 Power
 =======
