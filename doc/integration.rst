@@ -183,10 +183,11 @@ the final abstract obstructs.
 3.1 Supply pins
 ---------------
 
-The block's supply pins are its M9 straps (run 51), which the chip's grid
-must reach from above. The M9 straps are the top layer of an M8 and M9 mesh that feeds
-M7 straps across the whole die, and these land on the slices' M6 supply
-pins and on the band's own M5 and M6 grid.
+The block's supply pins are its M9 straps, which the chip's grid must reach
+from above. The M9 straps are the top layer of an M8 and M9 mesh that feeds
+M7 straps across the whole die, and these land on the slices' M6 supply pins
+and on the band's own M5 and M6 grid. The pins are listed below from the
+top's global routing database of run 57, as its power stage made them.
 
 =============  =====  =====  ========  ========  ======================  =============
 Pin            Layer  Count  Width um  Pitch um  First strap center, x   y extent (um)
@@ -195,25 +196,27 @@ Pin            Layer  Count  Width um  Pitch um  First strap center, x   y exten
 ``VDD``        M9     23     1.600     21.600    9.360                   2.151 to 367.209
 =============  =====  =====  ========  ========  ======================  =============
 
+The same database has 17 M8 straps and 46 M7 straps of each net.
+
 3.2 IR drop
 -----------
 
 The specification allows 3% static IR drop on each rail, shared as 1.0% in
-the slice and 2.0% in the top, since the drops of the two levels add. Both
-levels are within their shares, as the sign-off runs of run 51 with
-``--record`` read them (section 8.2).
+the slice and 2.0% in the top, since the drops of the two levels add. The
+figures below are estimates (section 8.1).
 
-=======  ========  ======================  =====================================
-Level    Share     Worst drop              Run and conditions
-=======  ========  ======================  =====================================
-Slice    1.0%      0.59% (4.11 mV, VDD)    run 51, 59.8 mW at TT
-Top      2.0%      1.47% (10.3 mV, VDD)    run 51, 282.6 mW at TT with the
-                                           slices' power counted, worst in
-                                           ``u_slice3``
-=======  ========  ======================  =====================================
+=======  ========  =====================================  ===================================
+Level    Share     Worst drop                             Run and conditions
+=======  ========  =====================================  ===================================
+Slice    1.0%      0.58% (4.08 mV, VDD), 0.54% (3.75      run 57, sign-off with
+                   mV, VSS)                               ``--release``, 60.0 mW at TT, 0.70 V
+Top      2.0%      @@TOP57: top IR drop, top sign-off@@   run 57, with the slices' power
+                                                          counted
+=======  ========  =====================================  ===================================
 
-Both drops are counted from the M9 straps held at the supply, so the 3% is
-used up inside the block. The chip's own drop down to the M9 straps comes on top of
+Each level's drop is counted from its own supply pins held at the supply
+(the slice's from its 55 M6 pin shapes of each net), so the 3% is used up
+inside the block. The chip's own drop down to the M9 straps comes on top of
 it and must be budgeted by the chip.
 
 4 Clocks and Resets
@@ -222,71 +225,74 @@ it and must be budgeted by the chip.
 4.1 Clocks
 ----------
 
-The block has two clocks, each with its own tree inside. The tree of
-``clk`` reaches the top's registers and, through a delay buffer ahead of each
-slice pin, the slice's own tree. The insertion below is the mean clock
-arrival at the registers, from the clock pin, as the top's sign-off read it
-on run 51.
+The block has two clocks, each with its own tree inside. The ``clk`` tree
+reaches the top's registers through the band's tree, and each slice pin
+through a chain of its own from a head buffer beside the ``clk`` port, with
+delay buffers ahead of the pin that balance the slices against the band's
+free flops. In run 57 these chains have four stages over 246 um to slices 0
+and 3 and two stages over 123 um to slices 1 and 2. The ``hclk`` tree is
+delayed at its root to match ``clk``, because shift mode runs both clocks in
+phase. The insertion below is the mean clock arrival at the registers, from
+the clock pin, as the top's sign-off reads it.
 
-=========  ========  ======  =====================  =====================  =====================
-Clock      Period    Pin     Insertion at SS        Insertion at TT        Insertion at FF
-=========  ========  ======  =====================  =====================  =====================
-clk        1.000 ns  south   560.2 ps               418.9 ps               337.6 ps
-hclk       2.000 ns  west    516.0 ps               381.4 ps               301.5 ps
-=========  ========  ======  =====================  =====================  =====================
+=========  ========  ======  ================================================================
+Clock      Period    Pin     Insertion at SS, TT and FF (run 57)
+=========  ========  ======  ================================================================
+clk        1.000 ns  south   @@TOP57: mean clk arrival at SS, TT and FF, top sign-off@@
+hclk       2.000 ns  west    @@TOP57: mean hclk arrival at SS, TT and FF, top sign-off@@
+=========  ========  ======  ================================================================
 
-The skew check, which reads both levels' netlists, gives the same means for
-the top's registers on run 51, and puts the slices' registers at 526.1 to
-547.8 ps at SS and 326.9 to 346.7 ps at FF, of which 297.3 and 185.3 ps lie
-inside the slice. Run 47's sign-off had read 663.1 ps for ``clk`` at SS.
+Inside each slice, its own tree adds the delays below from the slice's clock
+pin, as the slice's sign-off and views of run 57 read them.
 
-The ``hclk`` tree is delayed at its root to match ``clk``, because shift
-mode runs both clocks in phase. The timing models carry the shortest and
-longest clock tree path of each clock for the chip's tree builder. The
-values of the models of run 51 (rising edge) are listed below.
+=============================================  ==========  ==========  ==========
+Slice figure (run 57)                          SS, ps      TT, ps      FF, ps
+=============================================  ==========  ==========  ==========
+Mean arrival at the registers, sign-off        376.4       275.0       220.2
+Port registers from that mean, at most         10.1        10.0        10.5
+Clock tree paths of the timing model (rise)    290.0 to    221.3 to    181.6 to
+                                               325.8       256.2       221.2
+=============================================  ==========  ==========  ==========
 
-=========  =====================  =====================  =====================
-Clock      SS, ps                 TT, ps                 FF, ps
-=========  =====================  =====================  =====================
-clk        201.8 to 627.4         154.2 to 178.3         287.5 to 149.8
-hclk       499.8 to 516.7         370.1 to 382.6         292.8 to 303.3
-=========  =====================  =====================  =====================
-
-The ``clk`` values at TT and FF are not consistent. At FF the shortest path
-is longer than the longest, and the longest paths at TT and FF both fall
-below the mean arrival of 337.6 ps at FF in the table above. The chip's tree builder must therefore not use the ``clk`` clock tree
-paths of these models at TT and FF (section 8.2). Run 47's models gave
-555.6 to 722.8 ps at SS, 418.3 to 559.8 ps at TT and 341.2 to 468.3 ps at
-FF.
+The sign-off figures take the BUFx2 driving cell of the slice's constraints
+on ``clk``. The views skip it, because the top's tree drives the pin. The
+session of the slow model puts the mean register insertion at 333.2 ps over
+12,492 clock pins (``spgemm_slice_insertion_ss.txt``), and the top's tree
+stage balanced the slice pins to that figure.
 
 The block's port budgets count from a reference register, the register whose
 clock arrival is nearest the mean arrival of its clock at the corner in
 hand. Every input and output delay of the hand-off constraints therefore
-names the clock pin of that register with ``-reference_pin``. At SS in
-functional mode these are ``u_broadcaster.p0_value[30]$_DFFE_PP_/CLK`` for
-``clk`` and ``u_host_if.u_ahb_slave.read_data[19]$_SDFFCE_PP0P_/CLK`` for
-``hclk`` in the hand-off constraints of run 51, the same registers that
-sign-off chose on run 51. The port registers of each clock stand within
-34.0 ps of that mean (port skew of ``clk`` at SS, run 51). Seen from the pin,
-without the reference, an input must be held up to 428 ps after the clock
-edge at the pin at SS and 272 ps at FF (run 51, section 6.3, without derate
-or uncertainty), so the chip's tree must balance the block's clock pins by
-their insertion.
+names the clock pin of that register with ``-reference_pin``. The top's
+registers are @@TOP57: reference registers of clk and hclk at SS, TT and FF, top sign-off and hand-off SDC@@,
+and its port registers stand within
+@@TOP57: port skew of clk and hclk at SS, top sign-off@@ of the mean. The
+slice's sign-off of run 57 took ``u_engine.u_histogram.hit1[50]$_SDFF_PN0_``
+at SS, ``u_compress.u_output.value_q[4]$_DFFE_PP_`` at TT and
+``u_compress.u_output.slot_value0[0][31]$_DFFE_PP_`` at FF, in both modes.
+Seen from the pin, without the reference, an input must be held
+@@TOP57: longest input hold after the clock edge at the pin, SS and FF, without derate or uncertainty@@,
+so the chip's tree must balance the block's clock pins by their insertion.
+The top's timing models carry the shortest and longest clock tree path of
+each clock for the chip's tree builder, which are
+@@TOP57: min and max clock tree path of clk and hclk in spgemm_{ss,tt,ff}.lib@@.
 
 4.2 Resets
 ----------
 
 Both resets are asserted asynchronously and released through a two-flop
 synchronizer and two more stages inside the block. Their timing is bounded
-to one core period from the pin, and hold is not checked on them.
+to one core period from the pin, and hold is not checked on them. The
+minimum lengths below are those of the specification, section 4.2.
 
 ===========  ======  ===============  ==================================================
 Reset        Pin     Minimum length   Note
 ===========  ======  ===============  ==================================================
 ``rst_n``    south   16 cycles of     Also resets the controller's side of the memory
                      ``clk``          channels. Each slice takes its reset from a
-                                      register of its own under its pin (250 ps of the
-                                      period for the top, 750 ps for the slice).
+                                      register of its own under its pin (four in run
+                                      57), with 250 ps of the period for the top and
+                                      750 ps for the slice.
 ``hresetn``  west    4 cycles of      Resets the AHB-Lite slave and the interrupt
                      ``hclk``         registers
 ===========  ======  ===============  ==================================================
@@ -312,17 +318,21 @@ shift    1                      held at 1               both 10 ns, in phase
 ---------------
 
 The block has 20 scan chains, each from a ``scan_in`` port to the
-``scan_out`` port of the same index, with the lengths below as the chain
-stages of run 51 stitched them at both levels. The slices' chains run from
-the top's ports to the slice pins with no top register between them.
+``scan_out`` port of the same index, with the lengths below from run 57. The
+top's chains are stitched by its chain stage before detailed placement
+(``build/spgemm/reports/scan_chains.txt``), and no later stage stitches them
+again, so their lengths hold for the routed top. The slices' chains, as the
+slice's placement stitched them, run from the top's ports to the slice pins
+with no top register between them.
 
 ========  ======================  ==============  ===============================
 Chains    Owner                   Flops a chain   Note
 ========  ======================  ==============  ===============================
 0         top                     3,064           passes from ``hclk`` to ``clk``
                                                   flops through the lockup latch
-                                                  ``scan_lockup_0``, transparent
-                                                  while ``hclk`` is low
+                                                  ``scan_lockup_0`` (DLLx1),
+                                                  transparent while ``hclk`` is
+                                                  low
 1 to 3    top                     3,065
 4 to 7    ``u_slice0``            3,121
 8 to 11   ``u_slice1``            3,121
@@ -330,9 +340,10 @@ Chains    Owner                   Flops a chain   Note
 16 to 19  ``u_slice3``            3,121
 ========  ======================  ==============  ===============================
 
-The longest chain is 1.9% longer than the shortest. Scan shift through all
-20 chains passed on the sign-off netlists of run 51 in ``make signoff``
-(``scripts/scan_shift/run_levels.sh``).
+The longest chain is 1.9% longer than the shortest. The top's 14 reset and
+clock-crossing synchronizer flops stay off the chains, and the slice has
+none off them (run 57). Scan shift through all 20 chains on the final
+netlists is @@TOP57: scan shift of the 20 chains, scripts/scan_shift/run_levels.sh in make signoff@@.
 
 6 Timing
 ========
