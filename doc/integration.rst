@@ -352,64 +352,50 @@ netlists is @@TOP57: scan shift of the 20 chains, scripts/scan_shift/run_levels.
 -------------
 
 The top's port budgets are those of the specification, section 5.1. The
-top's sign-off of run 51 read them with the slices as their timing models,
-as listed below. Setup is met at every corner, and hold misses at FF on
-three write data inputs of the staging SRAMs, inside the band. The flat
-timing check (section 6.2) reads every top port group within its budget in
-hold at FF, the memory read inputs by 1.1 ps, and in setup at SS all but the
-scan outputs, which miss by 9.9 ps.
+top's sign-off reads them with the slices as their timing models, and its
+figures are listed below.
 
-========================  ==========  ===================  =====================
-Figure (run 51)           Corner      Functional mode      Note
-========================  ==========  ===================  =====================
-Setup, worst              SS          +5.3 ps              ``mem_rd_data[29]``
-Setup, worst              TT          +111.2 ps
-Hold, worst               TT          +19.9 ps
-Hold, worst               FF          -2.1 ps              3 endpoints, SRAM
-                                                           ``wd_in`` pins
-========================  ==========  ===================  =====================
+========================  ==========  ==============================================
+Figure                    Corner      Functional mode (run 57)
+========================  ==========  ==============================================
+Setup, worst              SS          @@TOP57: worst setup at SS, top sign-off@@
+Setup, worst              TT          @@TOP57: worst setup at TT, top sign-off@@
+Hold, worst               TT          @@TOP57: worst hold at TT, top sign-off@@
+Hold, worst               FF          @@TOP57: worst hold at FF, top sign-off@@
+========================  ==========  ==============================================
 
 6.2 Slice port budgets in flat timing
 -------------------------------------
 
-Each slice port group has a share of the period inside the slice, and the
-top keeps the rest. The table below gives each budget with the worst slack
-of the group in flat timing across both levels, functional mode, setup at
-SS and hold at FF. The table comes from ``scripts/checks/flat_timing.sh``,
-which writes it between the two markers, and it stands here as that script
-read run 51 in ``make signoff``, on the netlists and SPEF of both levels'
-sign-off runs.
+Each slice port group has a share of the period outside the slice, the input
+or output delay of the slice's constraints, and the slice keeps the rest. The
+flat timing check (``scripts/checks/flat_timing.sh`` in ``make signoff``)
+times both levels' sign-off netlists and parasitics as one design, judges
+each slice group by its worst slack in functional mode, setup at SS and hold
+at FF, and writes its table into ``build/checks/port_budgets.rst``. The
+shares are listed below.
 
-.. flat-timing-table-begin (written by scripts/checks/flat_timing.sh)
+====================================  =========  ================================
+Slice port group                      Direction  Delay in the slice's constraints
+====================================  =========  ================================
+Broadcast word and ``cout_ready``     in         400 ps
+``rst_n``                             in         250 ps
+Credit, C word and ``cout_done``      out        600 ps
+``scan_in``                           in         40% of the period
+``scan_out``                          out        40% of the period
+====================================  =========  ================================
 
-====================================  =========  ============  ================  ==============
-Slice port group                      Direction  Slice budget  Flat setup, SS    Flat hold, FF
-====================================  =========  ============  ================  ==============
-Broadcast word and ``cout_ready``     in         400 ps        +88.9 ps          +63.2 ps
-``rst_n``                             in         250 ps        +20.4 ps          +64.4 ps
-Credit, C word and ``cout_done``      out        600 ps        +244.8 ps         +7.5 ps
-``scan_in``                           in         40%           +76.8 ps          +23.4 ps
-``scan_out``                          out        40%           -9.9 ps           +120.3 ps
-====================================  =========  ============  ================  ==============
-
-.. flat-timing-table-end
-
-The ``scan_out`` group misses by 9.9 ps at SS in func mode, on the path from
-``u_slice3`` pin ``scan_out[2]`` to the top's port ``scan_out[18]``. That
-path crosses the band to the west edge through six buffers, which take 474
-ps of it. It is the worst setup path of the whole design. Flat hold over the
-whole design is -2.1 ps at FF (TNS -4.1 ps, three endpoints), outside the
-slice port groups, on write data inputs of the staging SRAMs (an estimate,
-section 8.1).
+The flat slack of each group in run 57 is
+@@TOP57: flat setup at SS and hold at FF of each slice port group, func, port_budgets.rst@@.
 
 6.3 Timing model read-back
 --------------------------
 
-The top's timing models were read back in OpenROAD with its abstract, in a
+The top's timing models are read back in OpenROAD with its abstract, in a
 wrapper netlist that places the block alone, and compared with the routed
-netlist of run 51 with its extracted parasitics. Both sides used the same
-constraints: both clocks propagated from their pins, no derate, no
-uncertainty, no driving cell, a 4 fF load on every output, and zero input
+netlist with its extracted parasitics (``flow/handoff/chip.tcl``). Both sides
+use the same constraints: both clocks propagated from their pins, no derate,
+no uncertainty, no driving cell, a 4 fF load on every output, and zero input
 and output delays, so that a group's slack is the time that the block itself
 leaves of the period.
 
@@ -417,32 +403,22 @@ The model's input checks are the netlist's own margins, so they must agree
 to the rounding of the Liberty values, and the tolerance is 0.1 ps. The
 clock-to-output tables are indexed by the load outside the block and leave
 out the port net's own capacitance, so an output reads early by that
-capacitance times the driver's delay slope. On run 51 the output port nets
-are at most 0.25 fF (``mem_req_write``, a BUFx2 with a slope of about 3.4
-ps/fF at SS), about 0.85 ps, so the tolerance for outputs is 1.0 ps. Two
-nets are exceptions: ``scan_out[2]`` and ``scan_out[3]`` are driven by
-BUFx16f cells across 18.1 and 19.0 fF, so their model delays read about 9
-to 10 ps early at SS by the same reckoning (0.5 ps/fF). The comparison does
-not show this, because neither port is the worst of its group. The model
-keeps only the latest clock-to-output delay of each port, so output hold is
-listed and not compared.
-
-The differences below are the model's figure less the netlist's, over the
-groups of each kind, in ps, from the hand-off views of run 51.
-
-========  ==============  ==============  ==============  ===========================
-Corner    Inputs, setup   Inputs, hold    Outputs, setup  Outputs, hold (not compared)
-========  ==============  ==============  ==============  ===========================
-SS        0.00            0.00            +0.21 to +0.24  +21.2 to +23.2
-TT        0.00            0.00            +0.22           +13.7 to +16.3
-FF        0.00            0.00            +0.21 to +0.24  +9.5 to +11.6
-========  ==============  ==============  ==============  ===========================
+capacitance times the driver's delay slope. The tolerance for outputs is
+1.0 ps, set for port nets of at most 0.28 fF behind a slope of 3.4 ps/fF
+(run 47, SS). A larger port net reads early by more, and the comparison
+shows it only where the port is the worst of its group. The output port
+nets of run 57 are
+@@TOP57: largest output port net capacitance and its driver, top final SPEF@@.
+The model keeps only the latest clock-to-output delay of each port, so output
+hold is listed and not compared.
 
 The groups compared are the memory channel inputs and outputs, the AHB-Lite
 inputs, the AHB-Lite outputs with ``irq``, and the scan inputs and outputs.
 The resets, ``scan_en`` and ``test_mode`` carry exceptions in the
 constraints that the model is built from, and are not compared. Hold at the
-chip's outputs must be taken from the top's own figures (section 6.1).
+chip's outputs must be taken from the top's own figures (section 6.1). The
+differences of run 57, the model's figure less the netlist's, are
+@@TOP57: model less netlist per group kind at SS, TT and FF, readback.log of make handoff@@.
 
 7 Hand-off Views
 ================
@@ -450,12 +426,18 @@ chip's outputs must be taken from the top's own figures (section 6.1).
 7.1 Views
 ---------
 
-``make handoff`` writes the views below into ``build/handoff`` from the
-final databases of both levels, and then reads each back with the tool that
-consumes it (``flow/handoff/readback.sh``). The target fails if a read-back
-fails. ``make handoff-views`` does the same on the databases in ``BUILD`` as
-they stand, without running any stage. None of the views is kept in the
-repository.
+``make handoff`` runs the final stages of both levels and the slice's views
+stage if they are not done, writes the views below into ``build/handoff``
+from the final databases of both levels, and then reads each back with the
+tool that consumes it (``flow/handoff/readback.sh``). The target fails if a
+read-back fails. ``make handoff-views`` does the same on the databases in
+``BUILD`` as they stand, without running any stage. None of the views is
+kept in the repository. Every session of both scripts loads the SLVT
+libraries beside RVT and LVT (``FLOW_CLOCK_VT``, SLVT unless set otherwise),
+because the ECO stage's clock trim may swap clock buffers to SLVT. The
+slice's final netlist of run 57 holds 188 SLVT cells (110 BUFx8, 69 BUFx12f
+and 9 BUFx4). ``make handoff`` had not run on run 57 when these notes were
+written.
 
 .. list-table::
    :header-rows: 1
@@ -465,7 +447,8 @@ repository.
      - Made by
      - Read back by
    * - ``spgemm.gds``, the top with its four slices
-     - copy of the final stage's GDS, which was streamed with the slice's GDS
+     - copy of the final stage's GDS, which was streamed with the slice's
+       abstract and GDS
      - KLayout: one top cell of the die's size, the slice cell of its
        abstract's size, the four instances at their placements and
        orientations, no empty cell but the SRAMs
@@ -474,7 +457,7 @@ repository.
      - OpenROAD, with the model in a wrapper netlist, its pins against the
        model's and the netlist's ports
    * - ``spgemm_slice.lef``, slice abstract
-     - the slice's views stage
+     - the slice's views stage (section 2.3)
      - OpenROAD, linking the top netlist, and KLayout against the slice cell
    * - ``spgemm_{ss,tt,ff}.lib``, top timing models
      - ``write_timing_model``, one corner a session, on the top's flow
@@ -500,19 +483,23 @@ repository.
      - section 2.2
 
 The kit has one set of extraction rules, so the three SPEF files of a level
-are the same extraction. The sign-off runs extract each corner again, with the
-same result apart from the date line (run 51, both levels). The SDC is written at
-each corner because the reference register of the port budgets is chosen there
-(section 4.1). Its times are in ps, the unit of the libraries. On run 51 the func
-files name the same reference registers as the sign-off runs did at every
-corner of both levels. The shift files name other registers for ``clk``:
-sign-off's shift sessions named those of func mode, while these sessions,
-with shift's case analysis in, take another register nearest the mean (at SS
-in the top ``u_gather.slot[1][41]$_SDFFE_PP0P_/CLK``). For ``hclk`` the
-shift files keep the func register. Why the two differ was not traced. On
-run 51 the netlists read back with the func TT constraints and SPEF gave
-the sign-off figures at TT: setup +195.8 ps and hold +14.3 ps in the slice,
-+111.2 ps and +19.9 ps in the top.
+are the same extraction. The slice's sign-off of run 57 extracted each
+corner again, and its SS, TT and FF files equal the final stage's SPEF apart
+from the date line. For the top this is
+@@TOP57: top sign-off SPEF against build/spgemm/6_final.spef@@. The SDC is
+written at each corner because the reference register of the port budgets
+is chosen there (section 4.1), and its times are in ps, the unit of the
+libraries. The hand-off constraints are read one corner a session, as
+sign-off reads them, so they should name sign-off's reference registers. In
+run 57 they name
+@@TOP57: reference registers of the func and shift hand-off SDC at each corner, both levels, against sign-off@@.
+
+The netlists read back with the func TT constraints and SPEF must give the
+sign-off figures at TT. The slice's sign-off of run 57 read setup +170.0 ps
+and hold +14.6 ps there, and the top's
+@@TOP57: setup and hold at TT, func, top sign-off@@. The read-back figures of
+run 57 are
+@@TOP57: readback setup and hold at TT of both netlists, readback.log of make handoff@@.
 
 ``tests/handoff/test_readback.sh`` runs the read-back on views as made and
 on broken copies (a model cut off halfway, a model with every setup check 5
@@ -528,16 +515,20 @@ it, for example at SS in functional mode:
 
 .. code-block:: tcl
 
-   # FLOW_LEVEL=spgemm FLOW_SLICE=build/handoff FLOW_VT="RVT LVT" FLOW_REPORTS=/tmp openroad -gui
+   # FLOW_HOME=/opt/orfs/flow FLOW_LEVEL=spgemm FLOW_SLICE=build/handoff FLOW_VT="RVT LVT" FLOW_CLOCK_VT=SLVT FLOW_REPORTS=/tmp openroad -gui
    source flow/common.tcl
    read_libraries WC
    read_db build/spgemm/6_final.odb
    read_spef build/handoff/spgemm_ss.spef
    read_sdc build/handoff/spgemm_func_ss.sdc
 
-The slices' own layout is seen in ``build/handoff/spgemm.gds``, for
-example in KLayout, or in the slice's own database,
-``build/spgemm_slice/6_final.odb``.
+``FLOW_CLOCK_VT=SLVT`` must be set, or the SLVT cells of the clock trim are
+read without a timing view. The slice's own database,
+``build/spgemm_slice/6_final.odb``, opens the same way with
+``FLOW_LEVEL=spgemm_slice``. The slices' layout is seen in the merged GDS,
+``build/handoff/spgemm.gds``, for example in KLayout. Its top cell
+``spgemm`` holds four instances of the cell ``spgemm_slice``, and the SRAM
+cells are empty, because the SRAM models have an abstract only.
 
 8 Estimates and Open Items
 ==========================
