@@ -537,67 +537,56 @@ cells are empty, because the SRAM models have an abstract only.
 -------------
 
 The SRAMs (``fakeram_256x64`` and ``fakeram7_256x32``) have a typical view
-only, which every corner reads with a 10% derate on its arcs. Every timing
-and power figure of this document therefore rests on a typical-only SRAM
-model and is an estimate. The top's own figures, its sign-off and its
-timing models also read the slices through their abstract and timing
-models. The flat timing and skew figures read both levels' netlists instead.
+only, which every corner reads with a 10% derate on its arcs. Every slack and
+power figure of this document, and the IR drop that follows from the power,
+therefore rests on a typical-only SRAM model and is an estimate, as the
+slice's sign-off of run 57 notes for its slack, power and IR drop. The clock
+figures take the SRAM clock pins' load from the same view. The top's own
+figures, its sign-off and its timing models also read the slices through
+their abstract and timing models, and its tree stage balanced the slice pins
+to the slow model's mean insertion of 333.2 ps (section 4.1), so they are
+estimates as well. The flat timing and skew figures read both levels'
+netlists instead.
 
 8.2 Open items
 --------------
 
-Neither level of run 51 is signed off. In run 51's make call both sign-off
-runs stopped at once with ``SIGNOFF ERROR: CI and releases compare figures
-with the record; write it in a run of your own``, because ``--release`` and
-``--record`` cannot be given to one run, so run 51 has no verdict under the
-release bars. The sign-off command was then run with ``--record`` alone on
-each level of the same build. Its verdicts are listed below.
+The slice of run 57 is signed off, and the top's sign-off had not run when
+these notes were written. The verdicts are listed below.
 
-=====  ======================  =================================================
-Level  Verdict (run 51)        Checks that failed or stayed open
-=====  ======================  =================================================
-Slice  SIGNOFF FAIL, 27        clocks: port skew at SS 63.0 ps against 50 ps
-       passed                  (9 of 2,271 port registers, worst
-                               ``u_engine.g_queue[0].u_queue.write_a``), also
-                               57.7 ps at TT and 54.4 ps at FF
-Top    SIGNOFF FAIL, 25        slack open, hold -2.1 ps at FF (3 endpoints on
-       passed                  SRAM write data inputs, an estimate). Electrical
-                               open, one pin (``place20814/A``) at 341.8 ps
-                               against the 320 ps slew limit at SS. Clocks
-                               failed only because clock slew now meets 60 ps
-                               (59.5 ps at TT) and its pending row must go.
-                               Levels failed, since the slice's run failed.
-=====  ======================  =================================================
+=====  ===============================================  ==========================================
+Level  Verdict (run 57)                                 Checks not applicable
+=====  ===============================================  ==========================================
+Slice  SIGNOFF PASS, 28 checks inside make with         frozen, antenna, rebuilt, levels and
+       ``--record``, 29 with ``--release``               faults, and record inside make
+Top    @@TOP57: verdict of the top's sign-off@@
+=====  ===============================================  ==========================================
 
-The project checks of run 51's ``make signoff`` gave the figures
-below on run 51.
+The project checks of ``make signoff`` run after both levels' sign-off. Their
+results for run 57 are open, and the stage figures that they will read are
+listed below.
 
-=============  ========  =====================================================
-Check          Result    Figure
-=============  ========  =====================================================
-utilization    pass      53.79% in the slice (53% to 55%)
-channels       pass      10.008 um three times, slices 0 and 1 R0, 2 and 3 MY
-slvt_share     pass      0% at both levels
-reset_x        pass      no unknown control output after either reset
-flat_timing    fail      setup -9.9 ps at SS, func, slice 3 scan output
-                         (section 6.2), hold -2.1 ps at FF (3 endpoints)
-skew           fail      ``clk`` spread 141.3 ps at SS and 107.9 ps at FF
-                         against 100 ps, ``hclk`` 4.7 and 4.9 ps
-scan shift     pass      the slice's 4 chains and the top's 20
-=============  ========  =====================================================
+=============  ===========================================  ===============================================
+Check          Result (run 57)                              Figure so far (run 57)
+=============  ===========================================  ===============================================
+utilization    @@TOP57: utilization check@@                 53.77% in the slice's sign-off (53% to 55%)
+channels       @@TOP57: channels check@@                    10.008 um three times at the floorplan stage
+slvt_share     @@TOP57: SLVT share check, both levels@@     188 SLVT cells in the slice's final netlist
+reset_x        @@TOP57: reset_x check@@
+flat_timing    @@TOP57: flat_timing check@@                 section 6.2
+skew           @@TOP57: skew check, clk and hclk@@          limit 100 ps at SS and FF
+scan shift     @@TOP57: scan shift of both levels@@         section 5.2
+=============  ===========================================  ===============================================
 
 The following also stays open at hand-off.
 
-* The ``clk`` clock tree paths of the models are not consistent at TT and FF
-  (section 4.1).
-* The models of ``scan_out[2]`` and ``scan_out[3]`` read an estimated 9 to
-  10 ps early at SS (section 6.3).
-* The models' output hold is optimistic by up to 23.2 ps (section 6.3).
-* The views have been read back by the tools above, and have not been used
-  in a chip's floorplan, routing or sign-off. Of the SDC files only func at
-  TT was read back, and the shift files differ from sign-off's in their
-  reference registers (section 7.1).
-* The views of run 51 were made by ``make handoff-views`` on the final
-  databases of run 51, linked into a build folder of their own. The
-  ``make handoff`` that followed run 51's ``make signoff`` in its own build
-  folder passed its read-back, and its views were not compared with these.
+* ``make handoff`` has not run on a build whose final netlists hold SLVT
+  cells. Its netlist read-back links each netlist against the cell LEFs of
+  ``FLOW_VT`` alone (``read_netlist`` in ``flow/common.tcl``), while the
+  slice's final netlist of run 57 holds 188 SLVT cells.
+* The models' output hold is optimistic, because a model keeps only the
+  latest clock-to-output delay of each port (section 6.3).
+* The views are read back by the tools above, and have not been used in a
+  chip's floorplan, routing or sign-off. Of the SDC files only func at TT is
+  read back. On run 51 the shift files named other ``clk`` reference
+  registers than sign-off's shift sessions, and why was not traced.
