@@ -8,11 +8,12 @@ Riom-SpGEMM Integration Notes
 ===============================
 
 The engine is delivered as one hard block, ``spgemm``, of 494.472 by 369.360
-um in ASAP7. It holds four hardened slices (``u_slice0`` to ``u_slice3``,
-each an instance of ``spgemm_slice``) in a row along its north edge, and a
-band of 64 um under them with the top's own logic and six staging SRAMs. The
-block is clocked at 1.0 GHz (``clk``) and 500 MHz (``hclk``), is supplied
-through M9 straps, and routes its signals on M2 to M7.
+um in ASAP7 (run 57). It holds four hardened slices (``u_slice0`` to
+``u_slice3``, each an instance of ``spgemm_slice``) in a row along its north
+edge, and a band of 64 um under them with the top's own logic and six
+staging SRAMs. The block is clocked at 1.0 GHz (``clk``) and 500 MHz
+(``hclk``), is supplied through M9 straps, and routes its signals on M2 to
+M7.
 
 Every figure below names its run. Run 57 is the release candidate, one
 ``make -j2 NUM_CORES=7 CRITICAL_CORES=14 SIGNOFF_ARGS=--record signoff`` at
@@ -343,7 +344,7 @@ Chains    Owner                   Flops a chain   Note
 The longest chain is 1.9% longer than the shortest. The top's 14 reset and
 clock-crossing synchronizer flops stay off the chains, and the slice has
 none off them (run 57). Scan shift through all 20 chains on the final
-netlists is @@TOP57: scan shift of the 20 chains, scripts/scan_shift/run_levels.sh in make signoff@@.
+netlists is a project check of ``make signoff`` (section 8.2).
 
 6 Timing
 ========
@@ -371,9 +372,9 @@ Each slice port group has a share of the period outside the slice, the input
 or output delay of the slice's constraints, and the slice keeps the rest. The
 flat timing check (``scripts/checks/flat_timing.sh`` in ``make signoff``)
 times both levels' sign-off netlists and parasitics as one design, judges
-each slice group by its worst slack in functional mode, setup at SS and hold
-at FF, and writes its table into ``build/checks/port_budgets.rst``. The
-shares are listed below.
+each slice group by its worst slack in each mode, setup at SS and hold at
+FF, and writes its table into ``build/checks/port_budgets.rst``. The shares
+are listed below.
 
 ====================================  =========  ================================
 Slice port group                      Direction  Delay in the slice's constraints
@@ -386,7 +387,7 @@ Credit, C word and ``cout_done``      out        600 ps
 ====================================  =========  ================================
 
 The flat slack of each group in run 57 is
-@@TOP57: flat setup at SS and hold at FF of each slice port group, func, port_budgets.rst@@.
+@@TOP57: flat setup at SS and hold at FF of each slice port group and mode, port_budgets.rst@@.
 
 6.3 Timing model read-back
 --------------------------
@@ -432,9 +433,10 @@ from the final databases of both levels, and then reads each back with the
 tool that consumes it (``flow/handoff/readback.sh``). The target fails if a
 read-back fails. ``make handoff-views`` does the same on the databases in
 ``BUILD`` as they stand, without running any stage. None of the views is
-kept in the repository. Every session of both scripts loads the SLVT
-libraries beside RVT and LVT (``FLOW_CLOCK_VT``, SLVT unless set otherwise),
-because the ECO stage's clock trim may swap clock buffers to SLVT. The
+kept in the repository. Both scripts set ``FLOW_CLOCK_VT`` (SLVT unless set
+otherwise), so their sessions that read the cell libraries load SLVT beside
+RVT and LVT, because the ECO stage's clock trim may swap clock buffers to
+SLVT. The
 slice's final netlist of run 57 holds 188 SLVT cells (110 BUFx8, 69 BUFx12f
 and 9 BUFx4). ``make handoff`` had not run on run 57 when these notes were
 written.
@@ -496,9 +498,8 @@ run 57 they name
 
 The netlists read back with the func TT constraints and SPEF must give the
 sign-off figures at TT. The slice's sign-off of run 57 read setup +170.0 ps
-and hold +14.6 ps there, and the top's
-@@TOP57: setup and hold at TT, func, top sign-off@@. The read-back figures of
-run 57 are
+and hold +14.6 ps there, and the top's figures are those of section 6.1.
+The read-back figures of run 57 are
 @@TOP57: readback setup and hold at TT of both netlists, readback.log of make handoff@@.
 
 ``tests/handoff/test_readback.sh`` runs the read-back on views as made and
@@ -575,7 +576,7 @@ slvt_share     @@TOP57: SLVT share check, both levels@@     188 SLVT cells in th
 reset_x        @@TOP57: reset_x check@@
 flat_timing    @@TOP57: flat_timing check@@                 section 6.2
 skew           @@TOP57: skew check, clk and hclk@@          limit 100 ps at SS and FF
-scan shift     @@TOP57: scan shift of both levels@@         section 5.2
+scan shift     @@TOP57: scan shift, scripts/scan_shift@@    section 5.2
 =============  ===========================================  ===============================================
 
 The following also stays open at hand-off.
