@@ -8,41 +8,49 @@ Riom-SpGEMM Integration Notes
 ===============================
 
 The engine is delivered as one hard block, ``spgemm``, of 494.472 by 369.360
-um in ASAP7. It holds four hardened slices (``u_slice0`` to ``u_slice3``,
-each an instance of ``spgemm_slice``) in a row along its north edge, and a
-band of 64 um under them with the top's own logic and six staging SRAMs. The
-block is clocked at 1.0 GHz (``clk``) and 500 MHz (``hclk``), is supplied
-through M9 straps, and is routed on M1 to M7. Every figure below names its
-run. Run 51 is one ``make signoff`` of both levels, made by the flow of
-commit 4498ade from an empty build folder. It is no release: its sign-off
-figures come from runs of the sign-off command with ``--record`` on the same
-build (section 8.2).
-Neither level of run 51 is signed off.
+um in ASAP7 (run 57). It holds four hardened slices (``u_slice0`` to
+``u_slice3``, each an instance of ``spgemm_slice``) in a row along its north
+edge, and a band of 64 um under them with the top's own logic and six
+staging SRAMs. The block is clocked at 1.0 GHz (``clk``) and 500 MHz
+(``hclk``), is supplied through M9 straps, and routes its signals on M2 to
+M7.
+
+Every figure below names its run. Run 57 is the release candidate, one
+``make -j2 NUM_CORES=7 CRITICAL_CORES=14 SIGNOFF_ARGS=--record signoff`` at
+commit c3659b0 from an empty build folder. Its slice is complete and signed
+off, with ``SIGNOFF PASS`` from 28 checks inside make and from 29 in a run
+of the sign-off command with ``--release`` on the same build. Its top had
+been placed, clocked and globally routed when these notes were written, so
+every figure that needs the routed or signed-off top is left open in place
+and marked with the figure it needs.
 
 1 Outline
 =========
 
-The outline and the slice placements below are those of the top's final
-layout and abstract of run 51. Coordinates are in um from the block's lower
-left corner.
+The outline and the slice placements below are read from the top's global
+routing database of run 57, as its floorplan stage set them. Coordinates are
+in um from the block's lower left corner.
 
 =============================  ================================================
-Item                           Value (run 51)
+Item                           Value (run 57)
 =============================  ================================================
 Block outline                  494.472 x 369.360 um (182,638 um2)
-Core                           490.104 x 365.040 um, 2.16 um in from the west,
+Core                           490.104 x 365.040 um, 2.160 um in from the west,
                                south and north edges, 2.208 um from the east
 Slice outline                  113.112 x 299.160 um
 Slice lower left corners       x = 6.000, 129.120, 252.240 and 375.360, y = 63.990
 Slice orientation              ``u_slice0`` and ``u_slice1`` R0, ``u_slice2``
                                and ``u_slice3`` MY
 Channels between slices        10.008 um, three
-Routing layers                 M1 to M7 for signals, M8 and M9 for the grid
+Routing layers                 M2 to M7 for signals, M4 to M7 for the clock
+                               trees, M8 and M9 for the grid
 =============================  ================================================
 
-The top's abstract obstructs M1 to M9 from the block's origin to 492.264 by
-367.223 um, the extent of its own shapes, so no chip route crosses the
-block.
+The top's abstract is written by ``write_abstract_lef -bloat_occupied_layers``
+on the top's final database (section 7.1). It obstructs every layer that the
+block uses over the extent of its shapes, so no chip route crosses the block
+on those layers. The extent for run 57 is
+@@TOP57: obstruction layers and extent of spgemm.lef from make handoff@@.
 
 2 Pins
 ======
@@ -51,8 +59,10 @@ block.
 ------------
 
 Every signal pin is on the south or the west edge, as listed below from the
-top's abstract of run 51. Pin positions are the centers of the pin shapes,
-in um along the edge.
+top's global routing database of run 57, where its pin stage placed them.
+South pins are M5 shapes of 0.024 x 0.480 um and west pins M4 shapes of 0.480
+x 0.024 um, each standing on the die edge. Positions are the centers of the
+pin shapes, in um along the edge.
 
 =====================  ======  =====  ====================  ========  ====  =====================================
 Group                  Edge    Layer  Position (um)         Pitch um  Pins  Order
@@ -76,58 +86,97 @@ Interface, section 1.1, in bit order.
 2.2 Slice pins and their top connections
 ----------------------------------------
 
-All signal pins of a slice lie on its south edge on M5, with ``clk`` at the
+Every signal pin of a slice lies on its south edge on M5, with ``clk`` on the
 slice's vertical center line and the other pins at 0.192 um steps on either
 side. Each slot and its mirror image fall on an M5 track of the top, so the
-one plan serves R0 and MY instances. The table below gives the plan as seen
-in an R0 instance, from the slice's abstract of run 51. In an MY instance,
-west and east change places.
+one plan serves R0 and MY instances. The plan is listed below as seen in an
+R0 instance, from the slice's abstract of run 57. The top's side of each
+group is the one that ``flow/handoff/pin_plan.tcl`` traced on the top's
+global routing database of run 57. In an MY instance, west and east change
+places.
 
-===============  =====  ===================  ==================================  ===================================
-Slice pins       Pins   Slice x (um, R0)     Order, from ``clk`` outward          Top side that meets it
-===============  =====  ===================  ==================================  ===================================
-``clk``          1      56.556                                                    clock tree leaf, BUFx4 (LVT)
-``rst_n``        1      56.748               first slot east                      ``slice_rst_n`` register of that
-                                                                                  slice, set under the pin
-Broadcast word   143    56.940 to 84.204     east: ``bcast_valid``, ``last``,     repeater registers
-                                             ``b_valid``, ``tile``, ``row``,      ``gen_pair[p].u_repeater``
-                                             ``a_value``, ``b_col``,
-                                             ``b_value``
-Credit           2      56.172 to 56.364     west: ``bcast_credit``,              ``gen_pair[p].u_repeater``
-                                             ``bcast_release``
-``cout_ready``   1      55.980               third slot west                      ``u_gather``
-C word           122    32.556 to 55.788     west: ``cout_done``, ``valid``,      ``gen_pair[p].u_repeater`` word
-                                             ``tile``, ``key``, ``value``         registers and their clock gates
-Scan             10     30.636 to 32.364     west: ``scan_out``, ``scan_in``,     ports ``scan_in``, ``scan_out``
-                                             ``scan_en``, ``test_mode``           (chains 4 + 4s to 7 + 4s),
-                                                                                  ``scan_en``, ``test_mode``
-Supplies         2 x    M6 straps across     ``VDD`` and ``VSS`` pairs,           M7 straps of the same net
-                 55     the slice            symmetric about the core's middle
-===============  =====  ===================  ==================================  ===================================
+==============  ======  ===========  =================  =====  ==============================  ===================================
+Slice pins      Pins    Edge, layer  Slice x (um, R0)   Pitch  Order, from ``clk`` outward      Top side that meets it
+==============  ======  ===========  =================  =====  ==============================  ===================================
+``clk``         1       south, M5    56.556                                                    BUFx4 (LVT) of the ``clk`` tree
+                                                                                               that drives the pin
+``rst_n``       1       south, M5    56.748                    first slot east                 ``slice_rst_n`` register of that
+                                                                                               slice, under the pin
+Broadcast word  143     south, M5    56.940 to 84.204   0.192  east: ``bcast_valid``,          repeater registers
+                                                               ``last``, ``b_valid``,          ``gen_pair[p].u_repeater``
+                                                               ``tile``, ``row``,
+                                                               ``a_value``, ``b_col``,
+                                                               ``b_value``
+Credit          2       south, M5    56.172 to 56.364   0.192  west: ``bcast_credit``,         ``gen_pair[p].u_repeater``
+                                                               ``bcast_release``
+``cout_ready``  1       south, M5    55.980                    third slot west                 ``u_gather``
+C word          122     south, M5    32.556 to 55.788   0.192  west: ``cout_done``,            word registers
+                                                               ``valid``, ``tile``, ``key``,   ``gen_pair[p].u_repeater.gen_word[w]``
+                                                               ``value``                       and their clock gates ``u_word_gate``
+Scan            10      south, M5    30.636 to 32.364   0.192  west: ``scan_out``,             ports ``scan_in``, ``scan_out``
+                                                               ``scan_in``, ``scan_en``,       (chains 4 + 4s to 7 + 4s),
+                                                               ``test_mode``                   ``scan_en``, ``test_mode``
+Supplies        2 x 55  M6           straps across the  5.4    ``VSS`` and ``VDD`` in turn,    M7 straps of the same net
+                                     slice (2.3)               from the south
+==============  ======  ===========  =================  =====  ==============================  ===================================
 
 Slices 0 and 1 meet the repeater pair ``gen_pair[0]``, and slices 2 and 3
-``gen_pair[1]``. The plan was checked on the routed top of run 51 by
-``flow/handoff/pin_plan.tcl``, which reads the top's final database and
-prints, for every instance, each group's edge, layer, span, pitch, its pins
-on M5 tracks and the distance from each pin to the nearest route of its top
-net, as part of the hand-off views. Its result is summarized below.
+``gen_pair[1]``, where slice ``s`` of a pair takes word ``w`` = ``s`` mod 2.
+The script prints, for every instance, each group's edge, layer, span and
+pitch, its pins on M5 tracks and the distance from each pin to the nearest
+route of its top net. Its figures on the same database are listed below.
 
 ==================================  ============  ============  ============  ============
-Figure (run 51)                     u_slice0 R0   u_slice1 R0   u_slice2 MY   u_slice3 MY
+Figure (run 57, global routing)     u_slice0 R0   u_slice1 R0   u_slice2 MY   u_slice3 MY
 ==================================  ============  ============  ============  ============
 Signal pins, south edge, M5         280           280           280           280
 Pins on an M5 track                 280           280           280           280
-Largest pin to route distance, um   0.000         0.000         0.000         0.000
 ``clk`` at x, um                    62.556        185.676       308.796       431.916
 Broadcast word span, um             62.940 to     186.060 to    281.148 to    404.268 to
                                     90.204        213.324       308.412       431.532
 M6 supply pins crossed by M7        110 of 110    110 of 110    110 of 110    110 of 110
 ==================================  ============  ============  ============  ============
 
+A global routing database holds no detailed routes, so the distance from
+each pin to its route waits for the routed top. For run 57 it is
+@@TOP57: largest pin to route distance per slice, pin_plan.txt of make handoff@@.
+
 The script names the top's side of each pin by tracing at most four cells
-from it. For the scan group it found 9, 8, 3 and 0 ports on slices 0 to 3
-in run 51, against 10, 8, 7 and 4 in run 47, so the scan nets to the east
-slices pass more repeaters than four. Those nets were not traced further.
+from it. For the scan groups of slices 0 to 3 it named 9, 8, 5 and 0 top
+objects in run 57, so the scan nets to the east slices pass more than four
+buffers. Those nets were not traced further.
+
+2.3 Slice abstract
+------------------
+
+The slice's abstract is written by the slice's views stage with
+``write_abstract_lef -bloat_occupied_layers`` on its final database. The
+abstract of run 57 (``build/spgemm_slice/spgemm_slice.lef``) holds the
+following.
+
+=====================  =========================================================
+Item                   Value (run 57)
+=====================  =========================================================
+Size                   113.112 x 299.160 um, class BLOCK, origin at 0, 0
+Signal pins            280, each one M5 rectangle of 0.024 x 0.480 um on the
+                       south edge (y = 0 to 0.480), centers 30.636 to 84.204
+                       um at 0.192 um
+Supply pins            ``VDD`` and ``VSS``, 55 M6 rectangles each, x = 1.080
+                       to 111.996 um, 0.288 um high, 5.4 um pitch, the first
+                       ``VSS`` at y = 3.300 um and the first ``VDD`` at 3.684
+                       um
+Obstructions           one rectangle, x = 1.080 to 111.996 um and y = 0 to
+                       298.103 um, on M1 to M6 and on the LVT, RVT and SLVT
+                       implant layers (N and P each)
+=====================  =========================================================
+
+The M5 obstruction reaches the south edge, so it covers the signal pin
+shapes as well. M7 and above stay free over the slice, where the top's M7
+straps cross the M6 supply pins. The top's global routing database of run
+57 holds the slice abstract of the slice's global routing stage
+(``build/spgemm_slice/early``), with which the top was placed. It has the
+same size, pins and obstructions but for the SLVT implant layers, which only
+the final abstract obstructs.
 
 3 Power
 =======
@@ -135,10 +184,11 @@ slices pass more repeaters than four. Those nets were not traced further.
 3.1 Supply pins
 ---------------
 
-The block's supply pins are its M9 straps (run 51), which the chip's grid
-must reach from above. The M9 straps are the top layer of an M8 and M9 mesh that feeds
-M7 straps across the whole die, and these land on the slices' M6 supply
-pins and on the band's own M5 and M6 grid.
+The block's supply pins are its M9 straps, which the chip's grid must reach
+from above. The M9 straps are the top layer of an M8 and M9 mesh that feeds
+M7 straps across the whole die, and these land on the slices' M6 supply pins
+and on the band's own M5 and M6 grid. The pins are listed below from the
+top's global routing database of run 57, as its power stage made them.
 
 =============  =====  =====  ========  ========  ======================  =============
 Pin            Layer  Count  Width um  Pitch um  First strap center, x   y extent (um)
@@ -147,25 +197,27 @@ Pin            Layer  Count  Width um  Pitch um  First strap center, x   y exten
 ``VDD``        M9     23     1.600     21.600    9.360                   2.151 to 367.209
 =============  =====  =====  ========  ========  ======================  =============
 
+The same database has 17 M8 straps and 46 M7 straps of each net.
+
 3.2 IR drop
 -----------
 
 The specification allows 3% static IR drop on each rail, shared as 1.0% in
-the slice and 2.0% in the top, since the drops of the two levels add. Both
-levels are within their shares, as the sign-off runs of run 51 with
-``--record`` read them (section 8.2).
+the slice and 2.0% in the top, since the drops of the two levels add. The
+figures below are estimates (section 8.1).
 
-=======  ========  ======================  =====================================
-Level    Share     Worst drop              Run and conditions
-=======  ========  ======================  =====================================
-Slice    1.0%      0.59% (4.11 mV, VDD)    run 51, 59.8 mW at TT
-Top      2.0%      1.47% (10.3 mV, VDD)    run 51, 282.6 mW at TT with the
-                                           slices' power counted, worst in
-                                           ``u_slice3``
-=======  ========  ======================  =====================================
+=======  ========  =====================================  ===================================
+Level    Share     Worst drop                             Run and conditions
+=======  ========  =====================================  ===================================
+Slice    1.0%      0.58% (4.08 mV, VDD), 0.54% (3.75      run 57, sign-off with
+                   mV, VSS)                               ``--release``, 60.0 mW at TT, 0.70 V
+Top      2.0%      @@TOP57: top IR drop, top sign-off@@   run 57, with the slices' power
+                                                          counted
+=======  ========  =====================================  ===================================
 
-Both drops are counted from the M9 straps held at the supply, so the 3% is
-used up inside the block. The chip's own drop down to the M9 straps comes on top of
+Each level's drop is counted from its own supply pins held at the supply
+(the slice's from its 55 M6 pin shapes of each net), so the 3% is used up
+inside the block. The chip's own drop down to the M9 straps comes on top of
 it and must be budgeted by the chip.
 
 4 Clocks and Resets
@@ -174,71 +226,74 @@ it and must be budgeted by the chip.
 4.1 Clocks
 ----------
 
-The block has two clocks, each with its own tree inside. The tree of
-``clk`` reaches the top's registers and, through a delay buffer ahead of each
-slice pin, the slice's own tree. The insertion below is the mean clock
-arrival at the registers, from the clock pin, as the top's sign-off read it
-on run 51.
+The block has two clocks, each with its own tree inside. The ``clk`` tree
+reaches the top's registers through the band's tree, and each slice pin
+through a chain of its own from a head buffer beside the ``clk`` port, with
+delay buffers ahead of the pin that balance the slices against the band's
+free flops. In run 57 these chains have four stages over 246 um to slices 0
+and 3 and two stages over 123 um to slices 1 and 2. The ``hclk`` tree is
+delayed at its root to match ``clk``, because shift mode runs both clocks in
+phase. The insertion below is the mean clock arrival at the registers, from
+the clock pin, as the top's sign-off reads it.
 
-=========  ========  ======  =====================  =====================  =====================
-Clock      Period    Pin     Insertion at SS        Insertion at TT        Insertion at FF
-=========  ========  ======  =====================  =====================  =====================
-clk        1.000 ns  south   560.2 ps               418.9 ps               337.6 ps
-hclk       2.000 ns  west    516.0 ps               381.4 ps               301.5 ps
-=========  ========  ======  =====================  =====================  =====================
+=========  ========  ======  ================================================================
+Clock      Period    Pin     Insertion at SS, TT and FF (run 57)
+=========  ========  ======  ================================================================
+clk        1.000 ns  south   @@TOP57: mean clk arrival at SS, TT and FF, top sign-off@@
+hclk       2.000 ns  west    @@TOP57: mean hclk arrival at SS, TT and FF, top sign-off@@
+=========  ========  ======  ================================================================
 
-The skew check, which reads both levels' netlists, gives the same means for
-the top's registers on run 51, and puts the slices' registers at 526.1 to
-547.8 ps at SS and 326.9 to 346.7 ps at FF, of which 297.3 and 185.3 ps lie
-inside the slice. Run 47's sign-off had read 663.1 ps for ``clk`` at SS.
+Inside each slice, its own tree adds the delays below from the slice's clock
+pin, as the slice's sign-off and views of run 57 read them.
 
-The ``hclk`` tree is delayed at its root to match ``clk``, because shift
-mode runs both clocks in phase. The timing models carry the shortest and
-longest clock tree path of each clock for the chip's tree builder. The
-values of the models of run 51 (rising edge) are listed below.
+=============================================  ==========  ==========  ==========
+Slice figure (run 57)                          SS, ps      TT, ps      FF, ps
+=============================================  ==========  ==========  ==========
+Mean arrival at the registers, sign-off        376.4       275.0       220.2
+Port registers from that mean, at most         10.1        10.0        10.5
+Clock tree paths of the timing model (rise)    290.0 to    221.3 to    181.6 to
+                                               325.8       256.2       221.2
+=============================================  ==========  ==========  ==========
 
-=========  =====================  =====================  =====================
-Clock      SS, ps                 TT, ps                 FF, ps
-=========  =====================  =====================  =====================
-clk        201.8 to 627.4         154.2 to 178.3         287.5 to 149.8
-hclk       499.8 to 516.7         370.1 to 382.6         292.8 to 303.3
-=========  =====================  =====================  =====================
-
-The ``clk`` values at TT and FF are not consistent. At FF the shortest path
-is longer than the longest, and the longest paths at TT and FF both fall
-below the mean arrival of 337.6 ps at FF in the table above. The chip's tree builder must therefore not use the ``clk`` clock tree
-paths of these models at TT and FF (section 8.2). Run 47's models gave
-555.6 to 722.8 ps at SS, 418.3 to 559.8 ps at TT and 341.2 to 468.3 ps at
-FF.
+The sign-off figures take the BUFx2 driving cell of the slice's constraints
+on ``clk``. The views skip it, because the top's tree drives the pin. The
+session of the slow model puts the mean register insertion at 333.2 ps over
+12,492 clock pins (``spgemm_slice_insertion_ss.txt``), and the top's tree
+stage balanced the slice pins to that figure.
 
 The block's port budgets count from a reference register, the register whose
 clock arrival is nearest the mean arrival of its clock at the corner in
 hand. Every input and output delay of the hand-off constraints therefore
-names the clock pin of that register with ``-reference_pin``. At SS in
-functional mode these are ``u_broadcaster.p0_value[30]$_DFFE_PP_/CLK`` for
-``clk`` and ``u_host_if.u_ahb_slave.read_data[19]$_SDFFCE_PP0P_/CLK`` for
-``hclk`` in the hand-off constraints of run 51, the same registers that
-sign-off chose on run 51. The port registers of each clock stand within
-34.0 ps of that mean (port skew of ``clk`` at SS, run 51). Seen from the pin,
-without the reference, an input must be held up to 428 ps after the clock
-edge at the pin at SS and 272 ps at FF (run 51, section 6.3, without derate
-or uncertainty), so the chip's tree must balance the block's clock pins by
-their insertion.
+names the clock pin of that register with ``-reference_pin``. The top's
+registers are @@TOP57: reference registers of clk and hclk at SS, TT and FF, top sign-off and hand-off SDC@@,
+and its port registers stand within
+@@TOP57: port skew of clk and hclk at SS, top sign-off@@ of the mean. The
+slice's sign-off of run 57 took ``u_engine.u_histogram.hit1[50]$_SDFF_PN0_``
+at SS, ``u_compress.u_output.value_q[4]$_DFFE_PP_`` at TT and
+``u_compress.u_output.slot_value0[0][31]$_DFFE_PP_`` at FF, in both modes.
+Seen from the pin, without the reference, an input must be held
+@@TOP57: longest input hold after the clock edge at the pin, SS and FF, without derate or uncertainty@@,
+so the chip's tree must balance the block's clock pins by their insertion.
+The top's timing models carry the shortest and longest clock tree path of
+each clock for the chip's tree builder, which are
+@@TOP57: min and max clock tree path of clk and hclk in spgemm_{ss,tt,ff}.lib@@.
 
 4.2 Resets
 ----------
 
 Both resets are asserted asynchronously and released through a two-flop
 synchronizer and two more stages inside the block. Their timing is bounded
-to one core period from the pin, and hold is not checked on them.
+to one core period from the pin, and hold is not checked on them. The
+minimum lengths below are those of the specification, section 4.2.
 
 ===========  ======  ===============  ==================================================
 Reset        Pin     Minimum length   Note
 ===========  ======  ===============  ==================================================
 ``rst_n``    south   16 cycles of     Also resets the controller's side of the memory
                      ``clk``          channels. Each slice takes its reset from a
-                                      register of its own under its pin (250 ps of the
-                                      period for the top, 750 ps for the slice).
+                                      register of its own under its pin (four in run
+                                      57), with 250 ps of the period for the top and
+                                      750 ps for the slice.
 ``hresetn``  west    4 cycles of      Resets the AHB-Lite slave and the interrupt
                      ``hclk``         registers
 ===========  ======  ===============  ==================================================
@@ -264,17 +319,21 @@ shift    1                      held at 1               both 10 ns, in phase
 ---------------
 
 The block has 20 scan chains, each from a ``scan_in`` port to the
-``scan_out`` port of the same index, with the lengths below as the chain
-stages of run 51 stitched them at both levels. The slices' chains run from
-the top's ports to the slice pins with no top register between them.
+``scan_out`` port of the same index, with the lengths below from run 57. The
+top's chains are stitched by its chain stage before detailed placement
+(``build/spgemm/reports/scan_chains.txt``), and no later stage stitches them
+again, so their lengths hold for the routed top. The slices' chains, as the
+slice's placement stitched them, run from the top's ports to the slice pins
+with no top register between them.
 
 ========  ======================  ==============  ===============================
 Chains    Owner                   Flops a chain   Note
 ========  ======================  ==============  ===============================
 0         top                     3,064           passes from ``hclk`` to ``clk``
                                                   flops through the lockup latch
-                                                  ``scan_lockup_0``, transparent
-                                                  while ``hclk`` is low
+                                                  ``scan_lockup_0`` (DLLx1),
+                                                  transparent while ``hclk`` is
+                                                  low
 1 to 3    top                     3,065
 4 to 7    ``u_slice0``            3,121
 8 to 11   ``u_slice1``            3,121
@@ -282,9 +341,10 @@ Chains    Owner                   Flops a chain   Note
 16 to 19  ``u_slice3``            3,121
 ========  ======================  ==============  ===============================
 
-The longest chain is 1.9% longer than the shortest. Scan shift through all
-20 chains passed on the sign-off netlists of run 51 in ``make signoff``
-(``scripts/scan_shift/run_levels.sh``).
+The longest chain is 1.9% longer than the shortest. The top's 14 reset and
+clock-crossing synchronizer flops stay off the chains, and the slice has
+none off them (run 57). Scan shift through all 20 chains on the final
+netlists is a project check of ``make signoff`` (section 8.2).
 
 6 Timing
 ========
@@ -293,64 +353,50 @@ The longest chain is 1.9% longer than the shortest. Scan shift through all
 -------------
 
 The top's port budgets are those of the specification, section 5.1. The
-top's sign-off of run 51 read them with the slices as their timing models,
-as listed below. Setup is met at every corner, and hold misses at FF on
-three write data inputs of the staging SRAMs, inside the band. The flat
-timing check (section 6.2) reads every top port group within its budget in
-hold at FF, the memory read inputs by 1.1 ps, and in setup at SS all but the
-scan outputs, which miss by 9.9 ps.
+top's sign-off reads them with the slices as their timing models, and its
+figures are listed below.
 
-========================  ==========  ===================  =====================
-Figure (run 51)           Corner      Functional mode      Note
-========================  ==========  ===================  =====================
-Setup, worst              SS          +5.3 ps              ``mem_rd_data[29]``
-Setup, worst              TT          +111.2 ps
-Hold, worst               TT          +19.9 ps
-Hold, worst               FF          -2.1 ps              3 endpoints, SRAM
-                                                           ``wd_in`` pins
-========================  ==========  ===================  =====================
+========================  ==========  ==============================================
+Figure                    Corner      Functional mode (run 57)
+========================  ==========  ==============================================
+Setup, worst              SS          @@TOP57: worst setup at SS, top sign-off@@
+Setup, worst              TT          @@TOP57: worst setup at TT, top sign-off@@
+Hold, worst               TT          @@TOP57: worst hold at TT, top sign-off@@
+Hold, worst               FF          @@TOP57: worst hold at FF, top sign-off@@
+========================  ==========  ==============================================
 
 6.2 Slice port budgets in flat timing
 -------------------------------------
 
-Each slice port group has a share of the period inside the slice, and the
-top keeps the rest. The table below gives each budget with the worst slack
-of the group in flat timing across both levels, functional mode, setup at
-SS and hold at FF. The table comes from ``scripts/checks/flat_timing.sh``,
-which writes it between the two markers, and it stands here as that script
-read run 51 in ``make signoff``, on the netlists and SPEF of both levels'
-sign-off runs.
+Each slice port group has a share of the period outside the slice, the input
+or output delay of the slice's constraints, and the slice keeps the rest. The
+flat timing check (``scripts/checks/flat_timing.sh`` in ``make signoff``)
+times both levels' sign-off netlists and parasitics as one design, judges
+each slice group by its worst slack in each mode, setup at SS and hold at
+FF, and writes its table into ``build/checks/port_budgets.rst``. The shares
+are listed below.
 
-.. flat-timing-table-begin (written by scripts/checks/flat_timing.sh)
+====================================  =========  ================================
+Slice port group                      Direction  Delay in the slice's constraints
+====================================  =========  ================================
+Broadcast word and ``cout_ready``     in         400 ps
+``rst_n``                             in         250 ps
+Credit, C word and ``cout_done``      out        600 ps
+``scan_in``                           in         40% of the period
+``scan_out``                          out        40% of the period
+====================================  =========  ================================
 
-====================================  =========  ============  ================  ==============
-Slice port group                      Direction  Slice budget  Flat setup, SS    Flat hold, FF
-====================================  =========  ============  ================  ==============
-Broadcast word and ``cout_ready``     in         400 ps        +88.9 ps          +63.2 ps
-``rst_n``                             in         250 ps        +20.4 ps          +64.4 ps
-Credit, C word and ``cout_done``      out        600 ps        +244.8 ps         +7.5 ps
-``scan_in``                           in         40%           +76.8 ps          +23.4 ps
-``scan_out``                          out        40%           -9.9 ps           +120.3 ps
-====================================  =========  ============  ================  ==============
-
-.. flat-timing-table-end
-
-The ``scan_out`` group misses by 9.9 ps at SS in func mode, on the path from
-``u_slice3`` pin ``scan_out[2]`` to the top's port ``scan_out[18]``. That
-path crosses the band to the west edge through six buffers, which take 474
-ps of it. It is the worst setup path of the whole design. Flat hold over the
-whole design is -2.1 ps at FF (TNS -4.1 ps, three endpoints), outside the
-slice port groups, on write data inputs of the staging SRAMs (an estimate,
-section 8.1).
+The flat slack of each group in run 57 is
+@@TOP57: flat setup at SS and hold at FF of each slice port group and mode, port_budgets.rst@@.
 
 6.3 Timing model read-back
 --------------------------
 
-The top's timing models were read back in OpenROAD with its abstract, in a
+The top's timing models are read back in OpenROAD with its abstract, in a
 wrapper netlist that places the block alone, and compared with the routed
-netlist of run 51 with its extracted parasitics. Both sides used the same
-constraints: both clocks propagated from their pins, no derate, no
-uncertainty, no driving cell, a 4 fF load on every output, and zero input
+netlist with its extracted parasitics (``flow/handoff/chip.tcl``). Both sides
+use the same constraints: both clocks propagated from their pins, no derate,
+no uncertainty, no driving cell, a 4 fF load on every output, and zero input
 and output delays, so that a group's slack is the time that the block itself
 leaves of the period.
 
@@ -358,32 +404,22 @@ The model's input checks are the netlist's own margins, so they must agree
 to the rounding of the Liberty values, and the tolerance is 0.1 ps. The
 clock-to-output tables are indexed by the load outside the block and leave
 out the port net's own capacitance, so an output reads early by that
-capacitance times the driver's delay slope. On run 51 the output port nets
-are at most 0.25 fF (``mem_req_write``, a BUFx2 with a slope of about 3.4
-ps/fF at SS), about 0.85 ps, so the tolerance for outputs is 1.0 ps. Two
-nets are exceptions: ``scan_out[2]`` and ``scan_out[3]`` are driven by
-BUFx16f cells across 18.1 and 19.0 fF, so their model delays read about 9
-to 10 ps early at SS by the same reckoning (0.5 ps/fF). The comparison does
-not show this, because neither port is the worst of its group. The model
-keeps only the latest clock-to-output delay of each port, so output hold is
-listed and not compared.
-
-The differences below are the model's figure less the netlist's, over the
-groups of each kind, in ps, from the hand-off views of run 51.
-
-========  ==============  ==============  ==============  ===========================
-Corner    Inputs, setup   Inputs, hold    Outputs, setup  Outputs, hold (not compared)
-========  ==============  ==============  ==============  ===========================
-SS        0.00            0.00            +0.21 to +0.24  +21.2 to +23.2
-TT        0.00            0.00            +0.22           +13.7 to +16.3
-FF        0.00            0.00            +0.21 to +0.24  +9.5 to +11.6
-========  ==============  ==============  ==============  ===========================
+capacitance times the driver's delay slope. The tolerance for outputs is
+1.0 ps, set for port nets of at most 0.28 fF behind a slope of 3.4 ps/fF
+(run 47, SS). A larger port net reads early by more, and the comparison
+shows it only where the port is the worst of its group. The output port
+nets of run 57 are
+@@TOP57: largest output port net capacitance and its driver, top final SPEF@@.
+The model keeps only the latest clock-to-output delay of each port, so output
+hold is listed and not compared.
 
 The groups compared are the memory channel inputs and outputs, the AHB-Lite
 inputs, the AHB-Lite outputs with ``irq``, and the scan inputs and outputs.
 The resets, ``scan_en`` and ``test_mode`` carry exceptions in the
 constraints that the model is built from, and are not compared. Hold at the
-chip's outputs must be taken from the top's own figures (section 6.1).
+chip's outputs must be taken from the top's own figures (section 6.1). The
+differences of run 57, the model's figure less the netlist's, are
+@@TOP57: model less netlist per group kind at SS, TT and FF, readback.log of make handoff@@.
 
 7 Hand-off Views
 ================
@@ -391,12 +427,19 @@ chip's outputs must be taken from the top's own figures (section 6.1).
 7.1 Views
 ---------
 
-``make handoff`` writes the views below into ``build/handoff`` from the
-final databases of both levels, and then reads each back with the tool that
-consumes it (``flow/handoff/readback.sh``). The target fails if a read-back
-fails. ``make handoff-views`` does the same on the databases in ``BUILD`` as
-they stand, without running any stage. None of the views is kept in the
-repository.
+``make handoff`` runs the final stages of both levels and the slice's views
+stage if they are not done, writes the views below into ``build/handoff``
+from the final databases of both levels, and then reads each back with the
+tool that consumes it (``flow/handoff/readback.sh``). The target fails if a
+read-back fails. ``make handoff-views`` does the same on the databases in
+``BUILD`` as they stand, without running any stage. None of the views is
+kept in the repository. Both scripts set ``FLOW_CLOCK_VT`` (SLVT unless set
+otherwise), so their sessions that read the cell libraries load SLVT beside
+RVT and LVT, because the ECO stage's clock trim may swap clock buffers to
+SLVT. The
+slice's final netlist of run 57 holds 188 SLVT cells (110 BUFx8, 69 BUFx12f
+and 9 BUFx4). ``make handoff`` had not run on run 57 when these notes were
+written.
 
 .. list-table::
    :header-rows: 1
@@ -406,7 +449,8 @@ repository.
      - Made by
      - Read back by
    * - ``spgemm.gds``, the top with its four slices
-     - copy of the final stage's GDS, which was streamed with the slice's GDS
+     - copy of the final stage's GDS, which was streamed with the slice's
+       abstract and GDS
      - KLayout: one top cell of the die's size, the slice cell of its
        abstract's size, the four instances at their placements and
        orientations, no empty cell but the SRAMs
@@ -415,7 +459,7 @@ repository.
      - OpenROAD, with the model in a wrapper netlist, its pins against the
        model's and the netlist's ports
    * - ``spgemm_slice.lef``, slice abstract
-     - the slice's views stage
+     - the slice's views stage (section 2.3)
      - OpenROAD, linking the top netlist, and KLayout against the slice cell
    * - ``spgemm_{ss,tt,ff}.lib``, top timing models
      - ``write_timing_model``, one corner a session, on the top's flow
@@ -441,19 +485,22 @@ repository.
      - section 2.2
 
 The kit has one set of extraction rules, so the three SPEF files of a level
-are the same extraction. The sign-off runs extract each corner again, with the
-same result apart from the date line (run 51, both levels). The SDC is written at
-each corner because the reference register of the port budgets is chosen there
-(section 4.1). Its times are in ps, the unit of the libraries. On run 51 the func
-files name the same reference registers as the sign-off runs did at every
-corner of both levels. The shift files name other registers for ``clk``:
-sign-off's shift sessions named those of func mode, while these sessions,
-with shift's case analysis in, take another register nearest the mean (at SS
-in the top ``u_gather.slot[1][41]$_SDFFE_PP0P_/CLK``). For ``hclk`` the
-shift files keep the func register. Why the two differ was not traced. On
-run 51 the netlists read back with the func TT constraints and SPEF gave
-the sign-off figures at TT: setup +195.8 ps and hold +14.3 ps in the slice,
-+111.2 ps and +19.9 ps in the top.
+are the same extraction. The slice's sign-off of run 57 extracted each
+corner again, and its SS, TT and FF files equal the final stage's SPEF apart
+from the date line. For the top this is
+@@TOP57: top sign-off SPEF against build/spgemm/6_final.spef@@. The SDC is
+written at each corner because the reference register of the port budgets
+is chosen there (section 4.1), and its times are in ps, the unit of the
+libraries. The hand-off constraints are read one corner a session, as
+sign-off reads them, so they should name sign-off's reference registers. In
+run 57 they name
+@@TOP57: reference registers of the func and shift hand-off SDC at each corner, both levels, against sign-off@@.
+
+The netlists read back with the func TT constraints and SPEF must give the
+sign-off figures at TT. The slice's sign-off of run 57 read setup +170.0 ps
+and hold +14.6 ps there, and the top's figures are those of section 6.1.
+The read-back figures of run 57 are
+@@TOP57: readback setup and hold at TT of both netlists, readback.log of make handoff@@.
 
 ``tests/handoff/test_readback.sh`` runs the read-back on views as made and
 on broken copies (a model cut off halfway, a model with every setup check 5
@@ -469,16 +516,20 @@ it, for example at SS in functional mode:
 
 .. code-block:: tcl
 
-   # FLOW_LEVEL=spgemm FLOW_SLICE=build/handoff FLOW_VT="RVT LVT" FLOW_REPORTS=/tmp openroad -gui
+   # FLOW_HOME=/opt/orfs/flow FLOW_LEVEL=spgemm FLOW_SLICE=build/handoff FLOW_VT="RVT LVT" FLOW_CLOCK_VT=SLVT FLOW_REPORTS=/tmp openroad -gui
    source flow/common.tcl
    read_libraries WC
    read_db build/spgemm/6_final.odb
    read_spef build/handoff/spgemm_ss.spef
    read_sdc build/handoff/spgemm_func_ss.sdc
 
-The slices' own layout is seen in ``build/handoff/spgemm.gds``, for
-example in KLayout, or in the slice's own database,
-``build/spgemm_slice/6_final.odb``.
+``FLOW_CLOCK_VT=SLVT`` must be set, or the SLVT cells of the clock trim are
+read without a timing view. The slice's own database,
+``build/spgemm_slice/6_final.odb``, opens the same way with
+``FLOW_LEVEL=spgemm_slice``. The slices' layout is seen in the merged GDS,
+``build/handoff/spgemm.gds``, for example in KLayout. Its top cell
+``spgemm`` holds four instances of the cell ``spgemm_slice``, and the SRAM
+cells are empty, because the SRAM models have an abstract only.
 
 8 Estimates and Open Items
 ==========================
@@ -487,67 +538,56 @@ example in KLayout, or in the slice's own database,
 -------------
 
 The SRAMs (``fakeram_256x64`` and ``fakeram7_256x32``) have a typical view
-only, which every corner reads with a 10% derate on its arcs. Every timing
-and power figure of this document therefore rests on a typical-only SRAM
-model and is an estimate. The top's own figures, its sign-off and its
-timing models also read the slices through their abstract and timing
-models. The flat timing and skew figures read both levels' netlists instead.
+only, which every corner reads with a 10% derate on its arcs. Every slack and
+power figure of this document, and the IR drop that follows from the power,
+therefore rests on a typical-only SRAM model and is an estimate, as the
+slice's sign-off of run 57 notes for its slack, power and IR drop. The clock
+figures take the SRAM clock pins' load from the same view. The top's own
+figures, its sign-off and its timing models also read the slices through
+their abstract and timing models, and its tree stage balanced the slice pins
+to the slow model's mean insertion of 333.2 ps (section 4.1), so they are
+estimates as well. The flat timing and skew figures read both levels'
+netlists instead.
 
 8.2 Open items
 --------------
 
-Neither level of run 51 is signed off. In run 51's make call both sign-off
-runs stopped at once with ``SIGNOFF ERROR: CI and releases compare figures
-with the record; write it in a run of your own``, because ``--release`` and
-``--record`` cannot be given to one run, so run 51 has no verdict under the
-release bars. The sign-off command was then run with ``--record`` alone on
-each level of the same build. Its verdicts are listed below.
+The slice of run 57 is signed off, and the top's sign-off had not run when
+these notes were written. The verdicts are listed below.
 
-=====  ======================  =================================================
-Level  Verdict (run 51)        Checks that failed or stayed open
-=====  ======================  =================================================
-Slice  SIGNOFF FAIL, 27        clocks: port skew at SS 63.0 ps against 50 ps
-       passed                  (9 of 2,271 port registers, worst
-                               ``u_engine.g_queue[0].u_queue.write_a``), also
-                               57.7 ps at TT and 54.4 ps at FF
-Top    SIGNOFF FAIL, 25        slack open, hold -2.1 ps at FF (3 endpoints on
-       passed                  SRAM write data inputs, an estimate). Electrical
-                               open, one pin (``place20814/A``) at 341.8 ps
-                               against the 320 ps slew limit at SS. Clocks
-                               failed only because clock slew now meets 60 ps
-                               (59.5 ps at TT) and its pending row must go.
-                               Levels failed, since the slice's run failed.
-=====  ======================  =================================================
+=====  ===============================================  ==========================================
+Level  Verdict (run 57)                                 Checks not applicable
+=====  ===============================================  ==========================================
+Slice  SIGNOFF PASS, 28 checks inside make with         frozen, antenna, rebuilt, levels and
+       ``--record``, 29 with ``--release``               faults, and record inside make
+Top    @@TOP57: verdict of the top's sign-off@@
+=====  ===============================================  ==========================================
 
-The project checks of run 51's ``make signoff`` gave the figures
-below on run 51.
+The project checks of ``make signoff`` run after both levels' sign-off. Their
+results for run 57 are open, and the stage figures that they will read are
+listed below.
 
-=============  ========  =====================================================
-Check          Result    Figure
-=============  ========  =====================================================
-utilization    pass      53.79% in the slice (53% to 55%)
-channels       pass      10.008 um three times, slices 0 and 1 R0, 2 and 3 MY
-slvt_share     pass      0% at both levels
-reset_x        pass      no unknown control output after either reset
-flat_timing    fail      setup -9.9 ps at SS, func, slice 3 scan output
-                         (section 6.2), hold -2.1 ps at FF (3 endpoints)
-skew           fail      ``clk`` spread 141.3 ps at SS and 107.9 ps at FF
-                         against 100 ps, ``hclk`` 4.7 and 4.9 ps
-scan shift     pass      the slice's 4 chains and the top's 20
-=============  ========  =====================================================
+=============  ===========================================  ===============================================
+Check          Result (run 57)                              Figure so far (run 57)
+=============  ===========================================  ===============================================
+utilization    @@TOP57: utilization check@@                 53.77% in the slice's sign-off (53% to 55%)
+channels       @@TOP57: channels check@@                    10.008 um three times at the floorplan stage
+slvt_share     @@TOP57: SLVT share check, both levels@@     188 SLVT cells in the slice's final netlist
+reset_x        @@TOP57: reset_x check@@
+flat_timing    @@TOP57: flat_timing check@@                 section 6.2
+skew           @@TOP57: skew check, clk and hclk@@          limit 100 ps at SS and FF
+scan shift     @@TOP57: scan shift, scripts/scan_shift@@    section 5.2
+=============  ===========================================  ===============================================
 
 The following also stays open at hand-off.
 
-* The ``clk`` clock tree paths of the models are not consistent at TT and FF
-  (section 4.1).
-* The models of ``scan_out[2]`` and ``scan_out[3]`` read an estimated 9 to
-  10 ps early at SS (section 6.3).
-* The models' output hold is optimistic by up to 23.2 ps (section 6.3).
-* The views have been read back by the tools above, and have not been used
-  in a chip's floorplan, routing or sign-off. Of the SDC files only func at
-  TT was read back, and the shift files differ from sign-off's in their
-  reference registers (section 7.1).
-* The views of run 51 were made by ``make handoff-views`` on the final
-  databases of run 51, linked into a build folder of their own. The
-  ``make handoff`` that followed run 51's ``make signoff`` in its own build
-  folder passed its read-back, and its views were not compared with these.
+* ``make handoff`` has not run on a build whose final netlists hold SLVT
+  cells. Its netlist read-back links each netlist against the cell LEFs of
+  ``FLOW_VT`` alone (``read_netlist`` in ``flow/common.tcl``), while the
+  slice's final netlist of run 57 holds 188 SLVT cells.
+* The models' output hold is optimistic, because a model keeps only the
+  latest clock-to-output delay of each port (section 6.3).
+* The views are read back by the tools above, and have not been used in a
+  chip's floorplan, routing or sign-off. Of the SDC files only func at TT is
+  read back. On run 51 the shift files named other ``clk`` reference
+  registers than sign-off's shift sessions, and why was not traced.

@@ -284,18 +284,50 @@ their clock inputs until they meet the free flops' mean at SS. The ``hclk``
 tree is delayed at its root until its registers are clocked with the ``clk``
 registers, since shift mode runs both clocks in phase.
 
-The insertion budget of each level at SS is listed below, with the figures of
-the tree stage on placement parasitics (trial run 48 on the placement of run
-47). A slice's registers count from its pin, the top's from the ``clk`` port.
+The insertion budget of each level at SS is listed below with the figures of
+run 57, the release candidate, after each level's own stages. A slice's
+registers count from its pin, as the mean late arrival that its slow view
+gives, and the top's from the ``clk`` port. The top's tree and global routing
+stages read the slice's final views.
 
-================================================  ==========  ==========
-Path                                              Budget      Run 48
-================================================  ==========  ==========
-Slice pin to slice registers, mean (late)         320 ps      312.5 ps
-``clk`` port to the farthest slice pin            260 ps      225 ps
-``clk`` port to the band's free flops, undelayed  400 ps      374 ps
-``clk`` port to any register, mean                600 ps      562 ps
-================================================  ==========  ==========
+================================================  ======  ========  ========  =======================================
+Path                                              Budget  Tree      Global    Final
+                                                          stage     routing
+================================================  ======  ========  ========  =======================================
+Slice pin to slice registers, mean (late)         320 ps  n/a       381.0 ps  333.2 ps
+``clk`` port to the farthest slice pin            260 ps  220.4 ps  280.5 ps  @@TOP57: slices 0 and 3 pins, final@@
+``clk`` port to the band's free flops, undelayed  400 ps  355.9 ps  n/a       n/a
+``clk`` port to any register, mean                600 ps  573.0 ps  611.4 ps  @@TOP57: mean of all registers, final@@
+================================================  ======  ========  ========  =======================================
+
+The slice's figures come from its views, which are written only after global
+routing (the early views) and after the final stage. The band's free flops are
+undelayed only at the tree stage, before its root delay is added. At the
+top's tree stage slices 0 and 3, the farthest, stand at 220.4 and 218.4 ps,
+and slice 2 at 240.8 ps behind its balancing delay. The top's figure for any
+register at global routing is that of the first global route.
+
+Run 57's slice exceeds its budget by 13.2 ps. The budget was set from the
+figures measured before it, 288 to 312 ps in the slice (312.5 ps in run 46's
+routed slice). The slice's tree stage has since moved each tree buffer that
+stands more than 20 um from its loads to their centroid, to shorten the tail
+of late registers, and that added 18 ps of mean insertion at the tree stage on
+run 51's placement. Run 57's slice leaves global routing at 381.0 ps. The ECO
+stage's clock trim then swaps tree cells between Vt flavours to narrow the
+spread, and the mean clock arrival at SS fell from 493.2 ps on the first
+global route to 405.4 ps in the final stage, so the final views read 47.8 ps
+less than the early ones. The budget is kept at 320 ps. The miss fits within
+the top's budgets, since a slice pin at its 260 ps with 333.2 ps behind it
+gives 593.2 ps, inside the 600 ps for any register's mean.
+
+On the top's global routes the free flops came 36.4 ps later than at the tree
+stage (613.2 against 576.8 ps at SS). Run 56's top read each clock stage about
+1.5 ps slower on global routes, and a free flop's clock passes about twenty
+stages. The balancing there delayed the slice pins after the free flops, to
+267.3 to 280.7 ps (each slice's mean less 333.2 ps). At that stage the
+farthest slice pin therefore exceeds its budget by 20.5 ps, and the mean of
+all registers exceeds 600 ps by 11.4 ps. The ECO stage's clock trim is the
+next step that acts on the top's tree.
 
 The skew over every register and SRAM clock pin of both levels must stay
 within 100 ps in flat timing at SS and FF, with each register at the midpoint
@@ -309,8 +341,20 @@ Each slice's mean against the band's free flops' mean         10 ps
 Band registers, gated branches included, about that mean      40 ps
 ============================================================  ==========
 
-The slice's own registers spread over 85.0 ps at SS in its final stage (run
-46, late arrivals), so the split is not met at the slice level yet.
+The slice meets its share in run 57. The ECO stage's clock trim took the
+spread of its 12,492 clock pins at SS (late arrivals) from 61.7 to 26.4 ps,
+and the slice's sign-off read a clock skew of 22.9 ps.
+
+The top's shares come with its final stage and the project checks, which
+give each slice's mean against the free flops' mean
+@@TOP57: slice means against the free flops' mean at SS and FF, top final stage@@,
+the band registers' spread about that mean
+@@TOP57: band registers' spread, gated branches included, top final stage@@,
+and the flat skew over both levels
+@@TOP57: skew.sh spread at SS and FF over both levels@@.
+On the top's global routes the slices stood -12.7 to +0.7 ps off the free
+flops' mean and the free flops alone spread over 234.8 ps at SS, so neither
+top share was met at that stage.
 
 5.4 Memory read hold
 --------------------
@@ -318,23 +362,47 @@ The slice's own registers spread over 85.0 ps at SS in its final stage (run
 The memory read inputs count from the register nearest the clock's mean
 arrival with a minimum input delay of 0 ps, and the port register captures
 them. At FF the hold check then needs the following data path delay from the
-pin to the register.
+pin to the register. The terms are given for run 57's top at its global
+routing stage and at sign-off.
 
-==========================================================  ==============
-Term                                                        FF, run 48
-==========================================================  ==============
-Late derate on the capture clock against the early one      10% of 331 ps
-on the reference (5% each, no common path credit)           = 33 ps
-Port register's offset from the mean, at most               5 ps
-Hold uncertainty                                            8 ps
-Flop hold time (SDFHx1)                                     about 11 ps
-Data delay needed                                           about 57 ps
-==========================================================  ==============
+======================================================  ======================  ==============================================================
+Term                                                    FF, run 57, global      FF, run 57, final stage and sign-off
+                                                        routing
+======================================================  ======================  ==============================================================
+Late derate on the capture clock against the early one  10% of 366.1 ps         @@TOP57: mean clock arrival at FF, top sign-off@@
+on the reference (5% each, no common path credit)       = 36.6 ps
+Port registers' offset from the mean (5 ps at most)     +16.4 ps, span 21.4 ps  @@TOP57: port registers' offset at FF, top final branch report@@
+Hold uncertainty                                        23 ps                   8 ps
+Flop hold time (SDFHx1)                                 4.3 to 5.5 ps           @@TOP57: SDFHx1 hold time, top sign-off at FF@@
+Data delay needed                                       about 82 ps             @@TOP57: data delay needed, top sign-off at FF@@
+======================================================  ======================  ==============================================================
+
+The global routing stage holds these registers to a wider margin than
+sign-off. It sets 23 ps of hold uncertainty on their clock pins in place of
+the clock's 8 ps, and repairs with its own 16 ps on top, so that they leave
+the stage with 31 ps beyond the clock's 8 ps. That is the ECO stage's 6 ps at
+registers launched from input ports plus 24.6 ps, by which the top's least
+hold fell from global routing to the ECO stage's extraction in run 52.
+Sign-off applies the clock's 8 ps only.
+
+The ten worst hold paths at FF of run 57's global routing stage are all memory
+read inputs, at +7.6 to +10.1 ps under the 23 ps, that is 22.6 ps and more
+beyond the clock's 8 ps, short of the 31 ps. The worst, from ``mem_rd_tag[0]``
+to ``u_ports.rd_tag[0]``, needs 88.6 ps of data delay and has 96.2 ps. Its
+register is clocked at 394.6 ps (late), 12.1 ps after the port registers'
+mean, against 334.5 ps (early) at the reference, so it needs more than the
+terms above.
 
 At SS the same path must fit 1,000 - 650 - 30 ps of uncertainty, less the
-setup time and the derates on 562 ps of insertion, so cutting insertion
-widens the window at both corners. With 701 ps of insertion at SS and the port
-registers 26 ps after the mean at FF (run 47), no delay met both.
+setup time and the derates on the insertion (613.2 ps for the free flops on
+run 57's global routes), so cutting insertion widens the window at both
+corners. With 701 ps of insertion at SS and the port registers 26 ps after the
+mean at FF (run 47), no delay met both. On run 57's global routes the delay
+added for hold at FF put memory read inputs among the worst setup paths at SS.
+The input of ``u_ports.rd_data[20]`` passes eight buffers, seven of them hold
+buffers, and takes 273.7 ps against the 202.4 ps that its clocks leave (the
+reference at 658.0 ps late, the register at 561.1 ps early), so setup misses
+by 71.3 ps.
 
 6 Floorplan
 ===========
@@ -364,12 +432,14 @@ for scan, the tree and repair, runs 41 and 46 came to 54.2% and 53.37%.
 
 The final slice must stand at 54% within one point, so 53.0% to 55.0% over
 cells, taps and macros. The core is sized before the tree and repairs, from a
-content that then moves by about 1% from run to run (17,709 and 17,564 um2
-of placed area in runs 41 and 46, as the runs table counts them). The die
-area goal of 34,300 um2 allows 2% of growth over run 46's content, which
-alone moves the figure by 1.1 points. One point either side covers both, and
-a final figure outside the band means the core was sized from the wrong
-content.
+content that then moves by about 1% from run to run (17,709 and 17,564 um2 of
+placed area in runs 41 and 46, as the runs table counts them). The die area
+goal of 34,300 um2 allows 2% of growth over run 46's content, which alone
+moves the figure by 1.1 points. One point either side covers both, and a final
+figure outside the band means the core was sized from the wrong content. Run
+57's slice came to 53.77% at its sign-off, with 17,712 um2 of cells, taps and
+macros on a core of 32,942 um2 and a die of 113.112 x 299.160 um (33,839 um2),
+within the band and the die goal.
 
 Set A stands in a column of four SRAMs against the west edge, mirrored so that
 its pins face east, and set B in a column against the east edge with its pins
