@@ -167,7 +167,8 @@ design as it stood.
        arrival at the port registers. The specification also sets insertion
        limits for both trees.
      - Sign-off ``clocks`` at the top on run 57,
-       @@TOP57: top sign-off clocks check (port skew at the port registers)@@.
+       which passed with 19.2 ps of port skew at the port registers (slice
+       10.5 ps).
        The insertion limits of section 5.3 of the specification are read in
        the flow's reports of run 57, where the slice stands 13.2 ps over its
        320 ps.
@@ -206,10 +207,8 @@ with the run that covers it.
        specification gives the utilization a tolerance of one point (53% to
        55%) with its derivation.
      - Slice ``goals`` on run 57, a die of 33,839 um2 against 34,300 um2,
-       and the slice sign-off's utilization of 53.77%.
-       ``scripts/checks/utilization.tcl`` runs with the project checks at the
-       end of ``make signoff``,
-       @@TOP57: utilization.tcl on run 57's slice database, project checks@@.
+       and ``scripts/checks/utilization.tcl`` in the project checks of
+       ``make signoff``, which passed at 53.77% on run 57.
    * - C2
      - An insertion budget of 250 ps in the slice and 200 ps of trunk lay
        below every measured figure (288 to 312 ps in the slice, 256 to 297
@@ -221,9 +220,9 @@ with the run that covers it.
      - The slice's views of run 57 (333.2 ps, 13.2 ps over its budget) and
        the top's latency and branch reports of run 57 at the tree stage,
        within the top's budgets, and on global routes, where the farthest
-       slice pin and the mean of all registers exceed theirs. The final
-       figures come with the top's final stage,
-       @@TOP57: top final stage latency and branch reports@@.
+       slice pin and the mean of all registers exceed theirs. In the top's
+       final stage the farthest slice pin stands at 262.1 ps and the mean
+       of all registers at 592.9 ps.
    * - C3
      - Cutting insertion alone leaves the skew at about 115 to 119 ps at SS,
        since wire detours and the 30 ps spread of slice means do not scale
@@ -234,8 +233,8 @@ with the run that covers it.
        global routes. The slice's own spread (85.0 ps at SS in run 46) and
        the trunk nets of the gates' tree, which grew by half on global
        routes (run 48), remain.
-     - ``scripts/checks/skew.sh`` at SS and FF on run 57,
-       @@TOP57: skew.sh spread at SS and FF over both levels@@.
+     - ``scripts/checks/skew.sh`` at SS and FF on run 57, which passed
+       with 84.6 ps at SS and 91.9 ps at FF.
        The slice's own spread was 26.4 ps at SS in run 57's final stage
        (clock skew 22.9 ps at its sign-off).
    * - C4
@@ -249,9 +248,10 @@ with the run that covers it.
        parasitics of run 49 +14.4 and +9.6 ps, against +26 ps at FF in run
        47. The lower insertion met the memory inputs' hold in run 49 even so,
        while the 5 ps of the specification's budget is not met.
-     - Top hold at FF and the final stage's branch report of run 57,
-       @@TOP57: top hold at FF at sign-off, port registers' offset in the final branch report@@.
-       On run 57's global routes the port registers stood +19.9 ps at SS and
+     - Top hold at FF and the final stage's branch report of run 57: the
+       port registers stand +1.6 ps at SS and +11.0 ps at FF from the free
+       flops' mean in the final stage, and the top's sign-off meets hold at
+       FF (worst +7.6 ps, on no memory read input). On run 57's global routes the port registers stood +19.9 ps at SS and
        +16.4 ps at FF from the free flops' mean, and the memory read inputs
        met hold at FF by 7.6 ps under the stage's 23 ps of uncertainty.
    * - C5
@@ -260,6 +260,5 @@ with the run that covers it.
      - low
      - The top goal is 187,200 um2, from four slices at the slice goal,
        12 um channels, 6 um edges and the 64 um band.
-     - Top ``goals`` on run 57, @@TOP57: top goals check, die against 187,200 um2@@.
-       Run 57's top floorplan has a die of 494.472 x 369.360 um
-       (182,638 um2).
+     - Top ``goals`` on run 57, passed with a die of 494.472 x 369.360 um
+       (182,638 um2) against 187,200 um2.

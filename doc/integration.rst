@@ -17,12 +17,9 @@ M7.
 
 Every figure below names its run. Run 57 is the release candidate, one
 ``make -j2 NUM_CORES=7 CRITICAL_CORES=14 SIGNOFF_ARGS=--record signoff`` at
-commit c3659b0 from an empty build folder. Its slice is complete and signed
-off, with ``SIGNOFF PASS`` from 28 checks inside make and from 29 in a run
-of the sign-off command with ``--release`` on the same build. Its top had
-been placed, clocked and globally routed when these notes were written, so
-every figure that needs the routed or signed-off top is left open in place
-and marked with the figure it needs.
+commit c3659b0 from an empty build folder, and the hand-off views were built
+from its build. Its slice is signed off, and its top passed every sign-off
+check but one (section 8.2).
 
 1 Outline
 =========
@@ -49,8 +46,8 @@ Routing layers                 M2 to M7 for signals, M4 to M7 for the clock
 The top's abstract is written by ``write_abstract_lef -bloat_occupied_layers``
 on the top's final database (section 7.1). It obstructs every layer that the
 block uses over the extent of its shapes, so no chip route crosses the block
-on those layers. The extent for run 57 is
-@@TOP57: obstruction layers and extent of spgemm.lef from make handoff@@.
+on those layers. In run 57 it is one rectangle from 0, 0 to 492.264 x
+367.223 um on M1 to M9 and on the LVT, RVT and SLVT implant layers.
 
 2 Pins
 ======
@@ -92,7 +89,7 @@ side. Each slot and its mirror image fall on an M5 track of the top, so the
 one plan serves R0 and MY instances. The plan is listed below as seen in an
 R0 instance, from the slice's abstract of run 57. The top's side of each
 group is the one that ``flow/handoff/pin_plan.tcl`` traced on the top's
-global routing database of run 57. In an MY instance, west and east change
+final database of run 57. In an MY instance, west and east change
 places.
 
 ==============  ======  ===========  =================  =====  ==============================  ===================================
@@ -127,7 +124,7 @@ pitch, its pins on M5 tracks and the distance from each pin to the nearest
 route of its top net. Its figures on the same database are listed below.
 
 ==================================  ============  ============  ============  ============
-Figure (run 57, global routing)     u_slice0 R0   u_slice1 R0   u_slice2 MY   u_slice3 MY
+Figure (run 57, final database)     u_slice0 R0   u_slice1 R0   u_slice2 MY   u_slice3 MY
 ==================================  ============  ============  ============  ============
 Signal pins, south edge, M5         280           280           280           280
 Pins on an M5 track                 280           280           280           280
@@ -137,13 +134,14 @@ Broadcast word span, um             62.940 to     186.060 to    281.148 to    40
 M6 supply pins crossed by M7        110 of 110    110 of 110    110 of 110    110 of 110
 ==================================  ============  ============  ============  ============
 
-A global routing database holds no detailed routes, so the distance from
-each pin to its route waits for the routed top. For run 57 it is
-@@TOP57: largest pin to route distance per slice, pin_plan.txt of make handoff@@.
+On the top's final database of run 57 (``pin_plan.txt`` of ``make
+handoff``) every signal pin of every instance lies on its top route (0.000
+um), every group's pins stand on M5 tracks, and the script reported no
+failure.
 
 The script names the top's side of each pin by tracing at most four cells
 from it. For the scan groups of slices 0 to 3 it named 9, 8, 5 and 0 top
-objects in run 57, so the scan nets to the east slices pass more than four
+objects on the final database of run 57, so the scan nets to the east slices pass more than four
 buffers. Those nets were not traced further.
 
 2.3 Slice abstract
@@ -211,8 +209,8 @@ Level    Share     Worst drop                             Run and conditions
 =======  ========  =====================================  ===================================
 Slice    1.0%      0.58% (4.08 mV, VDD), 0.54% (3.75      run 57, sign-off with
                    mV, VSS)                               ``--release``, 60.0 mW at TT, 0.70 V
-Top      2.0%      @@TOP57: top IR drop, top sign-off@@   run 57, with the slices' power
-                                                          counted
+Top      2.0%      1.48% (10.3 mV, VDD), 1.60% (11.2      run 57, sign-off, with the slices'
+                   mV, VSS)                               power counted
 =======  ========  =====================================  ===================================
 
 Each level's drop is counted from its own supply pins held at the supply
@@ -239,8 +237,8 @@ the clock pin, as the top's sign-off reads it.
 =========  ========  ======  ================================================================
 Clock      Period    Pin     Insertion at SS, TT and FF (run 57)
 =========  ========  ======  ================================================================
-clk        1.000 ns  south   @@TOP57: mean clk arrival at SS, TT and FF, top sign-off@@
-hclk       2.000 ns  west    @@TOP57: mean hclk arrival at SS, TT and FF, top sign-off@@
+clk        1.000 ns  south   553.4, 413.4 and 333.5 ps
+hclk       2.000 ns  west    510.4, 376.8 and 297.1 ps
 =========  ========  ======  ================================================================
 
 Inside each slice, its own tree adds the delays below from the slice's clock
@@ -264,19 +262,24 @@ stage balanced the slice pins to that figure.
 The block's port budgets count from a reference register, the register whose
 clock arrival is nearest the mean arrival of its clock at the corner in
 hand. Every input and output delay of the hand-off constraints therefore
-names the clock pin of that register with ``-reference_pin``. The top's
-registers are @@TOP57: reference registers of clk and hclk at SS, TT and FF, top sign-off and hand-off SDC@@,
-and its port registers stand within
-@@TOP57: port skew of clk and hclk at SS, top sign-off@@ of the mean. The
+names the clock pin of that register with ``-reference_pin``. In run 57's
+top sign-off and func hand-off SDC they are the ``clk`` registers
+``u_gather.gen_slice[2].gen_entry[1].stored[78]`` at SS,
+``u_gather.gen_beat[1].stored[119]`` at TT and
+``u_gather.gen_beat[3].stored[55]`` at FF, and the ``hclk`` registers
+``u_host_if.u_ahb_slave.hold_index[5]``, ``read_data[23]`` and
+``hold_data[3]``. Its port registers stand within 19.2 ps of the mean (the
+sign-off's port skew, worst corner). The
 slice's sign-off of run 57 took ``u_engine.u_histogram.hit1[50]$_SDFF_PN0_``
 at SS, ``u_compress.u_output.value_q[4]$_DFFE_PP_`` at TT and
 ``u_compress.u_output.slot_value0[0][31]$_DFFE_PP_`` at FF, in both modes.
-Seen from the pin, without the reference, an input must be held
-@@TOP57: longest input hold after the clock edge at the pin, SS and FF, without derate or uncertainty@@,
+Seen from the pin, without the reference, derate or uncertainty, an input
+must be held up to 409.0 ps after the clock edge at SS (memory inputs)
+and 262.0 ps at FF (scan inputs), as the read-back of the top's netlist in
+run 57 reads it,
 so the chip's tree must balance the block's clock pins by their insertion.
 The top's timing models carry the shortest and longest clock tree path of
-each clock for the chip's tree builder, which are
-@@TOP57: min and max clock tree path of clk and hclk in spgemm_{ss,tt,ff}.lib@@.
+each clock for the chip's tree builder; their values are not listed here.
 
 4.2 Resets
 ----------
@@ -359,10 +362,10 @@ figures are listed below.
 ========================  ==========  ==============================================
 Figure                    Corner      Functional mode (run 57)
 ========================  ==========  ==============================================
-Setup, worst              SS          @@TOP57: worst setup at SS, top sign-off@@
-Setup, worst              TT          @@TOP57: worst setup at TT, top sign-off@@
-Hold, worst               TT          @@TOP57: worst hold at TT, top sign-off@@
-Hold, worst               FF          @@TOP57: worst hold at FF, top sign-off@@
+Setup, worst              SS          +0.1 ps
+Setup, worst              TT          +104.9 ps
+Hold, worst               TT          +13.6 ps
+Hold, worst               FF          +7.6 ps
 ========================  ==========  ==============================================
 
 6.2 Slice port budgets in flat timing
@@ -386,8 +389,21 @@ Credit, C word and ``cout_done``      out        600 ps
 ``scan_out``                          out        40% of the period
 ====================================  =========  ================================
 
-The flat slack of each group in run 57 is
-@@TOP57: flat setup at SS and hold at FF of each slice port group and mode, port_budgets.rst@@.
+The flat slack of each slice group in run 57 is listed below in ps, setup
+at SS and hold at FF (``runs/flat_timing_run57.rst``). Every group meets its
+budget in both modes.
+
+====================================  ========  =======  ========  =======
+Slice port group                      func               shift
+------------------------------------  -----------------  -----------------
+Group                                 Setup SS  Hold FF  Setup SS  Hold FF
+====================================  ========  =======  ========  =======
+Broadcast word and ``cout_ready``     +156.4    +46.6    +9156.4   +46.6
+``rst_n``                             +51.9     +51.3    +9051.9   +51.3
+Credit, C word and ``cout_done``      +248.3    +19.8    +9248.3   +19.8
+``scan_in``                           +96.1     +29.2    +5196.1   +29.2
+``scan_out``                          +8.1      +105.0   +5108.1   +105.0
+====================================  ========  =======  ========  =======
 
 6.3 Timing model read-back
 --------------------------
@@ -407,9 +423,13 @@ out the port net's own capacitance, so an output reads early by that
 capacitance times the driver's delay slope. The tolerance for outputs is
 1.0 ps, set for port nets of at most 0.28 fF behind a slope of 3.4 ps/fF
 (run 47, SS). A larger port net reads early by more, and the comparison
-shows it only where the port is the worst of its group. The output port
-nets of run 57 are
-@@TOP57: largest output port net capacitance and its driver, top final SPEF@@.
+shows it only where the port is the worst of its group. In run 57's final
+SPEF every output port net carries 0.31 fF or less (``mem_req_len[2]`` the
+largest), except ``scan_out[2]`` and ``scan_out[3]`` with 21.1 and 20.9 fF
+and the tied ``mem_req_tag[4]`` with 32.5 fF. The model's figures for
+those two scan outputs may therefore be early. The comparison, which reads
+the worst port of each group, agreed within 0.21 ps for the scan outputs,
+and why the two nets did not show was not examined.
 The model keeps only the latest clock-to-output delay of each port, so output
 hold is listed and not compared.
 
@@ -418,8 +438,21 @@ inputs, the AHB-Lite outputs with ``irq``, and the scan inputs and outputs.
 The resets, ``scan_en`` and ``test_mode`` carry exceptions in the
 constraints that the model is built from, and are not compared. Hold at the
 chip's outputs must be taken from the top's own figures (section 6.1). The
-differences of run 57, the model's figure less the netlist's, are
-@@TOP57: model less netlist per group kind at SS, TT and FF, readback.log of make handoff@@.
+differences of run 57, the model's figure less the netlist's, are listed
+below from ``make handoff``'s read-back, in ps. Every input group agreed
+exactly at each corner.
+
+===========  ================  ================  ================
+Group        SS                TT                FF
+===========  ================  ================  ================
+mem_out      +0.19             +0.19             +0.18
+ahb_out      +0.20             +0.22             +0.21
+scan_out     +0.19             +0.20             +0.21
+===========  ================  ================  ================
+
+Output hold in the model read 20.8 to 26.2 ps later than in the netlist at
+SS and 9.3 to 12.7 ps later at FF, since the model keeps the latest arrival
+only.
 
 7 Hand-off Views
 ================
@@ -438,8 +471,10 @@ otherwise), so their sessions that read the cell libraries load SLVT beside
 RVT and LVT, because the ECO stage's clock trim may swap clock buffers to
 SLVT. The
 slice's final netlist of run 57 holds 188 SLVT cells (110 BUFx8, 69 BUFx12f
-and 9 BUFx4). ``make handoff`` had not run on run 57 when these notes were
-written.
+and 9 BUFx4) and the top's 933. The netlist read-back reads the SLVT LEF
+for them too. The views of run 57 were built and read back by ``make
+handoff-views`` on run 57's build, from the hand-off scripts of the release
+commit, and every read-back passed.
 
 .. list-table::
    :header-rows: 1
@@ -487,20 +522,22 @@ written.
 The kit has one set of extraction rules, so the three SPEF files of a level
 are the same extraction. The slice's sign-off of run 57 extracted each
 corner again, and its SS, TT and FF files equal the final stage's SPEF apart
-from the date line. For the top this is
-@@TOP57: top sign-off SPEF against build/spgemm/6_final.spef@@. The SDC is
+from the date line, as do the top's. The SDC is
 written at each corner because the reference register of the port budgets
 is chosen there (section 4.1), and its times are in ps, the unit of the
 libraries. The hand-off constraints are read one corner a session, as
 sign-off reads them, so they should name sign-off's reference registers. In
-run 57 they name
-@@TOP57: reference registers of the func and shift hand-off SDC at each corner, both levels, against sign-off@@.
+run 57 the func files of both levels name sign-off's registers at every
+corner. The shift files name other ``clk`` reference registers than
+sign-off's shift sessions at every corner, in both levels (at SS in the
+slice ``u_compress.value1_delay[1][30]`` against sign-off's
+``u_engine.u_histogram.hit1[50]``), as on run 51, and why was not traced.
 
 The netlists read back with the func TT constraints and SPEF must give the
 sign-off figures at TT. The slice's sign-off of run 57 read setup +170.0 ps
 and hold +14.6 ps there, and the top's figures are those of section 6.1.
-The read-back figures of run 57 are
-@@TOP57: readback setup and hold at TT of both netlists, readback.log of make handoff@@.
+In run 57 the read-back gave the same figures: setup +170.0 ps and hold
++14.6 ps for the slice, setup +104.9 ps and hold +13.6 ps for the top.
 
 ``tests/handoff/test_readback.sh`` runs the read-back on views as made and
 on broken copies (a model cut off halfway, a model with every setup check 5
@@ -552,42 +589,47 @@ netlists instead.
 8.2 Open items
 --------------
 
-The slice of run 57 is signed off, and the top's sign-off had not run when
-these notes were written. The verdicts are listed below.
+The slice of run 57 is signed off and the top is not. The verdicts of the
+sign-off command are listed below.
 
 =====  ===============================================  ==========================================
 Level  Verdict (run 57)                                 Checks not applicable
 =====  ===============================================  ==========================================
 Slice  SIGNOFF PASS, 28 checks inside make with         frozen, antenna, rebuilt, levels and
-       ``--record``, 29 with ``--release``               faults, and record inside make
-Top    @@TOP57: verdict of the top's sign-off@@
+       ``--record``, 29 with ``--release``              faults, and record inside make
+Top    SIGNOFF FAIL, 28 checks passed, ``macros``       frozen, antenna, rebuilt, faults and
+       failed                                           record
 =====  ===============================================  ==========================================
 
-The project checks of ``make signoff`` run after both levels' sign-off. Their
-results for run 57 are open, and the stage figures that they will read are
-listed below.
+The top's ``macros`` check found the slice master in the top's database
+without the SLVT implant obstructions of the final abstract, because the
+top was placed on the early abstract (``runs/eleventh_pass.rst``, section
+9). The layout, netlist and parasitics are not affected. Run 58, the same ``make signoff`` at 01988ae on a copy of run 57's build,
+runs that stage before the top's final stage, and its sign-off of the top
+passed ``macros`` (``runs/eleventh_pass.rst``, section 11).
 
-=============  ===========================================  ===============================================
-Check          Result (run 57)                              Figure so far (run 57)
-=============  ===========================================  ===============================================
-utilization    @@TOP57: utilization check@@                 53.77% in the slice's sign-off (53% to 55%)
-channels       @@TOP57: channels check@@                    10.008 um three times at the floorplan stage
-slvt_share     @@TOP57: SLVT share check, both levels@@     188 SLVT cells in the slice's final netlist
-reset_x        @@TOP57: reset_x check@@
-flat_timing    @@TOP57: flat_timing check@@                 section 6.2
-skew           @@TOP57: skew check, clk and hclk@@          limit 100 ps at SS and FF
-scan shift     @@TOP57: scan shift, scripts/scan_shift@@    section 5.2
-=============  ===========================================  ===============================================
+The project checks of ``make signoff`` ran after both levels' sign-off, with
+the results below.
+
+=============  ==============================================================
+Check          Result (run 57)
+=============  ==============================================================
+utilization    passed, 53.77% (53.0% to 55.0%)
+channels       passed, 10.008 um three times, slices 0 and 1 R0, 2 and 3 MY
+slvt_share     passed, 0.22% in the slice, 0.54% in the top, 0.27% over both
+reset_x        passed, no unknown control output after either reset
+flat_timing    failed, setup -0.4 ps at SS in func on three memory read inputs
+               (TNS -2.1 ps), hold met in both modes, every slice group met
+skew           passed, clk 84.6 ps at SS and 91.9 ps at FF, hclk 3.3 ps
+scan shift     passed, all 20 chains on the final netlists
+=============  ==============================================================
 
 The following also stays open at hand-off.
 
-* ``make handoff`` has not run on a build whose final netlists hold SLVT
-  cells. Its netlist read-back links each netlist against the cell LEFs of
-  ``FLOW_VT`` alone (``read_netlist`` in ``flow/common.tcl``), while the
-  slice's final netlist of run 57 holds 188 SLVT cells.
 * The models' output hold is optimistic, because a model keeps only the
   latest clock-to-output delay of each port (section 6.3).
 * The views are read back by the tools above, and have not been used in a
   chip's floorplan, routing or sign-off. Of the SDC files only func at TT is
-  read back. On run 51 the shift files named other ``clk`` reference
-  registers than sign-off's shift sessions, and why was not traced.
+  read back. On runs 51 and 57 the shift files named other ``clk``
+  reference registers than sign-off's shift sessions, and why was not
+  traced.

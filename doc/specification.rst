@@ -290,44 +290,42 @@ registers count from its pin, as the mean late arrival that its slow view
 gives, and the top's from the ``clk`` port. The top's tree and global routing
 stages read the slice's final views.
 
-================================================  ======  ========  ========  =======================================
+================================================  ======  ========  ========  ========
 Path                                              Budget  Tree      Global    Final
-                                                          stage     routing
-================================================  ======  ========  ========  =======================================
+                                                          stage     routing   stage
+================================================  ======  ========  ========  ========
 Slice pin to slice registers, mean (late)         320 ps  n/a       381.0 ps  333.2 ps
-``clk`` port to the farthest slice pin            260 ps  220.4 ps  280.5 ps  @@TOP57: slices 0 and 3 pins, final@@
+``clk`` port to the farthest slice pin            260 ps  220.4 ps  280.5 ps  262.1 ps
 ``clk`` port to the band's free flops, undelayed  400 ps  355.9 ps  n/a       n/a
-``clk`` port to any register, mean                600 ps  573.0 ps  611.4 ps  @@TOP57: mean of all registers, final@@
-================================================  ======  ========  ========  =======================================
+``clk`` port to any register, mean                600 ps  573.0 ps  611.4 ps  592.9 ps
+================================================  ======  ========  ========  ========
 
-The slice's figures come from its views, which are written only after global
-routing (the early views) and after the final stage. The band's free flops are
-undelayed only at the tree stage, before its root delay is added. At the
-top's tree stage slices 0 and 3, the farthest, stand at 220.4 and 218.4 ps,
-and slice 2 at 240.8 ps behind its balancing delay. The top's figure for any
-register at global routing is that of the first global route.
+The slice's figures come from its slow views, written after its global
+routing (early views) and after its final stage. The band's free flops are
+undelayed only at the tree stage, before the root delay is added. A slice
+pin's figure is the slice's mean arrival in the top's branch report less
+the slice's 333.2 ps. In the final stage the four slice pins stand at 259.9
+to 262.1 ps (slice 0 the latest), so the farthest pin exceeds its budget by
+2.1 ps.
 
-Run 57's slice exceeds its budget by 13.2 ps. The budget was set from the
-figures measured before it, 288 to 312 ps in the slice (312.5 ps in run 46's
-routed slice). The slice's tree stage has since moved each tree buffer that
-stands more than 20 um from its loads to their centroid, to shorten the tail
-of late registers, and that added 18 ps of mean insertion at the tree stage on
-run 51's placement. Run 57's slice leaves global routing at 381.0 ps. The ECO
-stage's clock trim then swaps tree cells between Vt flavours to narrow the
-spread, and the mean clock arrival at SS fell from 493.2 ps on the first
-global route to 405.4 ps in the final stage, so the final views read 47.8 ps
-less than the early ones. The budget is kept at 320 ps. The miss fits within
-the top's budgets, since a slice pin at its 260 ps with 333.2 ps behind it
-gives 593.2 ps, inside the 600 ps for any register's mean.
+Run 57's slice exceeds its own budget by 13.2 ps. The budget was set from
+the figures measured before it, 288 to 312 ps. Since then the slice's tree
+stage moves each tree buffer that stands more than 20 um from its loads to
+their centroid, which added 18 ps of mean insertion on run 51's placement,
+and the ECO stage's clock trim swaps tree cells between Vt flavours to
+narrow the spread (the slice's mean arrival at SS fell from 493.2 ps on its
+first global route to 405.4 ps in its final stage). The budget is kept at
+320 ps. The miss fits the top's budget for any register, since a slice pin
+at 262.1 ps with 333.2 ps behind it gives 595.3 ps.
 
 On the top's global routes the free flops came 36.4 ps later than at the tree
-stage (613.2 against 576.8 ps at SS). Run 56's top read each clock stage about
-1.5 ps slower on global routes, and a free flop's clock passes about twenty
-stages. The balancing there delayed the slice pins after the free flops, to
-267.3 to 280.7 ps (each slice's mean less 333.2 ps). At that stage the
-farthest slice pin therefore exceeds its budget by 20.5 ps, and the mean of
-all registers exceeds 600 ps by 11.4 ps. The ECO stage's clock trim is the
-next step that acts on the top's tree.
+stage (613.2 against 576.8 ps at SS), because each clock stage reads about
+1.5 ps slower there and a free flop's clock passes about twenty stages. The
+slice pins were balanced to them, so at that stage the farthest pin exceeded
+its budget by 20.5 ps and the mean of all registers exceeded 600 ps by 11.4
+ps. The top's ECO stage trims its tree by Vt flavours as the slice's does, which
+brought the mean of all registers back within budget and left the farthest
+pin 2.1 ps over.
 
 The skew over every register and SRAM clock pin of both levels must stay
 within 100 ps in flat timing at SS and FF, with each register at the midpoint
@@ -345,16 +343,17 @@ The slice meets its share in run 57. The ECO stage's clock trim took the
 spread of its 12,492 clock pins at SS (late arrivals) from 61.7 to 26.4 ps,
 and the slice's sign-off read a clock skew of 22.9 ps.
 
-The top's shares come with its final stage and the project checks, which
-give each slice's mean against the free flops' mean
-@@TOP57: slice means against the free flops' mean at SS and FF, top final stage@@,
-the band registers' spread about that mean
-@@TOP57: band registers' spread, gated branches included, top final stage@@,
-and the flat skew over both levels
-@@TOP57: skew.sh spread at SS and FF over both levels@@.
-On the top's global routes the slices stood -12.7 to +0.7 ps off the free
-flops' mean and the free flops alone spread over 234.8 ps at SS, so neither
-top share was met at that stage.
+In the top's final stage of run 57 the slices' means stand 0.5 to 2.7 ps
+after the free flops' mean at SS and 2.0 to 11.4 ps after it at FF, against
+the 10 ps share, which is met at SS and missed at FF by 1.4 ps, because the
+clock trim balances at SS only. The band's gated branches stand within 1.4
+ps before and 3.6 ps after that mean at SS, and the free flops spread over
+84.4 ps at SS and 97.1 ps at FF (least to greatest), so the band's registers
+lie about 42 to 49 ps either side of their mean against the 40 ps share.
+Over both levels the flat skew check of run 57 reads 84.6 ps at SS and
+91.9 ps at FF across 62,144 register and SRAM clock pins, within the 100
+ps, with the slices' means 553.2 to 555.2 ps at SS against the top's 553.4
+ps.
 
 5.4 Memory read hold
 --------------------
@@ -362,36 +361,32 @@ top share was met at that stage.
 The memory read inputs count from the register nearest the clock's mean
 arrival with a minimum input delay of 0 ps, and the port register captures
 them. At FF the hold check then needs the following data path delay from the
-pin to the register. The terms are given for run 57's top at its global
-routing stage and at sign-off.
+pin to the register. The terms are listed below for run 57's top at its
+global routing stage and in its final stage, whose clock the sign-off reads.
 
-======================================================  ======================  ==============================================================
-Term                                                    FF, run 57, global      FF, run 57, final stage and sign-off
-                                                        routing
-======================================================  ======================  ==============================================================
-Late derate on the capture clock against the early one  10% of 366.1 ps         @@TOP57: mean clock arrival at FF, top sign-off@@
-on the reference (5% each, no common path credit)       = 36.6 ps
-Port registers' offset from the mean (5 ps at most)     +16.4 ps, span 21.4 ps  @@TOP57: port registers' offset at FF, top final branch report@@
+======================================================  ======================  ======================
+Term                                                    FF, run 57, global      FF, run 57, final
+                                                        routing                 stage
+======================================================  ======================  ======================
+Late derate on the capture clock against the early one  10% of 366.1 ps         10% of 356.0 ps
+on the reference (5% each, no common path credit)       = 36.6 ps               = 35.6 ps
+Port registers' offset from the mean (5 ps at most)     +16.4 ps, span 21.4 ps  +11.0 ps, span 13.0 ps
 Hold uncertainty                                        23 ps                   8 ps
-Flop hold time (SDFHx1)                                 4.3 to 5.5 ps           @@TOP57: SDFHx1 hold time, top sign-off at FF@@
-Data delay needed                                       about 82 ps             @@TOP57: data delay needed, top sign-off at FF@@
-======================================================  ======================  ==============================================================
+Flop hold time (SDFHx1)                                 4.3 to 5.5 ps           not read
+Data delay needed                                       about 82 ps             54.6 ps and the hold
+                                                                                time
+======================================================  ======================  ======================
 
 The global routing stage holds these registers to a wider margin than
 sign-off. It sets 23 ps of hold uncertainty on their clock pins in place of
-the clock's 8 ps, and repairs with its own 16 ps on top, so that they leave
-the stage with 31 ps beyond the clock's 8 ps. That is the ECO stage's 6 ps at
-registers launched from input ports plus 24.6 ps, by which the top's least
-hold fell from global routing to the ECO stage's extraction in run 52.
-Sign-off applies the clock's 8 ps only.
-
-The ten worst hold paths at FF of run 57's global routing stage are all memory
-read inputs, at +7.6 to +10.1 ps under the 23 ps, that is 22.6 ps and more
-beyond the clock's 8 ps, short of the 31 ps. The worst, from ``mem_rd_tag[0]``
-to ``u_ports.rd_tag[0]``, needs 88.6 ps of data delay and has 96.2 ps. Its
-register is clocked at 394.6 ps (late), 12.1 ps after the port registers'
-mean, against 334.5 ps (early) at the reference, so it needs more than the
-terms above.
+the clock's 8 ps and repairs with 16 ps of margin on top, so that they leave
+the stage with 31 ps beyond the clock's 8 ps. That is the ECO stage's 6 ps
+at registers launched from input ports plus the 24.6 ps by which the top's
+least hold fell from global routing to the ECO stage's extraction in run 52.
+In run 57 the ECO stage found no hold endpoint under its margins, and the
+memory read inputs are not among the ten worst hold paths of the top's
+sign-off at FF (worst +7.6 ps). The port registers' offset at FF stays over
+its 5 ps, because the ECO stage's clock trim balances at SS.
 
 At SS the same path must fit 1,000 - 650 - 30 ps of uncertainty, less the
 setup time and the derates on the insertion (613.2 ps for the free flops on

@@ -289,14 +289,15 @@ Setup at the stage's end, SS, ps           -105.7        -78.0
 Setup TNS, ps                              -540.9        -11,089.2
 Hold at FF (class uncertainties in), ps    +12.4         +7.6
 Slices off the free flops, SS, ps          -66.4/-44.8   -12.7/+0.7
-Gates off the free flops, SS, ps           -40.4/+28.5   up to +39.2
+Gates off the free flops, SS, ps           -40.4/+28.5   -14.6/+46.4
 Free flops' mean and span, SS, ps          619.9, 69.9   613.2, 234.8
 Cells                                      69,368        70,427
 =========================================  ============  ============
 
 The balancing took the slices from 25.5 to 55.2 ps early to within 12.7 ps,
 and the early gates to within 14.6 ps; the reorder buffer's beat gates
-stayed 16 to 39 ps late. The worst path runs from
+stayed 16 to 39 ps late, and the repeaters' bus and word gates ended 34.0
+to 46.4 ps late. The worst path runs from
 ``u_fetch.u_reorder.position[3]`` (launched at 633.0 ps, a late beat gate)
 to ``u_fetch.u_reorder.element_data[40]`` (captured at 517.3 ps), and the
 next ones are memory read inputs into port registers clocked at 551.8 to
@@ -305,3 +306,189 @@ next ones are memory read inputs into port registers clocked at 551.8 to
 stage's TNS is twenty times run 56's; the cause was not examined before
 this record was written. Detailed routing then started at 7 threads.
 The ECO stage's clock trim is the next step that acts on these branches.
+
+On those global routes, six clock leaf buffers read 350 to 455 ps of input
+slew at SS (``grt_electrical.rpt``), all on one net,
+``clknet_5_13__leaf_clk_regs``: one BUFx12f at x = 184 um drives nine BUFx8
+over 109 um, three of them leaves that the tree stage's leaf split had added
+at x = 148, 208 and 257 um. The stage's TNS rose from -690.9 to -10,744.4 ps
+across the balancing on global routes, which moved the repeaters' bus and
+word gates later (the gates ended 46.4 ps early to 14.6 ps late as the
+balancing counts them, against 39.2 ps early to 40.6 ps late before).
+
+7. Run 57's Top After Global Routing
+====================================
+
+The stop ended the top's detailed routing 12 minutes in. At 07:44 the
+same command was started again in the same folder and on the same build,
+with nothing edited and no stage run by hand. Make ran the slice's
+sign-off again, since it is phony (SIGNOFF PASS, 28 checks, the same
+figures), and the top's detailed routing from its start:
+
+==========================================  ===================  ==============
+Top stage, run 57                           Time                 Threads
+==========================================  ===================  ==============
+Synthesis to placement                      03:15 to 04:53       7
+Wait for the slice's final views            04:53 to 05:50       none
+Tree stage                                  05:50 to 06:03       7
+Global routing                              06:03 to 07:03       7
+Detailed routing (second start)             07:44 to 10:22       7
+ECO stage, one routing round of 83.2 min    10:22 to 11:59       14
+Final stage and GDS                         11:59 to 12:10       14
+==========================================  ===================  ==============
+
+Detailed routing took 2 hours 34 minutes of its own (peak 13.9 GB) and
+ended with 0 violations; its first pass left 17,157. The ECO stage's clock
+trim swapped 579 cells and took the spread over the top's 12,180 clock sinks
+at SS from 155.9 to 89.7 ps, which left setup at -79.5 ps (TNS -2,532.3
+ps). The setup sizing then swapped 995 cells between Vt flavours and reached
++0.2 ps with no negative endpoint. No hold endpoint stood under the stage's
+margins, so the stage placed no hold cell, port registers included. Seven
+inverters (``_51377_`` and six more, INVx2) drove nets at 304 to 336 ps of
+slew on the routed extraction, over the stage's 304 ps (320 ps less 5%);
+they became INVx4, and the 89 nets touched took one routing round of 83.2
+minutes with 0 violations. The slice of this run needed no round.
+
+=========================================  ============  ============  ============
+Top, run 57                                Tree stage    Global        Final stage
+                                                         routing
+=========================================  ============  ============  ============
+Setup at SS, ps                            +10.1         -78.0         +0.1
+TNS, ps                                    0             -11,089.2     0
+Hold at FF, ps                             +2.5          +7.6          +7.6
+Free flops' mean and span at SS, ps        576.8, n/a    613.2, 234.8  592.6, 84.4
+Slices off the free flops, SS, ps          -8.3/+16.1    -12.7/+0.7    +0.5/+2.7
+Gates off the free flops, SS, ps           -23.2/+16.2   -14.6/+46.4   -1.4/+3.6
+Port registers off the free flops, SS/FF                 +19.9/+16.4   +1.6/+11.0
+Cells                                      56,446        70,427        66,812
+=========================================  ============  ============  ============
+
+The gates, slices and port registers stand within 3.6 ps of the free flops'
+mean at SS in the final stage, within the 10 ps that section 1 set for
+global routing, where they were not. At FF the port registers stand 11.0 ps
+and the slices 2.0 to 11.4 ps after that mean, because the clock trim
+balances at SS only.
+
+
+8. Hand-off Views of Run 57
+===========================
+
+The hand-off views were built on run 57's build with ``make handoff-views
+BUILD=<run 57's build>`` from b21611f, whose hand-off scripts differ from
+c3659b0's only in the netlist read-back: it now reads the LEF of the clock
+trim's Vt too. On a copy of run 57's slice netlist and views the read-back
+at c3659b0 had stopped with::
+
+    [ERROR ORD-2013] instance clkbuf_0_u_engine.g_queue\[0\].u_queue.g_entry\[1\].entry_clk LEF master BUFx12f_ASAP7_75t_SL not found.
+
+and at b21611f it linked the slice's 85,260 cells and read setup +170.0 ps
+and hold +14.6 ps at TT, the slice's sign-off figures. The views and their
+read-back took 27 minutes beside the top's sign-off, and every read-back
+passed (``build/handoff/readback.log``)::
+
+    pass  files: every view present
+    pass  timing ss: abstract and model in a wrapper against the routed netlist
+    pass  timing tt: abstract and model in a wrapper against the routed netlist
+    pass  timing ff: abstract and model in a wrapper against the routed netlist
+    pass  netlist spgemm_slice: linked to the hand-off views, SPEF and SDC at TT
+    pass  netlist spgemm: linked to the hand-off views, SPEF and SDC at TT
+    pass  spef spgemm_slice: SS and FF equal to TT
+    pass  spef spgemm: SS and FF equal to TT
+    pass  gds: top with the four slice cells at their placements
+
+The top's models agree with its routed netlist within 0.22 ps on every
+compared group at SS, TT and FF, and the netlists read back setup +104.9 ps
+and hold +13.6 ps at TT for the top, the top's sign-off figures. The pin
+plan check found every slice signal pin on its top route and on an M5 track
+in all four instances, and 110 of 110 supply pins crossed by M7 straps in
+each. The shift-mode SDC files name other ``clk`` reference registers than
+the sign-off's shift sessions, as on run 51 (not traced).
+
+9. Run 57's Top Sign-off
+========================
+
+The top's sign-off inside make (``--record``) started at 12:10 and ended
+at 13:53 with ``SIGNOFF FAIL spgemm (not signed off): 28 passed; failed:
+macros`` (DRC took 6,213 s of it, beside run 58)::
+
+    FAIL  macros       14 of 15 items passed, 242 s
+            fail lef/spgemm_slice: 2 differences from the LEF that the layout was made with: the obstructions on SLVTN, the obstructions on SLVTP
+    PASS  electrical   13 of 13 items passed, 324 s
+    PASS  slack        39 of 39 items passed, 334 s
+    PASS  clocks       16 of 16 items passed, 1461 s
+    PASS  ir           2 of 2 items passed, 1483 s
+    PASS  lvs          7 of 7 items passed, 2325 s
+
+The top is placed on the slice's early abstract, from the slice's global
+routing stage, and its database keeps that slice master to the end. The
+early abstract has no SLVT implant obstructions, because the slice holds no
+SLVT cell until its ECO stage's clock trim swaps 188 tree buffers to SLVT;
+the final abstract, which sign-off reads, obstructs SLVTN and SLVTP over
+the same box as the other implant layers. Nothing else differs between the
+two abstracts. Trial t9 added the two obstructions to the slice master of a
+copy of the top's final database and ran ``signoff run signoff/spgemm.toml
+--only macros`` on it (own output folder): ``PASS  macros  15 of 15 items
+passed``. Commit 01988ae makes that edit a stage of the top,
+``5_4_master``, between the ECO and final stages; it reads the final
+abstract's OBS section and adds each rectangle that the master lacks. The
+slice's own stages are untouched by it.
+
+The top's sign-off figures at SS, TT and FF were setup +0.1, +104.9 and
++158.5 ps and hold +20.6, +13.6 and +7.6 ps in func mode (the same hold in
+shift), static IR drop 1.48% on VDD and 1.60% on VSS with the slices' power
+counted.
+
+=============================================  ================  ================
+Top sign-off                                   Run 52            Run 57
+=============================================  ================  ================
+Verdict                                        OPEN, 27 passed   FAIL, 28 passed
+Setup, SS, ps                                  +0.3              +0.1
+Hold, FF, ps                                   -2.2              +7.6
+Signal slew pins over the limit                5 at SS, 1 at TT  0
+Clock skew (sign-off), ps                      n/a               91.9
+Port skew, ps                                  32.7              19.2
+Clock slew, TT, ps                             47.8              48.5
+IR drop                                        1.54%             1.60%
+Power at TT with the slices, mW                282.7             283.6
+Cells                                          65,629            66,812
+DRC violations                                 0                 0
+=============================================  ================  ================
+
+10. Run 57's Project Checks
+===========================
+
+Make ran the project checks after the top's sign-off, at 13:53:
+
+=============  =======  ==================================================================
+Check          Result   Figure
+=============  =======  ==================================================================
+utilization    passed   53.77% (53.0% to 55.0%)
+channels       passed   10.008 um three times, slices 0 and 1 R0, 2 and 3 MY, west to east
+slvt_share     passed   slice 0.22%, top 0.54%, both levels 0.27% (at most 28%)
+reset_x        passed   0 of 200 ``clk`` and 0 of 104 ``hclk`` samples unknown
+flat_timing    FAILED   setup -0.4 ps at SS in func (TNS -2.1 ps), hold +7.6 ps at FF
+skew           passed   clk 84.6 ps at SS and 91.9 ps at FF over 62,144 pins, hclk 3.3 ps
+scan shift     passed   all 20 chains, 62,195 scan flops and one lockup latch at the top
+=============  =======  ==================================================================
+
+The skew check passes for the first time (run 52: 177.5 ps at SS and 109.3
+ps at FF): the slices' mean arrivals stand at 553.2 to 555.2 ps at SS
+against the top's 553.4 ps (run 52: 499.1 to 561.5 ps). The flat timing
+miss is recorded in ``flat_timing_run57.rst``. The hold misses of run 52's
+flat timing, on 73 memory read inputs, are gone. Make ended at 14:20 with
+an error, since the top was not signed off and flat timing failed.
+
+11. Run 58
+==========
+
+Run 58 is ``make -j2 NUM_CORES=7 CRITICAL_CORES=14 SIGNOFF_ARGS=--record
+signoff`` at 01988ae in a clean clone, on a copy of run 57's build (the
+slice's and the top's stage folders, copied with their times). It started
+at 12:26. Make found every stage up to the top's ECO stage unchanged by its
+hash and ran the new stage ``5_4_master`` (``flow: slice_obstructions_added
+2``) and the top's final stage again; the final netlist, DEF and SPEF equal
+run 57's byte for byte, and the GDS differs in its header. Make then ran the
+slice's sign-off again (SIGNOFF PASS, 28 checks) and the top's. Its processes
+ran at the lowest CPU priority from 13:35 to 14:17, while run 57's project
+checks ran. The top's sign-off had passed ``macros`` (15 of 15) and every
+check but DRC when this record was written.

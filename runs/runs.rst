@@ -84,6 +84,7 @@ Run  Level, RTL          Stage    WNS ps  TNS ps   Hold ps   Util    Area um2  C
 56   slice, e462f6c      final    +19.7   0        +9.0      53.7%   17,689    84,945  tenth_pass
 57   slice, e462f6c      final    +20.1   0        +8.0      53.8%   17,712    85,260  eleventh_pass
 57   top, e462f6c        grt      -78.0   -11089   +7.6                        70,427  eleventh_pass
+57   top, e462f6c        final    +0.1    0        +7.6                        66,812  eleventh_pass
 ===  ==================  =======  ======  =======  ========  ======  ========  ======  ==================
 
 Runs 4 and 8 have ``LANES`` = 2 and 1, and run 10 is the slice of the RTL
@@ -182,8 +183,10 @@ stopped with the top in its detailed routing stage (``tenth_pass.rst``).
 
 Run 57 is the release candidate, ``make -j2 NUM_CORES=7 CRITICAL_CORES=14
 SIGNOFF_ARGS=--record signoff`` from a clean clone of c3659b0 with an empty
-build folder on the machine of run 56; the slice signed off inside make
-with no hold cell in its ECO stage, and the run was still going when these
-rows were written, with the top in detailed routing; the top's hold at its
-global routing stage includes the stage's class uncertainties
-(``eleventh_pass.rst``).
+build folder on the machine of run 56, resumed once after a stop by the same
+command on the same build; the slice signed off inside make with no hold
+cell in its ECO stage, and the top's sign-off failed one check (macros);
+the top's hold at its global routing stage includes the stage's class
+uncertainties (``eleventh_pass.rst``). Run 58 is the same make command at
+01988ae on a copy of run 57's build, which reran only the top's new
+``5_4_master`` stage and its final stage, so it has no rows of its own.
