@@ -19,7 +19,7 @@ Every figure below names its run. Run 57 is the release candidate, one
 ``make -j2 NUM_CORES=7 CRITICAL_CORES=14 SIGNOFF_ARGS=--record signoff`` at
 commit c3659b0 from an empty build folder, and the hand-off views were built
 from its build. Its slice is signed off, and its top passed every sign-off
-check but one (section 8.2).
+check but one, which run 58 passed on the same layout (section 8.2).
 
 1 Outline
 =========
@@ -598,7 +598,7 @@ Level  Verdict (run 57)                                 Checks not applicable
 Slice  SIGNOFF PASS, 28 checks inside make with         frozen, antenna, rebuilt, levels and
        ``--record``, 29 with ``--release``              faults, and record inside make
 Top    SIGNOFF FAIL, 28 checks passed, ``macros``       frozen, antenna, rebuilt, faults and
-       failed                                           record
+       failed; in run 58 SIGNOFF PASS, 29 checks        record
 =====  ===============================================  ==========================================
 
 The top's ``macros`` check found the slice master in the top's database
@@ -606,7 +606,8 @@ without the SLVT implant obstructions of the final abstract, because the
 top was placed on the early abstract (``runs/eleventh_pass.rst``, section
 9). The layout, netlist and parasitics are not affected. Run 58, the same ``make signoff`` at 01988ae on a copy of run 57's build,
 runs that stage before the top's final stage, and its sign-off of the top
-passed ``macros`` (``runs/eleventh_pass.rst``, section 11).
+gave SIGNOFF PASS with the figures of run 57 (``runs/eleventh_pass.rst``,
+section 11). The top's ``--release`` run has not been made.
 
 The project checks of ``make signoff`` ran after both levels' sign-off, with
 the results below.

@@ -490,5 +490,15 @@ hash and ran the new stage ``5_4_master`` (``flow: slice_obstructions_added
 run 57's byte for byte, and the GDS differs in its header. Make then ran the
 slice's sign-off again (SIGNOFF PASS, 28 checks) and the top's. Its processes
 ran at the lowest CPU priority from 13:35 to 14:17, while run 57's project
-checks ran. The top's sign-off had passed ``macros`` (15 of 15) and every
-check but DRC when this record was written.
+checks ran. The top's sign-off ended at 14:30 with::
+
+    PASS  macros       15 of 15 items passed
+    PASS  drc          3 of 3 items passed
+    SIGNOFF PASS spgemm: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its figures equal run 57's (setup +0.1 ps at SS, hold +7.6 ps at FF, clock
+skew 91.9 ps, port skew 19.2 ps, IR drop 1.60%, 283.6 mW, 0 DRC
+violations), and the record it wrote equals run 57's ``runs/signoff.csv``.
+Run 58's project checks read the same netlists and SPEF as run 57's and had
+not ended when this record was written. The top's ``--release`` run was not
+made: it would not have ended inside the session.

@@ -189,4 +189,5 @@ cell in its ECO stage, and the top's sign-off failed one check (macros);
 the top's hold at its global routing stage includes the stage's class
 uncertainties (``eleventh_pass.rst``). Run 58 is the same make command at
 01988ae on a copy of run 57's build, which reran only the top's new
-``5_4_master`` stage and its final stage, so it has no rows of its own.
+``5_4_master`` stage and its final stage, so it has no rows of its own;
+its top sign-off gave SIGNOFF PASS.

@@ -29,17 +29,22 @@ command on the same build (`runs/eleventh_pass.rst`).
 The slice is signed off: SIGNOFF PASS with 28 checks inside make, and with
 29 in a run of the sign-off command with `--release` on the same build.
 
-The top is not signed off. Its sign-off inside make gave SIGNOFF FAIL with
-28 checks passed and one failed, `macros`: the top's database holds the slice
-master of the early abstract on which the top was placed, which lacks the
-final abstract's SLVT implant obstructions. Slack, electrical, clocks, IR
-drop, DRC, LVS, equivalence, levels and goals passed. Commit 01988ae adds a
-stage that gives the master those obstructions, and trial t9 showed the
-`macros` check passing on a database so edited. Run 58 is the same `make signoff` at 01988ae on a copy of run 57's build,
-where make ran only the new stage and the top's final stage again; its
-netlist, DEF and SPEF are the same as run 57's byte for byte. Its sign-off
-of the top had passed `macros` and every other check but DRC, which was
-still running, when this was written.
+The top signs off in run 58. Run 57's top sign-off gave SIGNOFF FAIL with
+28 checks passed and one failed, `macros`: the top's database holds the
+slice master of the early abstract on which the top was placed, which lacks
+the final abstract's SLVT implant obstructions. Commit 01988ae adds a stage
+that gives the master those obstructions. Run 58 is the same `make signoff`
+at 01988ae on a copy of run 57's build, where make ran only the new stage
+and the top's final stage again; its netlist, DEF and SPEF are run 57's byte
+for byte. Its sign-off inside make gave SIGNOFF PASS for the slice (28
+checks) and for the top (29 checks), with the figures of run 57.
+
+The design is not signed off as a whole, because one project check misses:
+flat timing reads setup -0.4 ps at SS on three memory read inputs (TNS -2.1
+ps), listed in `signoff/pending`. Run 57's project checks ran on the same
+netlists and parasitics as run 58's, whose checks had not ended when this
+was written. The top's `--release` run has not been made, so release 1.0 is
+not tagged.
 
 The hand-off views were built and read back on run 57's build (`make
 handoff-views`, from the hand-off scripts of b21611f, whose netlist
@@ -49,7 +54,7 @@ hand-off scripts, the top's `5_4_master` stage and documents only.
 | Target | Measured | Run, commit | State |
 |---|---|---|---|
 | Slice sign-off | SIGNOFF PASS, 28 checks inside make; 29 with `--release` | run 57, c3659b0 | met |
-| Top sign-off | SIGNOFF FAIL, 28 checks passed, `macros` failed (slice master without the SLVT implant obstructions) | run 57, c3659b0 | missed, listed |
+| Top sign-off | SIGNOFF PASS, 29 checks inside make (run 57 at c3659b0: SIGNOFF FAIL on `macros` alone); `--release` not run | run 58, 01988ae | met inside make |
 | Setup at SS, hold at SS and FF | slice +21.0 ps, +25.6 ps, +8.0 ps; top +0.1 ps, +20.6 ps, +7.6 ps | `signoff run`, run 57, c3659b0 | met |
 | Memory, AHB-Lite, interrupt and scan port budgets | every port budget met in the top's slack check | `signoff run`, run 57, c3659b0 | met |
 | Throughput, at least 1.3 products per cycle | 1.569 (1.439 over the whole run) | top bench in `signoff run`, run 57, c3659b0 | met |
