@@ -323,9 +323,9 @@ stage (613.2 against 576.8 ps at SS), because each clock stage reads about
 1.5 ps slower there and a free flop's clock passes about twenty stages. The
 slice pins were balanced to them, so at that stage the farthest pin exceeded
 its budget by 20.5 ps and the mean of all registers exceeded 600 ps by 11.4
-ps. The top's ECO stage trims its tree by Vt flavours as the slice's does, which
-brought the mean of all registers back within budget and left the farthest
-pin 2.1 ps over.
+ps. The top's ECO stage trims its tree by Vt flavours as the slice's does,
+which brought the mean of all registers back within budget and left the
+farthest pin 2.1 ps over.
 
 The skew over every register and SRAM clock pin of both levels must stay
 within 100 ps in flat timing at SS and FF, with each register at the midpoint
@@ -347,9 +347,10 @@ In the top's final stage of run 57 the slices' means stand 0.5 to 2.7 ps
 after the free flops' mean at SS and 2.0 to 11.4 ps after it at FF, against
 the 10 ps share, which is met at SS and missed at FF by 1.4 ps, because the
 clock trim balances at SS only. The band's gated branches stand within 1.4
-ps before and 3.6 ps after that mean at SS, and the free flops spread over
-84.4 ps at SS and 97.1 ps at FF (least to greatest), so the band's registers
-lie about 42 to 49 ps either side of their mean against the 40 ps share.
+ps before and 3.6 ps after that mean at SS. The free flops spread over 84.4
+ps at SS and 97.1 ps at FF from least to greatest, more than twice 40 ps, so
+the band's share is missed on at least one side of the mean at both
+corners.
 Over both levels the flat skew check of run 57 reads 84.6 ps at SS and
 91.9 ps at FF across 62,144 register and SRAM clock pins, within the 100
 ps, with the slices' means 553.2 to 555.2 ps at SS against the top's 553.4
