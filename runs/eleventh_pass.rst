@@ -500,5 +500,9 @@ Its figures equal run 57's (setup +0.1 ps at SS, hold +7.6 ps at FF, clock
 skew 91.9 ps, port skew 19.2 ps, IR drop 1.60%, 283.6 mW, 0 DRC
 violations), and the record it wrote equals run 57's ``runs/signoff.csv``.
 Run 58's project checks read the same netlists and SPEF as run 57's and had
-not ended when this record was written. The top's ``--release`` run was not
-made: it would not have ended inside the session.
+not ended when this record was written. A run of the sign-off command with
+``--release`` on run 58's build, in an output folder of its own, started at
+14:34 beside run 58's project checks, with its OOM score set so that the
+kernel would take it first. It passed its first twelve checks (slack,
+electrical, bench and coverage among them) and was killed for memory after
+422 s (exit 137), and it was not repeated.

@@ -43,7 +43,9 @@ The design is not signed off as a whole, because one project check misses:
 flat timing reads setup -0.4 ps at SS on three memory read inputs (TNS -2.1
 ps), listed in `signoff/pending`. Run 57's project checks ran on the same
 netlists and parasitics as run 58's, whose checks had not ended when this
-was written. The top's `--release` run has not been made, so release 1.0 is
+was written. The top's `--release` run has not completed: one started on
+run 58's build beside run 58's project checks was ended by the kernel for
+memory after 7 minutes, and it was not repeated. Release 1.0 is therefore
 not tagged.
 
 The hand-off views were built and read back on run 57's build (`make
