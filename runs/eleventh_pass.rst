@@ -503,6 +503,6 @@ Run 58's project checks read the same netlists and SPEF as run 57's and had
 not ended when this record was written. A run of the sign-off command with
 ``--release`` on run 58's build, in an output folder of its own, started at
 14:34 beside run 58's project checks, with its OOM score set so that the
-kernel would take it first. It passed its first twelve checks (slack,
+kernel would take it first. It passed every check that ended (slack,
 electrical, bench and coverage among them) and was killed for memory after
 422 s (exit 137), and it was not repeated.
