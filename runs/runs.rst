@@ -85,6 +85,7 @@ Run  Level, RTL          Stage    WNS ps  TNS ps   Hold ps   Util    Area um2  C
 57   slice, e462f6c      final    +20.1   0        +8.0      53.8%   17,712    85,260  eleventh_pass
 57   top, e462f6c        grt      -78.0   -11089   +7.6                        70,427  eleventh_pass
 57   top, e462f6c        final    +0.1    0        +7.6                        66,812  eleventh_pass
+58   top, e462f6c        final    +0.1    0        +7.6                        66,812  eleventh_pass
 ===  ==================  =======  ======  =======  ========  ======  ========  ======  ==================
 
 Runs 4 and 8 have ``LANES`` = 2 and 1, and run 10 is the slice of the RTL
@@ -189,5 +190,5 @@ cell in its ECO stage, and the top's sign-off failed one check (macros);
 the top's hold at its global routing stage includes the stage's class
 uncertainties (``eleventh_pass.rst``). Run 58 is the same make command at
 01988ae on a copy of run 57's build, which reran only the top's new
-``5_4_master`` stage and its final stage, so it has no rows of its own;
-its top sign-off gave SIGNOFF PASS.
+``5_4_master`` stage and its final stage; its row repeats run 57's final
+figures, and its top sign-off gave SIGNOFF PASS.
