@@ -26,7 +26,7 @@ test: $(BUILD)/host_if_tb.vvp
 	    set -- $$(echo $$config | tr ':' ' '); \
 	    log=$(BUILD)/run_$$1_$$2_$$3.log; \
 	    vvp -n $(BUILD)/host_if_tb.vvp +clk_period=$$1 +hclk_period=$$2 +hclk_phase=$$3 +seed=$$2 > $$log 2>&1; \
-	    grep -E "^(clk|FAIL|      read|core write|set and|hresetn sweep|rst_n sweep)" $$log; \
+	    grep -E "^(clk|FAIL|      read|      first|core write|set and|hresetn sweep|hresetn watch|rst_n sweep)" $$log; \
 	    line=$$(grep -E "^[0-9]+ passed, [0-9]+ failed" $$log | tail -n 1); \
 	    echo "$$line"; \
 	    if [ -z "$$line" ]; then failed=$$((failed + 1)); continue; fi; \

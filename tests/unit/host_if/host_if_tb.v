@@ -78,6 +78,7 @@ module host_if_tb;
     reg  [2:0]  ahb_size;
     reg  [31:0] ahb_wdata;
     wire [31:0] ahb_rdata;
+    wire        ahb_ready;
     wire        ahb_readyout;
     wire        ahb_resp;
     wire        irq;
@@ -112,7 +113,7 @@ module host_if_tb;
         .ahb_size         (ahb_size),
         .ahb_burst        (3'b000),
         .ahb_prot         (4'b0011),
-        .ahb_ready        (ahb_readyout),
+        .ahb_ready        (ahb_ready),
         .ahb_wdata        (ahb_wdata),
         .ahb_rdata        (ahb_rdata),
         .ahb_readyout     (ahb_readyout),
@@ -138,6 +139,25 @@ module host_if_tb;
         .count_stale_tags (count_value[4]),
         .count_tiles      (count_value[5])
     );
+
+    // ------------------------------------------------------------------------
+    // Interconnect
+    // ------------------------------------------------------------------------
+    // HREADY follows this slave's HREADYOUT only during its own data phase
+    // and is high otherwise. The interconnect is reset by the hresetn pin.
+    reg slave_phase;
+
+    initial slave_phase = 1'b0;
+
+    always @(posedge hclk or negedge hresetn) begin
+        if (!hresetn) begin
+            slave_phase <= 1'b0;
+        end else if (ahb_ready) begin
+            slave_phase <= ahb_sel;
+        end
+    end
+
+    assign ahb_ready = !slave_phase | ahb_readyout;
 
     // ------------------------------------------------------------------------
     // Core datapath stub
@@ -237,7 +257,10 @@ module host_if_tb;
     localparam [7:0] C_COUNT    = 8'h50;
     localparam [7:0] TILES      = 8'h64;
 
-    localparam [31:0] ID_VALUE = 32'h5350_4731;
+    localparam [31:0] ID_VALUE    = 32'h5350_4731;
+    localparam [31:0] KEPT_VALUE  = 32'h0ABC_DEF9;
+    localparam [31:0] FRESH_VALUE = 32'h0123_4567;
+    localparam [31:0] OTHER_VALUE = 32'h5A5A_A5A5;
 
     // job register n (0 to 8) at 0x20 + 4n
     function [31:0] job_mask;
@@ -288,8 +311,8 @@ module host_if_tb;
     // AHB-Lite master
     // ------------------------------------------------------------------------
     // A list of transfers is run with pipelined address phases. Each entry
-    // may be preceded by idle cycles. A transfer cut by hrst_n is marked
-    // aborted.
+    // may be preceded by idle cycles. The master is reset by the hresetn pin,
+    // so a run cut by it is marked aborted.
     localparam integer OPS = 64;
 
     reg  [1:0]  op_trans [0:OPS-1];
@@ -306,6 +329,7 @@ module host_if_tb;
     time        op_start [0:OPS-1];
     integer     op_count;
     reg         run_aborted;
+    reg         hresetn_cut;
 
     initial begin
         ahb_sel   = 1'b0;
@@ -380,6 +404,7 @@ module host_if_tb;
             finished = 1'b0;
             timeout = 0;
             run_aborted = 1'b0;
+            hresetn_cut = 1'b0;
             if (gap > 0) present_idle;
             else if (op_count > 0) begin
                 present(0);
@@ -389,11 +414,11 @@ module host_if_tb;
                 @(posedge hclk);
                 timeout = timeout + 1;
                 if (d >= 0) op_cycles[d] = op_cycles[d] + 1;
-                if (!hrst_n) begin
+                if (hresetn_cut || !hresetn) begin
                     present_idle;
                     run_aborted = 1'b1;
                     finished = 1'b1;
-                end else if (!ahb_readyout) begin
+                end else if (!ahb_ready) begin
                     if (gap == 0 && a < op_count) op_wait[a] = op_wait[a] + 1;
                 end else begin
                     if (d >= 0) begin
@@ -528,6 +553,75 @@ module host_if_tb;
         previous_resp = ahb_resp;
     end
 
+    // HREADYOUT high and HRESP OKAY in reset. A data phase under way at the
+    // fall may go on through the two hold stages of the synchronizer, so the
+    // watch starts at the second rising edge after the fall and ends at the
+    // rise. Edges at the very time of the fall are not counted. The power-up
+    // reset is left out, as the slave starts from X.
+    integer watch_idle;
+    integer watch_waiting;
+    integer watch_faults;
+    integer watch_window_faults;
+    integer watch_edges;
+    time    watch_fall;
+    time    watch_first;
+    reg     watch_open;
+    reg     watch_in_wait;
+    reg     waiting_at_edge;
+
+    initial begin
+        watch_idle = 0;
+        watch_waiting = 0;
+        watch_faults = 0;
+        watch_open = 1'b0;
+        waiting_at_edge = 1'b0;
+    end
+
+    always @(posedge hclk) begin
+        #1;
+        waiting_at_edge = slave_phase && !ahb_readyout;
+    end
+
+    initial begin
+        wait (hresetn === 1'b1);
+        forever begin
+            wait (hresetn === 1'b0);
+            watch_fall = $time;
+            watch_in_wait = waiting_at_edge;
+            watch_edges = 0;
+            while (watch_edges < 2) begin
+                @(posedge hclk);
+                if ($time > watch_fall) watch_edges = watch_edges + 1;
+            end
+            #1;
+            if (hresetn === 1'b0) begin
+                if (watch_in_wait) watch_waiting = watch_waiting + 1;
+                else watch_idle = watch_idle + 1;
+                watch_window_faults = 0;
+                watch_open = 1'b1;
+                wait (hresetn === 1'b1);
+                watch_open = 1'b0;
+                if (watch_window_faults != 0) begin
+                    watch_faults = watch_faults + 1;
+                    if (watch_faults <= 8) begin
+                        $display("FAIL [%0s] HREADYOUT low or ERROR in hresetn from %0d ps after the fall (%0s), until the release %0d ps after it",
+                                 group, watch_first - watch_fall, watch_in_wait ? "in a wait state" : "idle",
+                                 $time - watch_fall);
+                    end
+                end
+            end else begin
+                wait (hresetn === 1'b1);
+            end
+        end
+    end
+
+    always @(watch_open or ahb_readyout or ahb_resp) begin
+        if (watch_open && (ahb_readyout !== 1'b1 || ahb_resp !== 1'b0)) begin
+            if (watch_window_faults == 0) watch_first = $time;
+            watch_window_faults = watch_window_faults + 1;
+        end
+    end
+
     // irq follows the status and enable registers
     always @(negedge hclk) begin
         if (hrst_n && irq !== |(dut.u_host_irq.status & dut.u_host_irq.enable)) begin
@@ -608,6 +702,9 @@ module host_if_tb;
     integer    attempts;
     integer    polls;
     reg        stale_watch;
+    integer    start;
+    integer    kind;
+    integer    fall;
     integer    kept_old;
     integer    took_new;
     integer    cut_okay;
@@ -656,6 +753,8 @@ module host_if_tb;
         begin
             #(delay);
             hresetn = 1'b0;
+            ahb_sel = 1'b0;
+            ahb_trans = 2'b00;
             #(length);
             hresetn = 1'b1;
         end
@@ -673,6 +772,25 @@ module host_if_tb;
         end
     endtask
 
+    // hresetn low for its minimum length, 4 hclk cycles plus 1 ps, from a
+    // point inside a cycle. Returns at the rising edge that begins the given
+    // cycle after the release, cycle 0 being the first whole cycle.
+    task hresetn_to_cycle;
+        input integer start;
+        input integer fall_offset;
+        begin
+            @(posedge hclk);
+            #(fall_offset);
+            hresetn = 1'b0;
+            ahb_sel = 1'b0;
+            ahb_trans = 2'b00;
+            #(4 * hclk_period + 1);
+            hresetn = 1'b1;
+            @(posedge hclk);
+            repeat (start) @(posedge hclk);
+        end
+    endtask
+
     // internal resets seen since the last sweep step
     reg hreset_seen;
     reg core_reset_seen;
@@ -682,6 +800,7 @@ module host_if_tb;
     end
 
     always @(negedge hrst_n) hreset_seen = 1'b1;
+    always @(negedge hresetn) hresetn_cut = 1'b1;
     always @(negedge core_rst_n) core_reset_seen = 1'b1;
 
     // no job register output may change while the watch is set
@@ -1040,6 +1159,84 @@ module host_if_tb;
         for (n = 0; n < 9; n = n + 1) model[n] = 32'd0;
 
         // --------------------------------------------------------------------
+        group = "first access after hresetn";
+        set_job(0, KEPT_VALUE);
+        set_job(7, OTHER_VALUE);
+        for (start = 0; start < 4; start = start + 1) begin
+            for (kind = 0; kind < 6; kind = kind + 1) begin
+                for (fall = 0; fall < 2; fall = fall + 1) begin
+                    // HRDATA is left at other data than the one expected
+                    read_expect(COL_BASE, OTHER_VALUE, "read before hresetn");
+                    hresetn_to_cycle(start, (fall == 0) ? hclk_period / 8 : 5 * hclk_period / 8);
+                    op_clear;
+                    case (kind)
+                        0: op_add(2'b10, 1'b0, B_ADDR, 3'b010, 32'h0, 0);
+                        1: op_add(2'b10, 1'b0, ID, 3'b010, 32'h0, 0);
+                        2: op_add(2'b10, 1'b1, B_ADDR, 3'b010, FRESH_VALUE, 0);
+                        3: op_add(2'b10, 1'b1, IRQ_ENABLE, 3'b010, 32'h3, 0);
+                        4: op_add(2'b00, 1'b1, B_ADDR, 3'b010, FRESH_VALUE, 0);
+                        default: op_add(2'b01, 1'b1, B_ADDR, 3'b010, FRESH_VALUE, 0);
+                    endcase
+                    op_run;
+                    if (kind < 4) begin
+                        hit = op_done[0] && !op_resp[0];
+                        if (kind == 0) hit = hit && op_rdata[0] == KEPT_VALUE;
+                        if (kind == 1) hit = hit && op_rdata[0] == ID_VALUE;
+                        check(hit, "access in a first cycle after hresetn");
+                    end else begin
+                        hit = op_done[0] && !op_resp[0] && op_cycles[0] == 1;
+                        check(hit, "IDLE or BUSY zero-wait OKAY after hresetn");
+                    end
+                    if (!hit && failed <= 40) begin
+                        $display("      first cycles: %0s in cycle %0d, fall at %0d/8: %0s %08h after %0d wait states",
+                                 (kind == 0) ? "B_ADDR read" : (kind == 1) ? "ID read" : (kind == 2) ? "B_ADDR write" :
+                                 (kind == 3) ? "IRQ_ENABLE write" : (kind == 4) ? "IDLE" : "BUSY",
+                                 start, (fall == 0) ? 1 : 5, op_resp[0] ? "ERROR" : "OKAY", op_rdata[0],
+                                 op_cycles[0] - 1);
+                    end
+                    case (kind)
+                        2: begin
+                            read_expect(B_ADDR, FRESH_VALUE, "B_ADDR written in a first cycle after hresetn");
+                            set_job(0, KEPT_VALUE);
+                        end
+                        3: read_expect(IRQ_ENABLE, 32'h3, "IRQ_ENABLE written in a first cycle after hresetn");
+                        4, 5: read_expect(B_ADDR, KEPT_VALUE, "IDLE or BUSY after hresetn wrote nothing");
+                        default: ;
+                    endcase
+                end
+            end
+        end
+
+        // the same in normal operation
+        op_clear;
+        op_add(2'b00, 1'b1, B_ADDR, 3'b010, FRESH_VALUE, 0);
+        op_add(2'b01, 1'b1, B_ADDR, 3'b010, FRESH_VALUE, 0);
+        op_run;
+        check(op_done[0] && !op_resp[0] && op_cycles[0] == 1 && op_done[1] && !op_resp[1] && op_cycles[1] == 1,
+              "IDLE and BUSY zero-wait OKAY");
+        read_expect(B_ADDR, KEPT_VALUE, "IDLE and BUSY wrote nothing");
+        write_ok(IRQ_ENABLE, 32'h0, "IRQ_ENABLE write");
+
+        // hresetn in the wait states of a core register read
+        for (k = 0; k < 6; k = k + 1) begin
+            op_clear;
+            op_add(2'b10, 1'b0, B_ADDR, 3'b010, 32'h0, 0);
+            fork
+                op_run;
+                begin
+                    @(posedge hclk);
+                    repeat (k + 1) @(posedge hclk);
+                    #(hclk_period / 4);
+                    check(ahb_ready === 1'b0, "core read still in its wait states");
+                    pulse_hresetn(0, 4 * hclk_period + 1);
+                end
+            join
+            check(run_aborted, "core read cut by hresetn");
+            @(posedge hclk);
+            read_expect(B_ADDR, KEPT_VALUE, "B_ADDR after a read cut by hresetn");
+        end
+
+        // --------------------------------------------------------------------
         group = "hresetn in a write";
         step = 250;
         hreset_seen = 1'b0;
@@ -1061,14 +1258,15 @@ module host_if_tb;
                 pulse_hresetn(offset, hreset_length);
             join
             wait (hreset_seen);
-            wait (hrst_n);
             hreset_seen = 1'b0;
-            // first cycle after release
+
+            // cycle 0 after the pin rises
+            @(posedge hclk);
             op_clear;
             op_add(2'b10, 1'b0, COL_BASE, 3'b010, 32'h0, 0);
             op_add(2'b10, 1'b0, B_ADDR, 3'b010, 32'h0, 0);
             op_run;
-            check(op_wait[0] <= 1, "address phase taken within one wait state after hresetn");
+            check(op_wait[0] == 0, "address phase taken in first cycle after hresetn");
             check(op_done[0] && !op_resp[0] && (op_rdata[0] == old_value || op_rdata[0] == new_value),
                   "COL_BASE old or new after hresetn");
             check(op_done[1] && !op_resp[1] &&
@@ -1091,13 +1289,13 @@ module host_if_tb;
                 pulse_hresetn(offset, hreset_length);
             join
             wait (hreset_seen);
-            wait (hrst_n);
             hreset_seen = 1'b0;
+            @(posedge hclk);
             op_clear;
             op_add(2'b10, 1'b0, COL_BASE, 3'b010, 32'h0, 0);
             op_add(2'b10, 1'b0, ID, 3'b010, 32'h0, 0);
             op_run;
-            check(op_wait[0] <= 1, "address phase taken within one wait state after hresetn");
+            check(op_wait[0] == 0, "address phase taken in first cycle after hresetn");
             check(op_done[0] && !op_resp[0] && op_rdata[0] == model[7], "COL_BASE unchanged by a cut read");
             check(op_done[1] && !op_resp[1] && op_rdata[1] == ID_VALUE, "ID after cut read");
         end
@@ -1172,6 +1370,10 @@ module host_if_tb;
         $display("hresetn sweep: %0d writes kept old, %0d took new, %0d requests taken after the cut", kept_old, took_new, late_takes);
         $display("rst_n sweep: cut write %0d OKAY, %0d ERROR, %0d cycles abandoning", cut_okay, cut_error, abandons);
         check(kept_old > 0 && took_new > 0 && cut_okay > 0 && cut_error > 0, "sweeps reach both outcomes");
+        $display("hresetn watch: %0d resets while idle, %0d in a wait state, %0d with faults", watch_idle, watch_waiting,
+                 watch_faults);
+        check(watch_faults == 0, "HREADYOUT high and OKAY in hresetn");
+        check(watch_idle > 0 && watch_waiting > 0, "hresetn watched while idle and in a wait state");
         $display("%0d passed, %0d failed", passed, failed);
         if (failed != 0) $fatal(1, "host_if unit test failed");
         $finish;
