@@ -67,7 +67,7 @@ module spgemm_tb;
     wire  [31:0] ahb_rdata;
     wire         ahb_readyout;
     wire         ahb_resp;
-    wire         ahb_ready = ahb_readyout;
+    wire         ahb_ready;
     wire         irq;
 
     wire         mem_rd_valid;
@@ -141,6 +141,24 @@ module spgemm_tb;
     );
 
     // -------------------------------------------------------------------------
+    // Interconnect
+    // -------------------------------------------------------------------------
+
+    // HREADY follows this slave's HREADYOUT only during its own data phase
+    // and is high otherwise. The interconnect is reset by the hresetn pin.
+    logic slave_phase = 1'b0;
+
+    always @(posedge hclk or negedge hresetn) begin
+        if (!hresetn) begin
+            slave_phase <= 1'b0;
+        end else if (ahb_ready) begin
+            slave_phase <= ahb_sel;
+        end
+    end
+
+    assign ahb_ready = !slave_phase || ahb_readyout;
+
+    // -------------------------------------------------------------------------
     // AHB response monitor
     // -------------------------------------------------------------------------
 
@@ -151,6 +169,8 @@ module spgemm_tb;
     localparam real DRIVE_DELAY = 0.1;
 
     logic        sampled_readyout  = 1'b1;
+    logic        sampled_ready     = 1'b1;
+    logic        sampled_waiting   = 1'b0;
     logic        sampled_resp      = 1'b0;
     logic [31:0] sampled_rdata     = 32'd0;
     logic        previous_resp     = 1'b0;
@@ -159,6 +179,8 @@ module spgemm_tb;
 
     always @(negedge hclk) begin
         sampled_readyout = ahb_readyout;
+        sampled_ready    = ahb_ready;
+        sampled_waiting  = slave_phase && !ahb_readyout;
         sampled_resp     = ahb_resp;
         sampled_rdata    = ahb_rdata;
         if (hresetn) begin
@@ -177,6 +199,71 @@ module spgemm_tb;
         end
         previous_resp     = ahb_resp;
         previous_readyout = ahb_readyout;
+    end
+
+    // HREADYOUT high and HRESP OKAY in reset. A data phase under way at the
+    // fall may go on through the two hold stages of the synchronizer, so the
+    // watch starts at the second rising edge after the fall and ends at the
+    // rise. An edge at the very time of the fall is not counted. The power-up
+    // reset is left out, since a pin held low from time zero gives the
+    // synchronizer no falling edge in simulation.
+    int      watch_idle    = 0;
+    int      watch_waiting = 0;
+    int      watch_faults  = 0;
+    bit      watch_open    = 1'b0;
+    bit      watch_in_wait = 1'b0;
+    realtime watch_fall;
+    realtime watch_first;
+    string   watch_seen;
+    string   watch_state;
+
+    initial begin
+        int edges;
+        wait (hresetn == 1'b1);
+        forever begin
+            wait (hresetn == 1'b0);
+            watch_fall    = $realtime;
+            watch_in_wait = sampled_waiting;
+            watch_state   = "while idle";
+            if (watch_in_wait) begin
+                watch_state = "in a wait state";
+            end
+            edges = 0;
+            while (edges < 2) begin
+                @(posedge hclk);
+                if ($realtime > watch_fall) begin
+                    edges++;
+                end
+            end
+            #(DRIVE_DELAY / 10.0);
+            if (hresetn == 1'b0) begin
+                if (watch_in_wait) begin
+                    watch_waiting++;
+                end else begin
+                    watch_idle++;
+                end
+                watch_faults = 0;
+                watch_open   = 1'b1;
+                wait (hresetn == 1'b1);
+                watch_open   = 1'b0;
+                if (watch_faults != 0) begin
+                    fail($sformatf("%s in hresetn from %0.3f ns after the fall (%s), until the release %0.3f ns after it",
+                                   watch_seen, watch_first - watch_fall, watch_state, $realtime - watch_fall));
+                end
+            end else begin
+                wait (hresetn == 1'b1);
+            end
+        end
+    end
+
+    always @(watch_open or ahb_readyout or ahb_resp) begin
+        if (watch_open && (!ahb_readyout || ahb_resp)) begin
+            if (watch_faults == 0) begin
+                watch_first = $realtime;
+                watch_seen  = $sformatf("HREADYOUT %0b HRESP %0b", ahb_readyout, ahb_resp);
+            end
+            watch_faults++;
+        end
     end
 
     // -------------------------------------------------------------------------
@@ -255,7 +342,7 @@ module spgemm_tb;
                 $display("BENCH FAIL %0d checks failed", failures);
                 $finish(0);
             end
-            if (sampled_readyout) begin
+            if (sampled_ready) begin
                 if (data_item >= 0) begin
                     sequence_rdata[data_item] = sampled_rdata;
                     sequence_error[data_item] = sampled_resp;
@@ -1629,12 +1716,147 @@ module spgemm_tb;
         reg_check(STALE_TAGS, 32'h0, what);
     endtask
 
+    // -------------------------------------------------------------------------
+    // First accesses after hresetn
+    // -------------------------------------------------------------------------
+
+    localparam logic [31:0] KEPT_VALUE  = 32'h0ABC_DEF9;
+    localparam logic [31:0] FRESH_VALUE = 32'h0543_21F6;
+    localparam logic [31:0] OTHER_VALUE = 32'h5A5A_A5A5;
+
+    realtime clk_rise = 0.0;
+
+    always @(posedge clk) begin
+        clk_rise = $realtime;
+    end
+
+    // hclk drifts against clk by 4 ps a cycle, so a rising edge at the given
+    // delay after a clk edge comes within 250 hclk cycles. Delays taken in
+    // rising order, a quarter of clk apart, cost about 60 cycles each.
+    task automatic align_hclk(input real delay);
+        real phase;
+        for (int i = 0; i < 1000; i++) begin
+            @(posedge hclk);
+            phase = $realtime - clk_rise;
+            if (phase >= delay && phase < delay + 0.03) begin
+                return;
+            end
+        end
+        note($sformatf("no hclk edge found %0.3f ns after a clk edge", delay));
+    endtask
+
+    // hresetn low for its minimum length, 4 hclk cycles plus 1 ps, from a
+    // quarter period after a rising edge. Returns where an access started at
+    // once has its address phase in the given cycle after the release, cycle
+    // 0 being the first whole cycle.
+    task automatic fabric_release(input int start);
+        #(hclk_period / 4.0);
+        hresetn   = 1'b0;
+        ahb_sel   = 1'b0;
+        ahb_trans = IDLE;
+        #(4.0 * hclk_period + 0.001);
+        hresetn = 1'b1;
+        hclk_cycles(start);
+    endtask
+
+    task automatic first_access_sweep();
+        string       names [0:5];
+        logic [31:0] data;
+        logic [31:0] expected;
+        bit          right;
+        real         delay;
+        string       response;
+        names = '{"read of B_ADDR", "read of ID", "write of B_ADDR", "write of IRQ_ENABLE", "IDLE transfer",
+                  "BUSY transfer"};
+        reg_write(B_ADDR, KEPT_VALUE);
+        reg_write(COL_BASE, OTHER_VALUE);
+        for (int start = 0; start < 4; start++) begin
+            for (int kind = 0; kind < 6; kind++) begin
+                for (int offset = 0; offset < 4; offset++) begin
+                    delay = clk_period * (0.125 + 0.25 * real'(offset));
+                    // HRDATA is left at other data than the one expected
+                    reg_check(COL_BASE, OTHER_VALUE, "read before hresetn");
+                    align_hclk(delay);
+                    fabric_release(start);
+                    sequence_length = 1;
+                    case (kind)
+                        0: sequence_item(0, NONSEQ, 1'b0, B_ADDR, 3'd2, 32'h0);
+                        1: sequence_item(0, NONSEQ, 1'b0, ID, 3'd2, 32'h0);
+                        2: sequence_item(0, NONSEQ, 1'b1, B_ADDR, 3'd2, FRESH_VALUE);
+                        3: sequence_item(0, NONSEQ, 1'b1, IRQ_ENABLE, 3'd2, 32'h3);
+                        4: sequence_item(0, IDLE, 1'b1, B_ADDR, 3'd2, FRESH_VALUE);
+                        default: sequence_item(0, BUSY, 1'b1, B_ADDR, 3'd2, FRESH_VALUE);
+                    endcase
+                    ahb_burst = (kind == 5) ? 3'b001 : 3'b000;
+                    ahb_sequence();
+                    ahb_burst = 3'b000;
+                    expected = (kind == 0) ? KEPT_VALUE : ID_VALUE;
+                    if (kind < 2) begin
+                        right = !sequence_error[0] && sequence_rdata[0] == expected;
+                    end else if (kind < 4) begin
+                        right = !sequence_error[0];
+                    end else begin
+                        right = !sequence_error[0] && sequence_waits[0] == 0;
+                    end
+                    if (!right || sequence_aborted) begin
+                        response = "OKAY";
+                        if (sequence_error[0]) begin
+                            response = "ERROR";
+                        end
+                        fail($sformatf("%s started in hclk cycle %0d after hresetn, %0.3f ns after clk: %s %08h after %0d wait states",
+                                       names[kind], start, delay, response, sequence_rdata[0], sequence_waits[0]));
+                    end
+                    case (kind)
+                        2: begin
+                            reg_check(B_ADDR, FRESH_VALUE, $sformatf("write of B_ADDR in hclk cycle %0d after hresetn", start));
+                            reg_write(B_ADDR, KEPT_VALUE);
+                        end
+                        3: reg_check(IRQ_ENABLE, 32'h3, $sformatf("write of IRQ_ENABLE in hclk cycle %0d after hresetn", start));
+                        4, 5: reg_check(B_ADDR, KEPT_VALUE, $sformatf("%s in hclk cycle %0d after hresetn", names[kind], start));
+                        default: ;
+                    endcase
+                end
+            end
+        end
+
+        // the same transfers in normal operation
+        sequence_length = 2;
+        sequence_item(0, IDLE, 1'b1, B_ADDR, 3'd2, FRESH_VALUE);
+        sequence_item(1, BUSY, 1'b1, B_ADDR, 3'd2, FRESH_VALUE);
+        ahb_sequence();
+        reg_check(B_ADDR, KEPT_VALUE, "IDLE and BUSY transfers");
+        reg_write(IRQ_ENABLE, 32'h0);
+
+        // hresetn in the wait states of a core register read
+        for (int cycles = 1; cycles <= 4; cycles++) begin
+            fork
+                begin
+                    reg_read(B_ADDR, data);
+                end
+            join_none
+            hclk_cycles(2 + cycles);
+            #(DRIVE_DELAY);
+            if (!(slave_phase && !ahb_readyout)) begin
+                fail($sformatf("B_ADDR read not in its wait states %0d cycles into its data phase", cycles));
+            end
+            fabric_release(0);
+            while (sequence_running) begin
+                @(posedge hclk);
+            end
+            if (!sequence_aborted) begin
+                fail("B_ADDR read not cut by hresetn");
+            end
+            reg_check(B_ADDR, KEPT_VALUE, "after a read cut by hresetn");
+        end
+    endtask
+
     // Fabric reset during a core register read and during C writes. The job
     // must go on and end as usual.
     task automatic test_fabric_reset();
         logic [31:0] data;
         logic [31:0] status;
         power_up(20, 6);
+        first_access_sweep();
         memory_profile("random");
         build_job(BUILD_RANDOM, 9000, "built_fabric_reset");
         job_start(32'h3);
@@ -1686,6 +1908,10 @@ module spgemm_tb;
         job_finish();
         memory_profile("ideal");
         run_built(BUILD_RANDOM, 2000, "built_after_fabric_reset", 1'b1);
+        note($sformatf("HREADYOUT watched in %0d resets while idle and %0d in a wait state", watch_idle, watch_waiting));
+        if (watch_idle == 0 || watch_waiting == 0) begin
+            fail("hresetn not met both while idle and in a wait state");
+        end
     endtask
 
     // Minimum-length resets from power-up, then cut into each clk cycle of a
