@@ -608,7 +608,10 @@ module spgemm_tb;
     // Memory timing profiles
     // -------------------------------------------------------------------------
 
+    int ordered_latency = 30;
+
     function automatic void memory_profile(input string profile);
+        u_memory.in_order = (profile == "ordered");
         case (profile)
             "ideal": begin
                 u_memory.request_capacity = 16;
@@ -646,6 +649,18 @@ module spgemm_tb;
                 u_memory.interleave       = 1'b0;
                 u_memory.beat_gap         = 0;
             end
+            "ordered": begin
+                u_memory.request_capacity = 16;
+                u_memory.write_capacity   = 16;
+                u_memory.request_drain    = 100;
+                u_memory.write_drain      = 100;
+                u_memory.request_pattern  = 0;
+                u_memory.write_pattern    = 0;
+                u_memory.latency_low      = ordered_latency;
+                u_memory.latency_high     = ordered_latency;
+                u_memory.interleave       = 1'b0;
+                u_memory.beat_gap         = 0;
+            end
             "tight": begin
                 u_memory.request_capacity = 4;
                 u_memory.write_capacity   = 4;
@@ -671,10 +686,11 @@ module spgemm_tb;
                 u_memory.beat_gap         = 0;
             end
         endcase
-        note($sformatf("memory %s: capacity %0d/%0d drain %0d/%0d pattern %0d/%0d latency %0d-%0d interleave %0b gap %0d",
+        note($sformatf("memory %s: capacity %0d/%0d drain %0d/%0d pattern %0d/%0d latency %0d-%0d interleave %0b gap %0d in order %0b",
                        profile, u_memory.request_capacity, u_memory.write_capacity, u_memory.request_drain,
                        u_memory.write_drain, u_memory.request_pattern, u_memory.write_pattern,
-                       u_memory.latency_low, u_memory.latency_high, u_memory.interleave, u_memory.beat_gap));
+                       u_memory.latency_low, u_memory.latency_high, u_memory.interleave, u_memory.beat_gap,
+                       u_memory.in_order));
     endfunction
 
     // -------------------------------------------------------------------------
@@ -968,6 +984,7 @@ module spgemm_tb;
     localparam int BUILD_CONFLICT = 5;
     localparam int BUILD_PANEL    = 6;
     localparam int BUILD_WINDOW   = 7;
+    localparam int BUILD_FULL     = 8;
 
     int          build_pointer [0:512];
     logic [31:0] build_column  [0:1023];
@@ -1134,6 +1151,10 @@ module spgemm_tb;
             end
             BUILD_PANEL: begin
                 repeat (511) lengths.push_back(2);
+            end
+            BUILD_FULL: begin
+                repeat (2) lengths.push_back(3);
+                repeat (509) lengths.push_back(2);
             end
             default: begin
                 entries = 0;
@@ -1583,9 +1604,29 @@ module spgemm_tb;
         end
     endtask
 
-    // Panel load with responses back to back at full rate
+    // Panel load with responses back to back at full rate. A full panel with
+    // no A stream is held to Riom-SpGEMM Design Specification, section 2.3,
+    // against a controller that answers in request order: 320 beats plus the
+    // read latency, with 16 cycles of margin.
     task automatic test_panel();
+        int latencies [0:1];
+        int cycles;
+        int bound;
         power_up(20, 6);
+        latencies = '{30, 100};
+        foreach (latencies[i]) begin
+            ordered_latency = latencies[i];
+            memory_profile("ordered");
+            run_built(BUILD_FULL, 0, $sformatf("built_full_panel_%0d", latencies[i]), 1'b1);
+            cycles = int'(u_memory.last_panel_cycle - u_memory.first_request_cycle);
+            bound  = 320 + latencies[i] + 16;
+            note($sformatf("full panel of 1024 entries and 512 pointers loaded %0d cycles after the first request at latency %0d, bound %0d",
+                           cycles, latencies[i], bound));
+            if (cycles > bound) begin
+                fail($sformatf("full panel loaded in %0d cycles at read latency %0d, more than %0d", cycles,
+                               latencies[i], bound));
+            end
+        end
         memory_profile("stream");
         run_built(BUILD_PANEL, 2500, "built_panel", 1'b1);
         note($sformatf("panel of 1022 entries and 512 pointers loaded %0d cycles after the first request",

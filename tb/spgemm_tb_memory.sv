@@ -54,6 +54,10 @@ module spgemm_tb_memory (
     bit interleave       = 1'b1;
     int beat_gap         = 0;
 
+    // Reads answered strictly in request order, each latency_low cycles
+    // after its request
+    bit in_order         = 1'b0;
+
     // -------------------------------------------------------------------------
     // Job regions
     // -------------------------------------------------------------------------
@@ -98,6 +102,7 @@ module spgemm_tb_memory (
         logic [27:0] address;
         logic [3:0]  length;
         logic [7:0]  tag;
+        logic [63:0] cycle;
     } request_t;
 
     typedef struct packed {
@@ -401,6 +406,7 @@ module spgemm_tb_memory (
         request.address = mem_req_addr;
         request.length  = mem_req_len;
         request.tag     = mem_req_tag;
+        request.cycle   = 64'(cycle - 1);
         request_queue.push_back(request);
     endtask
 
@@ -446,7 +452,7 @@ module spgemm_tb_memory (
             return;
         end
         foreach (reads[i]) begin
-            if (longint'(reads[i].due) <= cycle) begin
+            if (longint'(reads[i].due) <= cycle && !(in_order && i > 0)) begin
                 eligible.push_back(i);
             end
         end
@@ -543,7 +549,8 @@ module spgemm_tb_memory (
                     entry.tag       = request.tag;
                     entry.address   = request.address;
                     entry.remaining = 5'(request.length) + 5'd1;
-                    entry.due       = 64'(cycle + longint'(random_range(latency_low, latency_high)));
+                    entry.due       = in_order ? request.cycle + 64'(latency_low)
+                                               : 64'(cycle + longint'(random_range(latency_low, latency_high)));
                     reads.push_back(entry);
                 end
             end
