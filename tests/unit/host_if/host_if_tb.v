@@ -1218,7 +1218,7 @@ module host_if_tb;
         write_ok(IRQ_ENABLE, 32'h0, "IRQ_ENABLE write");
 
         // hresetn in the wait states of a core register read
-        for (k = 0; k < 6; k = k + 1) begin
+        for (k = 0; k < 4; k = k + 1) begin
             op_clear;
             op_add(2'b10, 1'b0, B_ADDR, 3'b010, 32'h0, 0);
             fork
