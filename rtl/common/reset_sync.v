@@ -7,6 +7,7 @@ module reset_sync (
     input  wire clk,
     input  wire arst_n,
     input  wire test_mode,
+    output wire sync_n,
     output wire rst_n
 );
 
@@ -30,6 +31,7 @@ module reset_sync (
     end
 
     // Scan drives the reset straight from the pin
-    assign rst_n = test_mode ? arst_n : hold_stage[1];
+    assign sync_n = test_mode ? arst_n : sync_stage[1];
+    assign rst_n  = test_mode ? arst_n : hold_stage[1];
 
 endmodule

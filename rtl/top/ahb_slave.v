@@ -5,6 +5,7 @@
 
 module ahb_slave (
     input  wire        hclk,
+    input  wire        hsync_n,
     input  wire        hrst_n,
 
     // AHB-Lite
@@ -68,6 +69,9 @@ module ahb_slave (
     reg  [2:0]  state_next;
     reg  [5:0]  phase_index;
     reg         phase_write;
+    reg         phase_aligned;
+    reg         tail_pending;
+    reg         tail_fresh;
     reg         readyout;
     reg         resp;
     reg  [31:0] read_data;
@@ -102,17 +106,31 @@ module ahb_slave (
     // Address phase decode
     // ------------------------------------------------------------------------
     wire [5:0] address_index = ahb_addr[7:2];
-    wire       accept        = ahb_sel & ahb_trans[1] & ahb_ready & readyout;
+    wire       address_phase = ahb_sel & ahb_trans[1] & ahb_ready;
     wire       aligned       = (ahb_size == 3'b010) & (ahb_addr[1:0] == 2'b00);
 
-    wire fabric_hit = (address_index == INDEX_ID) |
-                      (address_index == INDEX_IRQ_STATUS) |
-                      (address_index == INDEX_IRQ_ENABLE);
+    // An address phase that arrives while the synchronized reset still holds
+    // the slave, in the cycles after the pin is released, is kept and served
+    // once the slave leaves reset. The bus drives IDLE while hresetn is low,
+    // so only an access from after the release can set it. A new assertion
+    // clears it, seen through the synchronized pin one edge after it is set.
+    always @(posedge hclk) begin
+        tail_fresh   <= ~hrst_n & address_phase;
+        tail_pending <= ~hrst_n & (address_phase | (tail_pending & (hsync_n | tail_fresh)));
+    end
 
-    wire core_hit = (address_index == INDEX_CTRL) |
-                    (address_index == INDEX_STATUS) |
-                    ((address_index >= INDEX_B_ADDR) & (address_index <= INDEX_C_ADDR)) |
-                    ((address_index >= INDEX_C_COUNT) & (address_index <= INDEX_TILES));
+    wire       accept       = address_phase | tail_pending;
+    wire [5:0] accept_index = tail_pending ? phase_index : address_index;
+    wire       accept_align = tail_pending ? phase_aligned : aligned;
+
+    wire fabric_hit = (accept_index == INDEX_ID) |
+                      (accept_index == INDEX_IRQ_STATUS) |
+                      (accept_index == INDEX_IRQ_ENABLE);
+
+    wire core_hit = (accept_index == INDEX_CTRL) |
+                    (accept_index == INDEX_STATUS) |
+                    ((accept_index >= INDEX_B_ADDR) & (accept_index <= INDEX_C_ADDR)) |
+                    ((accept_index >= INDEX_C_COUNT) & (accept_index <= INDEX_TILES));
 
     // ------------------------------------------------------------------------
     // Write value checks, data phase
@@ -157,7 +175,7 @@ module ahb_slave (
             default: begin
                 // IDLE and ERROR2 end a data phase and take the next address
                 if (accept) begin
-                    if (!aligned) begin
+                    if (!accept_align) begin
                         state_next = STATE_ERROR1;
                     end else if (fabric_hit) begin
                         state_next = STATE_LOCAL;
@@ -176,13 +194,10 @@ module ahb_slave (
     // ------------------------------------------------------------------------
     // State and response registers
     // ------------------------------------------------------------------------
-    // HREADYOUT is held low in reset, because the synchronized reset ends some
-    // cycles after the pin: a transfer started in that time waits instead of
-    // completing against a slave that is still in reset.
     always @(posedge hclk) begin
         if (!hrst_n) begin
             state    <= STATE_IDLE;
-            readyout <= 1'b0;
+            readyout <= 1'b1;
             resp     <= 1'b0;
             request  <= 1'b0;
         end else begin
@@ -195,9 +210,10 @@ module ahb_slave (
 
     // address phase capture
     always @(posedge hclk) begin
-        if (accept) begin
-            phase_index <= address_index;
-            phase_write <= ahb_write;
+        if (address_phase) begin
+            phase_index   <= address_index;
+            phase_write   <= ahb_write;
+            phase_aligned <= aligned;
         end
     end
 
@@ -243,7 +259,9 @@ module ahb_slave (
     assign core_write      = hold_write;
 
     assign ahb_rdata    = read_data;
-    assign ahb_readyout = readyout;
-    assign ahb_resp     = resp;
+    // Ready and OKAY from the edge that the reset reaches the slave, except
+    // for an access that waits to be served after the release
+    assign ahb_readyout = (readyout | ~hrst_n) & ~tail_pending;
+    assign ahb_resp     = resp & hrst_n;
 
 endmodule

@@ -5,6 +5,7 @@
 
 module host_if (
     input  wire        hclk,
+    input  wire        hsync_n,
     input  wire        hrst_n,
     input  wire        clk,
     input  wire        core_rst_n,
@@ -74,6 +75,7 @@ module host_if (
     // ------------------------------------------------------------------------
     ahb_slave u_ahb_slave (
         .hclk             (hclk),
+        .hsync_n          (hsync_n),
         .hrst_n           (hrst_n),
         .ahb_sel          (ahb_sel),
         .ahb_addr         (ahb_addr[7:0]),

@@ -60,12 +60,14 @@ module spgemm (
     // -------------------------------------------------------------------------
 
     wire core_sync_n;
+    wire hsync_n;
     wire hrst_n;
 
     reset_sync u_core_reset_sync (
         .clk       (clk),
         .arst_n    (rst_n),
         .test_mode (test_mode),
+        .sync_n    (),
         .rst_n     (core_sync_n)
     );
 
@@ -73,6 +75,7 @@ module spgemm (
         .clk       (hclk),
         .arst_n    (hresetn),
         .test_mode (test_mode),
+        .sync_n    (hsync_n),
         .rst_n     (hrst_n)
     );
 
@@ -119,6 +122,7 @@ module spgemm (
 
     host_if u_host_if (
         .hclk             (hclk),
+        .hsync_n          (hsync_n),
         .hrst_n           (hrst_n),
         .clk              (clk),
         .core_rst_n       (core_rst_n),

@@ -51,6 +51,7 @@ module host_if_tb;
     // ------------------------------------------------------------------------
     reg  hresetn;
     reg  rst_n;
+    wire hsync_n;
     wire hrst_n;
     wire core_rst_n;
 
@@ -58,6 +59,7 @@ module host_if_tb;
         .clk       (hclk),
         .arst_n    (hresetn),
         .test_mode (1'b0),
+        .sync_n    (hsync_n),
         .rst_n     (hrst_n)
     );
 
@@ -65,6 +67,7 @@ module host_if_tb;
         .clk       (clk),
         .arst_n    (rst_n),
         .test_mode (1'b0),
+        .sync_n    (),
         .rst_n     (core_rst_n)
     );
 
@@ -100,6 +103,7 @@ module host_if_tb;
 
     host_if dut (
         .hclk             (hclk),
+        .hsync_n          (hsync_n),
         .hrst_n           (hrst_n),
         .clk              (clk),
         .core_rst_n       (core_rst_n),
