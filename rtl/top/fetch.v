@@ -96,6 +96,7 @@ module fetch (
     reg  [22:0] a_left;
     reg  [2:0]  a_index;
     reg  [2:0]  a_blocks;
+    reg  [1:0]  b_run;
     wire        a_retire;
 
     wire p_want = (p_left != 7'd0);
@@ -106,9 +107,12 @@ module fetch (
     wire [3:0] b_len = (b_left > 9'd16)  ? 4'd15 : b_left[3:0] - 4'd1;
     wire [3:0] a_len = (a_left > 23'd4)  ? 4'd3  : a_left[3:0] - 4'd1;
 
-    // pointers first, then entries, then the A stream
-    wire p_pick = p_want;
-    wire b_pick = ~p_want & b_want;
+    // A pointer beat takes four cycles in the pointer memories, so one pointer
+    // request of eight beats goes out after every two entry requests of
+    // sixteen. The pointer buffer then drains while the entry beats arrive,
+    // and mem_rd_ready stays high through a panel answered in request order.
+    wire p_pick = p_want & (~b_want | (b_run == 2'd2));
+    wire b_pick = b_want & ~p_pick;
     wire a_pick = ~p_want & ~b_want & a_want;
 
     assign read_req      = p_want | b_want | a_want;
@@ -130,6 +134,7 @@ module fetch (
             b_left   <= 9'd0;
             a_left   <= 23'd0;
             a_blocks <= 3'd0;
+            b_run    <= 2'd2;
         end else if (job_start) begin
             p_addr   <= job_ptr_addr;
             p_left   <= p_beats[9:3];
@@ -141,16 +146,19 @@ module fetch (
             a_left   <= a_beats[24:2];
             a_index  <= 3'd0;
             a_blocks <= 3'd0;
+            b_run    <= 2'd2;
         end else begin
             if (p_grant) begin
                 p_addr  <= p_addr + 28'd8;
                 p_left  <= p_left - {3'd0, p_len} - 7'd1;
                 p_index <= p_index + 3'd1;
+                b_run   <= 2'd0;
             end
             if (b_grant) begin
                 b_addr  <= b_addr + 28'd16;
                 b_left  <= b_left - {5'd0, b_len} - 9'd1;
                 b_index <= b_index + 4'd1;
+                b_run   <= (b_run == 2'd2) ? 2'd2 : b_run + 2'd1;
             end
             if (a_grant) begin
                 a_addr  <= a_addr + 28'd4;
@@ -329,7 +337,7 @@ module fetch (
     // Pointer holding queue
     // -------------------------------------------------------------------------
 
-    wire [3:0]  pointer_count;
+    wire [4:0]  pointer_count;
     wire        pointer_idle;
     reg  [87:0] pointer_beat;
 
@@ -358,10 +366,10 @@ module fetch (
     );
 
     // Room for four more beats than those received up to two cycles back:
-    // eight entries less the queue, stage two and the port register.
-    wire [3:0] pointer_held = pointer_count + {3'd0, p_write} + {3'd0, rd_valid & p_tag};
+    // sixteen entries less the queue, stage two and the port register.
+    wire [4:0] pointer_held = pointer_count + {4'd0, p_write} + {4'd0, rd_valid & p_tag};
 
-    assign rd_ready_next = (pointer_held <= 4'd4);
+    assign rd_ready_next = (pointer_held <= 5'd12);
 
     // -------------------------------------------------------------------------
     // A reorder buffer

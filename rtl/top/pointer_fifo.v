@@ -13,7 +13,7 @@ module pointer_fifo (
     input  wire        push,
     input  wire [5:0]  push_beat,
     input  wire [87:0] push_pointers,
-    output wire [3:0]  count,
+    output wire [4:0]  count,
 
     // pointer SRAM write
     output reg         write,
@@ -23,16 +23,16 @@ module pointer_fifo (
     output wire        idle
 );
 
-    localparam DEPTH = 8;
+    localparam DEPTH = 16;
 
     wire [94*DEPTH-1:0] entries;
-    reg  [2:0]  write_ptr;
-    reg  [2:0]  read_ptr;
-    reg  [3:0]  fill;
+    reg  [3:0]  write_ptr;
+    reg  [3:0]  read_ptr;
+    reg  [4:0]  fill;
     reg  [1:0]  phase;
     wire [DEPTH-1:0] entry_clk;
 
-    wire pop = (fill != 4'd0) & (phase == 2'd3);
+    wire pop = (fill != 5'd0) & (phase == 2'd3);
 
     // storage, one clock gate per entry
     genvar g;
@@ -58,19 +58,19 @@ module pointer_fifo (
     // queue pointers
     always @(posedge clk) begin
         if (!rst_n) begin
-            write_ptr <= 3'd0;
-            read_ptr  <= 3'd0;
-            fill      <= 4'd0;
+            write_ptr <= 4'd0;
+            read_ptr  <= 4'd0;
+            fill      <= 5'd0;
             phase     <= 2'd0;
         end else begin
             if (push) begin
-                write_ptr <= write_ptr + 3'd1;
+                write_ptr <= write_ptr + 4'd1;
             end
             if (pop) begin
-                read_ptr <= read_ptr + 3'd1;
+                read_ptr <= read_ptr + 4'd1;
             end
-            fill <= fill + {3'd0, push} - {3'd0, pop};
-            if (fill != 4'd0) begin
+            fill <= fill + {4'd0, push} - {4'd0, pop};
+            if (fill != 5'd0) begin
                 phase <= phase + 2'd1;
             end
         end
@@ -84,12 +84,12 @@ module pointer_fifo (
         if (!rst_n) begin
             write <= 1'b0;
         end else begin
-            write <= (fill != 4'd0);
+            write <= (fill != 5'd0);
         end
     end
 
     always @(posedge clk) begin
-        if (fill != 4'd0) begin
+        if (fill != 5'd0) begin
             address     <= {head[93:88], phase};
             write_data0 <= head_pair[10:0];
             write_data1 <= head_pair[21:11];
@@ -97,6 +97,6 @@ module pointer_fifo (
     end
 
     assign count = fill;
-    assign idle  = (fill == 4'd0) & ~write;
+    assign idle  = (fill == 5'd0) & ~write;
 
 endmodule
