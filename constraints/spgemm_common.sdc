@@ -82,6 +82,8 @@ set core_out   [dict get $core_refs output]
 set fabric_in  [dict get $fabric_refs input]
 set fabric_out [dict get $fabric_refs output]
 
+# The scan controls change only at the tester's 10 ns shift period, so in
+# every mode their outside share is 40% of that period.
 set scan_controls [get_ports {scan_en test_mode}]
-set_input_delay {*}$core_in -max [expr {0.4 * [get_property [get_clocks clk] period]}] $scan_controls
+set_input_delay {*}$core_in -max 4000 $scan_controls
 set_input_delay {*}$core_in -min 0 $scan_controls

@@ -14,7 +14,8 @@ set scan_share 0.1
 source constraints/spgemm_scan.sdc
 
 # The scan enable and test mode serve only shift, at the tester's 10 ns
-# period, so their paths are given ten core cycles here. The scan ports keep
+# period, so their paths are given ten core cycles here, less the tester's
+# 4 ns share set with the scan controls. The scan ports keep
 # the one-cycle bound of functional mode, which ten cycles here had left
 # unrepaired (run 33: the east slices' scan outputs 363 ps short).
 set_multicycle_path 10 -setup -from [get_ports {scan_en test_mode}]

@@ -31,6 +31,8 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 
+# The scan controls change only at the tester's 10 ns shift period, so in
+# every mode their outside share is 40% of that period.
 set scan_controls [get_ports {scan_en test_mode}]
-set_input_delay {*}$core -max [expr {0.4 * [get_property [get_clocks clk] period]}] $scan_controls
+set_input_delay {*}$core -max 4000 $scan_controls
 set_input_delay {*}$core -min 0 $scan_controls

@@ -12,7 +12,8 @@ source constraints/spgemm_slice_ports.sdc
 source constraints/spgemm_slice_scan.sdc
 
 # Scan ports, the scan enable and test mode serve only shift, at the tester's
-# 10 ns period, so their paths are given ten core cycles here.
+# 10 ns period, so their paths are given ten core cycles here. The scan
+# controls keep the tester's 4 ns share of that period.
 set_multicycle_path 10 -setup -from [get_ports {scan_en test_mode scan_in[*]}]
 # The same for the scan outputs.
 set_multicycle_path 10 -setup -to [get_ports {scan_out[*]}]

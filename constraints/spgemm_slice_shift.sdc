@@ -5,9 +5,10 @@
 
 create_clock -name clk -period 10000 [get_ports clk]
 
-# Shift mode holds the scan enable and test mode high, so scan flops take
-# their scan inputs, clock gates pass the clock and resets come from the pin.
-set_case_analysis 1 [get_ports {scan_en test_mode}]
+# Shift mode holds test mode high, so clock gates pass the clock and resets
+# come from the pin. The scan enable stays free, so that its paths to the
+# scan flops are timed at the shift period, as are the capture paths.
+set_case_analysis 1 [get_ports test_mode]
 # The reset stays released while the chains shift.
 set_case_analysis 1 [get_ports rst_n]
 
