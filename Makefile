@@ -49,8 +49,10 @@ TOP_SDC   := $(filter-out constraints/spgemm_slice%,$(wildcard constraints/spgem
 # Synthesis settings
 # ------------------------------------------------------------------------------
 
-# RVT comes first, so flops and clock buffers are RVT. DFFHQx4 has no scan
-# twin, so it is barred and flops map to DFFHQN.
+# RVT comes first, so synthesis maps the flops to RVT. The clock trees are
+# built from LVT buffers (flow/cts.tcl), and the top's clock gates are swapped
+# to LVT after scan (flow/spgemm/clock_gates.tcl). DFFHQx4 has no scan twin,
+# so it is barred and flops map to DFFHQN.
 FLOW_VT         ?= RVT LVT
 # Flavours that only the ECO stage's clock trim takes, from the routed
 # database on (flow/clock_vt.tcl): loaded by that stage and every stage and
