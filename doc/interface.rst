@@ -109,6 +109,7 @@ scan_out          out    4      Scan chain outputs
 Memory is addressed in beats of 256 bits (32 bytes). A beat holds four 64-bit
 items (item j in bits 64j + 63 to 64j) or eight 32-bit items (item j in bits
 32j + 31 to 32j). Every address register holds a beat address in bits 27:0.
+Beat addresses wrap modulo 2^28, also within a request.
 
 2.2 B panel
 -----------
@@ -239,8 +240,7 @@ places B and pointer beats by their tag and position, and puts A beats back in
 stream order, so the result of a job does not depend on the response order.
 
 A beat whose tag is not outstanding is dropped and counted in
-``STALE_TAGS``. This happens only after a core reset, when the controller
-returns a response to a request from before the reset.
+``STALE_TAGS``. A controller that keeps section 3.5 never sends one.
 
 3.4 Writes
 ----------
@@ -253,9 +253,10 @@ requests of one to sixteen beats.
 3.5 Core reset
 --------------
 
-``rst_n`` is also the reset of the controller's side of the channels. While
-the core is in reset every valid and ready of the engine is low. No request,
-response or write beat survives a core reset on either side.
+``rst_n`` is also the reset of the controller's side of the channels. From
+the fifth rising edge of ``clk`` after ``rst_n`` falls until the core has left
+reset, every valid and ready of the engine is low. No request, response or
+write beat survives a core reset on either side.
 
 4 Registers
 ===========
@@ -272,14 +273,14 @@ following cases.
 * The address holds no register.
 * A job register or ``CTRL`` is written while ``STATUS.BUSY`` is 1.
 * ``B_COUNT`` is written with a value above 1,024, or ``ROW_COUNT`` with 0 or
-  a value above 511.
-* The register is in the core domain and the core is in reset.
+  a value above 511, as 32-bit values.
+* The register is in the core domain and the core is in reset (section 7.2).
 
 A write that ends with ERROR changes nothing. IDLE and BUSY transfers get a
 zero-wait OKAY. Bursts are taken beat by beat. Writes to read-only registers
 are ignored with OKAY. Registers in the core domain are reached through a
-handshake between the clocks, so such an access takes several ``hclk``
-cycles.
+handshake between the clocks. An access to a core register ends within 20
+cycles of ``hclk``, and a write has taken effect when it ends with OKAY.
 
 4.2 Register map
 ----------------
@@ -313,10 +314,15 @@ Offset  Name          Access  Clock  Function
 
 Unused bits read 0 and are ignored on write. Writing 1 to ``CTRL.START``
 clears ``DONE``, ``C_COUNT``, ``C_BEATS``, ``DROP_B``, ``DROP_A`` and
-``TILES``, sets ``BUSY`` and starts a job. ``STALE_TAGS`` counts from reset.
-When the last C beat of the job has been sent, ``BUSY`` falls and ``DONE``
-rises. Registers can be read at any time, and counters read during a job give
-their value at some cycle of the access.
+``TILES``, sets ``BUSY`` and starts a job. ``START`` with ``ROW_COUNT`` at
+its reset value of 0 runs a job of no rows. Within 8 cycles of ``clk`` after
+the last C beat of the job, ``BUSY`` falls and ``DONE`` rises. ``STALE_TAGS``
+counts from reset.
+
+Registers can be read at any time, and counters read during a job give their
+value at some cycle of the access. During a job ``C_COUNT`` counts entries as
+the gather unit takes them, and ``DROP_B`` is final 8 cycles of ``clk`` after
+the panel's last B beat.
 
 4.3 Interrupt
 -------------
@@ -324,8 +330,9 @@ their value at some cycle of the access.
 ``irq`` is ``IRQ_STATUS`` AND ``IRQ_ENABLE``, ORed over both bits, from a
 register in the ``hclk`` domain. ``IRQ_STATUS.DONE`` is set at the end of each
 job, and ``IRQ_STATUS.ERROR`` whenever ``DROP_B``, ``DROP_A`` or
-``STALE_TAGS`` counts. Both are cleared by writing 1. A set and a clear in one
-cycle leave the bit set.
+``STALE_TAGS`` counts. An event sets its bit within 20 cycles of ``hclk``.
+Both are cleared by writing 1. A set and a clear in one cycle leave the bit
+set.
 
 5 Operation
 ===========
@@ -426,7 +433,8 @@ one in which ``bcast_last`` is high.
 The top sends the first word of a new tile to a slice only after the slice
 has pulsed ``bcast_release`` since its previous tile. The slice pulses
 ``bcast_release`` when the four passes of a tile have ended and its
-formation set is free. A slice is free after reset without a pulse.
+formation set is free. A slice is free after reset without a pulse. A credit
+or release pulsed in cycle t can be used by a word in cycle t + 1.
 
 6.2 Sort
 --------
@@ -450,7 +458,9 @@ The slice presents a C word (``cout_valid`` not zero) in cycle t only if
 ``cout_ready`` was high in cycle t - 2, and each word presented transfers. The
 receiver keeps ``cout_ready`` high only while it has room for three words
 beyond those it has received. ``cout_done`` pulses once for each tile, after
-the tile's last C word, also for a tile with no records.
+the tile's last C word, also for a tile with no records. Tiles leave in the
+order in which they were sent, and a tile's ``cout_done`` comes before the
+first C word of the next.
 
 7 Clocks and resets
 ===================
@@ -473,11 +483,14 @@ Reset         Effect
 ============  ===========================================================
 rst_n         Ends the job, clears the core registers and counters, and
               resets the slices and the controller's side of the memory
-              channels. AHB accesses to core registers end with ERROR while
-              the core is in reset. ``IRQ_STATUS`` and ``IRQ_ENABLE`` keep
-              their values.
+              channels. An access to a core register that starts 6 cycles
+              of ``clk`` and 4 of ``hclk`` after ``rst_n`` falls, or later,
+              ends with ERROR while the core is in reset. ``IRQ_STATUS``
+              and ``IRQ_ENABLE`` keep their values.
 hresetn       Resets the AHB slave, ``IRQ_STATUS`` and ``IRQ_ENABLE``. A
-              running job goes on, and its end still sets ``DONE``.
+              running job goes on. Its end sets ``STATUS.DONE``, and an
+              event that the core signals while ``hresetn`` is asserted
+              sets its ``IRQ_STATUS`` bit after the release.
 ============  ===========================================================
 
 The minimum lengths are 16 cycles of ``clk`` for ``rst_n`` and 4 cycles of

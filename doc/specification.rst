@@ -34,9 +34,10 @@ Level               Instances             SRAM macros
 Total                                     38
 ==================  ====================  ==========================================
 
-The slice parameter ``LANES`` sets the number of products formed and records
-sorted per cycle. It is 2, by its default, in every instance. The value 1 is
-allowed by the RTL and halves the throughput.
+The slice parameter ``LANES`` sets the number of products formed per cycle.
+It is 2, by its default, in every instance. Passes and compress take two
+records per cycle at either value, so with ``LANES`` = 1 a full tile takes
+about 3,150 cycles.
 
 1.2 Data flow
 -------------
@@ -488,8 +489,14 @@ straps are the block's supply pins.
 
 Static IR drop is at most 3% of the supply on each rail, with each SRAM taken
 at 2.0 mW. The drops of the two levels add, so the limit is shared as 1.0% in
-the slice and 2.0% in the top. At most 28% of cells are SLVT. RVT is the first
-Vt, so flops and clock buffers are RVT.
+the slice and 2.0% in the top. At most 28% of cells are SLVT.
+
+RVT is the first Vt of synthesis, so flops are RVT. Both levels build their
+clock trees from LVT buffers. The top's clock gates are swapped from RVT to
+LVT before detailed placement, and the slice's keep the RTL's RVT. The ECO
+stage's clock trim then moves cells of the ``clk`` tree, gates included, one
+flavour faster or slower among RVT, LVT and SLVT. The repairs take no SLVT
+cell.
 
 8 Verification
 ==============
