@@ -310,13 +310,12 @@ Reset        Pin     Minimum length   Note
 The block has the two modes below. ``scan_en`` and ``test_mode`` must be 0
 in functional operation.
 
-=======  =====================  ======================  ==========================
-Mode     ``scan_en``,           ``rst_n``, ``hresetn``  Clocks
-         ``test_mode``
-=======  =====================  ======================  ==========================
-func     0                      free                    clk 1.0 ns, hclk 2.0 ns
-shift    1                      held at 1               both 10 ns, in phase
-=======  =====================  ======================  ==========================
+=======  ===========  ===============  ======================  ==========================
+Mode     ``scan_en``  ``test_mode``    ``rst_n``, ``hresetn``  Clocks
+=======  ===========  ===============  ======================  ==========================
+func     0            0                free                    clk 1.0 ns, hclk 2.0 ns
+shift    free         1                held at 1               both 10 ns, in phase
+=======  ===========  ===============  ======================  ==========================
 
 5.2 Scan chains
 ---------------

@@ -496,8 +496,10 @@ hresetn       Resets the AHB slave, ``IRQ_STATUS`` and ``IRQ_ENABLE``. A
 The minimum lengths are 16 cycles of ``clk`` for ``rst_n`` and 4 cycles of
 ``hclk`` for ``hresetn``. Both resets can be asserted in any order and at any
 time. An AHB access can start in the first ``hclk`` cycle after ``hresetn``
-is released, and is then held with wait states until the core handshake is
-idle. An access to a core register is answered with ERROR until the core
+is released, and is then held with wait states until the slave has left
+reset and the core handshake is idle. From the second rising edge of
+``hclk`` after ``hresetn`` falls, the slave drives HREADYOUT high and HRESP
+OKAY, except for such a held access. An access to a core register is answered with ERROR until the core
 domain has left reset, which takes up to 12 cycles of ``clk`` after
 ``rst_n`` is released, plus two cycles of ``hclk``.
 

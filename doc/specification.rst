@@ -97,7 +97,9 @@ the bus stays busy except while every slice is in its passes.
 
 A full panel is 256 B beats and 64 pointer beats, 320 beats over the read
 channel. Pointer beats are written two pointers per cycle, so a pointer beat
-takes four cycles in the pointer memories. Several pointer reads are kept in
+takes four cycles in the pointer memories. The fetch unit therefore issues one
+pointer request of eight beats after every two B requests of sixteen, and
+the pointer buffer holds 16 beats. Several pointer reads are kept in
 flight, and ``mem_rd_ready`` falls only while the pointer buffer is full, so
 the load takes about 320 cycles plus the read latency. The first tile can
 start as soon as the panel is loaded.
@@ -212,8 +214,10 @@ The design is full scan, with every register a scan flop except the reset
 and clock-crossing synchronizer stages. Each slice has four chains and the top
 four of its own, and all 20 reach the top's ports. A top chain passes from
 ``hclk`` to ``clk`` registers only through a lockup latch. Chains at one level
-are balanced within 10%. ``scan_en`` and ``test_mode`` are held by case
-analysis in each mode, at 0 in ``func`` and at 1 in ``shift``. Clock gates are
+are balanced within 10%. ``scan_en`` and ``test_mode`` are held at 0 by case
+analysis in ``func``. In ``shift`` only ``test_mode`` is held, at 1, so the
+paths from ``scan_en`` are timed at the shift period with the tester's 40%
+share. Clock gates are
 integrated clock-gating cells whose test enable is ``scan_en`` OR
 ``test_mode``.
 
