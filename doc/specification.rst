@@ -34,9 +34,10 @@ Level               Instances             SRAM macros
 Total                                     38
 ==================  ====================  ==========================================
 
-The slice parameter ``LANES`` sets the number of products formed and records
-sorted per cycle. It is 2, by its default, in every instance. The value 1 is
-allowed by the RTL and halves the throughput.
+The slice parameter ``LANES`` sets the number of products formed per cycle.
+It is 2, by its default, in every instance. Passes and compress take two
+records per cycle at either value, so with ``LANES`` = 1 a full tile takes
+about 3,150 cycles.
 
 1.2 Data flow
 -------------
@@ -96,7 +97,9 @@ the bus stays busy except while every slice is in its passes.
 
 A full panel is 256 B beats and 64 pointer beats, 320 beats over the read
 channel. Pointer beats are written two pointers per cycle, so a pointer beat
-takes four cycles in the pointer memories. Several pointer reads are kept in
+takes four cycles in the pointer memories. The fetch unit therefore issues one
+pointer request of eight beats after every two B requests of sixteen, and
+the pointer buffer holds 16 beats. Several pointer reads are kept in
 flight, and ``mem_rd_ready`` falls only while the pointer buffer is full, so
 the load takes about 320 cycles plus the read latency. The first tile can
 start as soon as the panel is loaded.
@@ -211,8 +214,10 @@ The design is full scan, with every register a scan flop except the reset
 and clock-crossing synchronizer stages. Each slice has four chains and the top
 four of its own, and all 20 reach the top's ports. A top chain passes from
 ``hclk`` to ``clk`` registers only through a lockup latch. Chains at one level
-are balanced within 10%. ``scan_en`` and ``test_mode`` are held by case
-analysis in each mode, at 0 in ``func`` and at 1 in ``shift``. Clock gates are
+are balanced within 10%. ``scan_en`` and ``test_mode`` are held at 0 by case
+analysis in ``func``. In ``shift`` only ``test_mode`` is held, at 1, so the
+paths from ``scan_en`` are timed at the shift period with the tester's 40%
+share. Clock gates are
 integrated clock-gating cells whose test enable is ``scan_en`` OR
 ``test_mode``.
 
@@ -488,8 +493,14 @@ straps are the block's supply pins.
 
 Static IR drop is at most 3% of the supply on each rail, with each SRAM taken
 at 2.0 mW. The drops of the two levels add, so the limit is shared as 1.0% in
-the slice and 2.0% in the top. At most 28% of cells are SLVT. RVT is the first
-Vt, so flops and clock buffers are RVT.
+the slice and 2.0% in the top. At most 28% of cells are SLVT.
+
+RVT is the first Vt of synthesis, so flops are RVT. Both levels build their
+clock trees from LVT buffers. The top's clock gates are swapped from RVT to
+LVT before detailed placement, and the slice's keep the RTL's RVT. The ECO
+stage's clock trim then moves cells of the ``clk`` tree, gates included, one
+flavour faster or slower among RVT, LVT and SLVT. The repairs take no SLVT
+cell.
 
 8 Verification
 ==============
