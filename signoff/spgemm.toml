@@ -56,6 +56,13 @@ name       = ["scan_out*"]
 modes      = ["func"]
 output_pct = [0.0, 10.0]
 
+# The scan enable is timed in shift mode only, at the scan inputs' share of
+# the tester's period. Functional mode holds it at 0.
+[[timing.port]]
+name      = ["scan_en"]
+modes     = ["shift"]
+input_pct = [0.0, 40.0]
+
 # ------------------------------------------------------------------------------
 # Clock-domain crossings (specification, section 4.1 and 4.2)
 # ------------------------------------------------------------------------------

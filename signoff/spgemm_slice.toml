@@ -49,6 +49,13 @@ input_pct = [0.0, 40.0]
 name       = ["scan_out*"]
 output_pct = [0.0, 40.0]
 
+# The scan enable is timed in shift mode only, at the scan inputs' share of
+# the tester's period. Functional mode holds it at 0.
+[[timing.port]]
+name      = ["scan_en"]
+modes     = ["shift"]
+input_pct = [0.0, 40.0]
+
 [[timing.port]]
 name    = ["*"]
 driver  = "BUFx2_ASAP7_75t_R"
