@@ -1,0 +1,134 @@
+.. ----------------------------------------------------------------------------
+.. twelfth_pass.rst
+.. Run record: slave release tail, panel order, scan enable, run 59
+.. ----------------------------------------------------------------------------
+
+=====================================================================
+Run 59: AHB Slave After hresetn, Panel Load Order, Scan Enable Timing
+=====================================================================
+
+Three faults needed changes of the RTL or the constraints, so they were made
+together at 64faa32, 3bd4cac and a2f0c3f, and run 59 lays the design out
+again from an empty build folder. The benches that stand for them were
+written from the interface and specification and seen to fail on the RTL of
+run 57 (e462f6c) before the changes. The SRAMs have a typical view only, so
+every timing figure is an estimate.
+
+1. AHB Slave After hresetn
+==========================
+
+The slave qualified each address phase with its own HREADYOUT, and its
+reset branch held HREADYOUT low for as long as the synchronized reset was
+asserted, about four ``hclk`` edges after the pin rose. Behind an AHB-Lite
+interconnect, whose HREADY is high while no data phase waits, an address
+phase taken in that time was never captured, and its data phase ended OKAY
+with read data 0 or a lost write. IDLE transfers got wait states, and
+HREADYOUT was low from the third edge of a reset. Both benches had driven
+HREADY from HREADYOUT, which can never present the case.
+
+The slave now samples every address phase with HSEL, a NONSEQ or SEQ
+transfer and the bus's HREADY. One taken while the synchronized reset still
+holds the slave sets ``tail_pending``, which holds HREADYOUT low until the
+slave has left reset and then serves the access. A new assertion of
+``hresetn`` clears it through the reset synchronizer's second stage (the new
+``sync_n`` output of ``reset_sync``). HREADYOUT is high and HRESP OKAY from
+the second edge after the pin falls.
+
+Both benches now drive HREADY as an interconnect does, start an access in
+each of the first four ``hclk`` cycles after the pin rises, and watch
+HREADYOUT through every reset after power-up. The checks on the RTL before
+and after the change:
+
+=====================================================  ============  ==============
+Check                                                  e462f6c       64faa32
+=====================================================  ============  ==============
+Host interface unit test, five clock configurations    1,507 failed  14,075 passed
+Top bench ``fabric_reset``                             219 failed    passed
+Top bench ``reset_cdc``                                84 failed     passed
+=====================================================  ============  ==============
+
+On the old RTL a read of ``B_ADDR`` started in cycle 0 ended ``OKAY
+5a5aa5a5 after 3 wait states`` at every phase tried, and a write of
+``IRQ_ENABLE`` read back ``00000000``. The two rows of the first access
+after ``hresetn`` that an earlier commit had removed from the pending list
+(wrong read data, a lost ``IRQ_ENABLE`` write) fail again on that RTL and
+pass on the new one. The host interface mutants were pointed at the new
+text, and all 24 are caught.
+
+The other ports were read for the same cause. The core register, event and
+interrupt handshakes take four-phase request levels that stay up across a
+reset's release tail, so none drops an input there, and the memory
+channels' receivers lower their ready in reset and take beats by the
+flow-control rule.
+
+2. Panel Load Order
+===================
+
+Pointers went first by fixed priority, and the eight-beat pointer buffer,
+ready while at most four beats were held, could not take one pointer request
+without lowering ``mem_rd_ready``. With a controller that answers in request
+order, the 64 pointer beats came first and drained at one beat every four
+cycles. The fetch unit now issues one pointer request after every two B
+requests, the rate at which the pointer memories take their beats, and the
+buffer holds 16 beats, ready while at most 12 are held.
+
+The top bench's ``panel`` run holds a full panel (1,024 entries, 512
+pointers, no A stream) against a controller that answers every read in
+request order after a fixed latency, to 320 cycles plus the latency plus 16.
+The cycles from the first request to the last beat:
+
+==============  ============  ============  =========
+Read latency    e462f6c       3bd4cac       Bound
+==============  ============  ============  =========
+30 cycles       528           349           366
+100 cycles      598           419           436
+==============  ============  ============  =========
+
+The sustained workload kept its rate, 1.569 products per cycle (1.439 over
+the whole run), as in run 57. The fetch unit test's buffer bound follows the
+new depth, and its ``STALE_TAGS`` check, which raced a stale beat sent in
+the three cycles before it, now waits for the count.
+
+3. Scan Enable Timing
+=====================
+
+Both levels' shift modes held ``scan_en`` at 1 by case analysis, so no path
+from it was timed at sign-off, and the flow's constraints gave it ten core
+cycles after an input delay of 40% of the core period: 9,570 ps where the
+tester's 4,000 ps share of its 10 ns period leaves 5,970 ps. Shift mode now
+holds only ``test_mode`` and the resets, so the paths from ``scan_en`` to the
+scan flops are timed at the shift period beside the capture paths, and the
+scan controls' input delay is 4,000 ps in every mode. With ``test_mode`` at
+1 the clock gates' test enable is constant, so no path from ``scan_en`` to a
+clock gate is timed in shift mode.
+
+4. Run 59
+=========
+
+Run 59 is ``make -j2 NUM_CORES=7 CRITICAL_CORES=14 SIGNOFF_ARGS=--record
+signoff`` from a clean clone of e6c8b31 with an empty build folder, started
+at 23:38 on the 15-core machine of run 57.
+
+5. Not Run or Not Covered
+=========================
+
+The items below were not run, or are known gaps of the new checks.
+
+* The benches ran on the RTL only. Gate-level runs, coverage and mutants of
+  the new tests come with the sign-off of run 59.
+* The watch of HREADYOUT in reset leaves out the power-up reset, whose pin
+  is low from time zero.
+* Cycle 0 is taken as the first whole ``hclk`` cycle after the pin rises. An
+  address phase in the cycle in which the pin rises is not tested, since
+  AHB-Lite releases its reset after a clock edge.
+* The top bench runs one clock ratio (2.004 ns against 1.0 ns) at four
+  phases, and the unit test the other ratios. Only single transfers are
+  started in the release tail at the top, no access that ends with ERROR,
+  and BUSY without a transfer before it.
+* The panel bound covers a full panel with no A stream and a controller in
+  request order. There is no bound with an A stream or with responses out
+  of order.
+* The kept access relies on the bus driving IDLE while ``hresetn`` is low, as
+  AHB-Lite requires of a master in reset.
+* Read in the RTL, not tested: an interrupt event that the core signals
+  just before ``hresetn`` falls can be lost.
