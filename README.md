@@ -19,47 +19,46 @@ slices' C words come down to the gather unit in the east half, which drives
 the write channel on the south edge. The AHB-Lite host interface sits at
 the west edge. A routed slice is in `doc/images/slice_routed_run57.png`.
 
-## Release 1.0
+## State of the design
 
-Release 1.0 is built from run 57, one `make -j2 NUM_CORES=7 CRITICAL_CORES=14
-SIGNOFF_ARGS=--record signoff` from a clean clone of c3659b0 with an empty
-build folder. The run spanned a stop and was resumed once by the same
-command on the same build (`runs/eleventh_pass.rst`).
+The RTL and constraints changed after run 57, the release candidate. The
+AHB-Lite slave now keeps an access that starts in the first `hclk` cycles
+after `hresetn` rises and serves it once it has left reset (64faa32). The
+fetch unit issues one pointer request after every two B requests into a
+16-beat pointer buffer, so a full panel loads in 349 cycles at a read
+latency of 30 where it took 528 (3bd4cac). Shift mode now times the paths
+from `scan_en` at the tester's 40% share (a2f0c3f, e0bd1fb). Both benches
+and every unit test pass on this RTL (`runs/twelfth_pass.rst`).
 
-The slice is signed off: SIGNOFF PASS with 28 checks inside make, and with
-29 in a run of the sign-off command with `--release` on the same build.
+Run 59 lays this RTL out with `make -j2 NUM_CORES=7 CRITICAL_CORES=14
+SIGNOFF_ARGS=--record signoff` from a clean clone with an empty build
+folder. No layout of the current RTL has been signed off yet, and release
+1.0 is not tagged.
 
-The top signs off in run 58. Run 57's top sign-off gave SIGNOFF FAIL with
-28 checks passed and one failed, `macros`: the top's database holds the
-slice master of the early abstract on which the top was placed, which lacks
-the final abstract's SLVT implant obstructions. Commit 01988ae adds a stage
-that gives the master those obstructions. Run 58 is the same `make signoff`
-at 01988ae on a copy of run 57's build, where make ran only the new stage
-and the top's final stage again; its netlist, DEF and SPEF are run 57's byte
-for byte. Its sign-off inside make gave SIGNOFF PASS for the slice (28
-checks) and for the top (29 checks), with the figures of run 57.
+The last signed-off layout is that of the RTL before these changes
+(e462f6c). Run 57 built it from a clean clone of c3659b0, and its slice
+gave SIGNOFF PASS with 28 checks inside make and 29 with `--release`. Its
+top failed only `macros`, because the top's database held the slice master
+of the early abstract, which lacks the SLVT implant obstructions. Run 58,
+the same `make signoff` at 01988ae on a copy of run 57's build, ran only
+the new `5_4_master` stage and the top's final stage, and its top gave
+SIGNOFF PASS with 29 checks. One project check missed there: flat timing
+read setup -0.4 ps at SS on three memory read inputs. The top's
+`--release` run was not completed.
 
-The design is not signed off as a whole, because one project check misses:
-flat timing reads setup -0.4 ps at SS on three memory read inputs (TNS -2.1
-ps), listed in `signoff/pending`. Run 57's project checks ran on the same
-netlists and parasitics as run 58's, whose checks had not ended when this
-was written. The top's `--release` run has not completed: one started on
-run 58's build beside run 58's project checks was ended by the kernel for
-memory after 7 minutes, and it was not repeated. Release 1.0 is therefore
-not tagged.
-
-The hand-off views were built and read back on run 57's build (`make
-handoff-views`, from the hand-off scripts of b21611f, whose netlist
-read-back now reads the SLVT cell LEF). Commits after c3659b0 change the
-hand-off scripts, the top's `5_4_master` stage and documents only.
+The table below gives the figures of runs 57 and 58, on the RTL of
+e462f6c, except for the rows marked as measured on the current RTL.
 
 | Target | Measured | Run, commit | State |
 |---|---|---|---|
 | Slice sign-off | SIGNOFF PASS, 28 checks inside make; 29 with `--release` | run 57, c3659b0 | met |
-| Top sign-off | SIGNOFF PASS, 29 checks inside make (run 57 at c3659b0: SIGNOFF FAIL on `macros` alone); `--release` not run | run 58, 01988ae | met inside make |
+| Top sign-off | SIGNOFF PASS, 29 checks inside make (run 57 at c3659b0: SIGNOFF FAIL on `macros` alone); `--release` not completed | run 58, 01988ae | met inside make |
 | Setup at SS, hold at SS and FF | slice +21.0 ps, +25.6 ps, +8.0 ps; top +0.1 ps, +20.6 ps, +7.6 ps | `signoff run`, run 57, c3659b0 | met |
 | Memory, AHB-Lite, interrupt and scan port budgets | every port budget met in the top's slack check | `signoff run`, run 57, c3659b0 | met |
-| Throughput, at least 1.3 products per cycle | 1.569 (1.439 over the whole run) | top bench in `signoff run`, run 57, c3659b0 | met |
+| Throughput, at least 1.3 products per cycle | 1.569 (1.439 over the whole run) | top bench in `signoff run`, run 57, c3659b0; the same on the current RTL | met |
+| Panel load, about 320 cycles plus the read latency | 349 cycles at latency 30, 419 at 100, in request order (528 and 598 on e462f6c) | top bench `panel`, current RTL | met on the RTL |
+| An access in the first cycle after each reset ends | reads and writes started in each of the first four `hclk` cycles after `hresetn` rises are done, and IDLE and BUSY get no wait state | top bench `fabric_reset`, host interface unit test, current RTL | met on the RTL |
+| Scan enable within 40% of the shift period | timed in shift mode from a2f0c3f on; not yet on a routed layout | run 59 | open |
 | Slice utilization 54% within one point | 53.77% | `scripts/checks/utilization.tcl`, run 57, c3659b0 | met |
 | Channels between slices at most 12 um | 10.008 um, three channels | `scripts/checks/channels.tcl`, run 57, c3659b0 | met |
 | SLVT at most 28% of cells | slice 0.22%, top 0.54%, both levels 0.27% | `scripts/checks/slvt_share.tcl`, run 57, c3659b0 | met |
@@ -73,7 +72,7 @@ hand-off scripts, the top's `5_4_master` stage and documents only.
 | DRC, LVS, equivalence, crossings, routing, power grid | pass at both levels, 0 DRC violations | `signoff run`, run 57, c3659b0 | met |
 | Die area goals, slice 34,300 um2 and top 187,200 um2 | slice 33,839 um2, top 182,638 um2 | `signoff run` goals, run 57, c3659b0 | met |
 | Coverage, 90% of lines and branches | slice 98.6% and 97.9%, top 99.4% and 98.6% | `signoff run`, run 57, c3659b0 | met |
-| Mutants caught | slice 90% (85% of control mutants), top 86.7% (80%) | `signoff run`, run 57, c3659b0 | met |
+| Mutants caught | slice 90% (85% of control mutants), top 86.7% (80%); top on the current RTL 90% (75%) | `signoff run`, run 57, c3659b0; the test suite's `--only mutants` at d1f054e | met |
 | Slice size, about 26,000 cells | 72,470 at synthesis, 85,260 routed | `signoff run`, run 57, c3659b0 | 2.8 times the plan at synthesis |
 | Top own logic, about 16,000 cells | 44,053 at synthesis, 66,812 routed | `signoff run`, run 57, c3659b0 | 2.8 times the plan at synthesis |
 
@@ -82,7 +81,8 @@ and is an estimate, and the top's own figures read the slices through their
 abstract and timing models. Open items stand in `signoff/pending` with their
 figures and causes. `runs/runs.rst` lists the runs, and each has a record in
 `runs/` (run 57 in `runs/eleventh_pass.rst`, its flat timing in
-`runs/flat_timing_run57.rst`). The integration notes are in
+`runs/flat_timing_run57.rst`, and the changes since with run 59 in
+`runs/twelfth_pass.rst`). The integration notes are in
 `doc/integration.rst`.
 
 ## Build
