@@ -106,6 +106,7 @@ set top_groups {
     irq_out             {irq}
     scan_in             {scan_in[*]}
     scan_out            {scan_out[*]}
+    scan_enable_in      {scan_en}
 }
 foreach {label patterns} $top_groups {
     set ports [get_ports -quiet $patterns]

@@ -48,6 +48,15 @@ if cmp -s "$work/tight_func.sdc" "$project/constraints/spgemm_func.sdc"; then
     exit 2
 fi
 
+# A shift mode that holds the scan enable leaves the slices' scan_en pins
+# without a path
+sed 's/^set_case_analysis 1 \[get_ports test_mode\]$/set_case_analysis 1 [get_ports {scan_en test_mode}]/' \
+    "$project/constraints/spgemm_shift.sdc" > "$work/held_shift.sdc"
+if cmp -s "$work/held_shift.sdc" "$project/constraints/spgemm_shift.sdc"; then
+    echo "FAIL  the case analysis of test_mode was not found in spgemm_shift.sdc"
+    exit 2
+fi
+
 # One session each at SS in func, both at once
 flat() {
     "$project/scripts/checks/flat_timing.sh" --modes func --corners SS "$@"
@@ -56,10 +65,15 @@ flat "$@" --out "$work/tight" --sdc "func=$work/tight_func.sdc" > "$work/tight.l
 tight=$!
 flat "$@" --out "$work/design" > "$work/design.log" 2>&1 &
 design=$!
+"$project/scripts/checks/flat_timing.sh" --modes shift --corners SS "$@" --out "$work/held" \
+    --sdc "shift=$work/held_shift.sdc" > "$work/held.log" 2>&1 &
+held=$!
 wait $tight
 tight_status=$?
 wait $design
 design_status=$?
+wait $held
+held_status=$?
 
 replay() {
     cat "$1"
@@ -69,6 +83,7 @@ figure() {
     awk -v name="$2" '$2 == name && $3 == "func" && $4 == "SS" { print $5 }' "$1"
 }
 expect "300 ps clock fails" 1 '^FAIL  setup_wns func SS' replay "$work/tight.log" $tight_status
+expect "scan enable held in shift fails" 1 '^FAIL  port scan_en_40pct setup shift SS' replay "$work/held.log" $held_status
 
 # The cut of 700 ps must show in the worst slack, whatever the design's own.
 tight_wns=$(figure "$work/tight.log" setup_wns)
