@@ -107,15 +107,73 @@ clock gate is timed in shift mode.
 
 Run 59 is ``make -j2 NUM_CORES=7 CRITICAL_CORES=14 SIGNOFF_ARGS=--record
 signoff`` from a clean clone of e6c8b31 with an empty build folder, started
-at 23:38 on the 15-core machine of run 57.
+at 23:38 on a new 15-core machine. The clone was fast-forwarded twice while
+the slice was routed, at 00:19 to 168eca0 and at 00:22 to 8ea69c7, before
+any sign-off had started. Those commits change the benches, unit tests,
+sign-off configurations, a project check, documents and records, and none
+of them is an input of a layout stage, whose hashes cover the RTL, the flow
+settings and scripts and the SDC files. The test suite ran beside it from
+23:55 to 00:20 at ``JOBS=4`` and the lowest priority.
+
+The slice's stages took the following times, against run 57:
+
+==========================================  ===============  ===============
+Slice stage                                 Run 57           Run 59
+==========================================  ===============  ===============
+Synthesis to placement                      19 min           10 min
+Tree stage                                  29 min           14 min
+Global routing                              28 min           16 min
+Detailed routing (14 threads)               58 min           25 min
+ECO stage, final stage and views            20 min           8 min
+Synthesis to views                          2 h 35 min       1 h 14 min
+==========================================  ===============  ===============
+
+Detailed routing peaked at 30.3 GB. The slice's RTL did not change, and
+every stage figure equals run 57's: setup +0.7 ps and hold +20.1 ps after
+global routing, 314 clock trim swaps and no hold cell in the ECO stage, and
+setup +20.1 ps at SS, hold +8.0 ps at FF and 85,260 cells after the final
+stage. Run 57's build no longer exists, so the netlists were not compared.
+
+The slice's sign-off inside make ran from 00:52 to 01:10 and gave::
+
+    PASS  slack        36 of 36 items passed, 212 s
+    PASS  sdc          22 of 22 items passed, 548 s
+    SIGNOFF PASS spgemm_slice: 28 passed; not applicable: frozen, antenna,
+    rebuilt, levels, faults, record
+
+Its figures equal run 57's except the timed endpoints, 63,832 against
+51,348, since shift mode now times the SE pins of the slice's 12,484
+registers. The paths from ``scan_en``, read in an own session on the
+sign-off's databases and parasitics, reach all 12,484 registers with setup
++2,123.9 ps at SS and hold +26.6 ps at FF in shift mode. The worst setup in
+shift mode at SS is a ``scan_en`` path, and the worst hold (+8.0 ps at FF)
+a capture path, as in functional mode.
+
+The top was placed at 00:30 on the slice's early views, and its tree stage
+ended at 01:01 with setup -40.0 ps at SS and TNS -75.8 ps. The two worst
+paths run from ``hresetn`` to ``ahb_readyout`` and ``ahb_resp``, through
+the reset synchronizer's test-mode bypass and the slave's new gating of
+those outputs by the synchronized reset. The flow's constraints leave
+``test_mode`` free and bound ``hresetn`` to 1,000 ps, which leaves those
+paths about 100 ps after the outputs' 900 ps budget. Neither signed-off mode
+has them, since functional mode holds ``test_mode`` at 0 and shift mode
+holds ``hresetn`` at 1, so the flow's setup figures at the top carry a miss
+that sign-off does not see, and the flow repairs it to no purpose.
 
 5. Not Run or Not Covered
 =========================
 
 The items below were not run, or are known gaps of the new checks.
 
-* The benches ran on the RTL only. Gate-level runs, coverage and mutants of
-  the new tests come with the sign-off of run 59.
+* The top bench ran on the RTL, and in the test suite with coverage and
+  mutants (top mutants 90%, control mutants 75%). Its gate-level runs come
+  with the top's sign-off.
+* The flow's constraints have no exception for the paths from ``hresetn``
+  to ``ahb_readyout`` and ``ahb_resp`` through the test-mode bypass, which
+  exist only with ``test_mode`` free.
+* The new session case of the flat timing test (shift mode with
+  ``scan_en`` held) needs both levels' netlists and parasitics and has not
+  run.
 * The watch of HREADYOUT in reset leaves out the power-up reset, whose pin
   is low from time zero.
 * Cycle 0 is taken as the first whole ``hclk`` cycle after the pin rises. An
