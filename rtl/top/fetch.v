@@ -352,8 +352,6 @@ module fetch (
     pointer_fifo u_pointer_fifo (
         .clk           (clk),
         .rst_n         (rst_n),
-        .scan_en       (scan_en),
-        .test_mode     (test_mode),
         .push          (p_write),
         .push_beat     (p_beat_index),
         .push_pointers (pointer_beat),

@@ -6,8 +6,6 @@
 module pointer_fifo (
     input  wire        clk,
     input  wire        rst_n,
-    input  wire        scan_en,
-    input  wire        test_mode,
 
     // beats from the read stage
     input  wire        push,
@@ -30,25 +28,21 @@ module pointer_fifo (
     reg  [3:0]  read_ptr;
     reg  [4:0]  fill;
     reg  [1:0]  phase;
-    wire [DEPTH-1:0] entry_clk;
 
     wire pop = (fill != 5'd0) & (phase == 2'd3);
 
-    // storage, one clock gate per entry
+    // The entries are on the free clock. With a clock gate each, their
+    // sixteen subtrees start at one spot of the top's south band, which
+    // overflows the global routes there.
     genvar g;
     generate
         for (g = 0; g < DEPTH; g = g + 1) begin : gen_entry
-            clock_gate u_gate (
-                .clk         (clk),
-                .enable      (push & (write_ptr == g)),
-                .test_enable (scan_en | test_mode),
-                .gated_clk   (entry_clk[g])
-            );
-
             reg [93:0] entry;
 
-            always @(posedge entry_clk[g]) begin
-                entry <= {push_beat, push_pointers};
+            always @(posedge clk) begin
+                if (push && write_ptr == g) begin
+                    entry <= {push_beat, push_pointers};
+                end
             end
 
             assign entries[94 * g +: 94] = entry;
