@@ -25,6 +25,11 @@ set_multicycle_path 9 -hold -end -from [get_ports {scan_en test_mode}]
 # Both resets are asserted asynchronously and released through reset
 # synchronizers, so the pin is bounded to one core period.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n hresetn}]
+# hresetn reaches the slave's ready and response outputs only through the
+# reset synchronizer's test-mode bypass. Functional mode holds test_mode at 0
+# and shift mode holds hresetn at 1, so neither signed-off mode has the path,
+# which exists here only because test_mode is left free.
+set_false_path -from [get_ports hresetn] -to [get_ports {ahb_readyout ahb_resp}]
 
 # The clocks are asynchronous and cross only through synchronized handshakes,
 # so setup is bounded to one core period. Hold stays checked, as in shift,
