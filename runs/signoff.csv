@@ -26,5 +26,5 @@ spgemm_slice,period_ns,1
 spgemm_slice,power_mw,59.9955
 spgemm_slice,setup_slack_ns,0.021045
 spgemm_slice,synth_cells,72470
-spgemm_slice,timed_endpoints,51348
+spgemm_slice,timed_endpoints,63832
 spgemm_slice,wire_length_um,515779
