@@ -160,7 +160,54 @@ has them, since functional mode holds ``test_mode`` at 0 and shift mode
 holds ``hresetn`` at 1, so the flow's setup figures at the top carry a miss
 that sign-off does not see, and the flow repairs it to no purpose.
 
-5. Not Run or Not Covered
+The top's global routing stage ran from 01:01 to 02:44 and failed. Its
+first global route read setup -462.4 ps at SS and hold -95.2 ps at FF, with
+the clock's mean arrival at SS 717.9 ps against 631.2 ps at the tree stage,
+and the hold passes inserted 10,134 buffers in the first pass. Before the
+balancing on global routes, setup stood at -160.4 ps (TNS -15,559.7 ps),
+and the sixteen gated branches of the new pointer buffer were the latest of
+the top:
+
+======================================  ==================  ==================
+Branch offset from the free flops, SS   Tree stage, ps      Global routes, ps
+======================================  ==================  ==================
+Pointer buffer, 16 gates                +10.7 to +22.3      +118.0 to +130.8
+A reorder buffer, 16 gates              -12.9 to -3.5       +64.4 to +76.5
+Repeaters' bus and word gates, 6        -4.7 to +71.8       +24.0 to +106.2
+Gather unit, 28 gates                   -12.4 to +32.6      -24.8 to +22.3
+Slices, 4 clock pins                    -19.6 to -12.0      -67.0 to -11.3
+Free flops' span                        46.9                116.8
+======================================  ==================  ==================
+
+After the balancing, the incremental route ended with::
+
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+and the stage stopped without a database, so make ended with ``Error 1``.
+The first route's congestion report, written before its extra iterations
+cleared the overflow, named its tightest spots at x 226 to 237 um and y 8
+to 12 um, among the pointer buffer's clock nets, the staging SRAMs' read
+data and the entry write data. The sixteen ICGs of the buffer stood within
+5 um of each other at x 252 um, y 12 to 16 um, each over a three-level
+subtree whose 94 flops spread from x 178 to 320 um along the band (read in
+an own session on the tree stage's database).
+
+The buffer's entries now take the free clock with a write enable (ba9a475),
+so that the free tree's leaf clusters serve them where they lie, and the
+flow's constraints except the path from ``hresetn`` to the slave's outputs
+through the test-mode bypass (511131e). A copy of the global routing stage
+on run 59's tree database, with the database kept where the balancing route
+fails, was started at 02:45 to show where that route overflowed.
+
+5. Run 60
+=========
+
+Run 60 is the same make command at 3f98781 on a copy of run 59's build,
+started at 02:48. The slice's stages are unchanged and were not run again;
+make ran the slice's sign-off again, since it is phony, and the top from
+its synthesis.
+
+6. Not Run or Not Covered
 =========================
 
 The items below were not run, or are known gaps of the new checks.
