@@ -86,6 +86,9 @@ Run  Level, RTL          Stage    WNS ps  TNS ps   Hold ps   Util    Area um2  C
 57   top, e462f6c        grt      -78.0   -11089   +7.6                        70,427  eleventh_pass
 57   top, e462f6c        final    +0.1    0        +7.6                        66,812  eleventh_pass
 58   top, e462f6c        final    +0.1    0        +7.6                        66,812  eleventh_pass
+59   slice, e462f6c      final    +20.1   0        +8.0      53.8%   17,712    85,260  twelfth_pass
+59   top, 3bd4cac        place    -39.3   -97.0    +17.9             147,072   47,527  twelfth_pass
+59   top, 3bd4cac        tree     -40.0   -75.8    +3.0                        59,177  twelfth_pass
 ===  ==================  =======  ======  =======  ========  ======  ========  ======  ==================
 
 Runs 4 and 8 have ``LANES`` = 2 and 1, and run 10 is the slice of the RTL
@@ -192,3 +195,10 @@ uncertainties (``eleventh_pass.rst``). Run 58 is the same make command at
 01988ae on a copy of run 57's build, which reran only the top's new
 ``5_4_master`` stage and its final stage; its row repeats run 57's final
 figures, and its top sign-off gave SIGNOFF PASS.
+
+Run 59 is the same make command from a clean clone of e6c8b31, after the
+AHB slave, the fetch unit's request order and the scan enable's timing
+changed; its slice signed off with run 57's figures, and its top stopped
+in its global routing stage on a congested incremental route. The top's
+placement and tree figures include two paths from ``hresetn`` to the
+slave's outputs that exist only in the flow (``twelfth_pass.rst``).
