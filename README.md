@@ -30,10 +30,17 @@ latency of 30 where it took 528 (3bd4cac). Shift mode now times the paths
 from `scan_en` at the tester's 40% share (a2f0c3f, e0bd1fb). Both benches
 and every unit test pass on this RTL (`runs/twelfth_pass.rst`).
 
-Run 59 lays this RTL out with `make -j2 NUM_CORES=7 CRITICAL_CORES=14
+Run 59 laid this RTL out with `make -j2 NUM_CORES=7 CRITICAL_CORES=14
 SIGNOFF_ARGS=--record signoff` from a clean clone with an empty build
-folder. No layout of the current RTL has been signed off yet, and release
-1.0 is not tagged.
+folder. Its slice gave SIGNOFF PASS with 28 checks inside make and 29 with
+`--release`, with run 57's figures and the paths from `scan_en` timed in
+shift mode (setup +2,123.9 ps at SS, hold +26.6 ps at FF). Its top stopped
+in the global routing stage, where the incremental route after the clock
+balancing ended congested in the south band, at the clock nets of the
+pointer buffer's sixteen gates. The buffer's entries now take the free
+clock (ba9a475), and run 60 lays the top out again on a copy of run 59's
+build. No layout of the current RTL has been signed off at the top, and
+release 1.0 is not tagged.
 
 The last signed-off layout is that of the RTL before these changes
 (e462f6c). Run 57 built it from a clean clone of c3659b0, and its slice
