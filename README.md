@@ -65,7 +65,7 @@ e462f6c, except for the rows marked as measured on the current RTL.
 | Throughput, at least 1.3 products per cycle | 1.569 (1.439 over the whole run) | top bench in `signoff run`, run 57, c3659b0; the same on the current RTL | met |
 | Panel load, about 320 cycles plus the read latency | 349 cycles at latency 30, 419 at 100, in request order (528 and 598 on e462f6c) | top bench `panel`, current RTL | met on the RTL |
 | An access in the first cycle after each reset ends | reads and writes started in each of the first four `hclk` cycles after `hresetn` rises are done, and IDLE and BUSY get no wait state | top bench `fabric_reset`, host interface unit test, current RTL | met on the RTL |
-| Scan enable within 40% of the shift period | timed in shift mode from a2f0c3f on; not yet on a routed layout | run 59 | open |
+| Scan enable within 40% of the shift period | slice: setup +2,123.9 ps at SS, hold +26.6 ps at FF over its 12,484 registers; top: no routed layout yet | slice sign-off of run 59, 8ea69c7, and an own session on its databases | met at the slice, open at the top |
 | Slice utilization 54% within one point | 53.77% | `scripts/checks/utilization.tcl`, run 57, c3659b0 | met |
 | Channels between slices at most 12 um | 10.008 um, three channels | `scripts/checks/channels.tcl`, run 57, c3659b0 | met |
 | SLVT at most 28% of cells | slice 0.22%, top 0.54%, both levels 0.27% | `scripts/checks/slvt_share.tcl`, run 57, c3659b0 | met |
