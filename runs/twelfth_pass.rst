@@ -203,9 +203,34 @@ fails, was started at 02:45 to show where that route overflowed.
 =========
 
 Run 60 is the same make command at 3f98781 on a copy of run 59's build,
-started at 02:48. The slice's stages are unchanged and were not run again;
-make ran the slice's sign-off again, since it is phony, and the top from
-its synthesis.
+started at 02:48. The slice's stages are unchanged and were not run again.
+Make ran the slice's sign-off again, since it is phony (SIGNOFF PASS, 28
+checks, at 03:04), and the top from its synthesis.
+
+=====================================  ==============  ==============
+Top, SS setup and FF hold              Run 59          Run 60
+=====================================  ==============  ==============
+Placement, setup ps                    -39.3           -22.7
+Tree stage, setup ps                   -40.0           +10.1
+Tree stage, hold ps                    +3.0            +3.8
+Tree stage, worst branch offset ps     +71.8           +19.5
+Tree stage, free flops' mean ps        625.8           578.4
+Cells after the tree stage             59,177          62,091
+=====================================  ==============  ==============
+
+The hresetn paths are gone from run 60's reports. Its worst path at
+placement ran from ``scan_en`` to ``u_slice3/scan_en`` through 36 cells
+(2,263 ps), against a setup arc of 3,404 ps in the slice's model: the
+tester's 4,000 ps leave 5,970 ps to both levels' scan enable trees, and the
+slice's tree takes more than half of them. It met at the tree stage.
+
+The first global route of run 60 ended with overflow, 107 in all (63 on
+M6, 30 on M4, 12 on M2), and the stage stopped with GRT-0116 at once. The
+congestion report names gcells at x 186 to 241 um and y 35 to 65 um, below
+slice 1's pins, with the broadcaster's B column nets and repair buffers
+among them. Run 59's first route, with the gated entries, had ended
+without overflow. Which cells took the tracks there in run 60 was not
+examined.
 
 6. Not Run or Not Covered
 =========================
