@@ -99,7 +99,7 @@ A full panel is 256 B beats and 64 pointer beats, 320 beats over the read
 channel. Pointer beats are written two pointers per cycle, so a pointer beat
 takes four cycles in the pointer memories. The fetch unit therefore issues one
 pointer request of eight beats after every two B requests of sixteen, and
-the pointer buffer holds 16 beats. Several pointer reads are kept in
+the pointer buffer holds 12 beats. Several pointer reads are kept in
 flight, and ``mem_rd_ready`` falls only while the pointer buffer is full, so
 the load takes about 320 cycles plus the read latency. The first tile can
 start as soon as the panel is loaded.

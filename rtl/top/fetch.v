@@ -364,10 +364,10 @@ module fetch (
     );
 
     // Room for four more beats than those received up to two cycles back:
-    // sixteen entries less the queue, stage two and the port register.
+    // twelve entries less the queue, stage two and the port register.
     wire [4:0] pointer_held = pointer_count + {4'd0, p_write} + {4'd0, rd_valid & p_tag};
 
-    assign rd_ready_next = (pointer_held <= 5'd12);
+    assign rd_ready_next = (pointer_held <= 5'd8);
 
     // -------------------------------------------------------------------------
     // A reorder buffer

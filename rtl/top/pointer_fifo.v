@@ -21,7 +21,7 @@ module pointer_fifo (
     output wire        idle
 );
 
-    localparam DEPTH = 16;
+    localparam DEPTH = 12;
 
     wire [94*DEPTH-1:0] entries;
     reg  [3:0]  write_ptr;
@@ -32,8 +32,8 @@ module pointer_fifo (
     wire pop = (fill != 5'd0) & (phase == 2'd3);
 
     // The entries are on the free clock. With a clock gate each, their
-    // sixteen subtrees start at one spot of the top's south band, which
-    // overflows the global routes there.
+    // subtrees start at one spot of the top's south band, which overflows
+    // the global routes there.
     genvar g;
     generate
         for (g = 0; g < DEPTH; g = g + 1) begin : gen_entry
@@ -58,10 +58,10 @@ module pointer_fifo (
             phase     <= 2'd0;
         end else begin
             if (push) begin
-                write_ptr <= write_ptr + 4'd1;
+                write_ptr <= (write_ptr == DEPTH - 1) ? 4'd0 : write_ptr + 4'd1;
             end
             if (pop) begin
-                read_ptr <= read_ptr + 4'd1;
+                read_ptr <= (read_ptr == DEPTH - 1) ? 4'd0 : read_ptr + 4'd1;
             end
             fill <= fill + {4'd0, push} - {4'd0, pop};
             if (fill != 5'd0) begin

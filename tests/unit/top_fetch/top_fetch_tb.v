@@ -244,7 +244,7 @@ module top_fetch_tb;
     // The rule must keep the pointer queue from overflowing
     always @(posedge clk) begin
         if (rst_n) begin
-            check(u_fetch.u_pointer_fifo.fill <= 5'd16, "pointer queue within sixteen beats");
+            check(u_fetch.u_pointer_fifo.fill <= 5'd12, "pointer queue within twelve beats");
         end
     end
 

@@ -25,7 +25,7 @@ The RTL and constraints changed after run 57, the release candidate. The
 AHB-Lite slave now keeps an access that starts in the first `hclk` cycles
 after `hresetn` rises and serves it once it has left reset (64faa32). The
 fetch unit issues one pointer request after every two B requests into a
-16-beat pointer buffer, so a full panel loads in 349 cycles at a read
+12-beat pointer buffer, so a full panel loads in 349 cycles at a read
 latency of 30 where it took 528 (3bd4cac). Shift mode now times the paths
 from `scan_en` at the tester's 40% share (a2f0c3f, e0bd1fb). Both benches
 and every unit test pass on this RTL (`runs/twelfth_pass.rst`).
