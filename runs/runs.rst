@@ -89,6 +89,8 @@ Run  Level, RTL          Stage    WNS ps  TNS ps   Hold ps   Util    Area um2  C
 59   slice, e462f6c      final    +20.1   0        +8.0      53.8%   17,712    85,260  twelfth_pass
 59   top, 3bd4cac        place    -39.3   -97.0    +17.9             147,072   47,527  twelfth_pass
 59   top, 3bd4cac        tree     -40.0   -75.8    +3.0                        59,177  twelfth_pass
+60   top, ba9a475        place    -22.7   -22.7    +9.9              147,408   51,475  twelfth_pass
+60   top, ba9a475        tree     +10.1   0        +3.8                        62,091  twelfth_pass
 ===  ==================  =======  ======  =======  ========  ======  ========  ======  ==================
 
 Runs 4 and 8 have ``LANES`` = 2 and 1, and run 10 is the slice of the RTL
@@ -201,4 +203,7 @@ AHB slave, the fetch unit's request order and the scan enable's timing
 changed; its slice signed off with run 57's figures, and its top stopped
 in its global routing stage on a congested incremental route. The top's
 placement and tree figures include two paths from ``hresetn`` to the
-slave's outputs that exist only in the flow (``twelfth_pass.rst``).
+slave's outputs that exist only in the flow (``twelfth_pass.rst``). Run 60
+is the same make command at 3f98781 on a copy of run 59's build, with the
+pointer buffer's entries on the free clock; its top's first global route
+overflowed and the stage stopped.

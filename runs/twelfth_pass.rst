@@ -232,6 +232,28 @@ among them. Run 59's first route, with the gated entries, had ended
 without overflow. Which cells took the tracks there in run 60 was not
 examined.
 
+Two trials on copies of run 60's build then ran the top from the changed
+stage to the end of the first global route, at 4 threads each. Trial e1
+took the buffer to twelve entries, ready while at most eight beats are
+held, which the request order allows. Trial e2 kept sixteen entries and
+made the top's global placement routability-driven.
+
+==================================  ================  =================  ================
+First global route of the top       Run 60            Trial e1           Trial e2
+==================================  ================  =================  ================
+Pointer buffer entries              16, free clock    12, free clock     16, free clock
+Global placement                    timing-driven     timing-driven      also routability
+Setup at the tree stage, SS, ps     +10.1             +10.0              +9.2
+Overflow                            107               0                  25
+Usage                               16.97%            15.41%             16.60%
+Clock arrival at SS, ps             not reached       251.0/655.6/725.2  not reached
+==================================  ================  =================  ================
+
+Twelve entries became the design (5e7c345): the fetch unit test and the
+top bench pass, and a full panel in request order still loads in 349 cycles
+at latency 30 and 419 at 100. Trial e1 went on through the stage's repairs
+beside the test suite.
+
 6. Not Run or Not Covered
 =========================
 

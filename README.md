@@ -26,7 +26,7 @@ AHB-Lite slave now keeps an access that starts in the first `hclk` cycles
 after `hresetn` rises and serves it once it has left reset (64faa32). The
 fetch unit issues one pointer request after every two B requests into a
 12-beat pointer buffer, so a full panel loads in 349 cycles at a read
-latency of 30 where it took 528 (3bd4cac). Shift mode now times the paths
+latency of 30 where it took 528 (3bd4cac, ba9a475, 5e7c345). Shift mode now times the paths
 from `scan_en` at the tester's 40% share (a2f0c3f, e0bd1fb). Both benches
 and every unit test pass on this RTL (`runs/twelfth_pass.rst`).
 
@@ -37,10 +37,12 @@ folder. Its slice gave SIGNOFF PASS with 28 checks inside make and 29 with
 shift mode (setup +2,123.9 ps at SS, hold +26.6 ps at FF). Its top stopped
 in the global routing stage, where the incremental route after the clock
 balancing ended congested in the south band, at the clock nets of the
-pointer buffer's sixteen gates. The buffer's entries now take the free
-clock (ba9a475), and run 60 lays the top out again on a copy of run 59's
-build. No layout of the current RTL has been signed off at the top, and
-release 1.0 is not tagged.
+pointer buffer's sixteen gates. Run 60 put the buffer's entries on the
+free clock (ba9a475), and its top's first global route overflowed below
+slice 1. A trial with twelve entries routed globally without overflow, so
+the buffer now holds 12 beats (5e7c345) and still loads a full panel in 349
+cycles. No layout of the current RTL has reached detailed routing at the
+top, none is signed off there, and release 1.0 is not tagged.
 
 The last signed-off layout is that of the RTL before these changes
 (e462f6c). Run 57 built it from a clean clone of c3659b0, and its slice
