@@ -184,10 +184,11 @@ After the balancing, the incremental route ended with::
     [ERROR GRT-0116] Global routing finished with congestion.
 
 and the stage stopped without a database, so make ended with ``Error 1``.
-The first route's congestion report, written before its extra iterations
-cleared the overflow, named its tightest spots at x 226 to 237 um and y 8
-to 12 um, among the pointer buffer's clock nets, the staging SRAMs' read
-data and the entry write data. The sixteen ICGs of the buffer stood within
+The stage's congestion report was written again by the failing route,
+inside the balancing procedures, and names five gcells at x 226 to 237 um
+and y 8 to 12 um with one track of overflow each, among the pointer
+buffer's clock nets, the staging SRAMs' read data and the entry write
+data. The sixteen ICGs of the buffer stood within
 5 um of each other at x 252 um, y 12 to 16 um, each over a three-level
 subtree whose 94 flops spread from x 178 to 320 um along the band (read in
 an own session on the tree stage's database).
@@ -196,8 +197,11 @@ The buffer's entries now take the free clock with a write enable (ba9a475),
 so that the free tree's leaf clusters serve them where they lie, and the
 flow's constraints except the path from ``hresetn`` to the slave's outputs
 through the test-mode bypass (511131e). A copy of the global routing stage
-on run 59's tree database, with the database kept where the balancing route
-fails, was started at 02:45 to show where that route overflowed.
+on run 59's tree database (trial t11), started at 02:45, repeated every
+figure of run 59's stage and failed the same way at 04:09, inside the
+balancing procedures before the route that it was set to catch, with the
+same congestion report. Its database from before the balancing was kept
+and not examined.
 
 5. Run 60
 =========
