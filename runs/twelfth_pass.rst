@@ -272,6 +272,14 @@ The items below were not run, or are known gaps of the new checks.
 * The new session case of the flat timing test (shift mode with
   ``scan_en`` held) needs both levels' netlists and parasitics and has not
   run.
+* No top layout of the current RTL has reached detailed routing. Trial e1's
+  global routing stage read setup -226.8 ps at SS and hold -19.8 ps at FF
+  after its first hold pass, and its cause was not examined before the
+  stop ended the trial.
+* The tester's 4,000 ps leave 5,970 ps to the top's and the slice's scan
+  enable trees together, and the slice's takes about 3.4 ns. Run 60's
+  placement missed the path into slice 3 by 22.7 ps; no routed figure
+  exists for it.
 * The watch of HREADYOUT in reset leaves out the power-up reset, whose pin
   is low from time zero.
 * Cycle 0 is taken as the first whole ``hclk`` cycle after the pin rises. An
