@@ -112,9 +112,10 @@ threads, its ECO stage 1 hour 37 minutes (83 minutes of it one routing
 round), and its sign-off 1 hour 44 minutes, most of it DRC. The project
 checks took about 25 minutes. `make handoff` then took 27 minutes. The
 detailed routing stages peak at 29 GB (the slice's at 14 threads). CI's run
-of the test suite took 1,675 s at the last landing; from a clean clone of
-c3659b0 with an empty `HOME` at `JOBS=4` and the lowest CPU priority beside
-run 57, it passed all 21 steps in 2,486 s.
+of the test suite took 1,614 s at the last landing. At `JOBS=4` and the
+lowest CPU priority beside run 59 it passed all 21 steps in 1,398 s at
+eca5524, with the slice flow's stages already built. On the new machine of
+run 59 the slice took 1 hour 14 minutes from synthesis to its views.
 
 Each stage writes its outputs into a staging folder and moves them into
 place when it has finished, its target last, and runs again when the hash
