@@ -255,8 +255,27 @@ Clock arrival at SS, ps             not reached       251.0/655.6/725.2  not rea
 
 Twelve entries became the design (5e7c345): the fetch unit test and the
 top bench pass, and a full panel in request order still loads in 349 cycles
-at latency 30 and 419 at 100. Trial e1 went on through the stage's repairs
-beside the test suite.
+at latency 30 and 419 at 100. Trial e1 went on through the whole global
+routing stage beside the test suite and ended it at 04:35, routed without
+error:
+
+======================================  ==================  ==================
+Top global routing stage                Run 57              Trial e1
+======================================  ==================  ==================
+Setup at SS, ps                         -78.0               -185.8
+Setup TNS, ps                           -11,089.2           -1,085.6
+Hold at FF (class uncertainties in)     +7.6                -1.9
+Worst branch offset at SS, ps           +46.4               +48.8
+Cells                                   70,427              73,355
+======================================  ==================  ==================
+
+The worst path runs from ``scan_en`` to ``u_slice3/scan_en``. The port's
+net reaches the slice through about fifty buffers, each of which also
+feeds some of the top's own scan flops, so the slice pin sees the end of
+the top's whole scan enable tree, and the slice's model asks about 3.4 ns
+of the remaining 5,970 ps for its own tree. The next worst paths (-120.3
+and -71.2 ps) run inside the A reorder buffer, from its late beat gates, as
+in run 57.
 
 6. Not Run or Not Covered
 =========================
@@ -272,14 +291,13 @@ The items below were not run, or are known gaps of the new checks.
 * The new session case of the flat timing test (shift mode with
   ``scan_en`` held) needs both levels' netlists and parasitics and has not
   run.
-* No top layout of the current RTL has reached detailed routing. Trial e1's
-  global routing stage read setup -226.8 ps at SS and hold -19.8 ps at FF
-  after its first hold pass, and its cause was not examined before the
-  stop ended the trial.
+* No top layout of the current RTL has reached detailed routing.
 * The tester's 4,000 ps leave 5,970 ps to the top's and the slice's scan
-  enable trees together, and the slice's takes about 3.4 ns. Run 60's
-  placement missed the path into slice 3 by 22.7 ps; no routed figure
-  exists for it.
+  enable trees together, and the slice's takes about 3.4 ns. Trial e1's
+  global routes missed the path into slice 3 by 185.8 ps, so the scan
+  enable's share is not met at the top on the current layout flow. The
+  slices' pins need a tree of their own from the port, or the slice's tree
+  a budget that leaves the top its share.
 * The watch of HREADYOUT in reset leaves out the power-up reset, whose pin
   is low from time zero.
 * Cycle 0 is taken as the first whole ``hclk`` cycle after the pin rises. An
