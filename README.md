@@ -41,8 +41,11 @@ pointer buffer's sixteen gates. Run 60 put the buffer's entries on the
 free clock (ba9a475), and its top's first global route overflowed below
 slice 1. A trial with twelve entries routed globally without overflow, so
 the buffer now holds 12 beats (5e7c345) and still loads a full panel in 349
-cycles. No layout of the current RTL has reached detailed routing at the
-top, none is signed off there, and release 1.0 is not tagged.
+cycles. That trial's global routing stage then ended with setup -185.8 ps
+at SS, on the scan enable's path into slice 3, whose tree and the slice's
+own do not fit in the 5,970 ps that the tester's share leaves. No layout of
+the current RTL has reached detailed routing at the top, none is signed off
+there, and release 1.0 is not tagged.
 
 The last signed-off layout is that of the RTL before these changes
 (e462f6c). Run 57 built it from a clean clone of c3659b0, and its slice
@@ -67,7 +70,7 @@ e462f6c, except for the rows marked as measured on the current RTL.
 | Throughput, at least 1.3 products per cycle | 1.569 (1.439 over the whole run) | top bench in `signoff run`, run 57, c3659b0; the same on the current RTL | met |
 | Panel load, about 320 cycles plus the read latency | 349 cycles at latency 30, 419 at 100, in request order (528 and 598 on e462f6c) | top bench `panel`, current RTL | met on the RTL |
 | An access in the first cycle after each reset ends | reads and writes started in each of the first four `hclk` cycles after `hresetn` rises are done, and IDLE and BUSY get no wait state | top bench `fabric_reset`, host interface unit test, current RTL | met on the RTL |
-| Scan enable within 40% of the shift period | slice: setup +2,123.9 ps at SS, hold +26.6 ps at FF over its 12,484 registers; top: no routed layout yet | slice sign-off of run 59, 8ea69c7, and an own session on its databases | met at the slice, open at the top |
+| Scan enable within 40% of the shift period | slice: setup +2,123.9 ps at SS, hold +26.6 ps at FF over its 12,484 registers; top: -185.8 ps into slice 3 at the global routes of a trial on 5e7c345 | slice sign-off of run 59, 8ea69c7, and an own session on its databases; trial e1 in `runs/twelfth_pass.rst` | met at the slice, missed at the top's global routes |
 | Slice utilization 54% within one point | 53.77% | `scripts/checks/utilization.tcl`, run 57, c3659b0 | met |
 | Channels between slices at most 12 um | 10.008 um, three channels | `scripts/checks/channels.tcl`, run 57, c3659b0 | met |
 | SLVT at most 28% of cells | slice 0.22%, top 0.54%, both levels 0.27% | `scripts/checks/slvt_share.tcl`, run 57, c3659b0 | met |
