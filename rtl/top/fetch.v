@@ -349,7 +349,11 @@ module fetch (
         end
     end
 
-    pointer_fifo u_pointer_fifo (
+    localparam POINTER_DEPTH = 12;
+
+    pointer_fifo #(
+        .DEPTH (POINTER_DEPTH)
+    ) u_pointer_fifo (
         .clk           (clk),
         .rst_n         (rst_n),
         .push          (p_write),
@@ -364,10 +368,10 @@ module fetch (
     );
 
     // Room for four more beats than those received up to two cycles back:
-    // twelve entries less the queue, stage two and the port register.
+    // the entries less the queue, stage two and the port register.
     wire [4:0] pointer_held = pointer_count + {4'd0, p_write} + {4'd0, rd_valid & p_tag};
 
-    assign rd_ready_next = (pointer_held <= 5'd8);
+    assign rd_ready_next = (pointer_held <= POINTER_DEPTH - 4);
 
     // -------------------------------------------------------------------------
     // A reorder buffer

@@ -3,7 +3,9 @@
 // Row pointer beat holding queue and SRAM writer
 // -----------------------------------------------------------------------------
 
-module pointer_fifo (
+module pointer_fifo #(
+    parameter DEPTH = 12
+) (
     input  wire        clk,
     input  wire        rst_n,
 
@@ -20,8 +22,6 @@ module pointer_fifo (
     output reg  [10:0] write_data1,
     output wire        idle
 );
-
-    localparam DEPTH = 12;
 
     wire [94*DEPTH-1:0] entries;
     reg  [3:0]  write_ptr;
