@@ -26,8 +26,9 @@ AHB-Lite slave now keeps an access that starts in the first `hclk` cycles
 after `hresetn` rises and serves it once it has left reset (64faa32). The
 fetch unit issues one pointer request after every two B requests into a
 12-beat pointer buffer, so a full panel loads in 349 cycles at a read
-latency of 30 where it took 528 (3bd4cac, ba9a475, 5e7c345). Shift mode now times the paths
-from `scan_en` at the tester's 40% share (a2f0c3f, e0bd1fb). Both benches
+latency of 30 where it took 528 (3bd4cac, ba9a475, 5e7c345). Shift mode
+now times the paths from `scan_en` at the tester's 40% share (a2f0c3f,
+e0bd1fb). Both benches
 and every unit test pass on this RTL (`runs/twelfth_pass.rst`).
 
 Run 59 laid this RTL out with `make -j2 NUM_CORES=7 CRITICAL_CORES=14
