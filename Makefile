@@ -317,7 +317,7 @@ $(TOP)/3_1_global.odb: $(TOP)/3_1_global.hash
 
 # Four chains of the top's own, stitched by location, with a lockup latch
 # where a chain passes from hclk to clk flops
-$(TOP)/3_2_chains.hash: $(TOP)/3_1_global.odb flow/spgemm/scan_chains.tcl flow/spgemm/check_chains.tcl flow/spgemm/slice_resets.tcl flow/spgemm/clock_gates.tcl flow/stitch.tcl $(COMMON_TCL) $(TOP_SDC) FORCE
+$(TOP)/3_2_chains.hash: $(TOP)/3_1_global.odb flow/spgemm/scan_chains.tcl flow/spgemm/scan_enable.tcl flow/spgemm/check_chains.tcl flow/spgemm/slice_resets.tcl flow/spgemm/clock_gates.tcl flow/stitch.tcl $(COMMON_TCL) $(TOP_SDC) FORCE
 	$(call hash,$(filter-out FORCE,$^),$(FLOW_VT))
 $(TOP)/3_2_chains.odb: $(TOP)/3_2_chains.hash
 	$(call stage,spgemm,flow/spgemm/scan_chains.tcl,$(TOP)/3_1_global.odb,$@,FLOW_SLICE=$(SLICE_EARLY))

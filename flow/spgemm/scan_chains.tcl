@@ -8,6 +8,7 @@ source flow/stitch.tcl
 source flow/spgemm/check_chains.tcl
 source flow/spgemm/slice_resets.tcl
 source flow/spgemm/clock_gates.tcl
+source flow/spgemm/scan_enable.tcl
 load_stage
 
 record slice_reset_registers [split_slice_resets]
@@ -120,6 +121,14 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         lappend latches [list $name $chain $launch_clock $capture_clock [microns $x] [microns $y]]
     }
 }
+
+# ------------------------------------------------------------------------------
+# Scan enable
+# ------------------------------------------------------------------------------
+
+lassign [split_scan_enable] slice_pins removed_buffers
+record scan_enable_slice_pins      $slice_pins
+record scan_enable_buffers_removed $removed_buffers
 connect_supplies
 
 # ------------------------------------------------------------------------------
