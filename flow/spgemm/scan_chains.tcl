@@ -126,9 +126,11 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 # Scan enable
 # ------------------------------------------------------------------------------
 
-lassign [split_scan_enable] slice_pins removed_buffers
+lassign [build_scan_enable_trees] slice_pins sinks removed tree_buffers levels
 record scan_enable_slice_pins      $slice_pins
-record scan_enable_buffers_removed $removed_buffers
+record scan_enable_top_pins        $sinks
+record scan_enable_buffers_removed $removed
+record scan_enable_tree            "$tree_buffers buffers in $levels levels"
 connect_supplies
 
 # ------------------------------------------------------------------------------
