@@ -63,6 +63,33 @@ if {[info exists ::env(FLOW_ECO_SWAPS)]} {
     record_slack eco_trimmed
     global_route -start_incremental
     repair_timing -setup -setup_margin 0 -sequence "vt_swap"
+
+    # The Vt swap can take a cell of another width (run 61: BUFx4f_R became
+    # BUFx6f_L, BUFx10_R BUFx12f_L), which then overlaps its neighbours,
+    # locked in the edit session, and stops its placement check. Such a cell
+    # takes the new Vt at its old size, or else keeps its old master.
+    set refit 0
+    foreach inst [[block] getInsts] {
+        if {![dict exists $masters [$inst getName]]} {
+            continue
+        }
+        set old [[ord::get_db] findMaster [dict get $masters [$inst getName]]]
+        set new [$inst getMaster]
+        if {[$old getName] eq [$new getName] || [$old getWidth] == [$new getWidth]} {
+            continue
+        }
+        set same NULL
+        if {[regexp {_ASAP7_75t_([A-Z]+)$} [$new getName] -> vt]} {
+            set same [[ord::get_db] findMaster [regsub {_ASAP7_75t_[A-Z]+$} [$old getName] _ASAP7_75t_$vt]]
+        }
+        if {$same ne "NULL" && [$same getWidth] == [$old getWidth]} {
+            $inst swapMaster $same
+        } else {
+            $inst swapMaster $old
+        }
+        incr refit
+    }
+    record eco_swaps_refit $refit
     record_slack eco_setup_sized
     set file [open $::env(FLOW_ECO_SWAPS) w]
     foreach inst [[block] getInsts] {
