@@ -91,6 +91,12 @@ Run  Level, RTL          Stage    WNS ps  TNS ps   Hold ps   Util    Area um2  C
 59   top, 3bd4cac        tree     -40.0   -75.8    +3.0                        59,177  twelfth_pass
 60   top, ba9a475        place    -22.7   -22.7    +9.9              147,408   51,475  twelfth_pass
 60   top, ba9a475        tree     +10.1   0        +3.8                        62,091  twelfth_pass
+61   top, ca5032f        place    +11.9   0        +16.7             147,144   49,202  thirteenth_pass
+61   top, ca5032f        tree     +10.0   0        +1.7                        60,439  thirteenth_pass
+61   top, ca5032f        grt      -113.4  -1449    -5.7                        75,714  thirteenth_pass
+62   top, ca5032f        place    +11.8   0        +16.7             147,013   48,941  thirteenth_pass
+62   top, ca5032f        tree     +10.4   0        +2.5                        60,171  thirteenth_pass
+62   top, ca5032f        grt      -45.2   -274.5   -10.0                       72,586  thirteenth_pass
 ===  ==================  =======  ======  =======  ========  ======  ========  ======  ==================
 
 Runs 4 and 8 have ``LANES`` = 2 and 1, and run 10 is the slice of the RTL
@@ -207,3 +213,12 @@ slave's outputs that exist only in the flow (``twelfth_pass.rst``). Run 60
 is the same make command at 3f98781 on a copy of run 59's build, with the
 pointer buffer's entries on the free clock; its top's first global route
 overflowed and the stage stopped.
+
+Run 61 is the same make command from a clean clone of 655d041 on a copy of
+run 60's build, with the slices' scan enable pins on a net of their own; its
+top's ECO stage fell back to its Vt swaps alone, two of which had widened a
+cell, and its final stage stopped on the short that one of them made. Run
+62 is the same make command from a clean clone of d45770d on a copy of run
+61's build, with the top's scan enable tree built by location; its clone
+was fast-forwarded to d0a09e0 during the top's detailed routing
+(``thirteenth_pass.rst``).

@@ -1,0 +1,121 @@
+.. ----------------------------------------------------------------------------
+.. thirteenth_pass.rst
+.. Run record: the top's scan enable trees, runs 61 and 62
+.. ----------------------------------------------------------------------------
+
+=====================================================
+Runs 61 and 62: The Top's Scan Enable Trees
+=====================================================
+
+Trial e1 of ``twelfth_pass.rst`` laid the current RTL out through the top's
+global routing stage and missed the scan enable's 40% share into slice 3.
+Runs 61 and 62 change only the top's flow, at the chains stage after global
+placement, and lay the top out again on the signed-off slice of run 59. The
+SRAMs have a typical view only, so every timing figure is an estimate.
+
+1. The Scan Enable at the Top
+=============================
+
+``scan_en`` drives the SE pin of each of the top's 12,644 scan flops, the
+clock gates' test enable through one OR gate, and the four slices'
+``scan_en`` pins. In shift mode its paths are timed at the tester's 10 ns
+period after the tester's 4,000 ps, which leaves 5,970 ps after the setup
+uncertainty, and the slice view asks 3,304 ps of that at SS for its own
+tree (setup arc of ``scan_en`` against ``clk``, fall).
+
+The pre-placement repair buffers each net by fanout, and for the scan
+enable it made one chain of buffers along the net's Steiner route, which
+later repair only sized and extended. Trial e1 reached slice 3's pin through
+40 buffers that also fed the top's flops, 2,466 ps after the port's input
+buffer, and missed by 185.8 ps at SS on its global routes.
+
+At 655d041 the chains stage moved the four slice pins to a buffer of their
+own beside the port's input buffer. Run 61's global routes then met every
+slice pin, but the top's flops stayed on the old chain: the last gather
+flops sat 120 cells behind the port, 5,660 ps after the input buffer, and
+missed by 67.4 ps at SS (setup -67.4 ps into
+``u_gather.gen_beat[0].stored[224]``, from ``build/spgemm/reports/grt_setup.rpt``).
+
+At d45770d the chains stage takes the whole tree down (943 buffers) and
+builds it again: the slices' pins on the one buffer beside the input buffer,
+and the top's pins on a tree of 682 buffers in five levels, whose leaves
+drive at most 32 pins and whose other buffers at most four, each buffer at
+the centre of what it drives; the groups come from halving the pins' box
+along its longer side. An own session on a trial's placed top (placement
+estimates, ideal clocks) read the top's pins at most 397 ps behind the
+input buffer, the slices' worst ``scan_en`` setup +1,607.1 ps and the worst
+hold from ``scan_en`` +362.8 ps. The placement stage has 48,941 cells,
+against 49,202 in run 61.
+
+2. Run 61
+=========
+
+Run 61 is ``make -j2 NUM_CORES=7 CRITICAL_CORES=14 SIGNOFF_ARGS=--record
+signoff`` from a clean clone of 655d041, started at 05:20 on a copy of run
+60's build, whose slice is run 59's (signed off) and whose top stages all
+ran again, synthesis included. The test suite ran beside it at ``JOBS=4``
+and the lowest priority: 21 passed, 0 failed, in 1,493 s.
+
+=====================================  ===============  ===============  ===============
+Top, run 61                            Placement        Tree stage       Global routing
+=====================================  ===============  ===============  ===============
+Setup at SS, ps                        +11.9            +10.0            -113.4
+TNS, ps                                0                0                -1,449.3
+Hold at FF, ps                         +16.7 (SS)       +1.7             -5.7
+Cells                                  49,202           60,439           75,714
+=====================================  ===============  ===============  ===============
+
+The first global route had no overflow (WNS -168.5 ps before repair), and
+the incremental routes after the clock balancing completed. At the end of
+the global routing stage the worst paths are the A reorder buffer's, from
+``position[3]`` to ``element_data[43]`` (-113.4 ps) and ``element_data[19]``
+(-98.8 ps), with the capture flops' leaf about 60 ps before the launch, and
+the scan enable's chain into the gather flops (-67.4 ps to -56.4 ps). The
+reorder buffer's sixteen beat gates stand 46 to 78 ps after the free flops
+at SS, and the balancing, which can only delay a gate, left them there.
+
+Run 61's detailed routing (06:44 to 07:49) ended with 0 violations. Its
+ECO stage ran beside run 62, at the lowest priority from 07:56. The clock
+trim left setup at -79.7 ps at SS, and the Vt swaps (658 with the trim's)
+reached +0.2 ps with hold at -4.3 ps at FF on two endpoints. Two of the
+swaps had changed a cell's width (``place23216`` BUFx4f_R to BUFx6f_L,
+``place23329`` BUFx10_R to BUFx12f_L); the edit session locks every cell of
+the routed input, so these overlapped their neighbours and the placement
+check stopped the session (DPL-0033). The stage's fallback kept the routed
+input with the swaps alone: no hold cell, and none of the four slew pins
+mended. The final stage then stopped on the same cell: ``order_wires``
+found net ``net23216`` shorted to another terminal at (71.739, 49.023) um
+(ODB-0390), since the wider buffer overlapped the OR3 beside it, and make
+ended run 61 there at 07:58. From d0a09e0 the swap session gives such a
+cell the new Vt at its old width, or its old master.
+
+3. Run 62
+=========
+
+Run 62 is the same make command from a clean clone of d45770d, started at
+07:06 on a copy of run 61's build: the slice, and the top's stages from
+synthesis to global placement, whose inputs did not change, were kept; the
+top ran again from its chains stage. The slice's sign-off ran again inside
+make (phony) and gave SIGNOFF PASS with 28 checks. The clone was
+fast-forwarded to d0a09e0 at 08:20, during the top's detailed routing; that
+commit changes only the ECO stage's script, an input of the stages after
+the routing.
+
+=====================================  ===============  ===============  ===============
+Top, run 62                            Placement        Tree stage       Global routing
+=====================================  ===============  ===============  ===============
+Setup at SS, ps                        +11.8            +10.4            -45.2
+TNS, ps                                0                0                -274.5
+Hold at FF, ps                         +16.7 (SS)       +2.5             -10.0
+Cells                                  48,941           60,171           72,586
+=====================================  ===============  ===============  ===============
+
+The first global route had no overflow (WNS -150.5 ps before repair, against
+-168.5 ps in run 61), and the routes after the balancing completed. No path
+from ``scan_en`` is among the stage's 30 worst. The worst paths at the end
+of the stage run from a slice reset register to a repeater's valid flag
+(-45.2 ps), in the gather unit's entry count (-39.7 ps), in the A reorder
+buffer (-26.6 ps) and from slice 3 to ``scan_out[18]`` (-15.4 ps). Hold at
+FF misses by up to 10.0 ps on memory read data inputs into their port
+registers, which the ECO stage's port hold margin serves. The reorder
+buffer's beat gates stand up to 62.3 ps after the free flops at SS.
