@@ -9,9 +9,9 @@ entries onto the write channel. The block is built in ASAP7 at 1.0 GHz as the
 slice `spgemm_slice` (four instances) and the top `spgemm`, with 38 SRAM
 macros.
 
-![Routed top level by unit](doc/images/top_units_run57.png)
+![Routed top level by unit](doc/images/top_units_run62.png)
 
-The picture is the routed top of run 57, its cells coloured by unit
+The picture is the routed top of run 62, its cells coloured by unit
 (`scripts/unit_picture.py` on the final DEF). Read data enters at the
 memory ports along the south edge, fetch and reorder stage it in the six
 SRAMs, and the broadcaster's repeaters carry it up to the slice pins. The
@@ -21,81 +21,65 @@ the west edge. A routed slice is in `doc/images/slice_routed_run57.png`.
 
 ## State of the design
 
-The RTL and constraints changed after run 57, the release candidate. The
-AHB-Lite slave now keeps an access that starts in the first `hclk` cycles
-after `hresetn` rises and serves it once it has left reset (64faa32). The
-fetch unit issues one pointer request after every two B requests into a
-12-beat pointer buffer, so a full panel loads in 349 cycles at a read
-latency of 30 where it took 528 (3bd4cac, ba9a475, 5e7c345). Shift mode
-now times the paths from `scan_en` at the tester's 40% share (a2f0c3f,
-e0bd1fb). Both benches
-and every unit test pass on this RTL (`runs/twelfth_pass.rst`).
+Both levels are signed off on the current RTL. Run 62, `make -j2
+NUM_CORES=7 CRITICAL_CORES=14 SIGNOFF_ARGS=--record signoff` from a clean
+clone of d45770d (fast-forwarded to d0a09e0 during the top's detailed
+routing) on a copy of run 61's build, gave SIGNOFF PASS for the slice with
+28 checks and for the top with 29, and every project check and the scan
+shift of all 20 chains passed (`runs/thirteenth_pass.rst`). The slice is
+run 59's layout, built from an empty build folder and signed off there with
+29 checks under `--release`; runs 61 and 62 signed it off again inside
+make. No item is open in `signoff/pending`.
 
-Run 59 laid this RTL out with `make -j2 NUM_CORES=7 CRITICAL_CORES=14
-SIGNOFF_ARGS=--record signoff` from a clean clone with an empty build
-folder. Its slice gave SIGNOFF PASS with 28 checks inside make and 29 with
-`--release`, with run 57's figures and the paths from `scan_en` timed in
-shift mode (setup +2,123.9 ps at SS, hold +26.6 ps at FF). Its top stopped
-in the global routing stage, where the incremental route after the clock
-balancing ended congested in the south band, at the clock nets of the
-pointer buffer's sixteen gates. Run 60 put the buffer's entries on the
-free clock (ba9a475), and its top's first global route overflowed below
-slice 1. A trial with twelve entries routed globally without overflow, so
-the buffer now holds 12 beats (5e7c345) and still loads a full panel in 349
-cycles. That trial's global routing stage then ended with setup -185.8 ps
-at SS, on the scan enable's path into slice 3, whose tree and the slice's
-own do not fit in the 5,970 ps that the tester's share leaves. No layout of
-the current RTL has reached detailed routing at the top, none is signed off
-there, and release 1.0 is not tagged.
-
-The last signed-off layout is that of the RTL before these changes
-(e462f6c). Run 57 built it from a clean clone of c3659b0, and its slice
-gave SIGNOFF PASS with 28 checks inside make and 29 with `--release`. Its
-top failed only `macros`, because the top's database held the slice master
-of the early abstract, which lacks the SLVT implant obstructions. Run 58,
-the same `make signoff` at 01988ae on a copy of run 57's build, ran only
-the new `5_4_master` stage and the top's final stage, and its top gave
-SIGNOFF PASS with 29 checks. One project check missed there: flat timing
-read setup -0.4 ps at SS on three memory read inputs. The top's
-`--release` run was not completed.
-
-The table below gives the figures of runs 57 and 58, on the RTL of
-e462f6c, except for the rows marked as measured on the current RTL.
-
-| Target | Measured | Run, commit | State |
-|---|---|---|---|
-| Slice sign-off | SIGNOFF PASS, 28 checks inside make; 29 with `--release` | run 57, c3659b0 | met |
-| Top sign-off | SIGNOFF PASS, 29 checks inside make (run 57 at c3659b0: SIGNOFF FAIL on `macros` alone); `--release` not completed | run 58, 01988ae | met inside make |
-| Setup at SS, hold at SS and FF | slice +21.0 ps, +25.6 ps, +8.0 ps; top +0.1 ps, +20.6 ps, +7.6 ps | `signoff run`, run 57, c3659b0 | met |
-| Memory, AHB-Lite, interrupt and scan port budgets | every port budget met in the top's slack check | `signoff run`, run 57, c3659b0 | met |
-| Throughput, at least 1.3 products per cycle | 1.569 (1.439 over the whole run) | top bench in `signoff run`, run 57, c3659b0; the same on the current RTL | met |
-| Panel load, about 320 cycles plus the read latency | 349 cycles at latency 30, 419 at 100, in request order (528 and 598 on e462f6c) | top bench `panel`, current RTL | met on the RTL |
-| An access in the first cycle after each reset ends | reads and writes started in each of the first four `hclk` cycles after `hresetn` rises are done, and IDLE and BUSY get no wait state | top bench `fabric_reset`, host interface unit test, current RTL | met on the RTL |
-| Scan enable within 40% of the shift period | slice: setup +2,123.9 ps at SS, hold +26.6 ps at FF over its 12,484 registers; top: -185.8 ps into slice 3 at the global routes of a trial on 5e7c345 | slice sign-off of run 59, 8ea69c7, and an own session on its databases; trial e1 in `runs/twelfth_pass.rst` | met at the slice, missed at the top's global routes |
-| Slice utilization 54% within one point | 53.77% | `scripts/checks/utilization.tcl`, run 57, c3659b0 | met |
-| Channels between slices at most 12 um | 10.008 um, three channels | `scripts/checks/channels.tcl`, run 57, c3659b0 | met |
-| SLVT at most 28% of cells | slice 0.22%, top 0.54%, both levels 0.27% | `scripts/checks/slvt_share.tcl`, run 57, c3659b0 | met |
-| Skew across both levels within 100 ps | clk 84.6 ps at SS and 91.9 ps at FF over 62,144 register and SRAM clock pins, hclk 3.3 ps | `scripts/checks/skew.sh`, run 57, c3659b0 | met |
-| Static IR drop 3% per rail (slice 1.0%, top 2.0%) | slice 0.58%, top 1.60% with the slices' power counted | `signoff run`, run 57, c3659b0 | met |
-| Flat setup and hold with both levels' parasitics | setup -0.4 ps at SS in func on three memory read inputs (TNS -2.1 ps); hold +7.6 ps at FF in both modes; every slice port group met | `scripts/checks/flat_timing.sh`, run 57, c3659b0 | setup missed, listed |
-| Scan shift through every chain | all 20 chains pass (the slice's 4 of 3,121 flops; the top's 20 of 62,195 scan flops with one lockup latch) | `scripts/scan_shift/run_levels.sh`, run 57, c3659b0 | met |
-| No control output unknown after reset | 0 of 200 `clk` and 0 of 104 `hclk` samples | `scripts/checks/reset_x.sh`, run 57, c3659b0 | met |
-| Port skew at port registers, 50 ps | slice 10.5 ps, top 19.2 ps | `signoff run`, run 57, c3659b0 | met |
-| Clock slew at register pins, 60 ps at TT | slice 19.2 ps, top 48.5 ps | `signoff run`, run 57, c3659b0 | met |
-| DRC, LVS, equivalence, crossings, routing, power grid | pass at both levels, 0 DRC violations | `signoff run`, run 57, c3659b0 | met |
-| Die area goals, slice 34,300 um2 and top 187,200 um2 | slice 33,839 um2, top 182,638 um2 | `signoff run` goals, run 57, c3659b0 | met |
-| Coverage, 90% of lines and branches | slice 98.6% and 97.9%, top 99.4% and 98.6% | `signoff run`, run 57, c3659b0 | met |
-| Mutants caught | slice 90% (85% of control mutants), top 86.7% (80%); top on the current RTL 90% (75%) | `signoff run`, run 57, c3659b0; the test suite's `--only mutants` at d1f054e | met |
-| Slice size, about 26,000 cells | 72,470 at synthesis, 85,260 routed | `signoff run`, run 57, c3659b0 | 2.8 times the plan at synthesis |
-| Top own logic, about 16,000 cells | 44,053 at synthesis, 66,812 routed | `signoff run`, run 57, c3659b0 | 2.8 times the plan at synthesis |
+The RTL changed after run 57, the last release candidate. The AHB-Lite
+slave keeps an access that starts in the first `hclk` cycles after
+`hresetn` rises and serves it once it has left reset (64faa32). The fetch
+unit issues one pointer request after every two B requests into a 12-beat
+pointer buffer, so a full panel loads in 349 cycles at a read latency of 30
+where it took 528 (3bd4cac, ba9a475, 5e7c345). Shift mode times the paths
+from `scan_en` at the tester's 40% share at both levels (a2f0c3f, e0bd1fb).
+At the top, the scan enable now reaches the slices through a buffer of its
+own and the top's 12,644 scan flops through a five-level tree built by
+location after global placement (655d041, d45770d), where repair had made a
+chain of more than 100 buffers that missed the share.
 
 Every timing, power and IR-drop figure rests on a typical-only SRAM model
 and is an estimate, and the top's own figures read the slices through their
-abstract and timing models. Open items stand in `signoff/pending` with their
-figures and causes. `runs/runs.rst` lists the runs, and each has a record in
-`runs/` (run 57 in `runs/eleventh_pass.rst`, its flat timing in
-`runs/flat_timing_run57.rst`, and the changes since with run 59 in
-`runs/twelfth_pass.rst`). The integration notes are in
+abstract and timing models. The table gives run 62's figures; the slice's
+are those of its layout from run 59, which equal run 57's.
+
+| Target | Measured | Run, commit | State |
+|---|---|---|---|
+| Slice sign-off | SIGNOFF PASS, 28 checks inside make; 29 with `--release` (run 59) | run 62, d0a09e0; run 59, 8ea69c7 | met |
+| Top sign-off | SIGNOFF PASS, 29 checks inside make | run 62, d0a09e0 | met inside make |
+| Setup at SS, hold at SS and FF | slice +21.0 ps, +25.6 ps, +8.0 ps; top +3.3 ps, +8.9 ps, +2.2 ps | `signoff run`, run 62 | met |
+| Memory, AHB-Lite, interrupt and scan port budgets | every port budget met in the top's slack check | `signoff run`, run 62 | met |
+| Throughput, at least 1.3 products per cycle | 1.569 (1.439 over the whole run) | top bench in `signoff run`, run 62 | met |
+| Panel load, about 320 cycles plus the read latency | 349 cycles at latency 30, 419 at 100, in request order (528 and 598 on e462f6c) | top bench `panel` in the test suite, 655d041 | met on the RTL |
+| An access in the first cycle after each reset ends | reads and writes started in each of the first four `hclk` cycles after `hresetn` rises are done, and IDLE and BUSY get no wait state | top bench `fabric_reset`, host interface unit test, in the test suite at 655d041 | met on the RTL |
+| Scan enable within 40% of the shift period | shift setup from `scan_en` +1,854.8 ps at SS (into slice 3), shift hold +2.2 ps at FF; flat: +1,626.0 ps at SS, +60.6 ps at FF; slice alone +2,123.9 ps, +26.6 ps | top sign-off and flat timing, run 62; slice sign-off, run 59 | met |
+| Slice utilization 54% within one point | 53.77% | `scripts/checks/utilization.tcl`, run 62 | met |
+| Channels between slices at most 12 um | 10.008 um, three channels | `scripts/checks/channels.tcl`, run 62 | met |
+| SLVT at most 28% of cells | slice 0.22%, top 0.49%, both levels 0.27% | `scripts/checks/slvt_share.tcl`, run 62 | met |
+| Skew across both levels within 100 ps | clk 66.9 ps at SS and 74.6 ps at FF over 62,525 register and SRAM clock pins, hclk 4.8 ps | `scripts/checks/skew.sh`, run 62 | met |
+| Static IR drop 3% per rail (slice 1.0%, top 2.0%) | slice 0.58%, top 1.50% with the slices' power counted | `signoff run`, run 62 | met |
+| Flat setup and hold with both levels' parasitics | setup +0.4 ps at SS in func, hold +2.2 ps at FF; every slice port group met | `scripts/checks/flat_timing.sh`, run 62 | met |
+| Scan shift through every chain | all 20 chains pass (the slice's 4 of 3,121 flops; the top's 20 of 62,579 scan flops with one lockup latch) | `scripts/scan_shift/run_levels.sh`, run 62 | met |
+| No control output unknown after reset | 0 of 200 `clk` and 0 of 104 `hclk` samples | `scripts/checks/reset_x.sh`, run 62 | met |
+| Port skew at port registers, 50 ps | slice 12.4 ps, top 43.5 ps | `signoff run`, run 62 | met |
+| Clock slew at register pins, 60 ps at TT | slice 19.2 ps, top 49.4 ps | `signoff run`, run 62 | met |
+| DRC, LVS, equivalence, crossings, routing, power grid | pass at both levels, 0 DRC violations | `signoff run`, run 62 | met |
+| Die area goals, slice 34,300 um2 and top 187,200 um2 | slice 33,839 um2, top 182,638 um2 | `signoff run` goals, run 62 | met |
+| Coverage, 90% of lines and branches | slice 98.6% and 97.9%, top 99.4% and 98.4% | `signoff run`, run 62 | met |
+| Mutants caught | slice 90% (85% of control mutants), top 90% (75%) | `signoff run`, run 62 | met |
+| Slice size, about 26,000 cells | 72,470 at synthesis, 85,260 routed | `signoff run`, run 62 | 2.8 times the plan at synthesis |
+| Top own logic, about 16,000 cells | 47,733 at synthesis, 68,974 routed | `signoff run`, run 62 | 3.0 times the plan at synthesis |
+
+Open items stand in `signoff/pending` with their figures and causes; none
+is open at run 62. `runs/runs.rst` lists the runs, and each has a record in
+`runs/` (run 57 in `runs/eleventh_pass.rst`, the RTL changes since with run
+59 in `runs/twelfth_pass.rst`, and runs 61 and 62 in
+`runs/thirteenth_pass.rst`). The integration notes are in
 `doc/integration.rst`.
 
 ## Build
