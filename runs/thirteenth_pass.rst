@@ -119,3 +119,100 @@ buffer (-26.6 ps) and from slice 3 to ``scan_out[18]`` (-15.4 ps). Hold at
 FF misses by up to 10.0 ps on memory read data inputs into their port
 registers, which the ECO stage's port hold margin serves. The reorder
 buffer's beat gates stand up to 62.3 ps after the free flops at SS.
+
+The top's detailed routing (07:47 to 08:41) ended with 0 violations. In the
+ECO stage (08:41 to 09:11, 14 threads) the clock trim swapped 597 cells and
+took the spread over the top's 12,561 clock sinks at SS from 118.7 to 70.4
+ps, which left setup at -40.2 ps (TNS -154.3 ps). The Vt swaps (610 with the
+trim's, none of another width) reached +3.3 ps at SS. One hold cell went in
+at a port register, eight inverters were widened for slew and two nets
+split, and the 79 nets touched took one routing round of 22.8 minutes with
+0 violations.
+
+=====================================  ===============  ===============
+Top, run 62                            ECO stage        Final stage
+=====================================  ===============  ===============
+Setup at SS, ps                        +3.3             +3.3
+TNS, ps                                0                0
+Hold at SS, ps                         +8.9             +8.9
+Hold at FF, ps                         +2.2             +2.2
+Cells                                                   68,974
+=====================================  ===============  ===============
+
+4. Sign-off of Run 62
+=====================
+
+The top's sign-off ran from 09:14 to 09:47 at 14 threads, beside nothing
+else heavy, and gave SIGNOFF PASS with 29 checks (DRC 31 minutes of it). The
+slice's, inside the same make, gave SIGNOFF PASS with 28 checks. From the
+top's ``report.json``:
+
+==========================================  ==========================================
+Figure                                      Top, run 62
+==========================================  ==========================================
+Setup, func, SS                             +3.3 ps, ``element_valid`` to
+                                            ``element_data[27]`` in the A reorder
+                                            buffer
+Hold, func, FF                              +2.2 ps
+Setup, shift, SS                            +1,854.8 ps, ``scan_en`` to
+                                            ``u_slice3/scan_en``
+Hold, shift, FF                             +2.2 ps
+Timed endpoints                             65,930
+Clock skew, port skew; clock slew at TT     88.2 ps, 43.5 ps; 49.4 ps
+IR drop                                     1.50%
+Cells at synthesis, placed                  47,733, 68,974
+Die area                                    182,638 um2
+Lines, branches, mutants (control)          99.4%, 98.4%, 90% (75%)
+==========================================  ==========================================
+
+The project checks that ``make signoff`` runs after both sign-offs all
+passed (``build/checks``): utilization 53.77%, channels 10.008 um, SLVT
+0.22% in the slice, 0.49% in the top and 0.27% over both levels, no unknown
+control output after either reset, skew across both levels 66.9 ps at SS
+and 74.6 ps at FF over 62,525 clock pins (``hclk`` 4.8 ps), and flat timing
+with both levels' netlists and parasitics. The flat sessions met setup by
+0.4 ps at SS in func (memory read inputs) and hold by 2.2 ps at FF; the
+slices' ``scan_en`` group read +1,626.0 ps setup at SS and +60.6 ps hold at
+FF in shift, and every slice port group met its budget. Run 57's flat miss
+(-0.4 ps on three memory read inputs) is gone, so the row of
+``signoff/pending`` is removed.
+
+The scan shift simulation of ``make signoff`` passed all 20 chains on the
+routed netlists: the slice's four of 3,121 flops, and at the top its own
+four of 3,160 and 3,161 flops with one lockup latch and the sixteen slice
+chains (62,579 scan flops in all).
+
+5. Tests
+========
+
+* The test suite (``scripts/run_tests.sh``, ``JOBS=4``, lowest priority)
+  passed 21 of 21 steps in 1,493 s at 655d041, beside run 61. The commits
+  after it change the top's chains stage, the ECO stage, records and
+  documents, and no RTL, bench or test.
+* The flat timing test (``tests/checks/test_flat_timing.sh --signoff`` on
+  run 62's ``build/signoff``, from f423e01) passed all 9 cases, the new one
+  among them: a shift mode that holds ``scan_en`` fails on the slices'
+  ``scan_en`` group (``FAIL  port scan_en_40pct setup shift SS``), where
+  the design's own shift mode meets it. The design's flat setup at SS in
+  func read +0.4 ps, and -699.6 ps with a 300 ps clock.
+
+6. Not Run or Not Covered
+=========================
+
+* The ECO stage's refit of a Vt swap that changes a cell's width was seen
+  only in an own session on run 61's routed database (both cells took their
+  LVT twin of the old width). Run 62's swaps changed no width, so the code
+  did not act in a run.
+* The scan enable trees have no test of their own. The chains stage stops
+  unless it finds the port's input buffer as the port's one load and four
+  slice pins on the old tree, and the sign-off times every pin of the trees
+  in shift mode (setup +1,854.8 ps at SS, hold +2.2 ps at FF).
+* The top's setup margin at SS is 3.3 ps, in the A reorder buffer's read
+  path, whose 64-way element multiplexer spans the band from the beats in
+  the west to the broadcaster beyond the SRAMs; hold at FF is 2.2 ps.
+* The weaknesses listed in section 6 of ``twelfth_pass.rst`` for the RTL
+  changes stand: the power-up reset is not watched for HREADYOUT, the
+  partial release cycle is not tested, the top bench runs one clock ratio,
+  the panel bound has no A stream and no out-of-order responses, the kept
+  access relies on the bus driving IDLE in reset, and an interrupt event
+  just before ``hresetn`` falls can be lost.
