@@ -103,7 +103,12 @@ detailed routing stages peak at 29 GB (the slice's at 14 threads). CI's run
 of the test suite took 1,614 s at the last landing. At `JOBS=4` and the
 lowest CPU priority beside run 59 it passed all 21 steps in 1,398 s at
 eca5524, with the slice flow's stages already built. On the new machine of
-run 59 the slice took 1 hour 14 minutes from synthesis to its views.
+run 59 the slice took 1 hour 14 minutes from synthesis to its views. Run
+62 took 2 hours 52 minutes on that machine from the top's chains stage on:
+chains and placement 2 minutes, tree stage 9, global routing 30, detailed routing 54 at 7 threads,
+ECO stage 30 (one routing round of 23 minutes), final stage 2, the top's
+sign-off 33 (DRC 31 of them), and the project checks with the scan shift
+simulation 11.
 
 Each stage writes its outputs into a staging folder and moves them into
 place when it has finished, its target last, and runs again when the hash
