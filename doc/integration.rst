@@ -15,11 +15,20 @@ staging SRAMs. The block is clocked at 1.0 GHz (``clk``) and 500 MHz
 (``hclk``), is supplied through M9 straps, and routes its signals on M2 to
 M7.
 
-Every figure below names its run. Run 57 is the release candidate, one
-``make -j2 NUM_CORES=7 CRITICAL_CORES=14 SIGNOFF_ARGS=--record signoff`` at
-commit c3659b0 from an empty build folder, and the hand-off views were built
-from its build. Its slice is signed off, and its top passed every sign-off
-check but one, which run 58 passed on the same layout (section 8.2).
+Every figure below names its run. Most come from run 57, one ``make -j2
+NUM_CORES=7 CRITICAL_CORES=14 SIGNOFF_ARGS=--record signoff`` at commit
+c3659b0 from an empty build folder, whose hand-off views were built from its
+build; its slice is signed off, and its top passed every sign-off check but
+one, which run 58 passed on the same layout (section 8.2).
+
+The layout signed off at both levels on the current RTL is run 62's
+(``runs/thirteenth_pass.rst``). It keeps run 57's outline, slice placements,
+pin positions and power grid, since the stages that set them did not change,
+and its slice is the layout of run 59, whose figures equal run 57's. The
+top's logic, clock tree and routes are new, so its timing, IR-drop, scan
+chain and flat timing figures differ from those below; run 62's are in its
+record and in the README. The hand-off views of section 8 have not been
+built from run 62.
 
 1 Outline
 =========
