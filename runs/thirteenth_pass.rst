@@ -199,6 +199,13 @@ chains (62,579 scan flops in all).
 6. Not Run or Not Covered
 =========================
 
+* The ECO stage's script changed at d0a09e0, after run 62's slice stages
+  had been checked, so at the current commit make runs the slice's ECO
+  stage again. On a copy of run 62's slice build at 751cc6b, ``make
+  slice-views NUM_CORES=4 CRITICAL_CORES=14`` ran that stage alone: its 314
+  swaps changed no width (refit 0), its database came out byte for byte
+  equal to run 62's (MD5 4f62b71f...), and no later stage ran. The
+  signed-off slice is therefore what the current commit builds.
 * The ECO stage's refit of a Vt swap that changes a cell's width was seen
   only in an own session on run 61's routed database (both cells took their
   LVT twin of the old width). Run 62's swaps changed no width, so the code
