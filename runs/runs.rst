@@ -97,6 +97,7 @@ Run  Level, RTL          Stage    WNS ps  TNS ps   Hold ps   Util    Area um2  C
 62   top, ca5032f        place    +11.8   0        +16.7             147,013   48,941  thirteenth_pass
 62   top, ca5032f        tree     +10.4   0        +2.5                        60,171  thirteenth_pass
 62   top, ca5032f        grt      -45.2   -274.5   -10.0                       72,586  thirteenth_pass
+62   top, ca5032f        final    +3.3    0        +2.2                        68,974  thirteenth_pass
 ===  ==================  =======  ======  =======  ========  ======  ========  ======  ==================
 
 Runs 4 and 8 have ``LANES`` = 2 and 1, and run 10 is the slice of the RTL
@@ -220,5 +221,6 @@ top's ECO stage fell back to its Vt swaps alone, two of which had widened a
 cell, and its final stage stopped on the short that one of them made. Run
 62 is the same make command from a clean clone of d45770d on a copy of run
 61's build, with the top's scan enable tree built by location; its clone
-was fast-forwarded to d0a09e0 during the top's detailed routing
+was fast-forwarded to d0a09e0 during the top's detailed routing; both
+levels gave SIGNOFF PASS inside make and under ``--release``
 (``thirteenth_pass.rst``).

@@ -182,6 +182,16 @@ routed netlists: the slice's four of 3,121 flops, and at the top its own
 four of 3,160 and 3,161 flops with one lockup latch and the sixteen slice
 chains (62,579 scan flops in all).
 
+Both levels' ``--release`` runs were started by hand from run 62's clone at
+f423e01 (which changes no input of a layout stage), each with an ``--out``
+of its own: ``signoff run signoff/spgemm_slice.toml --release -j 5`` gave
+SIGNOFF PASS with 29 checks (09:58 to 10:22). The top's, ``signoff run
+signoff/spgemm.toml --release -j 8`` from 09:56, was killed by the kernel's
+out-of-memory killer at about 10:03 (12 GB resident), while the flat timing
+test's three sessions ran beside it; it left no verdict. It was started
+again alone at 10:23 with ``-j 14`` and gave SIGNOFF PASS with 30 checks
+(10:23 to 10:55).
+
 5. Tests
 ========
 

@@ -26,12 +26,14 @@ NUM_CORES=7 CRITICAL_CORES=14 SIGNOFF_ARGS=--record signoff` from a clean
 clone of d45770d (fast-forwarded to d0a09e0 during the top's detailed
 routing) on a copy of run 61's build, gave SIGNOFF PASS for the slice with
 28 checks and for the top with 29, and every project check and the scan
-shift of all 20 chains passed (`runs/thirteenth_pass.rst`). The slice is
-run 59's layout, built from an empty build folder and signed off there with
-29 checks under `--release`; runs 61 and 62 signed it off again inside
-make. No item is open in `signoff/pending`.
+shift of all 20 chains passed (`runs/thirteenth_pass.rst`). On run 62's
+build, `signoff run --release` then gave SIGNOFF PASS for the slice with 29
+checks and for the top with 30. The slice is run 59's layout, built from an
+empty build folder and signed off there too. No item is open in
+`signoff/pending`. Release 1.0 is tagged `v1.0` at the commit that carries
+this README.
 
-The RTL changed after run 57, the last release candidate. The AHB-Lite
+The RTL changed after run 57, the release candidate before it. The AHB-Lite
 slave keeps an access that starts in the first `hclk` cycles after
 `hresetn` rises and serves it once it has left reset (64faa32). The fetch
 unit issues one pointer request after every two B requests into a 12-beat
@@ -46,12 +48,12 @@ chain of more than 100 buffers that missed the share.
 Every timing, power and IR-drop figure rests on a typical-only SRAM model
 and is an estimate, and the top's own figures read the slices through their
 abstract and timing models. The table gives run 62's figures; the slice's
-are those of its layout from run 59, which equal run 57's.
+come from run 62's sign-off of run 59's slice layout.
 
 | Target | Measured | Run, commit | State |
 |---|---|---|---|
-| Slice sign-off | SIGNOFF PASS, 28 checks inside make; 29 with `--release` (run 59) | run 62, d0a09e0; run 59, 8ea69c7 | met |
-| Top sign-off | SIGNOFF PASS, 29 checks inside make | run 62, d0a09e0 | met inside make |
+| Slice sign-off | SIGNOFF PASS, 28 checks inside make; 29 with `--release` | run 62, d0a09e0 (also run 59, 8ea69c7) | met |
+| Top sign-off | SIGNOFF PASS, 29 checks inside make; 30 with `--release` | run 62, d0a09e0 | met |
 | Setup at SS, hold at SS and FF | slice +21.0 ps, +25.6 ps, +8.0 ps; top +3.3 ps, +8.9 ps, +2.2 ps | `signoff run`, run 62 | met |
 | Memory, AHB-Lite, interrupt and scan port budgets | every port budget met in the top's slack check | `signoff run`, run 62 | met |
 | Throughput, at least 1.3 products per cycle | 1.569 (1.439 over the whole run) | top bench in `signoff run`, run 62 | met |
