@@ -195,6 +195,10 @@ again alone at 10:23 with ``-j 14`` and gave SIGNOFF PASS with 30 checks
 5. Tests
 ========
 
+* The top's sign-off of run 62 ran the top bench's 12 tests on the RTL and
+  on the synthesized and final netlists (``bench`` and ``gatesim``), the
+  ``panel`` and ``fabric_reset`` tests of the RTL changes among them, and
+  all passed.
 * The test suite (``scripts/run_tests.sh``, ``JOBS=4``, lowest priority)
   passed 21 of 21 steps in 1,493 s at 655d041, beside run 61. The commits
   after it change the top's chains stage, the ECO stage, records and

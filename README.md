@@ -54,28 +54,28 @@ come from run 62's sign-off of run 59's slice layout.
 |---|---|---|---|
 | Slice sign-off | SIGNOFF PASS, 28 checks inside make; 29 with `--release` | run 62, d0a09e0 (also run 59, 8ea69c7) | met |
 | Top sign-off | SIGNOFF PASS, 29 checks inside make; 30 with `--release` | run 62, d0a09e0 | met |
-| Setup at SS, hold at SS and FF | slice +21.0 ps, +25.6 ps, +8.0 ps; top +3.3 ps, +8.9 ps, +2.2 ps | `signoff run`, run 62 | met |
-| Memory, AHB-Lite, interrupt and scan port budgets | every port budget met in the top's slack check | `signoff run`, run 62 | met |
-| Throughput, at least 1.3 products per cycle | 1.569 (1.439 over the whole run) | top bench in `signoff run`, run 62 | met |
-| Panel load, about 320 cycles plus the read latency | 349 cycles at latency 30, 419 at 100, in request order (528 and 598 on e462f6c) | top bench `panel` in the test suite, 655d041 | met on the RTL |
-| An access in the first cycle after each reset ends | reads and writes started in each of the first four `hclk` cycles after `hresetn` rises are done, and IDLE and BUSY get no wait state | top bench `fabric_reset`, host interface unit test, in the test suite at 655d041 | met on the RTL |
-| Scan enable within 40% of the shift period | shift setup from `scan_en` +1,854.8 ps at SS (into slice 3), shift hold +2.2 ps at FF; flat: +1,626.0 ps at SS, +60.6 ps at FF; slice alone +2,123.9 ps, +26.6 ps | top sign-off and flat timing, run 62; slice sign-off, run 59 | met |
-| Slice utilization 54% within one point | 53.77% | `scripts/checks/utilization.tcl`, run 62 | met |
-| Channels between slices at most 12 um | 10.008 um, three channels | `scripts/checks/channels.tcl`, run 62 | met |
-| SLVT at most 28% of cells | slice 0.22%, top 0.49%, both levels 0.27% | `scripts/checks/slvt_share.tcl`, run 62 | met |
-| Skew across both levels within 100 ps | clk 66.9 ps at SS and 74.6 ps at FF over 62,525 register and SRAM clock pins, hclk 4.8 ps | `scripts/checks/skew.sh`, run 62 | met |
-| Static IR drop 3% per rail (slice 1.0%, top 2.0%) | slice 0.58%, top 1.50% with the slices' power counted | `signoff run`, run 62 | met |
-| Flat setup and hold with both levels' parasitics | setup +0.4 ps at SS in func, hold +2.2 ps at FF; every slice port group met | `scripts/checks/flat_timing.sh`, run 62 | met |
-| Scan shift through every chain | all 20 chains pass (the slice's 4 of 3,121 flops; the top's 20 of 62,579 scan flops with one lockup latch) | `scripts/scan_shift/run_levels.sh`, run 62 | met |
-| No control output unknown after reset | 0 of 200 `clk` and 0 of 104 `hclk` samples | `scripts/checks/reset_x.sh`, run 62 | met |
-| Port skew at port registers, 50 ps | slice 12.4 ps, top 43.5 ps | `signoff run`, run 62 | met |
-| Clock slew at register pins, 60 ps at TT | slice 19.2 ps, top 49.4 ps | `signoff run`, run 62 | met |
-| DRC, LVS, equivalence, crossings, routing, power grid | pass at both levels, 0 DRC violations | `signoff run`, run 62 | met |
-| Die area goals, slice 34,300 um2 and top 187,200 um2 | slice 33,839 um2, top 182,638 um2 | `signoff run` goals, run 62 | met |
-| Coverage, 90% of lines and branches | slice 98.6% and 97.9%, top 99.4% and 98.4% | `signoff run`, run 62 | met |
-| Mutants caught | slice 90% (85% of control mutants), top 90% (75%) | `signoff run`, run 62 | met |
-| Slice size, about 26,000 cells | 72,470 at synthesis, 85,260 routed | `signoff run`, run 62 | 2.8 times the plan at synthesis |
-| Top own logic, about 16,000 cells | 47,733 at synthesis, 68,974 routed | `signoff run`, run 62 | 3.0 times the plan at synthesis |
+| Setup at SS, hold at SS and FF | slice +21.0 ps, +25.6 ps, +8.0 ps; top +3.3 ps, +8.9 ps, +2.2 ps | `signoff run`, run 62, d0a09e0 | met |
+| Memory, AHB-Lite, interrupt and scan port budgets | every port budget met in the top's slack check | `signoff run`, run 62, d0a09e0 | met |
+| Throughput, at least 1.3 products per cycle | 1.569 (1.439 over the whole run) | top bench in `signoff run`, run 62, d0a09e0 | met |
+| Panel load, about 320 cycles plus the read latency | 349 cycles at latency 30, 419 at 100, in request order (528 and 598 on e462f6c) | top bench `panel` in `signoff run` on the RTL and the final netlist, run 62, d0a09e0 | met |
+| An access in the first cycle after each reset ends | reads and writes started in each of the first four `hclk` cycles after `hresetn` rises are done, and IDLE and BUSY get no wait state | top bench `fabric_reset` in `signoff run` on the RTL and the final netlist, run 62, d0a09e0; host interface unit test in the test suite at 655d041 | met |
+| Scan enable within 40% of the shift period | shift setup from `scan_en` +1,854.8 ps at SS (into slice 3), shift hold +2.2 ps at FF; flat: +1,626.0 ps at SS, +60.6 ps at FF; slice alone +2,123.9 ps, +26.6 ps | top sign-off and flat timing, run 62, d0a09e0; slice sign-off, run 59, 8ea69c7 | met |
+| Slice utilization 54% within one point | 53.77% | `scripts/checks/utilization.tcl`, run 62, d0a09e0 | met |
+| Channels between slices at most 12 um | 10.008 um, three channels | `scripts/checks/channels.tcl`, run 62, d0a09e0 | met |
+| SLVT at most 28% of cells | slice 0.22%, top 0.49%, both levels 0.27% | `scripts/checks/slvt_share.tcl`, run 62, d0a09e0 | met |
+| Skew across both levels within 100 ps | clk 66.9 ps at SS and 74.6 ps at FF over 62,525 register and SRAM clock pins, hclk 4.8 ps | `scripts/checks/skew.sh`, run 62, d0a09e0 | met |
+| Static IR drop 3% per rail (slice 1.0%, top 2.0%) | slice 0.58%, top 1.50% with the slices' power counted | `signoff run`, run 62, d0a09e0 | met |
+| Flat setup and hold with both levels' parasitics | setup +0.4 ps at SS in func, hold +2.2 ps at FF; every slice port group met | `scripts/checks/flat_timing.sh`, run 62, d0a09e0 | met |
+| Scan shift through every chain | all 20 chains pass (the slice's 4 of 3,121 flops; the top's 20 of 62,579 scan flops with one lockup latch) | `scripts/scan_shift/run_levels.sh`, run 62, d0a09e0 | met |
+| No control output unknown after reset | 0 of 200 `clk` and 0 of 104 `hclk` samples | `scripts/checks/reset_x.sh`, run 62, d0a09e0 | met |
+| Port skew at port registers, 50 ps | slice 12.4 ps, top 43.5 ps | `signoff run`, run 62, d0a09e0 | met |
+| Clock slew at register pins, 60 ps at TT | slice 19.2 ps, top 49.4 ps | `signoff run`, run 62, d0a09e0 | met |
+| DRC, LVS, equivalence, crossings, routing, power grid | pass at both levels, 0 DRC violations | `signoff run`, run 62, d0a09e0 | met |
+| Die area goals, slice 34,300 um2 and top 187,200 um2 | slice 33,839 um2, top 182,638 um2 | `signoff run` goals, run 62, d0a09e0 | met |
+| Coverage, 90% of lines and branches | slice 98.6% and 97.9%, top 99.4% and 98.4% | `signoff run`, run 62, d0a09e0 | met |
+| Mutants caught | slice 90% (85% of control mutants), top 90% (75%) | `signoff run`, run 62, d0a09e0 | met |
+| Slice size, about 26,000 cells | 72,470 at synthesis, 85,260 routed | `signoff run`, run 62, d0a09e0 | 2.8 times the plan at synthesis |
+| Top own logic, about 16,000 cells | 47,733 at synthesis, 68,974 routed | `signoff run`, run 62, d0a09e0 | 3.0 times the plan at synthesis |
 
 Open items stand in `signoff/pending` with their figures and causes; none
 is open at run 62. `runs/runs.rst` lists the runs, and each has a record in
